@@ -1,0 +1,709 @@
+=====================================================
+Lanarkite-TCF temporal consistency filter: datasheet
+=====================================================
+
+.. sectnum::
+
+Design
+======
+
+The filter confirms or demotes each return of the current lidar scan by
+comparing it with the previous frame, warped into the current sensor pose.
+One head's range image of 128 beams by 4,096 columns is processed per frame in
+scan order, column by column and beams 0 to 127 within a column.
+
+Previous-frame returns enter the warp partition (``tcf_warp``), which turns
+each return into a column, row and range of the current image. The top
+(``tcf_top``) expands each warped point into a 2 x 2 footprint with one pixel
+in each of four bank partitions (``tcf_bank``, instances ``u_bank0`` to
+``u_bank3``). A bank holds its quarter of a 32-column window of the image with
+``SLOTS`` range-sorted slots per pixel. Each current-scan pixel is voted in the
+bank that holds it, and the results leave on the filtered output a fixed eight
+cycles after the pixel was accepted.
+
+The levels are listed in the following table.
+
+=========  =========  ===================  =========================================
+Level      Instances  Cells (plan)         Macros
+=========  =========  ===================  =========================================
+tcf_top    1          10,000 of its own    none of its own
+tcf_warp   u_warp     23,000               fakeram_256x64, 2 x fakeram7_128x64
+tcf_bank   u_bank0-3  20,000 each          4 x SLOTS fakeregfile_128x64 (1R1W)
+=========  =========  ===================  =========================================
+
+``SLOTS`` is a parameter of ``tcf_bank`` (1 to 3, default 2). Throughput does
+not depend on it. With ``SLOTS`` = 2 the design holds 35 macros.
+
+Bank ``k`` holds the pixels with ``k = 2*beam[0] + (column[0] ^ beam[1])``, so
+any 2 x 2 footprint has one pixel in each bank and the 128 votes of a column
+fall 32 on each bank.
+
+Clocks, resets and modes
+========================
+
+Clocks
+------
+
+Both clocks are top-level ports. The SDC clock names equal the port names.
+
+==========  ===============  ===============  ===========================================
+Clock       func             shift            Domain
+==========  ===============  ===============  ===========================================
+core_clk    1.250 ns         10.0 ns          everything except the ring side of the ring node
+ring_clk    10.0 ns          10.0 ns          ring side of the ring node
+==========  ===============  ===============  ===========================================
+
+The clocks are asynchronous to each other. Setup uncertainty is 30 ps and hold
+uncertainty 10 ps in both modes. Timing is signed off at SS 0.63 V 100 C and
+at FF with 5% OCV, early and late. The SRAM views are typical-only, so they
+carry a 10% derate and every figure that rests on them is an estimate.
+
+Modes
+-----
+
+Mode ``func`` holds ``scan_en`` at 0 and mode ``shift`` holds it at 1. Every
+flop is a scan flop and every clock gate opens while ``scan_en`` is 1. Scan
+chains never mix clock domains.
+
+Resets
+------
+
+``core_rst_n`` and ``ring_rst_n`` are active low and asynchronous at the pins.
+Each passes a two-stage synchronizer in its own clock, then a register of the
+top, and then a register inside each partition. No flop has an asynchronous
+reset, because no ASAP7 scan flop has one.
+
+The reset timing in ``core_clk`` is given below. Edge 0 is the first rising
+edge of ``core_clk`` at which ``core_rst_n`` is sampled low.
+
+========================================  ==================
+Event                                     core_clk edge
+========================================  ==================
+synchronizer output asserted              1
+top reset register asserted               2
+top flops reset, ``prev_ready``,
+``cur_ready`` and ``out_valid`` low       from the cycle after edge 2
+partition reset register asserted         3
+========================================  ==================
+
+Release follows the same count. After release the banks wipe their SRAMs in
+128 cycles (section 5.7) before either ready rises. The same wipe runs at
+every frame boundary, because the SRAMs hold arbitrary data at power-up.
+
+While the core is in reset, ``prev_ready``, ``cur_ready`` and ``out_valid``
+are low, and the ring node answers each access to a register with status
+``RESET`` and forwards every other packet. While the ring is in reset the ring
+node drives ``ring_out_valid`` low and ignores ``ring_in``. The core side of
+the ring crossing is held in reset while either reset is active. The ring side
+is held only by ``ring_rst_n`` and answers for the core while the core is in
+reset.
+
+Each reset's minimum length is 40 ns, four ``ring_clk`` periods and 32
+``core_clk`` periods. It is set by the slower clock. A core reset must pass a
+two-stage synchronizer into ``ring_clk`` so that the ring side answers a
+pending access with ``RESET``, which takes up to three ``ring_clk`` edges with
+the sampling uncertainty. A ring reset must reach the core side through its
+synchronizer (three ``core_clk`` edges) and the core side's acknowledge toggle
+must then return through the ring side's synchronizer (three ``ring_clk``
+edges) while the ring side is still in reset, so that no stale acknowledge
+is seen after release. Four ``ring_clk`` periods cover both.
+
+Streams
+=======
+
+Both input streams use valid and ready. A source holds its beat stable while
+valid is high and ready is low, and a beat is transferred in each cycle in
+which both are high. The filtered output has no ready.
+
+Previous-frame stream
+---------------------
+
+The fields of ``prev_data`` are given below.
+
+=========  ======  ===================================================
+Bits       Field   Meaning
+=========  ======  ===================================================
+[17:0]     range   2 mm units, 0 means no return
+[25:18]    conf    confidence
+[32:26]    beam    0 to 127
+[44:33]    column  source column, 0 to 4,095
+[45]       last    last beat of the previous frame
+[63:46]    --      reserved, ignored
+=========  ======  ===================================================
+
+Beats arrive in scan order of their source pixel, so their column never
+decreases within a frame. A frame with no previous returns arrives as one
+beat with ``last`` set and range 0.
+
+Current-scan stream
+-------------------
+
+The fields of ``cur_data`` are given below. A pixel carries two returns.
+
+=========  ============  ==============================================
+Bits       Field         Meaning
+=========  ============  ==============================================
+[17:0]     range0        2 mm units, 0 means no return
+[25:18]    conf0
+[43:26]    range1
+[51:44]    conf1
+[58:52]    beam
+[70:59]    column
+[71]       frame_start   first pixel of a frame
+=========  ============  ==============================================
+
+Pixels arrive in scan order. The source may skip pixels.
+
+Filtered output
+---------------
+
+The fields of ``out_data`` are given below.
+
+=========  ============  ==============================================
+Bits       Field         Meaning
+=========  ============  ==============================================
+[17:0]     range0        as accepted
+[25:18]    conf0         filtered confidence
+[27:26]    status0       0 none, 1 new, 2 confirmed
+[45:28]    range1        as accepted
+[53:46]    conf1
+[55:54]    status1
+[62:56]    beam
+[74:63]    column
+[75]       frame_start   as accepted
+[79:76]    --            0
+=========  ============  ==============================================
+
+Every accepted pixel gives exactly one output beat, with ``out_valid`` high in
+the eighth cycle after the cycle of its acceptance.
+
+Warp
+====
+
+Function
+--------
+
+The warp computes, for each previous-frame return, its column, row and range
+in the current image. All arithmetic is on two's complement integers, and
+``>>>`` is an arithmetic shift right, rounding towards minus infinity. The
+result is bit-exact as defined here.
+
+The azimuth of column ``c`` is ``2*pi*c/4096``. Let ``o = c[11:9]`` (octant)
+and ``j = c[8:0]``. The table index is ``j' = j`` for even ``o`` and
+``j' = 512 - j`` for odd ``o``. Word ``i`` of the azimuth-sine table holds the
+sine and cosine of first-octant columns ``2i`` and ``2i+1`` (section 4.3).
+For ``j' = 512``, which is exactly 45 degrees and occurs at columns 512,
+1,536, 2,560 and 3,584, the table is not read and ``s0 = c0 = 23170``
+(0.70711 in units of 2^-15). Otherwise ``s0`` and ``c0`` are the sine and
+cosine of column ``j'``. The octant gives the signed sine and cosine of the
+azimuth as follows.
+
+======  ==========  ==========
+o       sin_az      cos_az
+======  ==========  ==========
+0       s0          c0
+1       c0          s0
+2       c0          -s0
+3       s0          -c0
+4       -s0         -c0
+5       -c0         -s0
+6       -c0         s0
+7       -s0         c0
+======  ==========  ==========
+
+The point is formed from the beam-direction word of the return's beam, which
+holds ``sin_el``, ``cos_el`` (units of 2^-14), ``z_off`` and ``r_off`` (2 mm
+units)::
+
+    r_eff = range + r_off
+    h     = (r_eff * cos_el) >>> 14
+    z     = ((r_eff * sin_el) >>> 14) + z_off
+    x     = (h * cos_az) >>> 15
+    y     = (h * sin_az) >>> 15
+
+The frame's small-angle rotation and translation follow. ``yaw``, ``pitch``
+and ``roll`` are in units of 2^-20 rad and ``tx``, ``ty``, ``tz`` in 2 mm
+units. Each product is shifted on its own::
+
+    x2 = x - ((yaw * y) >>> 20) + ((pitch * z) >>> 20) + tx
+    y2 = y + ((yaw * x) >>> 20) - ((roll * z) >>> 20) + ty
+    z2 = z - ((pitch * x) >>> 20) + ((roll * y) >>> 20) + tz
+
+Both vectoring CORDICs use 16 iterations on 24-bit signed values and 16-bit
+angles in units of 2^-16 turn, with ``ATAN[i]`` = 8192, 4836, 2555, 1297, 651,
+326, 163, 81, 41, 20, 10, 5, 3, 1, 1, 0 for ``i`` = 0 to 15. One iteration
+is::
+
+    if Y >= 0:  X, Y, A = X + (Y >>> i), Y - (X >>> i), A + ATAN[i]
+    else:       X, Y, A = X - (Y >>> i), Y + (X >>> i), A - ATAN[i]
+
+CORDIC 1 starts from ``(X, Y, A) = (x2, y2, 0)``, or from
+``(-x2, -y2, 32768)`` when ``x2 < 0``. Its angle, taken modulo 2^16, is the
+azimuth ``az``. Its final ``X`` is corrected for gain,
+``rho = (X * 39797) >>> 16``. CORDIC 2 starts from ``(rho, z2, 0)``. Its
+angle, taken as a signed 16-bit value, is the elevation ``el``. The range is
+``(X * 39797) >>> 16`` of its final ``X``, saturated to 262,143.
+
+The column position is ``az`` itself, 12 integer and 4 fractional bits, so
+the target column is ``t = az[15:4]``. The elevation-to-row table is indexed by
+``e = (el >>> 7) + 64``. For ``e < 0`` the index is 0 and ``frac`` is 0; for
+``e > 127`` the index is 127 and ``frac`` is 127; otherwise the index is ``e``
+and ``frac = el[6:0]``. The word holds ``row0`` and ``slope``, and the row
+position, a 16-bit signed value with 8 fractional bits, is::
+
+    row = (row0 + ((slope * frac) >>> 7)) mod 2^16
+
+The footprint's upper row is ``u = row >>> 8``.
+
+A return with range 0 is carried through the warp as an empty point, which
+splats nothing but counts for the window sequencer.
+
+Pipeline
+--------
+
+The warp is a pipeline of 36 register stages. A beat on the warp's input in
+cycle ``t`` leaves on its point output in cycle ``t + 36`` when nothing
+stalls. The stages are: input register, table reads of beam direction and
+azimuth sine, octant mapping, point forming (two multiplier stages),
+rotation and translation, CORDIC 1 (two iterations a stage), gain correction,
+CORDIC 2, range correction and elevation index, elevation-to-row read, row
+interpolation and output register.
+
+The top stalls the warp with ``pt_hold``, which is a register of the top. The
+warp registers it again at its pins, and that copy is the stall. While the
+stall is 1 every stage keeps its content, no input is taken and no point is
+given (``pt_valid`` is the output register's valid and not the stall). The
+stall drives only the stages' clock-gate enables. A table read stage that is
+stalled keeps reading the same address.
+
+Tables
+------
+
+The tables are written through the register port while the warp holds no
+point (section 8.4). Their words are laid out as follows.
+
+================  ======  ===========  ================================================
+Table             Words   Bits         Field
+================  ======  ===========  ================================================
+beam direction    128     [15:0]       sin_el, signed, 2^-14
+(fakeram7_128x64) (beam)  [31:16]      cos_el, signed, 2^-14
+                          [47:32]      z_off, signed, 2 mm
+                          [63:48]      r_off, signed, 2 mm
+azimuth sine      256     [15:0]       sine of column 2i, unsigned, 2^-15
+(fakeram_256x64)          [31:16]      cosine of column 2i
+                          [47:32]      sine of column 2i+1
+                          [63:48]      cosine of column 2i+1
+elevation to row  128     [15:0]       row0, signed, 2^-8 row
+(fakeram7_128x64)         [31:16]      slope, signed, 2^-8 row per 128 elevation units
+                          [63:32]      unused
+================  ======  ===========  ================================================
+
+Entry ``i`` of the elevation-to-row table covers elevations ``128*(i - 64)``
+to ``128*(i - 64) + 127``. Entry ``i`` of the azimuth-sine table covers the
+angles ``2*pi*(2i)/4096`` and ``2*pi*(2i+1)/4096``.
+
+Transform
+---------
+
+The six transform registers are shadowed. Writes go to the shadow copy, and
+the warp uses the active copy. Writing 1 to ``XFORM_COMMIT`` marks the shadow
+ready. The shadow is loaded into the active copy in any cycle in which the
+commit mark is set and the top's ``xform_open`` is 1, and the load clears the
+mark. ``xform_open`` rises when the frame-boundary wipe starts (and at reset),
+once the warp has drained, and falls when the first previous-frame beat of
+the next frame is accepted. A transform committed in that interval therefore applies to the
+frame that follows, and one committed later applies to the frame after it.
+The first beat needs at least five cycles to reach the rotation stage, and
+the load takes effect within two, so no point is warped with a mixed
+transform.
+
+Top
+===
+
+Pin registers and the previous-frame path
+-----------------------------------------
+
+Every stream is registered at its pins. The previous-frame pin register
+drives the warp's input. A beat in it is taken by the warp in its first
+cycle there unless the warp is stalled, since ``prev_ready`` is only high when
+the next cycle's stall is 0. The top counts the points inside the warp.
+
+Fan-out and splat queues
+------------------------
+
+A point from the warp is registered in the fan-out register and pushed, in
+the next cycle, into the four splat queues as one entry each. The entry for
+bank ``k`` is the footprint pixel of that bank among ``(t, u)``,
+``(t+1, u)``, ``(t, u+1)`` and ``(t+1, u+1)``. An entry carries the pixel's
+column and beam, the point's range, confidence and source column, and a
+no-operation mark, which is set when
+
+* the point is empty (range 0),
+* the shift ``t - source column`` is beyond ``MAX_SHIFT`` either way (the
+  whole point is dropped and counted under ``DROP_SHIFT``), or
+* the pixel's column exceeds 4,095 or its row lies outside 0 to 127 (counted
+  under ``DROP_OUTSIDE``).
+
+Each queue holds 16 entries. The stall ``pt_hold`` is set in a cycle when any
+queue held 13 or more entries in the cycle before. The threshold follows from
+the round trip: a count seen in cycle ``n`` sets ``pt_hold`` in ``n+1`` and
+the warp's stall in ``n+2``, so points given in ``n`` and ``n+1`` and the one
+in the fan-out register are still pushed, three entries in all.
+
+Bank operation port
+-------------------
+
+Each bank takes one operation a cycle from a register of the top. In each
+cycle the register of bank ``k`` is loaded, in this order of priority, with
+
+#. a wipe, during the wipe (section 5.7),
+#. the vote of the pixel in the current-scan pin register, if it belongs to
+   bank ``k``,
+#. a clear of a skipped pixel (section 5.5),
+#. the splat at the head of queue ``k``, if it may leave,
+#. nothing.
+
+The head of queue ``k`` leaves without an operation if it is a no-operation;
+is dropped and counted under ``DROP_LATE`` if the current frame has ended; is
+dropped and counted under ``DROP_BEHIND`` if its column is below ``c_cur``;
+waits if its column is ``c_cur + 32`` or above; and otherwise leaves as a
+splat when the register is free. ``c_cur`` is the column of the retire
+pointer (section 5.5). A point is issued when its entries have left all four
+queues.
+
+Current-scan acceptance
+-----------------------
+
+``cur_ready`` is a register, because the input and ready budgets together take
+the whole period. The presented pixel is checked at the pins in a cycle when
+``cur_ready`` is 0, and ``cur_ready`` is 1 in the next cycle only if the check
+passed, so the same pixel is accepted then. A pixel therefore takes at least
+two cycles. The check passes when
+
+* the top is running (not in reset or wipe) and the current frame has not
+  ended,
+* the pixel is the retire pointer (its column and beam), and
+* its column is at most ``acc_limit`` (section 5.6).
+
+Retire pointer and skipped pixels
+---------------------------------
+
+Every pixel of a frame is retired in scan order, either by its vote or by a
+clear when the source skipped it. The retire pointer is the next pixel to
+retire, and its column is ``c_cur``, the lowest column not fully retired.
+The window holds the columns ``c_cur`` to ``c_cur + 31``.
+
+When the presented pixel lies after the retire pointer, the top clears the
+skipped pixels before it. A clear is issued in a cycle when the current-scan
+pin register holds no vote and the pointer's column is at most
+``acc_limit``. It covers the pointer and the following pixels up to the end
+of its group of four beams (``beam | 3``) or up to the presented pixel,
+whichever comes first. The pixels of one group lie in four different banks.
+The pointer then moves past them. An accepted pixel moves the pointer to the
+pixel after it.
+
+A presented pixel with ``frame_start`` set, or one that lies before the
+retire pointer, ends the current frame as truncated (counted under
+``TRUNCATED``) if any pixel of the frame has been retired. It then waits,
+with ``cur_ready`` low, and becomes the first pixel of the next frame. A
+``frame_start`` pixel while nothing is retired is the frame's first pixel.
+The current frame also ends when pixel (4095, 127) is accepted.
+
+Window rule
+-----------
+
+A pixel of column ``c`` may be retired only when every previous-frame point
+whose source column is at most ``c + MAX_SHIFT + 1`` has been issued, or the
+previous frame has ended and all its points have been issued or dropped.
+Because source columns never decrease within a frame, the smallest source
+column that an unissued point can still have is
+
+* the least source column at the heads of the non-empty queues, if any queue
+  holds an entry, else
+* the source column of the last point pushed into the queues, if a point is
+  in the warp, the fan-out register or the pin register, else
+* the column of the last accepted beat.
+
+Call it ``B``. The register ``acc_limit`` is loaded each cycle with
+``B - MAX_SHIFT - 2`` (signed), or with 4,095 once the previous frame has
+ended with nothing left in the warp, the fan-out register or the queues. It is
+loaded with -1 while the top is not running. ``acc_limit`` therefore lags the
+state by one cycle, which is safe because ``B`` never decreases within a
+frame.
+
+A point whose footprint reaches ``c_cur + 32`` waits at the head of its queue
+and, through the queue's fill, holds the warp. A held point is never one that
+the current column waits for: with ``MAX_SHIFT`` at most 14 its source column
+is above ``c_cur + 15``, and two columns of slack remain.
+
+Frame boundary
+--------------
+
+The previous frame ends when its beat with ``last`` is accepted, or when a
+beat is accepted whose column is below the column of the beat before it
+(a lost tail, counted under ``MALFORMED``). That beat waits in the pin
+register and becomes the first beat of the next frame. ``prev_ready`` falls in
+the cycle after the ending beat, because both conditions are checked at the
+pins. A beat accepted after the current frame has ended is dropped and counted
+under ``DROP_LATE`` (four pixels each), except that its ``last`` flag still
+ends the previous frame.
+
+When both frames have ended and the warp, the fan-out register and the queues
+are empty, the top wipes the banks: for 128 cycles every bank receives a wipe
+of words 0 to 127. ``FRAME_COUNT`` counts these boundaries. In the cycle after
+the last wipe the top runs the new frame: the retire pointer is (0, 0), both
+frames are open, the previous-frame column history is 0 and ``xform_open`` is
+1. A beat waiting in the pin register then enters the warp. The same wipe runs
+after each core reset, without a count.
+
+Gather and output
+-----------------
+
+The vote of a pixel accepted in cycle ``a`` reaches its bank's pins in cycle
+``a+2`` and its result leaves the bank in cycle ``a+6``. The gather register
+selects that bank's result by a tag pipeline that carries the pixel's bank,
+beam, column, frame-start flag and ranges, and the output register drives
+``out_data`` in cycle ``a+8``. The latency is the same for every pixel.
+
+Cycle rules of the top
+----------------------
+
+The rules below fix the top's behaviour cycle by cycle, which the reference
+model follows. For cycle ``n``, a register's value is the one it holds during
+``n`` and "next" is the value it takes at the edge that ends ``n``. The state
+is one of reset, wipe and run. ``stall`` is ``pt_hold`` of the cycle before.
+
+#. Previous-frame acceptance. ``prev_ready`` high and ``prev_valid`` high
+   accept beat ``b``, and ``POINT_COUNT`` counts it. If a beat was accepted
+   earlier in the frame and ``b.column`` is below the last accepted column,
+   ``b`` is malformed: it waits in the pin register, the previous frame ends
+   and ``MALFORMED`` counts it. Otherwise the last accepted column becomes
+   ``b.column``, ``xform_open`` falls and ``last`` ends the previous frame; if
+   the current frame has ended, ``b`` is dropped (``DROP_LATE`` counts 4),
+   else it enters the pin register.
+#. Warp input. A beat in the pin register that is not waiting is taken by
+   the warp in any cycle in which ``stall`` is 0. The warp is a chain of 36
+   stages that moves in every cycle in which ``stall`` is 0, and its last
+   stage gives the point in such a cycle.
+#. Fan-out. A point given in cycle ``n`` is in the fan-out register in
+   ``n+1`` and is pushed into the four queues at the end of ``n+1``. The push
+   sets the last pushed column to its source column and counts shift and
+   outside drops.
+#. Queue heads. Each head is judged in cycle ``n`` against ``c_cur``, the
+   current frame's end and the bank's operation register as in section 5.3.
+#. Current-scan port. In a cycle with ``cur_ready`` high and ``cur_valid``
+   high the pixel is accepted: it enters the pin register, the retire pointer
+   moves to the pixel after it, and (4095, 127) ends the current frame. In a
+   cycle with ``cur_ready`` low, in the run state, with ``cur_valid`` high and
+   the current frame open, the presented pixel ``P`` is compared with the
+   retire pointer ``R``. A ``frame_start`` pixel with ``R`` past (0, 0), or
+   any ``P`` before ``R``, ends the frame as truncated. ``P`` equal to ``R``
+   sets next ``cur_ready`` if ``R``'s column is at most ``acc_limit``. ``P``
+   after ``R`` issues a clear as in section 5.5. In every other case next
+   ``cur_ready`` is 0.
+#. ``acc_limit`` is loaded as in section 5.6. The previous frame's points
+   count as all issued when it has ended and the warp, the fan-out register,
+   the queues and the pin register (other than a waiting beat) are empty.
+#. Next ``pt_hold`` is 1 when any queue holds 13 or more entries.
+#. Next ``prev_ready`` is 1 when the next state is run, and next the previous
+   frame is open, no beat waits in the pin register and ``pt_hold`` is 0.
+#. Boundary. In the run state, when the current frame has ended and the
+   previous frame's points count as all issued, the next state is wipe,
+   ``FRAME_COUNT`` counts, and ``xform_open`` rises. The wipe lasts 128
+   cycles with words 0 to 127. At its end the frame's state is cleared and a
+   waiting beat counts as accepted under rule 1 without a second count.
+   Reset leaves the top in the wipe state at word 0 with ``xform_open`` high.
+
+Bank
+====
+
+Memory
+------
+
+A slot record has 32 bits: valid [31], epoch [30], range [29:12], confidence
+[11:4] and hit count [3:0]. The pixel index in a bank is
+``{column[4:1], beam[6:1]}``. For slot ``s``, macro ``4s + m`` holds word
+``w`` of group ``m = pixel[9:8]`` with ``w = pixel[7:1]``, and ``pixel[0]``
+(beam bit 1) selects the half, bits [31:0] or [63:32], through the write
+mask. The epoch is column bit 5. A slot counts only when valid and of the
+operation's epoch.
+
+Pipeline
+--------
+
+An operation at the bank pins in cycle ``t`` is registered (B0), gives the
+read address and the tolerance windows in ``t+1`` (B1), reads, computes and
+writes back in ``t+3`` (B2) and gives its result in ``t+4`` (B3). The
+tolerance of a range ``r`` is ``(r >> tol_shift) + tol_floor``. B2 is a
+one-cycle read-modify-write loop, so a splat in every cycle sees every
+earlier one. Two pixels share a word, so forwarding matches on the group and
+word: an operation whose read coincides with the write of the operation
+ahead takes that operation's whole word (its written half and the other half
+of its read) from a forwarding register. A wipe forwards zero to any group.
+
+Operations
+----------
+
+The operations are listed in the following table.
+
+======  ====  ================================================================
+Kind    Code  Effect
+======  ====  ================================================================
+splat   0     merge into the first slot within tolerance, or insert
+              nearest-first
+vote    1     result for both returns, then the pixel is left empty
+clear   2     the pixel is left empty, no result
+wipe    3     word ``pixel[6:0]`` of every macro is written with zero
+======  ====  ================================================================
+
+A splat with range ``r`` and confidence ``c`` merges into the lowest-indexed
+slot whose range lies within the tolerance of ``r``: its confidence becomes
+``min(255, conf + c)`` and its hit count ``min(15, hits + 1)``. Otherwise the
+new slot (range ``r``, confidence ``c``, one hit) is inserted before the first
+slot of a larger range, and the slots behind it move down. When all slots
+were full, the last one, or the new one if it lies beyond every slot, is lost
+and counted under ``BANK_DROPS``.
+
+A vote matches each return with a range above 0 against the slot nearest in
+range among those within its tolerance, the lower index winning a tie. A
+match gives status confirmed and confidence
+``min(255, max(c, slot conf) + conf_up)``. No match gives status new and
+confidence ``max(0, c - conf_down)``. A return of range 0 gives status none
+and confidence 0.
+
+Latency and throughput
+======================
+
+The acceptance-to-output latency is eight cycles: pin register, fan-out
+register, bank input register, SRAM address register, result register, bank
+output register, gather register and output register. The block's
+requirements allow ten.
+
+A pixel takes two cycles at the current-scan port, so a full frame of 524,288
+pixels needs at least 1,048,576 cycles there. Each bank port takes one vote
+in eight cycles on average and a splat in the other seven, so the warp runs
+at 7/8 of a point a cycle at most, and a frame with two previous returns per
+pixel takes about 1,048,576 / 0.875 = 1,198,000 cycles against the
+requirement's 1,250,000.
+
+The bench measures the frame time on a strip. It counts the cycles between
+the acceptance of the last pixel of the strip's 8th column and that of its
+last column in steady state, divides by the number of columns between them,
+and reports ``frame_cycles`` as 4,096 times that figure plus the fill, the
+cycles from the start of traffic to the acceptance of the last pixel of the
+8th column. A full-frame run on the RTL (``make frame``) confirms the
+scaling.
+
+Register ring and registers
+===========================
+
+Ring packets
+------------
+
+A ring packet has 64 bits, with fields as follows.
+
+=========  ========  ======================================================
+Bits       Field     Meaning
+=========  ========  ======================================================
+[31:0]     data      write data, or read data in a response
+[43:32]    address   register address
+[47:44]    tag       copied into the response
+[53:48]    node      the node addressed, or the node answering
+[55:54]    status    response only: 0 OK, 1 RESET, 2 BUSY, 3 BAD_ADDRESS
+[57:56]    kind      0 read request, 1 write request, 2 read response,
+                     3 write response
+[63:58]    --        0
+=========  ========  ======================================================
+
+The node's number is the parameter ``NODE_ID`` of ``tcf_top`` (default 1).
+
+Ring node
+---------
+
+A packet on ``ring_in`` in ``ring_clk`` cycle ``n`` leaves on ``ring_out`` in
+cycle ``n+2`` unless it is a request to this node. Such a request is taken.
+It is answered at once, in its own slot, with ``BUSY`` if another access is in
+flight and with ``RESET`` while the core is in reset. Otherwise it crosses to
+the core as a toggle request with held address, data and kind. The core side
+performs the register access and returns a toggle acknowledge with held read
+data and status. The response leaves in the first slot that carries no
+forwarded packet. A response echoes node, address, tag and kind (plus 2), and
+carries 0 as data for a write.
+
+A pending access that meets a core reset is answered with ``RESET``. On leaving
+reset the core side sets its acknowledge toggle to the synchronized request,
+so an access is reported complete only if it ran. A new access starts only
+when the acknowledge seen on the ring side equals the request.
+
+Register port of the partitions
+-------------------------------
+
+The core side drives ``cfg_valid`` of one partition for one cycle and holds
+``cfg_write``, ``cfg_addr`` and ``cfg_wdata`` from that cycle to two cycles
+after it. The partition gives ``cfg_rdata`` two cycles after ``cfg_valid``.
+Address bits [11:8] select the level: 0 the top, 1 the warp, 2 to 5 banks 0
+to 3. Any other value is answered with ``BAD_ADDRESS``. Unmapped words within
+a level read 0 and ignore writes.
+
+Register map
+------------
+
+The registers are listed below with their reset values.
+
+=======  ==============  ====  ======================================================
+Address  Name            Reset Fields
+=======  ==============  ====  ======================================================
+0x000    TOP_CTRL        14    [3:0] MAX_SHIFT (a write of 15 stores 14)
+0x001    TOP_STATUS      --    [0] previous frame ended, [1] current frame ended,
+                               [2] wiping, [3] xform_open (read-only)
+0x002    FRAME_COUNT     0     frame boundaries since reset (read-only)
+0x003    POINT_COUNT     0     previous-frame beats accepted (read-only)
+0x004    DROP_SHIFT      0     footprint pixels dropped for shift (read-only)
+0x005    DROP_OUTSIDE    0     footprint pixels outside the image (read-only)
+0x006    DROP_BEHIND     0     footprint pixels behind the window (read-only)
+0x007    DROP_LATE       0     footprint pixels after the current frame ended
+0x008    MALFORMED       0     previous frames ended by a lower column
+0x009    TRUNCATED       0     current frames ended early
+0x100    WARP_YAW        0     [15:0] signed, 2^-20 rad (shadow)
+0x101    WARP_PITCH      0     [15:0]
+0x102    WARP_ROLL       0     [15:0]
+0x103    WARP_TX         0     [15:0] signed, 2 mm
+0x104    WARP_TY         0     [15:0]
+0x105    WARP_TZ         0     [15:0]
+0x106    XFORM_COMMIT    0     [0] write 1 to commit, reads 1 until loaded
+0x108    TABLE_ADDR      0     [7:0] word index, [9:8] table: 0 beam direction,
+                               1 azimuth sine, 2 elevation to row
+0x109    TABLE_DATA_LO   0     [31:0] low half of the next table word
+0x10A    TABLE_DATA_HI   --    write: table word {HI, LO} is written at
+                               TABLE_ADDR, whose index then increments
+0x10B    WARP_STATUS     0     [0] table write dropped (sticky, write 1 to
+                               clear), [1] warp busy
+0x200    BANK_CTRL       --    [3:0] tol_shift (6), [11:4] tol_floor (16),
++0x100k                        [19:12] conf_up (16), [27:20] conf_down (32),
+                               [28] reserved: reads 0
+0x201    BANK_DROPS      0     slot-insert drops (read-only)
++0x100k
+=======  ==============  ====  ======================================================
+
+Counters are 32 bits wide and saturate. A table write while the warp holds a
+point, or to table 3, is dropped and sets ``WARP_STATUS[0]``, and the index
+still increments. Tables of 128 words use index bits [6:0].
+
+Floorplan
+=========
+
+The die is a rectangle of about 2:1 with the four banks at its corners, the
+warp in the centre column at the north and the top's logic south of the
+warp, with channels of at most 10 um between partitions. Each partition core
+is (cell area + macro area) / 0.56 with an aspect of at most 1.5:1. The
+derived sizes are recorded here once the first synthesis of each level has
+been placed.
+
+Scan and clock gating
+=====================
+
+Every flop is a scan flop. The partitions have four chains each, and the top
+has eight chains on ``scan_in[7:0]`` and ``scan_out[7:0]``, each passing
+through its own flops and then through partition chains. Clock gates sit
+behind one wrapper around the kit's integrated clock gate, one gate per
+pipeline stage or register group, with the test enable on ``scan_en``.
