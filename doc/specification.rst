@@ -630,10 +630,23 @@ data and status. The response leaves in the first slot that carries no
 forwarded packet. A response echoes node, address, tag and kind (plus 2), and
 carries 0 as data for a write.
 
-A pending access that meets a core reset is answered with ``RESET``. On leaving
-reset the core side sets its acknowledge toggle to the synchronized request,
-so an access is reported complete only if it ran. A new access starts only
-when the acknowledge seen on the ring side equals the request.
+Only requests (kind 0 or 1) are taken. Responses addressed to the node are
+forwarded, and bits [63:58] of a request are ignored. While the core is in
+reset every request to the node is answered ``RESET``, even when another
+access is in flight. ``BUSY``, ``RESET`` and ``BAD_ADDRESS`` responses carry 0
+as data.
+
+A pending access that meets a core reset is answered with ``RESET``, which
+means that it may or may not have been performed. On leaving reset the core
+side sets its acknowledge toggle to the synchronized request, so ``OK`` is
+returned only for an access that ran. The ring side's copy of the core reset
+comes straight from its synchronizer, so it arrives no later than an
+acknowledge toggle caused by that reset. An access pending when the ring
+enters reset gets no response. A new access starts only when the acknowledge
+seen on the ring side equals the request.
+
+With an idle ring, a request on ``ring_in`` in ``ring_clk`` cycle ``n`` is
+answered in cycle ``n+6``, or ``n+7`` when a synchronizer resolves late.
 
 Register port of the partitions
 -------------------------------
