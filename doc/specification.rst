@@ -273,8 +273,8 @@ The top stalls the warp with ``pt_hold``, which is a register of the top. The
 warp registers it again at its pins, and that copy is the stall. While the
 stall is 1 every stage keeps its content, no input is taken and no point is
 given (``pt_valid`` is the output register's valid and not the stall). The
-stall drives only the stages' clock-gate enables. A table read stage that is
-stalled keeps reading the same address.
+stall drives the stages' clock-gate enables and the table reads. A table read
+stage that is stalled keeps reading the same address.
 
 Tables
 ------
@@ -699,7 +699,7 @@ Address  Name            Reset Fields
 =======  ==============  ====  ======================================================
 
 Counters are 32 bits wide and saturate. A table write while the warp holds a
-point, or to table 3, is dropped and sets ``WARP_STATUS[0]``, and the index
+point or a beat waits at its input, or to table 3, is dropped and sets ``WARP_STATUS[0]``, and the index
 still increments. Tables of 128 words use index bits [6:0].
 
 Floorplan
