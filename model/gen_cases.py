@@ -1,0 +1,636 @@
+#!/usr/bin/env python3
+# ============================================================================
+# gen_cases.py : stimulus and expected traces for the top testbench
+# ============================================================================
+
+import argparse
+import math
+import os
+import random
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import tables
+import tcf_model as model
+
+REPOSITORY = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+CASES = os.path.join(REPOSITORY, "tests", "cases")
+COMMAND = "python3 model/gen_cases.py"
+
+FLAG_FIGURE = 1
+FLAG_EXACT = 2
+MEASURE_FROM = 8
+
+FULL_TABLES = tables.build_tables()
+
+
+# ----------------------------------------------------------------------------
+# Units
+# ----------------------------------------------------------------------------
+
+def columns_to_angle(columns):
+    return int(round(columns * 2.0 * math.pi / 4096.0 * (1 << 20)))
+
+
+def degrees_to_angle(degrees):
+    return int(round(math.radians(degrees) * (1 << 20)))
+
+
+# ----------------------------------------------------------------------------
+# Ring operations
+# ----------------------------------------------------------------------------
+
+class Ring:
+    def __init__(self):
+        self.operations = []
+
+    def write(self, address, data, phase=0):
+        self.operations.append([phase, 1, address, data & 0xFFFFFFFF])
+
+    def read(self, address, phase=0):
+        self.operations.append([phase, 0, address, 0])
+
+    def phase(self, number):
+        return [op for op in self.operations if op[0] == number]
+
+
+def standard_reads(ring):
+    for address in range(model.TOP_STATUS, model.TRUNCATED + 1):
+        ring.read(address, 1)
+    ring.read(model.XFORM_COMMIT, 1)
+    ring.read(model.WARP_STATUS, 1)
+    for bank in range(4):
+        ring.read(model.BANK_DROPS + 0x100 * bank, 1)
+
+
+def table_writes(ring, reads):
+    """Load the table words that the traffic reads, plus word 0 of each."""
+    for table in (tables.TABLE_BEAM, tables.TABLE_AZIMUTH, tables.TABLE_ELEVATION):
+        words = sorted(reads[table] | {0})
+        expected = None
+        for index in words:
+            if index != expected:
+                ring.write(model.TABLE_ADDR, table << 8 | index)
+            word = FULL_TABLES[table][index]
+            ring.write(model.TABLE_DATA_LO, word & 0xFFFFFFFF)
+            ring.write(model.TABLE_DATA_HI, word >> 32)
+            expected = index + 1
+
+
+def transform_writes(ring, transform, commit=True):
+    for offset, value in enumerate(transform):
+        if value:
+            ring.write(model.WARP_YAW + offset, value)
+    if commit:
+        ring.write(model.XFORM_COMMIT, 1)
+
+
+# ----------------------------------------------------------------------------
+# Case assembly
+# ----------------------------------------------------------------------------
+
+class Case:
+    def __init__(self, name, flags=FLAG_EXACT):
+        self.name = name
+        self.flags = flags
+        self.prev = []
+        self.cur = []
+        self.transform = [0] * 6
+        self.setup = Ring()
+        self.checks = Ring()
+        self.slots = 2
+
+    def add_prev(self, offer, range_value, conf, beam, column, last=False):
+        self.prev.append((offer, dict(range=range_value, conf=conf, beam=beam,
+                                      column=column, last=int(last))))
+
+    def add_cur(self, offer, beam, column, returns, frame_start=False):
+        (range0, conf0), (range1, conf1) = returns
+        self.cur.append((offer, dict(range0=range0, conf0=conf0, range1=range1,
+                                     conf1=conf1, beam=beam, column=column,
+                                     frame_start=int(frame_start))))
+
+
+def simulate(case, ring, full_tables):
+    top = model.Top(case.slots)
+    if full_tables:
+        for table, words in FULL_TABLES.items():
+            top.registers.tables[table] = list(words)
+    expected = []
+    for phase, write, address, data in ring.phase(0):
+        expected.append(top.access(write, address, data))
+    result = top.run(case.prev, case.cur)
+    for phase, write, address, data in ring.phase(1):
+        expected.append(top.access(write, address, data))
+    result["ring"] = expected
+    result["top"] = top
+    return result
+
+
+def evaluate(case):
+    """Run the case twice: with every table word, then with the ring load."""
+    first = simulate(case, case.setup, True)
+
+    # Hold the last pixel back until the previous stream has gone quiet, so
+    # that the counters are final when the bench reads them.
+    for _ in range(4):
+        quiet = first["prev_acc"][-1] + 2 * model.WARP_STAGES + 100 - model.SETTLE
+        if first["cur_acc"][-1] >= quiet:
+            break
+        offer, fields = case.cur[-1]
+        case.cur[-1] = (max(offer, quiet), fields)
+        print("%s: last pixel held back to cycle %d" % (case.name, quiet))
+        first = simulate(case, case.setup, True)
+
+    ring = Ring()
+    ring.operations += case.setup.operations
+    table_writes(ring, first["top"].warp_reads)
+    ring.operations += case.checks.operations
+    standard_reads(ring)
+    second = simulate(case, ring, False)
+
+    assert second["settled"], "%s: registers still move when the bench reads them" % case.name
+    for key in ("prev_acc", "cur_acc", "outputs"):
+        assert first[key] == second[key], "%s: %s differs after the table load" % (
+            case.name, key)
+    second["operations"] = ring.operations
+    return second
+
+
+def hex_lines(values, digits):
+    return ["%0*x" % (digits, value) for value in values]
+
+
+def write_case(case, result, folder):
+    os.makedirs(folder, exist_ok=True)
+    operations = result["operations"]
+    ring_words = []
+    for (phase, write, address, data), (status, rdata) in zip(operations, result["ring"]):
+        ring_words.append(phase << 124 | write << 120 | address << 108
+                          | (data if write else 0) << 76 | status << 74
+                          | (0 if write else rdata) << 42)
+    outputs = result["outputs"]
+    columns = [fields["column"] for _, fields in case.cur]
+    meta = [len(operations), len(case.prev), len(case.cur), len(outputs),
+            result["cycles"], case.flags, MEASURE_FROM, columns[-1] if columns else 0]
+    files = {
+        "meta.hex": hex_lines(meta, 8),
+        "ring.hex": hex_lines(ring_words, 32),
+        "prev.hex": hex_lines([offer << 64 | model.pack_prev(f) for offer, f in case.prev], 24),
+        "cur.hex": hex_lines([offer << 72 | model.pack_cur(**f) for offer, f in case.cur], 26),
+        "prev_acc.hex": hex_lines(result["prev_acc"], 8),
+        "cur_acc.hex": hex_lines(result["cur_acc"], 8),
+        "out.hex": hex_lines([cycle << 80 | data for cycle, data in outputs], 28),
+    }
+    for name, lines in files.items():
+        with open(os.path.join(folder, name), "w") as handle:
+            handle.write("// %s (model %s)\n" % (COMMAND, model.MODEL_VERSION))
+            for line in lines:
+                handle.write(line + "\n")
+
+
+# ----------------------------------------------------------------------------
+# Scene
+# ----------------------------------------------------------------------------
+
+def scene_returns(column, beam, frame=0):
+    """Two returns of a smooth scene, first the nearer one, in 2 mm units."""
+    near = 4200 + 2600 * math.sin(0.045 * column + 0.031 * beam + frame)
+    near += 900 * math.cos(0.12 * beam - 0.02 * column)
+    far = near + 1800 + 700 * math.sin(0.07 * column * beam / 64.0 + 1.3)
+    return int(near), int(far)
+
+
+def warped_points(case, prev_beats):
+    """Warp every beat with the full tables and the case transform."""
+    warp = model.Warp(FULL_TABLES, case.transform)
+    points = {}
+    for fields in prev_beats:
+        if fields["range"] == 0:
+            continue
+        az, _, range_out, row = warp.point(fields["range"], fields["beam"],
+                                           fields["column"])
+        points.setdefault((az >> 4, row >> 8), []).append((range_out, fields["conf"]))
+    return points
+
+
+def current_returns(points, column, beam, generator, fresh=0.1):
+    """Returns seen now at a pixel, mostly those the previous frame predicts."""
+    found = []
+    for key in ((column, beam), (column - 1, beam), (column, beam - 1),
+                (column - 1, beam - 1)):
+        found += points.get(key, [])
+    found.sort()
+    result = []
+    for index in range(2):
+        if index < len(found) and generator.random() > fresh:
+            range_value = found[index][0] + generator.randint(-20, 20)
+        else:
+            range_value = generator.randint(1500, 60000)
+        result.append((max(1, range_value), generator.randint(20, 220)))
+    result.sort()
+    return result
+
+
+def dense_prev(case, columns, returns, generator, offer=0, last=False, frame=0,
+               beams=range(128)):
+    beats = []
+    for column in columns:
+        for beam in beams:
+            ranges = scene_returns(column, beam, frame)[:returns]
+            for range_value in ranges:
+                beats.append(dict(range=range_value, conf=generator.randint(40, 200),
+                                  beam=beam, column=column, last=0))
+    if last:
+        beats[-1]["last"] = 1
+    for fields in beats:
+        case.prev.append((offer, fields))
+    return beats
+
+
+def dense_cur(case, columns, points, generator, offer=0, frame_start=True,
+              beams=range(128), fresh=0.1):
+    first = frame_start
+    for column in columns:
+        for beam in beams:
+            case.add_cur(offer, beam, column,
+                         current_returns(points, column, beam, generator, fresh),
+                         frame_start=first)
+            first = False
+
+
+# ----------------------------------------------------------------------------
+# Cases
+# ----------------------------------------------------------------------------
+
+def case_workload():
+    case = Case("workload", FLAG_FIGURE | FLAG_EXACT)
+    generator = random.Random(1)
+    case.transform = [columns_to_angle(3.3), degrees_to_angle(0.05), 0, 40, 12, -6]
+    transform_writes(case.setup, case.transform)
+    strip = 40
+    beats = dense_prev(case, range(strip + 16), 2, generator)
+    points = warped_points(case, beats)
+    dense_cur(case, range(strip), points, generator)
+    return case
+
+
+def case_stalls():
+    case = Case("stalls")
+    generator = random.Random(2)
+    case.transform = [columns_to_angle(-2.6), 0, degrees_to_angle(-0.03), -25, 8, 0]
+    transform_writes(case.setup, case.transform)
+    beats = []
+    for column in range(16 + 17):
+        for beam in range(128):
+            for _ in range(2):
+                beats.append(dict(range=generator.randint(800, 90000),
+                                  conf=generator.randint(0, 255),
+                                  beam=beam, column=column, last=0))
+    points = warped_points(case, beats)
+    offer = 0
+    for fields in beats:
+        offer += generator.choice((0, 0, 0, 1, 1, 2, 3, 7)) + (
+            40 if generator.random() < 0.01 else 0)
+        case.prev.append((offer, fields))
+    offer = 0
+    first = True
+    for column in range(16):
+        for beam in range(128):
+            offer += generator.choice((0, 0, 1, 2, 3, 5)) + (
+                60 if generator.random() < 0.01 else 0)
+            case.add_cur(offer, beam, column,
+                         current_returns(points, column, beam, generator, 0.5),
+                         frame_start=first)
+            first = False
+    return case
+
+
+def shift_of(warp, range_value, beam, column):
+    az, _, _, _ = warp.point(range_value, beam, column)
+    return (az >> 4) - column
+
+
+def range_for_shift(warp, target, beam, column):
+    """Find a range whose point lands exactly target columns away."""
+    near, far = 150, 200000
+    if shift_of(warp, near, beam, column) < target or shift_of(warp, far, beam, column) > target:
+        return None
+    for _ in range(40):
+        middle = (near + far) // 2
+        if shift_of(warp, middle, beam, column) > target:
+            near = middle
+        else:
+            far = middle
+        if far - near <= 1:
+            break
+    for candidate in (far, near, far + 1):
+        if shift_of(warp, candidate, beam, column) == target:
+            return candidate
+    return None
+
+
+def case_window():
+    case = Case("window")
+    generator = random.Random(3)
+
+    # Far points move by about -14.6 columns and near ones by up to +15,
+    # because the sideways translation dominates at short range.
+    case.transform = [columns_to_angle(-14.6), degrees_to_angle(1.0), 0, 0, 14, 0]
+    transform_writes(case.setup, case.transform)
+    warp = model.Warp(FULL_TABLES, case.transform)
+    targets = (-15, -14, -13, 0, 13, 14, 15)
+    strip = 24
+    beats = []
+    for column in range(strip + 17):
+        for beam in range(0, 128, 2):
+            target = targets[(column + beam // 2) % len(targets)]
+            range_value = range_for_shift(warp, target, beam, column)
+            if range_value is None:
+                range_value = scene_returns(column, beam)[0]
+            beats.append(dict(range=range_value, conf=generator.randint(40, 200),
+                              beam=beam, column=column, last=0))
+    for fields in beats:
+        case.prev.append((0, fields))
+    points = warped_points(case, beats)
+    dense_cur(case, range(strip), points, generator, fresh=0.0)
+
+    # Pause the current scan for 5,000 cycles in the middle of the strip
+    trial = simulate(case, case.setup, True)
+    pause_at = 12 * 128
+    resume = trial["cur_acc"][pause_at - 1] + 5000
+    for index in range(pause_at, len(case.cur)):
+        case.cur[index] = (resume, case.cur[index][1])
+    return case
+
+
+def case_sameword():
+    case = Case("sameword")
+    generator = random.Random(4)
+    # Burst on rows 4 and 6 of an even target column, closing the frame
+    warp = model.Warp(FULL_TABLES, case.transform)
+    burst_column = 8
+    sources = {}
+    for beam in range(2, 9):
+        az, _, _, row = warp.point(5000, beam, burst_column)
+        if az >> 4 == burst_column and row >> 8 in (4, 6):
+            sources.setdefault(row >> 8, beam)
+    assert sorted(sources) == [4, 6]
+
+    beats = dense_prev(case, range(burst_column), 1, generator)
+    for row in (4, 6):
+        base = 5000 + 400 * row
+        for offset in (0, 30, 900, 1800):
+            fields = dict(range=base + offset, conf=generator.randint(60, 160),
+                          beam=sources[row], column=burst_column, last=0)
+            beats.append(fields)
+            case.prev.append((0, fields))
+    case.prev[-1][1]["last"] = 1
+    points = warped_points(case, beats)
+    dense_cur(case, range(burst_column + 2), points, generator, fresh=0.05)
+    return case
+
+
+def case_frames():
+    case = Case("frames")
+    generator = random.Random(5)
+
+    # A committed transform applies to every frame, a later uncommitted
+    # write stays in the shadow copy.
+    case.transform = [columns_to_angle(0.4), 0, 0, 6, 0, 0]
+    transform_writes(case.setup, case.transform)
+    case.setup.write(model.WARP_YAW, columns_to_angle(9.0))
+    case.checks.read(model.WARP_YAW, 1)
+    case.checks.write(model.XFORM_COMMIT, 1, 1)
+    case.checks.read(model.XFORM_COMMIT, 1)
+    sparse = range(0, 128, 8)
+
+    # Frame 1: current scan truncated early, late previous beats
+    beats = dense_prev(case, range(48), 1, generator, last=True, beams=sparse)
+    points = warped_points(case, beats)
+    dense_cur(case, range(3), points, generator)
+
+    # Frame 2: previous tail lost, its next frame starts at column 3
+    beats = dense_prev(case, range(9), 1, generator, frame=1, beams=sparse)
+    points = warped_points(case, beats)
+    dense_cur(case, range(2), points, generator)
+
+    # Frame 3: starts with the beat that ended frame 2
+    beats = dense_prev(case, range(3, 11), 1, generator, last=True, frame=2,
+                       beams=sparse)
+    points = warped_points(case, beats)
+    dense_cur(case, range(4), points, generator)
+
+    # Frame 4: empty previous frame
+    case.add_prev(0, 0, 0, 0, 0, last=True)
+    dense_cur(case, range(2), {}, generator)
+    return case
+
+
+def case_skips():
+    case = Case("skips")
+    generator = random.Random(6)
+
+    # Yaw of 0.6 column keeps column 0 from landing at column 4095
+    case.transform = [columns_to_angle(0.6), 0, 0, 0, 0, 0]
+    transform_writes(case.setup, case.transform)
+
+    # Frame 1: first pixel in column 40, reused slot at (5|37|69, 20)
+    beats = dense_prev(case, range(56), 1, generator, last=True)
+    points = warped_points(case, beats)
+    dense_cur(case, range(40, 42), points, generator)
+    case.add_cur(0, 20, 69, ((scene_returns(5, 20)[0], 100), (0, 0)))
+
+    # Frame 2: one previous return, the same range now
+    range_value = 7777
+    case.add_prev(0, range_value, 90, 10, 0, last=True)
+    case.add_cur(0, 10, 0, ((range_value, 50), (0, 0)), frame_start=True)
+    case.add_cur(0, 11, 0, ((range_value, 50), (0, 0)))
+
+    # Frame 3: the 45-degree columns 512 and 1536 with zero motion
+    beats = dense_prev(case, list(range(505, 520)) + list(range(1530, 1552)), 1,
+                       generator, last=True, frame=3)
+    points = warped_points(case, beats)
+    dense_cur(case, list(range(505, 520)) + list(range(1530, 1543)), points,
+              generator, fresh=0.0)
+    return case
+
+
+def case_ring():
+    case = Case("ring")
+    ring = case.setup
+
+    # Reset values
+    for address in (0x000, 0x002, 0x003, 0x004, 0x005, 0x006, 0x007, 0x008, 0x009,
+                    0x100, 0x101, 0x102, 0x103, 0x104, 0x105, 0x106, 0x108, 0x109,
+                    0x10B):
+        ring.read(address)
+    for bank in range(4):
+        ring.read(model.BANK_CTRL + 0x100 * bank)
+        ring.read(model.BANK_DROPS + 0x100 * bank)
+
+    # Unmapped words and levels
+    for address in (0x00A, 0x0FF, 0x107, 0x10C, 0x1FF, 0x202, 0x5FF):
+        ring.read(address)
+    ring.write(0x00A, 0xFFFFFFFF)
+    ring.read(0x00A)
+    for address in (0x600, 0xF00):
+        ring.read(address)
+        ring.write(address, 0x12345678)
+
+    # Writable fields
+    ring.write(model.TOP_CTRL, 0xFFFFFFF5)
+    ring.read(model.TOP_CTRL)
+    ring.write(model.TOP_CTRL, 15)
+    ring.read(model.TOP_CTRL)
+    for offset, pattern in enumerate((0xA5A51234, 0x00007FFF, 0xFFFF5A5A,
+                                      0x12340001, 0x00002AAA, 0x80001555)):
+        ring.write(model.WARP_YAW + offset, pattern)
+        ring.read(model.WARP_YAW + offset)
+    for offset in range(6):
+        ring.write(model.WARP_YAW + offset, 0)
+    ring.write(model.XFORM_COMMIT, 1)
+    ring.read(model.XFORM_COMMIT)
+    ring.write(model.TABLE_ADDR, 0xFFFFF2A5)
+    ring.read(model.TABLE_ADDR)
+    ring.write(model.TABLE_DATA_LO, 0xDEADBEEF)
+    ring.read(model.TABLE_DATA_LO)
+    for bank in range(4):
+        address = model.BANK_CTRL + 0x100 * bank
+        ring.write(address, 0xFFFFFFFF)
+        ring.read(address)
+        ring.write(address, 0x0A5C3A97 + bank)
+        ring.read(address)
+        ring.write(address, model.BANK_CTRL_RESET)
+
+    # Table write while idle, then to table 3
+    word = FULL_TABLES[tables.TABLE_AZIMUTH][5]
+    ring.write(model.TABLE_ADDR, 0x105)
+    ring.write(model.TABLE_DATA_LO, word & 0xFFFFFFFF)
+    ring.write(model.TABLE_DATA_HI, word >> 32)
+    ring.read(model.WARP_STATUS)
+    ring.read(model.TABLE_ADDR)
+    ring.write(model.TABLE_ADDR, 0x37E)
+    ring.write(model.TABLE_DATA_HI, 0)
+    ring.read(model.WARP_STATUS)
+    ring.read(model.TABLE_ADDR)
+    ring.write(model.WARP_STATUS, 1)
+    ring.read(model.WARP_STATUS)
+    ring.write(model.TOP_CTRL, 14)
+
+    # Minimal traffic, an empty previous frame and one pixel
+    case.add_prev(0, 0, 0, 0, 0, last=True)
+    case.add_cur(0, 0, 0, ((3000, 80), (0, 0)), frame_start=True)
+    return case
+
+
+def case_reset():
+    case = Case("reset")
+    generator = random.Random(8)
+    case.transform = [columns_to_angle(1.5), 0, 0, 0, 0, 0]
+    transform_writes(case.setup, case.transform)
+    beats = dense_prev(case, range(6 + 17), 1, generator)
+    points = warped_points(case, beats)
+    dense_cur(case, range(6), points, generator)
+    return case
+
+
+CASE_BUILDERS = {
+    "workload": case_workload,
+    "stalls": case_stalls,
+    "window": case_window,
+    "sameword": case_sameword,
+    "frames": case_frames,
+    "skips": case_skips,
+    "ring": case_ring,
+    "reset": case_reset,
+}
+
+
+# ----------------------------------------------------------------------------
+# Figures
+# ----------------------------------------------------------------------------
+
+def last_pixel_cycles(case, result):
+    cycles = {}
+    for (_, fields), cycle in zip(case.cur, result["cur_acc"]):
+        cycles[fields["column"]] = cycle
+    return cycles
+
+
+def frame_cycles(case, result):
+    cycles = last_pixel_cycles(case, result)
+    last = max(cycles)
+    fill = cycles[MEASURE_FROM]
+    per_column = (cycles[last] - fill) / (last - MEASURE_FROM)
+    return int(round(4096 * per_column + fill)), per_column
+
+
+def latency(case, result):
+    outputs = result["outputs"]
+    return max(cycle - accepted for (cycle, _), accepted in zip(outputs, result["cur_acc"]))
+
+
+def summary(case, result):
+    counters = result["top"].registers.counters
+    statuses = [0, 0, 0]
+    for _, data in result["outputs"]:
+        fields = model.unpack_out(data)
+        statuses[fields["status0"]] += 1
+        statuses[fields["status1"]] += 1
+    return ("%-9s prev %6d  cur %5d  ring %4d  cycles %7d  max queue %2d  "
+            "none/new/confirmed %d/%d/%d  %s" % (
+                case.name, len(case.prev), len(case.cur), len(result["operations"]),
+                result["cycles"], result["top"].max_queue, statuses[0], statuses[1],
+                statuses[2],
+                " ".join("%s=%d" % (k, v) for k, v in counters.items() if v)))
+
+
+# ----------------------------------------------------------------------------
+# Full frame
+# ----------------------------------------------------------------------------
+
+def case_frame():
+    case = Case("frame", FLAG_FIGURE | FLAG_EXACT)
+    generator = random.Random(9)
+    case.transform = [columns_to_angle(3.3), degrees_to_angle(0.05), 0, 40, 12, -6]
+    transform_writes(case.setup, case.transform)
+    beats = dense_prev(case, range(4096), 2, generator, last=True)
+    points = warped_points(case, beats)
+    dense_cur(case, range(4096), points, generator)
+    return case
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the testbench cases.")
+    parser.add_argument("names", nargs="*", help="cases to write (default: all)")
+    parser.add_argument("--frame", metavar="OUTDIR",
+                        help="write a full 4,096-column frame case into OUTDIR")
+    parser.add_argument("--out", default=CASES, help="case folder root")
+    arguments = parser.parse_args()
+
+    if arguments.frame:
+        case = case_frame()
+        result = evaluate(case)
+        write_case(case, result, arguments.frame)
+        print(summary(case, result))
+        figure, per_column = frame_cycles(case, result)
+        print("FIGURE frame_cycles %d (%.2f cycles a column)" % (figure, per_column))
+        print("FIGURE latency_cycles %d" % latency(case, result))
+        return
+
+    names = arguments.names or list(CASE_BUILDERS)
+    for name in names:
+        case = CASE_BUILDERS[name]()
+        result = evaluate(case)
+        write_case(case, result, os.path.join(arguments.out, name))
+        print(summary(case, result))
+        if case.flags & FLAG_FIGURE:
+            figure, per_column = frame_cycles(case, result)
+            print("FIGURE frame_cycles %d (%.2f cycles a column)" % (figure, per_column))
+        print("FIGURE latency_cycles %d" % latency(case, result))
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,137 @@
+#!/usr/bin/env python3
+# ============================================================================
+# test_model.py : hand-worked checks of the reference model
+# ============================================================================
+
+import os
+import sys
+import unittest
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import gen_cases
+import tables
+import tcf_model as model
+
+FULL = tables.build_tables()
+
+
+def loaded_top(transform=None):
+    top = model.Top()
+    for table, words in FULL.items():
+        top.registers.tables[table] = list(words)
+    if transform:
+        top.registers.active = list(transform)
+    return top
+
+
+def beat(range_value, beam, column, last=False, conf=100):
+    return (0, dict(range=range_value, conf=conf, beam=beam, column=column, last=int(last)))
+
+
+def pixel(beam, column, range0, conf0=50, range1=0, conf1=0, frame_start=False):
+    return (0, dict(range0=range0, conf0=conf0, range1=range1, conf1=conf1,
+                    beam=beam, column=column, frame_start=int(frame_start)))
+
+
+def result_of(outputs, column, beam):
+    for cycle, data in outputs:
+        fields = model.unpack_out(data)
+        if (fields["column"], fields["beam"]) == (column, beam):
+            return cycle, fields
+    raise KeyError((column, beam))
+
+
+class Warp(unittest.TestCase):
+
+    def test_footprint_holds_source(self):
+        # Column 0 is left out because its azimuth comes out a few units below
+        # zero. Below about 3,000 (6 m) the CORDICs lose too many bits.
+        warp = model.Warp(FULL, [0] * 6)
+        columns = [1, 2, 3, 255, 511, 512, 513, 1023, 1024, 1536, 2047, 2048,
+                   2560, 3071, 3584, 4094, 4095]
+        for column in columns:
+            for beam in range(128):
+                for range_value in (3000, 5000, 60000, 250000):
+                    az, _, _, row = warp.point(range_value, beam, column)
+                    self.assertIn(column - (az >> 4), (0, 1), (column, beam, range_value))
+                    self.assertIn(beam - (row >> 8), (0, 1), (column, beam, range_value))
+
+    def test_column_zero_wraps(self):
+        warp = model.Warp(FULL, [0] * 6)
+        az, _, _, _ = warp.point(5000, 10, 0)
+        self.assertEqual(az, 65534)
+
+    def test_forty_five_degrees(self):
+        warp = model.Warp(FULL, [0] * 6)
+        for column in (512, 1536, 2560, 3584):
+            az, _, range_out, _ = warp.point(5000, 64, column)
+            self.assertIn(az >> 4, (column - 1, column))
+            self.assertLess(abs(range_out - 5000), 10)
+        self.assertNotIn(256, warp.reads[tables.TABLE_AZIMUTH])
+
+
+class Bank(unittest.TestCase):
+
+    def test_splat_then_vote(self):
+        bank = model.Bank(2)
+        bank.splat(3, 10, 5000, 100)
+        self.assertEqual(bank.vote(3, 10, ((5040, 50), (0, 0))), (116, 2, 0, 0))
+        self.assertEqual(bank.vote(3, 10, ((5040, 50), (0, 0))), (18, 1, 0, 0))
+
+    def test_beyond_every_full_slot(self):
+        bank = model.Bank(2)
+        bank.splat(7, 20, 3000, 10)
+        bank.splat(7, 20, 6000, 20)
+        bank.splat(7, 20, 9000, 30)
+        self.assertEqual(bank.drops, 1)
+        self.assertEqual([slot[1] for slot in bank.memory[model.pixel_index(7, 20)]],
+                         [3000, 6000])
+        bank.splat(7, 20, 1000, 40)
+        self.assertEqual(bank.drops, 2)
+        self.assertEqual([slot[1] for slot in bank.memory[model.pixel_index(7, 20)]],
+                         [1000, 3000])
+
+    def test_stale_epoch(self):
+        bank = model.Bank(2)
+        bank.splat(5, 20, 4000, 60)
+        self.assertEqual(bank.vote(37, 20, ((4000, 60), (0, 0)))[1], 1)
+
+
+class Top(unittest.TestCase):
+
+    def test_single_splat_confirmed(self):
+        top = loaded_top()
+        cur = [pixel(b, c, 5000 if (c, b) == (3, 10) else 0, frame_start=(c, b) == (0, 0))
+               for c in range(5) for b in range(128)]
+        result = top.run([beat(5000, 10, 3, last=True)], cur)
+        _, fields = result_of(result["outputs"], 3, 10)
+        self.assertEqual((fields["status0"], fields["conf0"]), (2, 116))
+
+    def test_latency(self):
+        top = loaded_top()
+        cur = [pixel(b, c, 4000, frame_start=(c, b) == (0, 0))
+               for c in range(3) for b in range(128)]
+        result = top.run([beat(4000, 5, 1, last=True)], cur)
+        for (cycle, _), accepted in zip(result["outputs"], result["cur_acc"]):
+            self.assertEqual(cycle - accepted, 8)
+        self.assertEqual(result["prev_acc"], [0])
+        self.assertEqual(result["cur_acc"][0], 42)
+
+    def test_first_pixel_late(self):
+        top = loaded_top()
+        result = top.run([beat(5000, 10, 3, last=True)],
+                         [pixel(0, 40, 6000, frame_start=True)])
+        self.assertEqual(len(result["cur_acc"]), 1)
+        self.assertEqual(top.registers.counters["truncated"], 0)
+
+    def test_workload_frame_cycles(self):
+        case = gen_cases.case_workload()
+        result = gen_cases.evaluate(case)
+        figure, _ = gen_cases.frame_cycles(case, result)
+        self.assertLessEqual(figure, 1250000)
+        self.assertEqual(gen_cases.latency(case, result), 8)
+
+
+if __name__ == "__main__":
+    unittest.main(verbosity=2)

@@ -1,0 +1,36 @@
+# ============================================================================
+# tcf_bank.toml : sign-off configuration of the bank partition
+# ============================================================================
+
+include = "signoff/tcf_bank.limits.toml"
+design  = "designs/tcf_bank.json"
+
+[files]
+synth = "build/tcf_bank/synth.v"
+odb   = "build/tcf_bank/final.odb"
+gds   = "build/tcf_bank/final.gds"
+
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["tb/models/fakeregfile_128x64.sv"]
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/tcf_bank.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/tcf_bank.shift.sdc"]
+
+# Scan chains are stitched after placement
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in and stitched by the flow after synthesis"
+
+# Reserved BANK_CTRL bit
+[[allow]]
+what   = "unread_input"
+names  = ["cfg_wdata[28]"]
+reason = "BANK_CTRL bit 28 is kept at the pins for the ECO revision, which reads it"

@@ -1,0 +1,34 @@
+# ============================================================================
+# tcf_warp.toml : sign-off configuration of the warp partition
+# ============================================================================
+
+include = "signoff/tcf_warp.limits.toml"
+design  = "designs/tcf_warp.json"
+
+[files]
+synth = "build/tcf_warp/synth.v"
+odb   = "build/tcf_warp/final.odb"
+gds   = "build/tcf_warp/final.gds"
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+[[macro]]
+name  = "fakeram7_128x64"
+model = ["tb/models/fakeram7_128x64.sv"]
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/tcf_warp.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/tcf_warp.shift.sdc"]
+
+# Scan chains are stitched after placement
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in and stitched by the flow after synthesis"
