@@ -34,3 +34,12 @@ reason = "scan flops are swapped in and stitched by the flow after synthesis"
 what   = "unread_input"
 names  = ["cfg_wdata[28]"]
 reason = "BANK_CTRL bit 28 is kept at the pins for the ECO revision, which reads it"
+
+# Memories of the rest of the top, for the top's bench
+[[macro]]
+name  = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+[[macro]]
+name  = "fakeram7_128x64"
+model = ["tb/models/fakeram7_128x64.sv"]

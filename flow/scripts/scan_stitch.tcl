@@ -1,0 +1,221 @@
+# ==============================================================================
+# scan_stitch.tcl : scan chains by clock domain and location
+# ==============================================================================
+
+global scan_block
+set scan_block [ord::get_db_block]
+
+proc port_bit { name } {
+  regexp {\[(\d+)\]$} $name -> bit
+  return $bit
+}
+
+proc cell_center { inst } {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Serpentine order through rows of flops, so consecutive links stay short
+proc serpentine { insts band } {
+  set keyed {}
+  foreach inst $insts {
+    lassign [cell_center $inst] x y
+    set row [expr {$y / $band}]
+    set along [expr {$row % 2 ? -$x : $x}]
+    lappend keyed [list $row $along $inst]
+  }
+  set ordered {}
+  foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+    lappend ordered [lindex $item 2]
+  }
+  return $ordered
+}
+
+# A first stage takes its D from a port or from a flop of another clock
+proc is_first_stage { inst domain_of } {
+  set net [[$inst findITerm D] getNet]
+  if { $net == "NULL" } {
+    return 0
+  }
+  if { [llength [$net getBTerms]] > 0 } {
+    return 1
+  }
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set driver [[$iterm getInst] getName]
+      if { [dict exists $domain_of $driver]
+           && [dict get $domain_of $driver] ne [dict get $domain_of [$inst getName]] } {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+proc output_net { inst } {
+  set term [$inst findITerm QN]
+  set net [$term getNet]
+  if { $net == "NULL" } {
+    global scan_block
+    set net [odb::dbNet_create $scan_block "[$inst getName]_scan_qn"]
+    $term connect $net
+  }
+  return $net
+}
+
+# The RTL ties each scan output low, perhaps through a port buffer
+proc drive_scan_out { port_name source_net } {
+  global scan_block
+  set port_net [[$scan_block findBTerm $port_name] getNet]
+  set driver "NULL"
+  foreach iterm [$port_net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set driver $iterm
+    }
+  }
+  if { $driver != "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]] } {
+    set input [[$driver getInst] findITerm A]
+    set tie_net [$input getNet]
+    if { $tie_net != "NULL" } {
+      $input disconnect
+    }
+    $input connect $source_net
+    if { $tie_net != "NULL" && [llength [$tie_net getITerms]] == 1 } {
+      set tie [lindex [$tie_net getITerms] 0]
+      if { [$tie isOutputSignal] } {
+        odb::dbInst_destroy [$tie getInst]
+        odb::dbNet_destroy $tie_net
+      }
+    }
+    return
+  }
+  if { $driver != "NULL" } {
+    odb::dbInst_destroy [$driver getInst]
+  }
+  set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+  set buffer [odb::dbInst_create $scan_block $buffer_master "${port_name}_scan_buffer"]
+  [$buffer findITerm A] connect $source_net
+  [$buffer findITerm Y] connect $port_net
+  set pin_box [[lindex [[$scan_block findBTerm $port_name] getBPins] 0] getBBox]
+  $buffer setLocation [$pin_box xMin] [$pin_box yMin]
+  $buffer setPlacementStatus PLACED
+}
+
+# ==============================================================================
+# Flops by clock domain
+# ==============================================================================
+
+set domain_of {}
+set domain_flops {}
+foreach clock [all_clocks] {
+  set clock_name [get_name $clock]
+  foreach cell [all_registers -clock $clock -cells] {
+    set inst [sta::sta_to_db_inst $cell]
+    if { [string match SDF* [[$inst getMaster] getName]] } {
+      dict set domain_of [$inst getName] $clock_name
+      dict lappend domain_flops $clock_name $inst
+    }
+  }
+}
+
+set stray {}
+foreach inst [$scan_block getInsts] {
+  if { [string match SDF* [[$inst getMaster] getName]] && ![dict exists $domain_of [$inst getName]] } {
+    lappend stray [$inst getName]
+  }
+}
+if { [llength $stray] > 0 } {
+  utl::error FLW 902 "Scan flops on no clock: [join [lrange $stray 0 9] {, }]"
+}
+
+# ==============================================================================
+# Chains per domain
+# ==============================================================================
+
+set scan_in_ports {}
+foreach term [$scan_block getBTerms] {
+  if { [regexp {^scan_in\[\d+\]$} [$term getName]] } {
+    lappend scan_in_ports [$term getName]
+  }
+}
+set scan_in_ports [lsort -command {apply {{a b} {expr {[port_bit $a] - [port_bit $b]}}}} $scan_in_ports]
+set chain_count [llength $scan_in_ports]
+
+# Chains are shared out in proportion to each domain's flops, one at least
+set total_flops [dict size $domain_of]
+set domains [lsort [dict keys $domain_flops]]
+set chains_left $chain_count
+set domain_chains {}
+foreach domain $domains {
+  set share [expr {max(1, int(round(double($chain_count) * [llength [dict get $domain_flops $domain]] / $total_flops)))}]
+  dict set domain_chains $domain $share
+}
+set largest [lindex [lsort -command {apply {{a b} {
+  upvar domain_flops flops
+  expr {[llength [dict get $flops $b]] - [llength [dict get $flops $a]]}
+}}} $domains] 0]
+set assigned [tcl::mathop::+ {*}[dict values $domain_chains]]
+dict incr domain_chains $largest [expr {$chain_count - $assigned}]
+
+set row_band [expr {10 * [[[lindex [$scan_block getRows] 0] getSite] getHeight]}]
+set chain_index 0
+set chain_report {}
+
+foreach domain $domains {
+  set flops [dict get $domain_flops $domain]
+  set chains [dict get $domain_chains $domain]
+
+  # Vertical slices of equal count, one chain each
+  set by_x {}
+  foreach inst $flops {
+    lappend by_x [list [lindex [cell_center $inst] 0] $inst]
+  }
+  set by_x [lsort -integer -index 0 $by_x]
+  set per_chain [expr {int(ceil(double([llength $by_x]) / $chains))}]
+
+  for {set slice 0} {$slice < $chains} {incr slice} {
+    set members {}
+    foreach item [lrange $by_x [expr {$slice * $per_chain}] [expr {($slice + 1) * $per_chain - 1}]] {
+      lappend members [lindex $item 1]
+    }
+    set members [serpentine $members $row_band]
+
+    # A synchronizer's first stage may sit in a chain but never ends it
+    if { [is_first_stage [lindex $members end] $domain_of] } {
+      for {set k [expr {[llength $members] - 2}]} {$k >= 0} {incr k -1} {
+        set pick [lindex $members $k]
+        if { ![is_first_stage $pick $domain_of] } {
+          set members [lreplace $members $k $k]
+          lappend members $pick
+          break
+        }
+      }
+    }
+
+    set port_in  [lindex $scan_in_ports $chain_index]
+    set port_out "scan_out\[[port_bit $port_in]\]"
+    set port_term [$scan_block findBTerm $port_in]
+    set source [$port_term getNet]
+    if { $source == "NULL" } {
+      set source [odb::dbNet_create $scan_block $port_in]
+      $port_term connect $source
+    }
+    foreach inst $members {
+      set scan_input [$inst findITerm SI]
+      if { [$scan_input getNet] != "NULL" } {
+        $scan_input disconnect
+      }
+      $scan_input connect $source
+      set source [output_net $inst]
+    }
+    drive_scan_out $port_out $source
+
+    lappend chain_report [format "%-14s %-10s %6d" $port_in $domain [llength $members]]
+    incr chain_index
+  }
+}
+
+puts "scan_stitch: chain           clock       flops"
+foreach line $chain_report {
+  puts "scan_stitch: $line"
+}

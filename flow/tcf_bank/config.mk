@@ -1,0 +1,40 @@
+# ==============================================================================
+# config.mk : tcf_bank partition settings
+# ==============================================================================
+
+include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
+
+export DESIGN_NAME     = tcf_bank
+export DESIGN_NICKNAME = tcf_bank
+
+# ==============================================================================
+# Sources and views
+# ==============================================================================
+
+TCF_BANK_RTL ?= $(sort $(wildcard $(TCF_ROOT)/rtl/tcf_bank*.sv))
+
+export VERILOG_FILES = $(TCF_BANK_RTL) \
+                       $(TCF_ROOT)/rtl/tcf_sram_1r1w_128x64.sv \
+                       $(TCF_ROOT)/rtl/tcf_clock_gate.sv
+
+export SDC_FILE        = $(TCF_ROOT)/constraints/tcf_bank.func.sdc
+export TCF_SDC_FILES   = $(TCF_ROOT)/constraints/tcf_bank.func.sdc \
+                         $(TCF_ROOT)/constraints/tcf_bank.shift.sdc
+
+export ADDITIONAL_LEFS = $(TCF_PLATFORM)/lef/fakeregfile_128x64.lef
+export ADDITIONAL_LIBS = $(TCF_PLATFORM)/lib/NLDM/fakeregfile_128x64.lib
+
+# ==============================================================================
+# Floorplan
+# ==============================================================================
+
+# Core of about 110 x 80 um at 56% of cell and macro area
+export CORE_ASPECT_RATIO = 0.727
+export TCF_FLOORPLAN     = bank
+export PDN_TCL           = $(TCF_SCRIPTS)/pdn_partition.tcl
+
+# ==============================================================================
+# Routing
+# ==============================================================================
+
+export MAX_ROUTING_LAYER = M6

@@ -1,0 +1,41 @@
+# ==============================================================================
+# config.mk : tcf_warp partition settings
+# ==============================================================================
+
+include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
+
+export DESIGN_NAME     = tcf_warp
+export DESIGN_NICKNAME = tcf_warp
+
+# ==============================================================================
+# Sources and views
+# ==============================================================================
+
+export VERILOG_FILES = $(sort $(wildcard $(TCF_ROOT)/rtl/tcf_warp*.sv)) \
+                       $(TCF_ROOT)/rtl/tcf_sram_sp_128x64.sv \
+                       $(TCF_ROOT)/rtl/tcf_sram_sp_256x64.sv \
+                       $(TCF_ROOT)/rtl/tcf_clock_gate.sv
+
+export SDC_FILE      = $(TCF_ROOT)/constraints/tcf_warp.func.sdc
+export TCF_SDC_FILES = $(TCF_ROOT)/constraints/tcf_warp.func.sdc \
+                       $(TCF_ROOT)/constraints/tcf_warp.shift.sdc
+
+export ADDITIONAL_LEFS = $(TCF_PLATFORM)/lef/fakeram_256x64.lef \
+                         $(TCF_PLATFORM)/lef/fakeram7_128x64.lef
+export ADDITIONAL_LIBS = $(TCF_PLATFORM)/lib/NLDM/fakeram_256x64.lib \
+                         $(TCF_PLATFORM)/lib/NLDM/fakeram7_128x64.lib
+
+# ==============================================================================
+# Floorplan
+# ==============================================================================
+
+# Core of about 80 x 104 um at 56% of cell and macro area
+export CORE_ASPECT_RATIO = 1.3
+export TCF_FLOORPLAN     = warp
+export PDN_TCL           = $(TCF_SCRIPTS)/pdn_partition.tcl
+
+# ==============================================================================
+# Routing
+# ==============================================================================
+
+export MAX_ROUTING_LAYER = M6
