@@ -81,9 +81,12 @@ Event                                     core_clk edge
 ========================================  ==================
 synchronizer output asserted              1
 top reset register asserted               2
-top flops reset, ``prev_ready``,
-``cur_ready`` and ``out_valid`` low       from the cycle after edge 2
-partition reset register asserted         3
+``prev_ready``, ``cur_ready`` and
+``out_valid`` low (gated by the top
+reset register)                           from the cycle after edge 2
+top flops reset                           3
+partition reset pin asserted              3
+bank and warp internal reset register     4
 ========================================  ==================
 
 Release follows the same count. After release the banks wipe their SRAMs in
@@ -245,10 +248,13 @@ angle, taken as a signed 16-bit value, is the elevation ``el``. The range is
 ``(X * 39797) >>> 16`` of its final ``X``, saturated to 262,143.
 
 The column position is ``az`` itself, 12 integer and 4 fractional bits, so
-the target column is ``t = az[15:4]``. The elevation-to-row table is indexed by
-``e = (el >>> 7) + 64``. For ``e < 0`` the index is 0 and ``frac`` is 0; for
-``e > 127`` the index is 127 and ``frac`` is 127; otherwise the index is ``e``
-and ``frac = el[6:0]``. The word holds ``row0`` and ``slope``, and the row
+the target column is ``t = az[15:4]``. The azimuth is taken modulo a full
+turn, so a point that lands just below column 0 gives ``t`` = 4,095. The top
+places ``t`` relative to the source column (section 5.2).
+
+The elevation-to-row table is indexed by ``e = (el >>> 7) + 64``. For
+``e < 0`` the index is 0 and ``frac`` is 0; for ``e > 127`` the index is 127
+and ``frac`` is 127; otherwise the index is ``e`` and ``frac = el[6:0]``. The word holds ``row0`` and ``slope``, and the row
 position, a 16-bit signed value with 8 fractional bits, is::
 
     row = (row0 + ((slope * frac) >>> 7)) mod 2^16
@@ -332,7 +338,13 @@ Fan-out and splat queues
 ------------------------
 
 A point from the warp is registered in the fan-out register and pushed, in
-the next cycle, into the four splat queues as one entry each. The entry for
+the next cycle, into the four splat queues as one entry each. The image is a
+strip of columns 0 to 4,095, while the azimuth wraps at a full turn. The
+target column is therefore read relative to the source column: when
+``t - source column`` is above 2,047 the top uses ``t - 4096``, and when it is
+below -2,048 it uses ``t + 4096``. A return in column 0 that lands at
+``t`` = 4,095 thus has ``t`` = -1, and only its footprint pixels in column 0
+lie in the image. The signed ``t`` is used from here on. The entry for
 bank ``k`` is the footprint pixel of that bank among ``(t, u)``,
 ``(t+1, u)``, ``(t, u+1)`` and ``(t+1, u+1)``. An entry carries the pixel's
 column and beam, the point's range, confidence and source column, and a
@@ -341,8 +353,8 @@ no-operation mark, which is set when
 * the point is empty (range 0),
 * the shift ``t - source column`` is beyond ``MAX_SHIFT`` either way (the
   whole point is dropped and counted under ``DROP_SHIFT``), or
-* the pixel's column exceeds 4,095 or its row lies outside 0 to 127 (counted
-  under ``DROP_OUTSIDE``).
+* the pixel's column lies outside 0 to 4,095 or its row outside 0 to 127
+  (counted under ``DROP_OUTSIDE``).
 
 Each queue holds 16 entries. The stall ``pt_hold`` is set in a cycle when any
 queue held 13 or more entries in the cycle before. The threshold follows from
@@ -404,9 +416,10 @@ pixel after it.
 
 A presented pixel with ``frame_start`` set, or one that lies before the
 retire pointer, ends the current frame as truncated (counted under
-``TRUNCATED``) if any pixel of the frame has been retired. It then waits,
+``TRUNCATED``) if any pixel of the frame has been accepted. It then waits,
 with ``cur_ready`` low, and becomes the first pixel of the next frame. A
-``frame_start`` pixel while nothing is retired is the frame's first pixel.
+``frame_start`` pixel while nothing is accepted is the frame's first pixel,
+and the pixels before it are cleared as skipped.
 The current frame also ends when pixel (4095, 127) is accepted.
 
 Window rule
@@ -426,7 +439,8 @@ column that an unissued point can still have is
 
 Call it ``B``. The register ``acc_limit`` is loaded each cycle with
 ``B - MAX_SHIFT - 2`` (signed), or with 4,095 once the previous frame has
-ended with nothing left in the warp, the fan-out register or the queues. It is
+ended with nothing left in the warp, the fan-out register, the queues or the
+pin register (a waiting beat aside). It is
 loaded with -1 while the top is not running. ``acc_limit`` therefore lags the
 state by one cycle, which is safe because ``B`` never decreases within a
 frame.
@@ -445,15 +459,18 @@ beat is accepted whose column is below the column of the beat before it
 register and becomes the first beat of the next frame. ``prev_ready`` falls in
 the cycle after the ending beat, because both conditions are checked at the
 pins. A beat accepted after the current frame has ended is dropped and counted
-under ``DROP_LATE`` (four pixels each), except that its ``last`` flag still
-ends the previous frame.
+under ``DROP_LATE`` (four pixels each, also for range 0), except that its
+``last`` flag still ends the previous frame. Counters change one cycle after
+their event.
 
 When both frames have ended and the warp, the fan-out register and the queues
 are empty, the top wipes the banks: for 128 cycles every bank receives a wipe
 of words 0 to 127. ``FRAME_COUNT`` counts these boundaries. In the cycle after
 the last wipe the top runs the new frame: the retire pointer is (0, 0), both
 frames are open, the previous-frame column history is 0 and ``xform_open`` is
-1. A beat waiting in the pin register then enters the warp. The same wipe runs
+1, unless a beat waited in the pin register. That beat is accepted as the wipe
+ends, under the rules for an accepted beat, and enters the warp in the first
+run cycle. The same wipe runs
 after each core reset, without a count.
 
 Gather and output
@@ -486,9 +503,10 @@ is one of reset, wipe and run. ``stall`` is ``pt_hold`` of the cycle before.
    stages that moves in every cycle in which ``stall`` is 0, and its last
    stage gives the point in such a cycle.
 #. Fan-out. A point given in cycle ``n`` is in the fan-out register in
-   ``n+1`` and is pushed into the four queues at the end of ``n+1``. The push
-   sets the last pushed column to its source column and counts shift and
-   outside drops.
+   ``n+1`` and is pushed into the four queues at the end of ``n+1``. The
+   target column is placed relative to the source column in the cycle the
+   point is given and registered with it. The push sets the last pushed
+   column to its source column and counts shift and outside drops.
 #. Queue heads. Each head is judged in cycle ``n`` against ``c_cur``, the
    current frame's end and the bank's operation register as in section 5.3.
 #. Current-scan port. In a cycle with ``cur_ready`` high and ``cur_valid``
@@ -496,8 +514,8 @@ is one of reset, wipe and run. ``stall`` is ``pt_hold`` of the cycle before.
    moves to the pixel after it, and (4095, 127) ends the current frame. In a
    cycle with ``cur_ready`` low, in the run state, with ``cur_valid`` high and
    the current frame open, the presented pixel ``P`` is compared with the
-   retire pointer ``R``. A ``frame_start`` pixel with ``R`` past (0, 0), or
-   any ``P`` before ``R``, ends the frame as truncated. ``P`` equal to ``R``
+   retire pointer ``R``. A ``frame_start`` pixel presented after a pixel of the frame has been
+   accepted, or any ``P`` before ``R``, ends the frame as truncated. ``P`` equal to ``R``
    sets next ``cur_ready`` if ``R``'s column is at most ``acc_limit``. ``P``
    after ``R`` issues a clear as in section 5.5. In every other case next
    ``cur_ready`` is 0.

@@ -22,6 +22,14 @@ FLAG_FIGURE = 1
 FLAG_EXACT = 2
 MEASURE_FROM = 8
 
+PHASE_SETUP = 0
+PHASE_CHECK = 1
+PHASE_LIVE = 2
+
+# Accesses during traffic are issued this far apart, so that the bench never
+# holds one back behind the response of the one before.
+LIVE_SPACING = 100
+
 FULL_TABLES = tables.build_tables()
 
 
@@ -45,14 +53,27 @@ class Ring:
     def __init__(self):
         self.operations = []
 
-    def write(self, address, data, phase=0):
-        self.operations.append([phase, 1, address, data & 0xFFFFFFFF])
+    def write(self, address, data, phase=PHASE_SETUP, issue=0):
+        self.operations.append([phase, 1, address, data & 0xFFFFFFFF, issue])
 
-    def read(self, address, phase=0):
-        self.operations.append([phase, 0, address, 0])
+    def read(self, address, phase=PHASE_SETUP, issue=0):
+        self.operations.append([phase, 0, address, 0, issue])
 
     def phase(self, number):
-        return [op for op in self.operations if op[0] == number]
+        return [(index, op) for index, op in enumerate(self.operations)
+                if op[0] == number]
+
+    def live(self, start, accesses):
+        """Issue (write, address, data) accesses during traffic from cycle start.
+
+        Returns the first cycle free for the next access.
+        """
+        issued = [op[4] for op in self.operations if op[0] == PHASE_LIVE]
+        issue = max([start] + [cycle + LIVE_SPACING for cycle in issued])
+        for write, address, data in accesses:
+            self.operations.append([PHASE_LIVE, write, address, data & 0xFFFFFFFF, issue])
+            issue += LIVE_SPACING
+        return issue
 
 
 def standard_reads(ring):
@@ -86,6 +107,13 @@ def transform_writes(ring, transform, commit=True):
         ring.write(model.XFORM_COMMIT, 1)
 
 
+def transform_changes(old, new):
+    """Shadow writes that turn transform old into new, then the commit."""
+    accesses = [(1, model.WARP_YAW + offset, value)
+                for offset, value in enumerate(new) if value != old[offset]]
+    return accesses + [(1, model.XFORM_COMMIT, 1)]
+
+
 # ----------------------------------------------------------------------------
 # Case assembly
 # ----------------------------------------------------------------------------
@@ -98,6 +126,7 @@ class Case:
         self.cur = []
         self.transform = [0] * 6
         self.setup = Ring()
+        self.live = Ring()
         self.checks = Ring()
         self.slots = 2
 
@@ -112,25 +141,41 @@ class Case:
                                      frame_start=int(frame_start))))
 
 
-def simulate(case, ring, full_tables):
+def simulate(case, ring, full_tables, landing=model.LANDING_FIRST):
     top = model.Top(case.slots)
     if full_tables:
         for table, words in FULL_TABLES.items():
             top.registers.tables[table] = list(words)
-    expected = []
-    for phase, write, address, data in ring.phase(0):
-        expected.append(top.access(write, address, data))
-    result = top.run(case.prev, case.cur)
-    for phase, write, address, data in ring.phase(1):
-        expected.append(top.access(write, address, data))
+    expected = [None] * len(ring.operations)
+    for index, (_, write, address, data, _) in ring.phase(PHASE_SETUP):
+        expected[index] = top.access(write, address, data)
+
+    live = ring.phase(PHASE_LIVE)
+    issues = [op[4] for _, op in live]
+    assert all(later - earlier >= LIVE_SPACING for earlier, later in zip(issues, issues[1:])), (
+        "%s: accesses during traffic closer than %d cycles" % (case.name, LIVE_SPACING))
+    result = top.run(case.prev, case.cur, [(op[4], op[1], op[2], op[3]) for _, op in live],
+                     landing)
+    for (index, _), response in zip(live, result["responses"]):
+        expected[index] = response
+
+    for index, (_, write, address, data, _) in ring.phase(PHASE_CHECK):
+        expected[index] = top.access(write, address, data)
     result["ring"] = expected
     result["top"] = top
     return result
 
 
+def traffic_ring(case):
+    ring = Ring()
+    ring.operations = case.setup.operations + case.live.operations
+    return ring
+
+
 def evaluate(case):
-    """Run the case twice: with every table word, then with the ring load."""
-    first = simulate(case, case.setup, True)
+    """Run the case with every table word, then with the ring load at both
+    ends of the landing window of the accesses during traffic."""
+    first = simulate(case, traffic_ring(case), True)
 
     # Hold the last pixel back until the previous stream has gone quiet, so
     # that the counters are final when the bench reads them.
@@ -141,19 +186,26 @@ def evaluate(case):
         offer, fields = case.cur[-1]
         case.cur[-1] = (max(offer, quiet), fields)
         print("%s: last pixel held back to cycle %d" % (case.name, quiet))
-        first = simulate(case, case.setup, True)
+        first = simulate(case, traffic_ring(case), True)
 
     ring = Ring()
     ring.operations += case.setup.operations
     table_writes(ring, first["top"].warp_reads)
+    ring.operations += case.live.operations
     ring.operations += case.checks.operations
     standard_reads(ring)
     second = simulate(case, ring, False)
+    late = simulate(case, ring, False, model.LANDING_LAST)
 
     assert second["settled"], "%s: registers still move when the bench reads them" % case.name
     for key in ("prev_acc", "cur_acc", "outputs"):
         assert first[key] == second[key], "%s: %s differs after the table load" % (
             case.name, key)
+    for key in ("prev_acc", "cur_acc", "outputs", "ring", "boundaries"):
+        assert second[key] == late[key], (
+            "%s: %s depends on when an access during traffic lands" % (case.name, key))
+    assert second["top"].final_state() == late["top"].final_state(), (
+        "%s: final registers depend on when an access during traffic lands" % case.name)
     second["operations"] = ring.operations
     return second
 
@@ -166,10 +218,11 @@ def write_case(case, result, folder):
     os.makedirs(folder, exist_ok=True)
     operations = result["operations"]
     ring_words = []
-    for (phase, write, address, data), (status, rdata) in zip(operations, result["ring"]):
+    for (phase, write, address, data, issue), (status, rdata) in zip(operations,
+                                                                     result["ring"]):
         ring_words.append(phase << 124 | write << 120 | address << 108
                           | (data if write else 0) << 76 | status << 74
-                          | (0 if write else rdata) << 42)
+                          | (0 if write else rdata) << 42 | issue << 10)
     outputs = result["outputs"]
     columns = [fields["column"] for _, fields in case.cur]
     meta = [len(operations), len(case.prev), len(case.cur), len(outputs),
@@ -202,16 +255,17 @@ def scene_returns(column, beam, frame=0):
     return int(near), int(far)
 
 
-def warped_points(case, prev_beats):
+def warped_points(case, prev_beats, transform=None):
     """Warp every beat with the full tables and the case transform."""
-    warp = model.Warp(FULL_TABLES, case.transform)
+    warp = model.Warp(FULL_TABLES, transform or case.transform)
     points = {}
     for fields in prev_beats:
         if fields["range"] == 0:
             continue
         az, _, range_out, row = warp.point(fields["range"], fields["beam"],
                                            fields["column"])
-        points.setdefault((az >> 4, row >> 8), []).append((range_out, fields["conf"]))
+        column = model.relative_target(az >> 4, fields["column"])
+        points.setdefault((column, row >> 8), []).append((range_out, fields["conf"]))
     return points
 
 
@@ -395,16 +449,12 @@ def case_sameword():
 def case_frames():
     case = Case("frames")
     generator = random.Random(5)
-
-    # A committed transform applies to every frame, a later uncommitted
-    # write stays in the shadow copy.
-    case.transform = [columns_to_angle(0.4), 0, 0, 6, 0, 0]
-    transform_writes(case.setup, case.transform)
-    case.setup.write(model.WARP_YAW, columns_to_angle(9.0))
-    case.checks.read(model.WARP_YAW, 1)
-    case.checks.write(model.XFORM_COMMIT, 1, 1)
-    case.checks.read(model.XFORM_COMMIT, 1)
     sparse = range(0, 128, 8)
+    motions = ([columns_to_angle(0.4), 0, 0, 6, 0, 0],
+               [columns_to_angle(2.2), 0, 0, 0, 10, 0],
+               [columns_to_angle(-1.3), 0, 0, -8, 0, 0])
+    case.transform = motions[0]
+    transform_writes(case.setup, case.transform)
 
     # Frame 1: current scan truncated early, late previous beats
     beats = dense_prev(case, range(48), 1, generator, last=True, beams=sparse)
@@ -412,19 +462,43 @@ def case_frames():
     dense_cur(case, range(3), points, generator)
 
     # Frame 2: previous tail lost, its next frame starts at column 3
+    second = len(case.prev)
     beats = dense_prev(case, range(9), 1, generator, frame=1, beams=sparse)
-    points = warped_points(case, beats)
-    dense_cur(case, range(2), points, generator)
+    points = warped_points(case, beats, motions[1])
+    dense_cur(case, range(5), points, generator)
 
     # Frame 3: starts with the beat that ended frame 2
     beats = dense_prev(case, range(3, 11), 1, generator, last=True, frame=2,
                        beams=sparse)
-    points = warped_points(case, beats)
+    points = warped_points(case, beats, motions[2])
     dense_cur(case, range(4), points, generator)
 
     # Frame 4: empty previous frame
     case.add_prev(0, 0, 0, 0, 0, last=True)
     dense_cur(case, range(2), {}, generator)
+
+    # Frame 2 motion, written after the boundary wipe starts and before the
+    # first beat of frame 2 is offered
+    boundary = simulate(case, traffic_ring(case), True)["boundaries"][0]
+    accesses = transform_changes(motions[0], motions[1])
+    accesses.append((0, model.XFORM_COMMIT, 0))
+    offer = case.live.live(boundary, accesses)
+    for index in range(second, second + 9 * len(sparse)):
+        case.prev[index] = (offer, case.prev[index][1])
+
+    # Frame 3 motion, committed after frame 2 has closed the transform. The
+    # commit waits for the next boundary, and a rewrite of MAX_SHIFT with its
+    # own value must leave the traffic alone.
+    trial = simulate(case, traffic_ring(case), True)
+    assert trial["boundaries"][0] == boundary
+    accesses = transform_changes(motions[1], motions[2])
+    accesses.append((0, model.XFORM_COMMIT, 0))
+    accesses.append((1, model.TOP_CTRL, 14))
+    case.live.live(trial["prev_acc"][second] + 1, accesses)
+
+    case.checks.read(model.WARP_YAW, 1)
+    case.checks.write(model.XFORM_COMMIT, 1, 1)
+    case.checks.read(model.XFORM_COMMIT, 1)
     return case
 
 
@@ -432,10 +506,7 @@ def case_skips():
     case = Case("skips")
     generator = random.Random(6)
 
-    # Yaw of 0.6 column keeps column 0 from landing at column 4095
-    case.transform = [columns_to_angle(0.6), 0, 0, 0, 0, 0]
-    transform_writes(case.setup, case.transform)
-
+    # Zero motion, so returns in column 0 land at column -1
     # Frame 1: first pixel in column 40, reused slot at (5|37|69, 20)
     beats = dense_prev(case, range(56), 1, generator, last=True)
     points = warped_points(case, beats)
@@ -448,12 +519,19 @@ def case_skips():
     case.add_cur(0, 10, 0, ((range_value, 50), (0, 0)), frame_start=True)
     case.add_cur(0, 11, 0, ((range_value, 50), (0, 0)))
 
-    # Frame 3: the 45-degree columns 512 and 1536 with zero motion
-    beats = dense_prev(case, list(range(505, 520)) + list(range(1530, 1552)), 1,
-                       generator, last=True, frame=3)
+    # Frame 3: columns 0 and 4095 and the 45-degree columns 512 and 1536
+    edge_beams = range(60, 68)
+    beats = dense_prev(case, [0], 1, generator, frame=3, beams=edge_beams)
+    beats += dense_prev(case, list(range(505, 520)) + list(range(1530, 1552)), 1,
+                        generator, frame=3)
+    beats += dense_prev(case, [4095], 1, generator, last=True, frame=3,
+                        beams=edge_beams)
     points = warped_points(case, beats)
+    dense_cur(case, [0], points, generator, beams=edge_beams, fresh=0.0)
     dense_cur(case, list(range(505, 520)) + list(range(1530, 1543)), points,
-              generator, fresh=0.0)
+              generator, frame_start=False, fresh=0.0)
+    dense_cur(case, [4095], points, generator, frame_start=False,
+              beams=edge_beams, fresh=0.0)
     return case
 
 

@@ -4,7 +4,7 @@
 
 from collections import deque
 
-MODEL_VERSION = "1.0"
+MODEL_VERSION = "1.1"
 
 COLUMNS = 4096
 BEAMS = 128
@@ -18,6 +18,10 @@ WIPE_WORDS = 128
 WINDOW = 32
 VOTE_TO_OUTPUT = 7
 SETTLE = 400
+
+# A register access issued at cycle n during traffic lands in one of these
+LANDING_FIRST = 1
+LANDING_LAST = 80
 
 STATE_RUN = 0
 STATE_WIPE = 1
@@ -83,6 +87,15 @@ BANK_CTRL_RESET = 6 | 16 << 4 | 16 << 12 | 32 << 20
 def signed16(value):
     value &= 0xFFFF
     return value - 0x10000 if value & 0x8000 else value
+
+
+def relative_target(target, source):
+    """Target column read on the side of column 0 nearer to the source."""
+    if target - source > COLUMNS // 2 - 1:
+        return target - COLUMNS
+    if target - source < -COLUMNS // 2:
+        return target + COLUMNS
+    return target
 
 
 def bank_of(column, beam):
@@ -537,6 +550,7 @@ class Top:
                 entries[k] = (source, None)
         else:
             column, row, range_value, conf = body
+            column = relative_target(column, source)
             shifted = abs(column - source) > regs.max_shift
             if shifted:
                 count(regs.counters, "drop_shift", 4)
@@ -547,7 +561,7 @@ class Top:
                     k = bank_of(c, r)
                     if shifted:
                         entries[k] = (source, None)
-                    elif c > COLUMNS - 1 or r < 0 or r > BEAMS - 1:
+                    elif c < 0 or c > COLUMNS - 1 or r < 0 or r > BEAMS - 1:
                         count(regs.counters, "drop_outside")
                         entries[k] = (source, None)
                     else:
@@ -617,11 +631,14 @@ class Top:
         if self.pin is not None and self.pin_waiting:
             self.pin, self.pin_waiting = self.accept_prev(self.pin, False)
 
-    def run(self, prev_beats, cur_pixels, limit=50_000_000, settle=4000):
+    def run(self, prev_beats, cur_pixels, ring=(), landing=LANDING_FIRST,
+            limit=50_000_000, settle=4000):
         """Simulate from T0 until both schedules have been taken and drained.
 
         prev_beats: list of (offer cycle, prev_data fields dict)
         cur_pixels: list of (offer cycle, cur_data fields dict)
+        ring:       list of (issue cycle, write, address, data), performed at
+                    issue cycle + landing
         """
         regs = self.registers
         counters = regs.counters
@@ -630,8 +647,12 @@ class Top:
         prev_acc = []
         cur_acc = []
         outputs = []
+        boundaries = []
+        responses = []
+        landed = []
         prev_next = 0
         cur_next = 0
+        ring_next = 0
         prev_from = prev_beats[0][0] if prev_beats else None
         cur_from = cur_pixels[0][0] if cur_pixels else None
         self.acc_limit = -regs.max_shift - 2
@@ -643,6 +664,13 @@ class Top:
                 raise RuntimeError("no progress by cycle %d (prev %d of %d, cur %d of %d)"
                                    % (cycle, prev_next, len(prev_beats), cur_next,
                                       len(cur_pixels)))
+
+            # Register accesses during traffic
+            while ring_next < len(ring) and ring[ring_next][0] + landing <= cycle:
+                _, write, address, data = ring[ring_next]
+                responses.append(self.access(write, address, data))
+                landed.append(cycle)
+                ring_next += 1
 
             # End of traffic and settling
             if prev_next == len(prev_beats) and cur_next == len(cur_pixels):
@@ -787,6 +815,7 @@ class Top:
                 self.wipe_word = 0
                 self.xform_open = True
                 count(counters, "frame_count")
+                boundaries.append(cycle)
             elif not running:
                 if self.wipe_word == WIPE_WORDS - 1:
                     self.start_frame()
@@ -802,10 +831,14 @@ class Top:
             self.pt_hold = next_pt_hold
             cycle += 1
 
+        assert ring_next == len(ring) and (not landed or landed[-1] <= quiet), (
+            "register access during traffic lands after cycle %d" % quiet)
         return {
             "prev_acc": prev_acc,
             "cur_acc": cur_acc,
             "outputs": outputs,
             "cycles": outputs[-1][0] + 1 if outputs else cycle,
             "settled": settled,
+            "boundaries": boundaries,
+            "responses": responses,
         }

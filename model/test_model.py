@@ -62,6 +62,13 @@ class Warp(unittest.TestCase):
         az, _, _, _ = warp.point(5000, 10, 0)
         self.assertEqual(az, 65534)
 
+    def test_relative_target(self):
+        self.assertEqual(model.relative_target(4095, 0), -1)
+        self.assertEqual(model.relative_target(1, 4095), 4097)
+        self.assertEqual(model.relative_target(4095, 4090), 4095)
+        self.assertEqual(model.relative_target(2047, 0), 2047)
+        self.assertEqual(model.relative_target(2048, 0), -2048)
+
     def test_forty_five_degrees(self):
         warp = model.Warp(FULL, [0] * 6)
         for column in (512, 1536, 2560, 3584):
@@ -108,6 +115,16 @@ class Top(unittest.TestCase):
         _, fields = result_of(result["outputs"], 3, 10)
         self.assertEqual((fields["status0"], fields["conf0"]), (2, 116))
 
+    def test_column_zero_confirmed(self):
+        top = loaded_top()
+        cur = [pixel(b, 0, 5000 if b == 10 else 0, frame_start=b == 0)
+               for b in range(128)]
+        result = top.run([beat(5000, 10, 0, last=True)], cur)
+        _, fields = result_of(result["outputs"], 0, 10)
+        self.assertEqual(fields["status0"], 2)
+        self.assertEqual(top.registers.counters["drop_outside"], 2)
+        self.assertEqual(top.registers.counters["drop_shift"], 0)
+
     def test_latency(self):
         top = loaded_top()
         cur = [pixel(b, c, 4000, frame_start=(c, b) == (0, 0))
@@ -124,6 +141,22 @@ class Top(unittest.TestCase):
                          [pixel(0, 40, 6000, frame_start=True)])
         self.assertEqual(len(result["cur_acc"]), 1)
         self.assertEqual(top.registers.counters["truncated"], 0)
+
+    def test_commit_during_traffic(self):
+        # The commit lands while the transform is closed, so it waits for
+        # the boundary and reads 1 until then.
+        top = loaded_top()
+        cur = [pixel(b, c, 4000, frame_start=(c, b) == (0, 0))
+               for c in range(3) for b in range(128)]
+        yaw = gen_cases.columns_to_angle(2.0)
+        ring = [(100, 1, model.WARP_YAW, yaw), (200, 1, model.XFORM_COMMIT, 1),
+                (300, 0, model.XFORM_COMMIT, 0)]
+        result = top.run([beat(4000, 5, 1, last=True)], cur, ring, model.LANDING_LAST)
+        self.assertEqual(result["responses"], [(0, 0), (0, 0), (0, 1)])
+        self.assertEqual(top.registers.active[0], 0)
+
+    def test_frames_independent_of_landing(self):
+        gen_cases.evaluate(gen_cases.case_frames())
 
     def test_workload_frame_cycles(self):
         case = gen_cases.case_workload()

@@ -26,12 +26,29 @@ module tcf_top_fanout (
 );
 
     // ------------------------------------------------------------------------
+    // Target relative to source
+    // ------------------------------------------------------------------------
+    // The strip has no wrap, but the azimuth does: a target more than 2,047
+    // columns away from its source lies across column 0 and is taken 4,096
+    // columns nearer. The wrapped shift is the low 12 bits of the difference.
+    logic signed [12:0] difference;
+    logic               below_zero;
+    logic               beyond_last;
+
+    assign difference  = $signed({1'b0, pt_target}) - $signed({1'b0, pt_src});
+    assign below_zero  = !difference[12] && difference[11];
+    assign beyond_last = difference[12] && !difference[11];
+
+    // ------------------------------------------------------------------------
     // Fan-out register
     // ------------------------------------------------------------------------
-    logic        fan_clk;
-    logic [11:0] target;
-    logic [7:0]  upper_row;
-    logic        empty;
+    logic               fan_clk;
+    logic [11:0]        target;
+    logic signed [11:0] shift;
+    logic               wrapped_low;
+    logic               wrapped_high;
+    logic [7:0]         upper_row;
+    logic               empty;
 
     always_ff @(posedge core_clk) begin
         if (reset) begin
@@ -49,31 +66,37 @@ module tcf_top_fanout (
     );
 
     always_ff @(posedge fan_clk) begin
-        target      <= pt_target;
-        upper_row   <= pt_upper_row;
-        push_range  <= pt_range;
-        push_conf   <= pt_conf;
-        push_source <= pt_src;
-        empty       <= pt_empty;
+        target       <= pt_target;
+        shift        <= difference[11:0];
+        wrapped_low  <= below_zero;
+        wrapped_high <= beyond_last;
+        upper_row    <= pt_upper_row;
+        push_range   <= pt_range;
+        push_conf    <= pt_conf;
+        push_source  <= pt_src;
+        empty        <= pt_empty;
     end
 
     // ------------------------------------------------------------------------
     // Shift check
     // ------------------------------------------------------------------------
-    logic signed [12:0] shift;
-    logic signed [12:0] limit;
+    logic signed [11:0] limit;
     logic               shift_drop;
 
-    assign shift      = $signed({1'b0, target}) - $signed({1'b0, push_source});
-    assign limit      = $signed({9'd0, max_shift});
+    assign limit      = $signed({8'd0, max_shift});
     assign shift_drop = !empty && ((shift > limit) || (shift < -limit));
 
     // ------------------------------------------------------------------------
     // Footprint pixel of each bank
     // ------------------------------------------------------------------------
     // Bank k takes beam bit 0 equal to k[1], which picks the row, and then
-    // column bit 0 equal to k[0] ^ beam[1], which picks the column.
+    // column bit 0 equal to k[0] ^ beam[1], which picks the column. A target
+    // wrapped below zero keeps a pixel only when it is column -1, whose
+    // right-hand pixel is column 0.
+    logic       last_target;
     logic [3:0] outside;
+
+    assign last_target = (target == 12'd4095);
 
     always_comb begin
         for (int k = 0; k < 4; k++) begin
@@ -89,7 +112,7 @@ module tcf_top_fanout (
             row_step    = bank[1] ^ upper_row[0];
             row         = {upper_row[7], upper_row} + {8'd0, row_step};
             column_step = bank[0] ^ row[1] ^ target[0];
-            column_over = column_step && (target == 12'd4095);
+            column_over = wrapped_high || (wrapped_low ^ (column_step && last_target));
             outside[k]  = row[8] || row[7] || column_over;
         end
     end

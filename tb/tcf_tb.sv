@@ -107,14 +107,16 @@ module tcf_tb;
     // Run state and reporting
     // ========================================================================
 
-    string  test_name  = "workload";
-    string  case_root  = "tests/cases";
-    string  case_name  = "";
-    int     seed       = 1;
+    string  test_name       = "workload";
+    string  case_root       = "tests/cases";
+    string  case_name       = "";
+    string  case_folder     = "";
+    int     seed            = 1;
+    longint watchdog_cycles = 0;
 
-    int     mismatches = 0;
-    int     errors     = 0;
-    bit     finished   = 1'b0;
+    int     mismatches      = 0;
+    int     errors          = 0;
+    bit     finished        = 1'b0;
 
     realtime deadline  = 0.0;
 
@@ -254,6 +256,7 @@ module tcf_tb;
         $display("case %s: %0d ring operations, %0d prev beats, %0d cur pixels, %0d outputs, %0d cycles",
                  name, ring_count, prev_count, cur_count, out_count, total);
         extend_deadline(total + 400 + 200 * ring_count + 20000);
+        extend_deadline(watchdog_cycles);
     endtask
 
     // ========================================================================
@@ -283,6 +286,8 @@ module tcf_tb;
     int     latency_max    = 0;
     int     latency_count  = 0;
     longint frame_cycles   = -1;
+    longint last_out_cycle = -1;
+    longint total_cycles   = -1;
 
     longint quiet_from     = NEVER;
     longint quiet_to       = NEVER;
@@ -392,6 +397,7 @@ module tcf_tb;
                                            out_fields(beat[79:0], core_cb.out_data)));
                     end
                     record_latency(c);
+                    last_out_cycle = c;
                     out_next++;
                 end
             end else if (exact && out_next < out_count && longint'(out_beats[out_next][111:80]) == c) begin
@@ -407,6 +413,7 @@ module tcf_tb;
             traffic_on   = 1'b0;
             traffic_done = 1'b1;
             measure_frame();
+            if (want_frame) total_cycles = last_out_cycle + 1;
         end else if (c > total + 2000 + total / 4) begin
             fatal($sformatf("traffic stalled in cycle %0d: prev %0d/%0d, cur %0d/%0d, out %0d/%0d accepted or seen",
                             c, prev_next, prev_count, cur_next, cur_count, out_next, out_count));
@@ -431,18 +438,19 @@ module tcf_tb;
 
         // Start of traffic
         if (start_request && !traffic_on) begin
-            start_request = 1'b0;
-            t0_cycle      = core_cycle + 20;
-            cut_cycle     = NEVER;
-            traffic_on    = 1'b1;
-            traffic_done  = 1'b0;
-            prev_next     = 0;
-            cur_next      = 0;
-            out_next      = 0;
+            start_request  = 1'b0;
+            t0_cycle       = core_cycle + 20;
+            cut_cycle      = NEVER;
+            traffic_on     = 1'b1;
+            traffic_done   = 1'b0;
+            prev_next      = 0;
+            cur_next       = 0;
+            out_next       = 0;
+            last_out_cycle = -1;
             cur_taken.delete();
             column_done.delete();
-            drive_prev    = 1'b0;
-            drive_cur     = 1'b0;
+            drive_prev     = 1'b0;
+            drive_cur      = 1'b0;
         end
 
         if (traffic_on && core_cycle >= t0_cycle) begin
@@ -643,6 +651,52 @@ module tcf_tb;
     endtask
 
     // ========================================================================
+    // Ring operations during traffic
+    // ========================================================================
+
+    int     ring_epoch  = 0;
+    bit     ring_hold   = 1'b0;
+    bit     ring_busy   = 1'b0;
+    bit     phase2_done = 1'b1;
+
+    // Phase-2 operations of the loaded case, one at a time from their issue
+    // cycle. A directed sequence sets ring_hold to keep the ring to itself, and
+    // a new epoch abandons whatever is left.
+    task automatic ring_phase2();
+        int epoch = ring_epoch;
+
+        for (int i = 0; i < ring_count && epoch == ring_epoch; i++) begin
+            logic [127:0] op = ring_ops[i];
+            if (int'(op[127:124]) == 2) begin
+                wait_case_cycle(longint'(op[41:10]));
+                wait (!ring_hold || epoch != ring_epoch);
+                if (epoch != ring_epoch) return;
+
+                ring_busy = 1'b1;
+                ring_check_access($sformatf("ring op %0d (phase 2 at cycle %0d, %0s 0x%h)", i, op[41:10],
+                                            kind_name(int'(op[123:120])), op[119:108]),
+                                  int'(op[123:120]), op[119:108], op[107:76], i % 16,
+                                  int'(op[75:74]), op[73:42]);
+                ring_busy = 1'b0;
+            end
+        end
+        if (epoch == ring_epoch) phase2_done = 1'b1;
+    endtask
+
+    task automatic start_phase2();
+        ring_epoch++;
+        phase2_done = 1'b0;
+        fork
+            ring_phase2();
+        join_none
+    endtask
+
+    task automatic hold_ring();
+        ring_hold = 1'b1;
+        wait (!ring_busy);
+    endtask
+
+    // ========================================================================
     // Reset sequences
     // ========================================================================
 
@@ -705,11 +759,13 @@ module tcf_tb;
         ring_phase(0);
         start_request = 1'b1;
         wait (traffic_on);
+        start_phase2();
     endtask
 
     task automatic drain_and_read();
         wait (traffic_done);
         wait_case_cycle(total - 1 + 400);
+        wait (phase2_done);
         ring_phase(1);
     endtask
 
@@ -854,6 +910,10 @@ module tcf_tb;
         configure();
         cut_at = total / 2 < 3000 ? total / 2 : 3000;
         wait_case_cycle(cut_at);
+
+        // Phase-2 operations still to come are dropped with the workload traffic
+        hold_ring();
+        ring_epoch++;
         $display("core reset asserted in cycle %0d for %0d cycles", cut_at + 1, core_reset_cycles);
 
         fork
@@ -891,11 +951,9 @@ module tcf_tb;
         top_ctrl_shadow = 4'd14;
         first_access("core reset", 11, core_release_edge + 4);
 
+        ring_hold = 1'b0;
         load_case("reset");
-        wait_core(200);
-        ring_phase(0);
-        start_request = 1'b1;
-        wait (traffic_on);
+        configure();
         drain_and_read();
     endtask
 
@@ -906,6 +964,7 @@ module tcf_tb;
         load_case("reset");
         configure();
         wait_case_cycle(150);
+        hold_ring();
         ring_check_access("read before ring reset", 0, ADDR_TOP_CTRL, 32'd0, 12, STATUS_OK,
                           {28'd0, top_ctrl_shadow});
 
@@ -942,6 +1001,7 @@ module tcf_tb;
         end
         first_access("ring reset", 14, ring_release_edge + 4);
         ring_watch--;
+        ring_hold = 1'b0;
 
         repeat (8) @(ring_sampled);
         drain_and_read();
@@ -1034,6 +1094,8 @@ module tcf_tb;
     initial begin
         void'($value$plusargs("test=%s", test_name));
         void'($value$plusargs("cases=%s", case_root));
+        void'($value$plusargs("case=%s", case_folder));
+        void'($value$plusargs("watchdog_cycles=%d", watchdog_cycles));
         if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
         case_name = test_name;
         #0;
@@ -1068,7 +1130,7 @@ module tcf_tb;
                 run_case("ring");
                 ring_directed();
             end
-            default: run_case(test_name);
+            default: run_case(case_folder != "" ? case_folder : test_name);
         endcase
 
         // Tail for late outputs and ring packets
@@ -1080,6 +1142,9 @@ module tcf_tb;
         end
         if (frame_cycles >= 0) begin
             $display("FIGURE frame_cycles %0d", frame_cycles);
+        end
+        if (total_cycles >= 0) begin
+            $display("FIGURE total_cycles %0d", total_cycles);
         end
         finish_run();
     end

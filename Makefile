@@ -1,0 +1,74 @@
+# ============================================================================
+# Makefile : build, test and sign-off targets of Lanarkite-TCF
+# ============================================================================
+
+PYTHON  ?= python3
+LEVELS  := tcf_bank tcf_warp tcf_top
+FRAME_DIR ?= build/frame
+
+.PHONY: help ci cases model-test lint bench frame sizes signoff-quick \
+        signoff-early place check-floorplan
+
+help:
+	@echo "ci              what CI runs (.ci/run)"
+	@echo "cases           regenerate tests/cases from the reference model"
+	@echo "model-test      self-checks of the reference model"
+	@echo "lint            verilator lint of the whole RTL"
+	@echo "bench           every testbench run on the RTL"
+	@echo "frame           one full frame on the RTL"
+	@echo "sizes           bank synthesis at SLOTS = 1, 2 and 3"
+	@echo "place           every level through global placement"
+	@echo "signoff-quick   signoff lock, design, bench and mutants at every level"
+	@echo "signoff-early   signoff --early at every level"
+
+# ============================================================================
+# Model and cases
+# ============================================================================
+
+cases:
+	$(PYTHON) model/gen_cases.py
+
+model-test:
+	$(PYTHON) model/test_model.py
+
+# ============================================================================
+# RTL checks and simulation
+# ============================================================================
+
+lint:
+	verilator --lint-only -Wall rtl/*.sv tb/models/*.sv --top-module tcf_top
+
+include tb/bench.mk
+
+frame:
+	$(PYTHON) model/gen_cases.py --frame $(FRAME_DIR)
+	$(MAKE) bench-frame FRAME_DIR=$(FRAME_DIR)
+
+sizes:
+	scripts/slots_sizes.sh
+
+# ============================================================================
+# Physical flow
+# ============================================================================
+
+include flow/flow.mk
+
+place: bank-place warp-place top-place
+
+check-floorplan: floorplan-check floorplan-check-bad
+
+# ============================================================================
+# Sign-off
+# ============================================================================
+
+signoff-quick:
+	for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml --only lock,design,bench,mutants || exit 1; \
+	done
+
+signoff-early: early-inputs
+	signoff run signoff/tcf_bank.toml --early build/tcf_bank/placed.odb
+	signoff run signoff/tcf_warp.toml --early build/tcf_warp/placed.odb
+	signoff run signoff/tcf_top.toml --early $$(cat build/tcf_top/early_input)
+
+ci: model-test signoff-quick bank-place signoff-early check-floorplan
