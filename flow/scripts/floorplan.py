@@ -3,6 +3,7 @@
 # ==============================================================================
 
 import argparse
+import heapq
 import re
 import sys
 
@@ -28,6 +29,13 @@ INTERFACE_ORDER = {
     "bank": ["cfg", "op", "core", "res", "rst", "scan"],
     "warp": ["prev", "cfg", "core", "rst", "scan", "xform", "pt"],
 }
+
+# Warp tables are told apart by how many registers lie between prev_data and
+# their address pins. prev_valid is left out because it also reaches the
+# table write strobes through the busy flag.
+ADDRESS_DEPTH_LIMIT = 40
+
+SEQUENTIAL_PATTERN = re.compile(r"^(SDF|DFF)")
 
 PIN_EDGE = {"bank": "east"}
 
@@ -136,6 +144,86 @@ class Floorplan:
             self.blockage(east_pins + strip, self.core.yMin(), west_pins - strip, self.core.yMax(),
                           CHANNEL_DENSITY)
 
+    def pin_strip(self, inst, orient, x, y):
+        width  = inst.getMaster().getWidth()
+        height = inst.getMaster().getHeight()
+        strip  = int(PIN_STRIP_UM * self.dbu)
+        if orient in ("MY", "R180"):
+            self.blockage(x + width, y, x + width + strip, y + height, PIN_STRIP_DENSITY)
+        else:
+            self.blockage(x - strip, y, x, y + height, PIN_STRIP_DENSITY)
+
+    def register_depth(self, inst, port_prefix):
+        start = [term.getNet() for term in inst.getITerms()
+                 if term.getMTerm().getName().startswith("addr_in") and term.getNet()]
+        best = {net.getName(): 0 for net in start}
+        frontier = [(0, net.getName(), net) for net in start]
+        heapq.heapify(frontier)
+        while frontier:
+            depth, _, net = heapq.heappop(frontier)
+            if depth > best.get(net.getName(), depth):
+                continue
+            if any(term.getName().startswith(port_prefix) for term in net.getBTerms()):
+                return depth
+            if depth >= ADDRESS_DEPTH_LIMIT:
+                continue
+            for driver in net.getITerms():
+                if not driver.isOutputSignal():
+                    continue
+                cell = driver.getInst()
+                master = cell.getMaster()
+                if master.isBlock():
+                    continue
+                if SEQUENTIAL_PATTERN.match(master.getName()):
+                    inputs, step = [cell.findITerm("D")], 1
+                else:
+                    inputs, step = [term for term in cell.getITerms() if term.isInputSignal()], 0
+                for term in inputs:
+                    upstream = term.getNet() if term else None
+                    if upstream is None or upstream.isSpecial():
+                        continue
+                    if depth + step < best.get(upstream.getName(), ADDRESS_DEPTH_LIMIT + 1):
+                        best[upstream.getName()] = depth + step
+                        heapq.heappush(frontier, (depth + step, upstream.getName(), upstream))
+        return ADDRESS_DEPTH_LIMIT + 1
+
+    def warp_macros(self):
+        macros = self.macros()
+        sine = [inst for inst in macros if inst.getMaster().getName() == "fakeram_256x64"]
+        small = [inst for inst in macros if inst.getMaster().getName() == "fakeram7_128x64"]
+        if len(sine) != 1 or len(small) != 2:
+            sys.exit(f"floorplan: expected one fakeram_256x64 and two fakeram7_128x64, found "
+                     f"{[inst.getMaster().getName() for inst in macros]}")
+
+        # The table addressed from the input stage is the beam table, the one
+        # fed from the end of the pipeline is the row table.
+        depths = sorted((self.register_depth(inst, "prev_data"), inst.getName(), inst) for inst in small)
+        for depth, name, _ in depths:
+            print(f"floorplan: {name} lies {depth} registers from prev_data")
+        if depths[0][0] == depths[1][0]:
+            sys.exit("floorplan: the two 128x64 tables are equally far from prev_data")
+        beam, row = depths[0][2], depths[1][2]
+
+        halo = int(MACRO_HALO_UM * self.dbu)
+        core = self.core
+
+        # North corners, pins facing the input column
+        width, height = sine[0].getMaster().getWidth(), sine[0].getMaster().getHeight()
+        x, y = self.place_macro(sine[0], core.xMin() + halo, core.yMax() - halo - height, "MY")
+        self.pin_strip(sine[0], "MY", x, y)
+        self.north_low = x + width + int(PIN_STRIP_UM * self.dbu)
+
+        width, height = beam.getMaster().getWidth(), beam.getMaster().getHeight()
+        x, y = self.place_macro(beam, core.xMax() - halo - width, core.yMax() - halo - height, "R0")
+        self.pin_strip(beam, "R0", x, y)
+        self.north_high = x - int(PIN_STRIP_UM * self.dbu)
+
+        # South-west corner, pins facing the output logic
+        width, height = row.getMaster().getWidth(), row.getMaster().getHeight()
+        x, y = self.place_macro(row, core.xMin() + halo, core.yMin() + halo, "MY")
+        self.pin_strip(row, "MY", x, y)
+        self.south_low = x + width + int(PIN_STRIP_UM * self.dbu)
+
     # ==========================================================================
     # Pins
     # ==========================================================================
@@ -152,18 +240,22 @@ class Floorplan:
             return group, bus, bit
         return sorted(ports, key=rank)
 
-    def place_pins_on_edge(self, ports, edge, layer_name, start=0.05, end=0.95):
+    def place_pins_on_edge(self, ports, edge, layer_name, low=None, high=None):
         tech  = self.block.getDataBase().getTech()
         layer = tech.findLayer(layer_name)
         grid  = self.block.findTrackGrid(layer)
         width = layer.getWidth()
         length = 4 * width
         if edge in ("east", "west"):
-            tracks = [y for y in grid.getGridY()
-                      if self.die.yMin() + start * self.die.dy() <= y <= self.die.yMin() + end * self.die.dy()]
+            span = self.die.dy()
+            low  = self.die.yMin() + span // 20 if low is None else low
+            high = self.die.yMax() - span // 20 if high is None else high
+            tracks = [y for y in grid.getGridY() if low <= y <= high]
         else:
-            tracks = [x for x in grid.getGridX()
-                      if self.die.xMin() + start * self.die.dx() <= x <= self.die.xMin() + end * self.die.dx()]
+            span = self.die.dx()
+            low  = self.die.xMin() + span // 20 if low is None else low
+            high = self.die.xMax() - span // 20 if high is None else high
+            tracks = [x for x in grid.getGridX() if low <= x <= high]
         if len(tracks) < len(ports):
             sys.exit(f"floorplan: {len(ports)} pins do not fit on {len(tracks)} tracks of the {edge} edge")
         step = len(tracks) // len(ports)
@@ -186,6 +278,14 @@ class Floorplan:
         ports = self.order_ports(self.signal_ports(), INTERFACE_ORDER["bank"])
         self.place_pins_on_edge(ports, PIN_EDGE["bank"], "M4")
 
+    # Points enter over the tables and leave past the row table
+    def warp_pins(self):
+        ports = self.order_ports(self.signal_ports(), INTERFACE_ORDER["warp"])
+        north = [term for term in ports if term.getName().startswith("prev_")]
+        south = [term for term in ports if not term.getName().startswith("prev_")]
+        self.place_pins_on_edge(north, "north", "M5", self.north_low, self.north_high)
+        self.place_pins_on_edge(south, "south", "M5", self.south_low, self.core.xMax())
+
 
 # ==============================================================================
 # Main
@@ -194,7 +294,7 @@ class Floorplan:
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--odb", required=True)
-    parser.add_argument("--style", required=True, choices=["bank"])
+    parser.add_argument("--style", required=True, choices=["bank", "warp"])
     parser.add_argument("--macros", required=True)
     parser.add_argument("--pins", required=True)
     parser.add_argument("--blockages", required=True)

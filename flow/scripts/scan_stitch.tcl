@@ -179,6 +179,19 @@ foreach domain $domains {
       lappend members [lindex $item 1]
     }
     set members [serpentine $members $row_band]
+    set port_in  [lindex $scan_in_ports $chain_index]
+    set port_out "scan_out\[[port_bit $port_in]\]"
+
+    # The chain ends next to its scan_out pin, because the output budget
+    # leaves that last link less time than the scan_in side.
+    set pin_box [[lindex [[$scan_block findBTerm $port_out] getBPins] 0] getBBox]
+    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    lassign [cell_center [lindex $members 0]] first_x first_y
+    lassign [cell_center [lindex $members end]] last_x last_y
+    if { abs($first_x - $pin_x) + abs($first_y - $pin_y) < abs($last_x - $pin_x) + abs($last_y - $pin_y) } {
+      set members [lreverse $members]
+    }
 
     # A synchronizer's first stage may sit in a chain but never ends it
     if { [is_first_stage [lindex $members end] $domain_of] } {
@@ -192,8 +205,6 @@ foreach domain $domains {
       }
     }
 
-    set port_in  [lindex $scan_in_ports $chain_index]
-    set port_out "scan_out\[[port_bit $port_in]\]"
     set port_term [$scan_block findBTerm $port_in]
     set source [$port_term getNet]
     if { $source == "NULL" } {

@@ -29,7 +29,7 @@ export ADDITIONAL_LIBS = $(TCF_PLATFORM)/lib/NLDM/fakeram_256x64.lib \
 # Floorplan
 # ==============================================================================
 
-# Core of about 80 x 104 um at 56% of cell and macro area
+# Points run north to south, so the core stands taller than wide
 export CORE_ASPECT_RATIO = 1.3
 export TCF_FLOORPLAN     = warp
 export PDN_TCL           = $(TCF_SCRIPTS)/pdn_partition.tcl
