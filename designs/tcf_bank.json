@@ -61,7 +61,8 @@
       "+test=reset_core",
       "+test=reset_ring",
       "+test=reset_both +verilator+rand+reset+2 +seed=3",
-      "+test=reset_xfer"
+      "+test=reset_xfer",
+      "+test=warpstress"
     ],
     "instance": "dut.u_bank0"
   },

@@ -481,6 +481,8 @@ The vote of a pixel accepted in cycle ``a`` reaches its bank's pins in cycle
 selects that bank's result by a tag pipeline that carries the pixel's bank,
 beam, column, frame-start flag and ranges, and the output register drives
 ``out_data`` in cycle ``a+8``. The latency is the same for every pixel.
+A result is taken only while the selected bank's ``res_valid`` is 1, and
+otherwise both returns leave with confidence 0 and status none.
 
 Cycle rules of the top
 ----------------------
@@ -585,9 +587,10 @@ and counted under ``BANK_DROPS``.
 A vote matches each return with a range above 0 against the slot nearest in
 range among those within its tolerance, the lower index winning a tie. A
 match gives status confirmed and confidence
-``min(255, max(c, slot conf) + conf_up)``. No match gives status new and
-confidence ``max(0, c - conf_down)``. A return of range 0 gives status none
-and confidence 0.
+``min(255, max(c, slot conf) + conf_up + hits)``, where ``hits`` is the hit
+count of the matched slot. No match gives status new and confidence
+``max(0, c - conf_down)``. A return of range 0 gives status none and
+confidence 0.
 
 Latency and throughput
 ======================

@@ -30,6 +30,9 @@ PHASE_LIVE = 2
 # holds one back behind the response of the one before.
 LIVE_SPACING = 100
 
+# Read requests carry this in their data field, which a read must ignore
+READ_FILL = 0xA5A5A5A5
+
 FULL_TABLES = tables.build_tables()
 
 
@@ -56,8 +59,8 @@ class Ring:
     def write(self, address, data, phase=PHASE_SETUP, issue=0):
         self.operations.append([phase, 1, address, data & 0xFFFFFFFF, issue])
 
-    def read(self, address, phase=PHASE_SETUP, issue=0):
-        self.operations.append([phase, 0, address, 0, issue])
+    def read(self, address, phase=PHASE_SETUP, issue=0, data=READ_FILL):
+        self.operations.append([phase, 0, address, data, issue])
 
     def phase(self, number):
         return [(index, op) for index, op in enumerate(self.operations)
@@ -85,7 +88,7 @@ def standard_reads(ring):
         ring.read(model.BANK_DROPS + 0x100 * bank, 1)
 
 
-def table_writes(ring, reads):
+def table_writes(ring, reads, words_of=FULL_TABLES):
     """Load the table words that the traffic reads, plus word 0 of each."""
     for table in (tables.TABLE_BEAM, tables.TABLE_AZIMUTH, tables.TABLE_ELEVATION):
         words = sorted(reads[table] | {0})
@@ -93,7 +96,7 @@ def table_writes(ring, reads):
         for index in words:
             if index != expected:
                 ring.write(model.TABLE_ADDR, table << 8 | index)
-            word = FULL_TABLES[table][index]
+            word = words_of[table][index]
             ring.write(model.TABLE_DATA_LO, word & 0xFFFFFFFF)
             ring.write(model.TABLE_DATA_HI, word >> 32)
             expected = index + 1
@@ -129,6 +132,7 @@ class Case:
         self.live = Ring()
         self.checks = Ring()
         self.slots = 2
+        self.tables = FULL_TABLES
 
     def add_prev(self, offer, range_value, conf, beam, column, last=False):
         self.prev.append((offer, dict(range=range_value, conf=conf, beam=beam,
@@ -144,7 +148,7 @@ class Case:
 def simulate(case, ring, full_tables, landing=model.LANDING_FIRST):
     top = model.Top(case.slots)
     if full_tables:
-        for table, words in FULL_TABLES.items():
+        for table, words in case.tables.items():
             top.registers.tables[table] = list(words)
     expected = [None] * len(ring.operations)
     for index, (_, write, address, data, _) in ring.phase(PHASE_SETUP):
@@ -190,7 +194,7 @@ def evaluate(case):
 
     ring = Ring()
     ring.operations += case.setup.operations
-    table_writes(ring, first["top"].warp_reads)
+    table_writes(ring, first["top"].warp_reads, case.tables)
     ring.operations += case.live.operations
     ring.operations += case.checks.operations
     standard_reads(ring)
@@ -221,7 +225,7 @@ def write_case(case, result, folder):
     for (phase, write, address, data, issue), (status, rdata) in zip(operations,
                                                                      result["ring"]):
         ring_words.append(phase << 124 | write << 120 | address << 108
-                          | (data if write else 0) << 76 | status << 74
+                          | data << 76 | status << 74
                           | (0 if write else rdata) << 42 | issue << 10)
     outputs = result["outputs"]
     columns = [fields["column"] for _, fields in case.cur]
@@ -257,7 +261,7 @@ def scene_returns(column, beam, frame=0):
 
 def warped_points(case, prev_beats, transform=None):
     """Warp every beat with the full tables and the case transform."""
-    warp = model.Warp(FULL_TABLES, transform or case.transform)
+    warp = model.Warp(case.tables, transform or case.transform)
     points = {}
     for fields in prev_beats:
         if fields["range"] == 0:
@@ -433,6 +437,21 @@ def case_sameword():
     assert sorted(sources) == [4, 6]
 
     beats = dense_prev(case, range(burst_column), 1, generator)
+
+    # Ten low-confidence splats on each of two slots of rows 20 and 21, so
+    # that both hit counts pass 8 and the vote results stay below 255. Only
+    # source column 8 reaches column 9, so its slots hold nothing else.
+    def lands_on_row_20(range_value, beam):
+        az, _, _, row = warp.point(range_value, beam, burst_column)
+        return (az >> 4, row >> 8) == (burst_column, 20)
+
+    hit_beam = next(beam for beam in range(14, 28)
+                    if lands_on_row_20(6000, beam) and lands_on_row_20(9000, beam))
+    hit_ranges = [warp.point(value, hit_beam, burst_column)[2] for value in (6000, 9000)]
+    for _ in range(10):
+        for range_value in (6000, 9000):
+            case.add_prev(0, range_value, generator.randint(1, 3), hit_beam, burst_column)
+
     for row in (4, 6):
         base = 5000 + 400 * row
         for offset in (0, 30, 900, 1800):
@@ -443,6 +462,9 @@ def case_sameword():
     case.prev[-1][1]["last"] = 1
     points = warped_points(case, beats)
     dense_cur(case, range(burst_column + 2), points, generator, fresh=0.05)
+    for _, fields in case.cur:
+        if fields["column"] == burst_column + 1 and fields["beam"] in (20, 21):
+            fields.update(range0=hit_ranges[0], conf0=5, range1=hit_ranges[1], conf1=5)
     return case
 
 
@@ -539,47 +561,52 @@ def case_ring():
     case = Case("ring")
     ring = case.setup
 
+    # Every read is made twice, so a read that writes its fill shows
+    def read(address):
+        ring.read(address)
+        ring.read(address)
+
     # Reset values
     for address in (0x000, 0x002, 0x003, 0x004, 0x005, 0x006, 0x007, 0x008, 0x009,
                     0x100, 0x101, 0x102, 0x103, 0x104, 0x105, 0x106, 0x108, 0x109,
                     0x10B):
-        ring.read(address)
+        read(address)
     for bank in range(4):
-        ring.read(model.BANK_CTRL + 0x100 * bank)
-        ring.read(model.BANK_DROPS + 0x100 * bank)
+        read(model.BANK_CTRL + 0x100 * bank)
+        read(model.BANK_DROPS + 0x100 * bank)
 
     # Unmapped words and levels
     for address in (0x00A, 0x0FF, 0x107, 0x10C, 0x1FF, 0x202, 0x5FF):
-        ring.read(address)
+        read(address)
     ring.write(0x00A, 0xFFFFFFFF)
-    ring.read(0x00A)
+    read(0x00A)
     for address in (0x600, 0xF00):
-        ring.read(address)
+        read(address)
         ring.write(address, 0x12345678)
 
     # Writable fields
     ring.write(model.TOP_CTRL, 0xFFFFFFF5)
-    ring.read(model.TOP_CTRL)
+    read(model.TOP_CTRL)
     ring.write(model.TOP_CTRL, 15)
-    ring.read(model.TOP_CTRL)
+    read(model.TOP_CTRL)
     for offset, pattern in enumerate((0xA5A51234, 0x00007FFF, 0xFFFF5A5A,
                                       0x12340001, 0x00002AAA, 0x80001555)):
         ring.write(model.WARP_YAW + offset, pattern)
-        ring.read(model.WARP_YAW + offset)
+        read(model.WARP_YAW + offset)
     for offset in range(6):
         ring.write(model.WARP_YAW + offset, 0)
     ring.write(model.XFORM_COMMIT, 1)
-    ring.read(model.XFORM_COMMIT)
+    read(model.XFORM_COMMIT)
     ring.write(model.TABLE_ADDR, 0xFFFFF2A5)
-    ring.read(model.TABLE_ADDR)
+    read(model.TABLE_ADDR)
     ring.write(model.TABLE_DATA_LO, 0xDEADBEEF)
-    ring.read(model.TABLE_DATA_LO)
+    read(model.TABLE_DATA_LO)
     for bank in range(4):
         address = model.BANK_CTRL + 0x100 * bank
         ring.write(address, 0xFFFFFFFF)
-        ring.read(address)
+        read(address)
         ring.write(address, 0x0A5C3A97 + bank)
-        ring.read(address)
+        read(address)
         ring.write(address, model.BANK_CTRL_RESET)
 
     # Table write while idle, then to table 3
@@ -587,14 +614,14 @@ def case_ring():
     ring.write(model.TABLE_ADDR, 0x105)
     ring.write(model.TABLE_DATA_LO, word & 0xFFFFFFFF)
     ring.write(model.TABLE_DATA_HI, word >> 32)
-    ring.read(model.WARP_STATUS)
-    ring.read(model.TABLE_ADDR)
+    read(model.WARP_STATUS)
+    read(model.TABLE_ADDR)
     ring.write(model.TABLE_ADDR, 0x37E)
     ring.write(model.TABLE_DATA_HI, 0)
-    ring.read(model.WARP_STATUS)
-    ring.read(model.TABLE_ADDR)
+    read(model.WARP_STATUS)
+    read(model.TABLE_ADDR)
     ring.write(model.WARP_STATUS, 1)
-    ring.read(model.WARP_STATUS)
+    read(model.WARP_STATUS)
     ring.write(model.TOP_CTRL, 14)
 
     # Minimal traffic, an empty previous frame and one pixel
@@ -614,6 +641,100 @@ def case_reset():
     return case
 
 
+def steep_elevation_table(generator):
+    """Row table of the sensor with steep slopes of either sign."""
+    words = []
+    for word in FULL_TABLES[tables.TABLE_ELEVATION]:
+        slope = generator.choice((-1, 1)) * generator.randint(0, 12000)
+        words.append(word & 0xFFFF | tables.to_u16(slope) << 16)
+    result = dict(FULL_TABLES)
+    result[tables.TABLE_ELEVATION] = words
+    return result
+
+
+def slots_at_votes(case):
+    """Live slots (range, conf, hits) of every voted pixel as the vote reads them."""
+    seen = {}
+
+    class RecordingBank(model.Bank):
+        def vote(self, column, beam, returns):
+            pixel = model.pixel_index(column, beam)
+            live = self.live(pixel, model.epoch_of(column))
+            seen[column, beam] = [slot[1:] for slot, alive in zip(self.memory[pixel], live)
+                                  if alive]
+            return super().vote(column, beam, returns)
+
+    top = model.Top(case.slots)
+    top.banks = [RecordingBank(case.slots) for _ in range(4)]
+    for table, words in case.tables.items():
+        top.registers.tables[table] = list(words)
+    for _, write, address, data, _ in case.setup.operations:
+        top.access(write, address, data)
+    top.run(case.prev, case.cur)
+    return seen
+
+
+def edge_return(slot_range, upper):
+    """Range whose tolerance window ends exactly at slot_range, else None.
+
+    With upper set the window's upper edge is placed there, else its lower one.
+    """
+    bank = model.Bank(1)
+    low, high = 1, model.RANGE_MAX
+    while low < high:
+        middle = (low + high) // 2
+        edges = bank.window(middle)
+        if (edges[1] if upper else edges[0]) >= slot_range:
+            high = middle
+        else:
+            low = middle + 1
+    edges = bank.window(low)
+    return low if (edges[1] if upper else edges[0]) == slot_range else None
+
+
+def case_warpstress():
+    case = Case("warpstress")
+    generator = random.Random(10)
+    case.tables = steep_elevation_table(generator)
+    case.transform = [-20000, 30000, -32000, 12000, 1500, -9000]
+    transform_writes(case.setup, case.transform)
+
+    # One return on every pixel, ranges mostly far and some down to 1
+    for column in range(36):
+        for beam in range(128):
+            if generator.random() < 0.7:
+                range_value = generator.randint(40000, model.RANGE_MAX)
+            else:
+                range_value = int(round(math.exp(generator.uniform(0.0, math.log(40000)))))
+            case.add_prev(0, range_value, generator.randint(0, 255), beam, column,
+                          last=(column, beam) == (35, 127))
+    for column in range(24):
+        for beam in range(128):
+            case.add_cur(0, beam, column, ((1, 0), (1, 0)), frame_start=column == beam == 0)
+
+    # Place the returns on the tolerance edges of the slots they will meet,
+    # so that a slot range one unit off changes the vote.
+    slots = slots_at_votes(case)
+    for _, fields in case.cur:
+        ranges = [slot[0] for slot in slots[fields["column"], fields["beam"]]]
+        upper = (fields["column"] + fields["beam"]) % 2 == 1
+        returns = []
+        for index in range(2):
+            found = None
+            if ranges:
+                target = ranges[index % len(ranges)]
+                side = upper if len(ranges) > 1 else index == 1
+                for choice in (side, not side):
+                    found = edge_return(target, choice)
+                    if found is not None:
+                        break
+            if found is None:
+                found = generator.randint(1, model.RANGE_MAX)
+            returns.append((found, generator.randint(0, 255)))
+        (fields["range0"], fields["conf0"]), (fields["range1"], fields["conf1"]) = returns
+    return case
+
+
 CASE_BUILDERS = {
     "workload": case_workload,
     "stalls": case_stalls,
@@ -623,6 +744,7 @@ CASE_BUILDERS = {
     "skips": case_skips,
     "ring": case_ring,
     "reset": case_reset,
+    "warpstress": case_warpstress,
 }
 
 

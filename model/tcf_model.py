@@ -4,7 +4,7 @@
 
 from collections import deque
 
-MODEL_VERSION = "1.1"
+MODEL_VERSION = "1.2"
 
 COLUMNS = 4096
 BEAMS = 128
@@ -344,8 +344,8 @@ class Bank:
             if best is None:
                 result += [max(0, conf - conf_down), 1]
             else:
-                slot_conf = slots[best[1]][2]
-                result += [min(255, max(conf, slot_conf) + conf_up), 2]
+                _, _, slot_conf, hits = slots[best[1]]
+                result += [min(255, max(conf, slot_conf) + conf_up + hits), 2]
         self.memory[pixel] = [None] * self.slots
         return tuple(result)
 

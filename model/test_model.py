@@ -83,8 +83,16 @@ class Bank(unittest.TestCase):
     def test_splat_then_vote(self):
         bank = model.Bank(2)
         bank.splat(3, 10, 5000, 100)
-        self.assertEqual(bank.vote(3, 10, ((5040, 50), (0, 0))), (116, 2, 0, 0))
+        self.assertEqual(bank.vote(3, 10, ((5040, 50), (0, 0))), (117, 2, 0, 0))
         self.assertEqual(bank.vote(3, 10, ((5040, 50), (0, 0))), (18, 1, 0, 0))
+
+    def test_hits_raise_confidence(self):
+        bank = model.Bank(2)
+        for conf in (10, 20, 30):
+            bank.splat(3, 10, 5000, conf)
+        for _ in range(20):
+            bank.splat(3, 10, 9000, 200)
+        self.assertEqual(bank.vote(3, 10, ((5010, 5), (9000, 0))), (79, 2, 255, 2))
 
     def test_beyond_every_full_slot(self):
         bank = model.Bank(2)
@@ -113,7 +121,7 @@ class Top(unittest.TestCase):
                for c in range(5) for b in range(128)]
         result = top.run([beat(5000, 10, 3, last=True)], cur)
         _, fields = result_of(result["outputs"], 3, 10)
-        self.assertEqual((fields["status0"], fields["conf0"]), (2, 116))
+        self.assertEqual((fields["status0"], fields["conf0"]), (2, 117))
 
     def test_column_zero_confirmed(self):
         top = loaded_top()

@@ -21,24 +21,25 @@ module tcf_bank_vote #(
     localparam logic [1:0] STATUS_CONFIRMED = 2'd2;
 
     // Raised slot confidence
-    // The step is added to each slot and to the return before the maximum is
-    // taken. The saturating add is monotonic, so the result is the same, and
-    // the adders run in parallel with the distance compares.
+    // Each slot's step (conf_up plus its hit count) is added to the slot and
+    // to the return before the maximum is taken. The saturating add is
+    // monotonic, so the result is the same, and the adders run in parallel
+    // with the distance compares.
+    logic [SLOTS-1:0][8:0] step;
     logic [SLOTS-1:0][7:0] raised;
 
     for (genvar s = 0; s < SLOTS; s++) begin : g_raise
-        logic [8:0] conf_sum;
+        logic [9:0] conf_sum;
 
-        assign conf_sum  = {1'b0, slot[s][11:4]} + {1'b0, conf_up};
-        assign raised[s] = conf_sum[8] ? 8'hff : conf_sum[7:0];
+        assign step[s]   = {1'b0, conf_up} + {5'd0, slot[s][3:0]};
+        assign conf_sum  = {2'b0, slot[s][11:4]} + {1'b0, step[s]};
+        assign raised[s] = (conf_sum > 10'd255) ? 8'hff : conf_sum[7:0];
     end
 
     for (genvar j = 0; j < 2; j++) begin : g_return
         logic [SLOTS-1:0]       match;
         logic [SLOTS-1:0][17:0] distance;
         logic [SLOTS-1:0]       nearest;
-        logic [8:0]             raised_sum;
-        logic [7:0]             raised_return;
         logic [7:0]             lowered_return;
         logic [SLOTS-1:0][7:0]  larger;
         logic [7:0]             chosen;
@@ -46,18 +47,20 @@ module tcf_bank_vote #(
         assign match = live & in_window[j];
 
         // Return confidence steps
-        assign raised_sum     = {1'b0, return_conf[j]} + {1'b0, conf_up};
-        assign raised_return  = raised_sum[8] ? 8'hff : raised_sum[7:0];
         assign lowered_return = (return_conf[j] > conf_down) ? return_conf[j] - conf_down : '0;
 
         // Distance and confidence per slot
         for (genvar s = 0; s < SLOTS; s++) begin : g_distance
             logic [17:0] slot_range;
+            logic [9:0]  return_sum;
+            logic [7:0]  raised_return;
 
-            assign slot_range  = slot[s][29:12];
-            assign larger[s]   = (raised[s] > raised_return) ? raised[s] : raised_return;
-            assign distance[s] = (range_value[j] >= slot_range) ? range_value[j] - slot_range
-                                                                : slot_range - range_value[j];
+            assign return_sum    = {2'b0, return_conf[j]} + {1'b0, step[s]};
+            assign raised_return = (return_sum > 10'd255) ? 8'hff : return_sum[7:0];
+            assign slot_range    = slot[s][29:12];
+            assign larger[s]     = (raised[s] > raised_return) ? raised[s] : raised_return;
+            assign distance[s]   = (range_value[j] >= slot_range) ? range_value[j] - slot_range
+                                                                  : slot_range - range_value[j];
         end
 
         // Nearest match, lowest index on a tie

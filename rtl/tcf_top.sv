@@ -318,9 +318,7 @@ module tcf_top #(
     // ------------------------------------------------------------------------
     // Banks
     // ------------------------------------------------------------------------
-    // verilator lint_off UNUSEDSIGNAL
     logic [3:0]      res_valid;
-    // verilator lint_on UNUSEDSIGNAL
     logic [3:0][7:0] res_conf0;
     logic [3:0][1:0] res_status0;
     logic [3:0][7:0] res_conf1;
@@ -441,6 +439,7 @@ module tcf_top #(
         .scan_en     (scan_en),
         .vote_valid  (vote_valid),
         .vote_pixel  (vote_pixel),
+        .res_valid   (res_valid),
         .res_conf0   (res_conf0),
         .res_status0 (res_status0),
         .res_conf1   (res_conf1),

@@ -10,6 +10,7 @@ module tcf_top_gather (
     // verilator lint_off UNUSEDSIGNAL
     input  logic [71:0]      vote_pixel,
     // verilator lint_on UNUSEDSIGNAL
+    input  logic [3:0]       res_valid,
     input  logic [3:0][7:0]  res_conf0,
     input  logic [3:0][1:0]  res_status0,
     input  logic [3:0][7:0]  res_conf1,
@@ -94,6 +95,7 @@ module tcf_top_gather (
     // Gather register
     // ------------------------------------------------------------------------
     tag_t        last_tag;
+    logic        result_valid;
     logic        gather_valid;
     logic        gather_frame_start;
     logic [11:0] gather_column;
@@ -106,7 +108,8 @@ module tcf_top_gather (
     logic [1:0] gather_status1;
     logic       gather_clk;
 
-    assign last_tag = tag[STAGES-1];
+    assign last_tag     = tag[STAGES-1];
+    assign result_valid = res_valid[last_tag.bank];
 
     always_ff @(posedge core_clk) begin
         if (reset) begin
@@ -129,10 +132,10 @@ module tcf_top_gather (
         gather_beam        <= last_tag.beam;
         gather_range1      <= last_tag.range1;
         gather_range0      <= last_tag.range0;
-        gather_conf0       <= res_conf0[last_tag.bank];
-        gather_status0     <= res_status0[last_tag.bank];
-        gather_conf1       <= res_conf1[last_tag.bank];
-        gather_status1     <= res_status1[last_tag.bank];
+        gather_conf0       <= result_valid ? res_conf0[last_tag.bank]   : 8'd0;
+        gather_status0     <= result_valid ? res_status0[last_tag.bank] : 2'd0;
+        gather_conf1       <= result_valid ? res_conf1[last_tag.bank]   : 8'd0;
+        gather_status1     <= result_valid ? res_status1[last_tag.bank] : 2'd0;
     end
 
     // ------------------------------------------------------------------------

@@ -31,9 +31,10 @@ declare -A RUNS=(
     [reset_ring]="+test=reset_ring"
     [reset_both]="+test=reset_both +seed=3"
     [reset_xfer]="+test=reset_xfer"
+    [warpstress]="+test=warpstress"
     [frame]="+test=frame +cases=$(dirname "$FRAME_DIR") +case=$(basename "$FRAME_DIR") +watchdog_cycles=2500000"
 )
-ORDER="workload stalls window sameword frames skips ring reset_core reset_ring reset_both reset_xfer"
+ORDER="workload stalls window sameword frames skips ring reset_core reset_ring reset_both reset_xfer warpstress"
 
 if [ $# -gt 0 ]; then
     ORDER="$*"
