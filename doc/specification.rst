@@ -729,9 +729,49 @@ Floorplan
 The die is a rectangle of about 2:1 with the four banks at its corners, the
 warp in the centre column at the north and the top's logic south of the
 warp, with channels of at most 10 um between partitions. Each partition core
-is (cell area + macro area) / 0.56 with an aspect of at most 1.5:1. The
-derived sizes are recorded here once the first synthesis of each level has
-been placed.
+is (cell area + macro area) / 0.56 with an aspect of at most 1.5:1.
+
+Partition sizes
+---------------
+
+The partition outlines are derived from the first placed synthesis of each
+level, as follows. Cell areas include scan flops, taps and the buffers of
+global placement.
+
+==========  ==========  ==========  ===========  ================  ======
+Partition   Cell area   Macro area  Core area    Core (w x h)      Run
+==========  ==========  ==========  ===========  ================  ======
+tcf_bank    913.6 um2   2,247.2     5,456 um2    72.7 x 75.1 um    r01
+tcf_warp    7,100.6     1,424.5     15,298       108.5 x 140.9     r02
+==========  ==========  ==========  ===========  ================  ======
+
+The bank is far smaller than the plan's 110 x 80 um because its logic
+maps to about 7,500 placed cells, not 20,000. Its core keeps the
+56% rule and is nearly square, so that two 33.6 um register files stack in
+each of its four columns.
+
+Size parameter
+--------------
+
+``SLOTS`` was chosen from the bank's first synthesis at each value, listed
+below (``make sizes``: Yosys with ABC on the RVT SS libraries, unsized).
+
+=====  ======  =====  ======  =========================================
+SLOTS  Cells   Flops  Macros  Total macros with the warp
+=====  ======  =====  ======  =========================================
+1      2,627   534    4       19
+2      4,341   598    8       35
+3      5,755   662    12      51
+=====  ======  =====  ======  =========================================
+
+The placed bank has 1.7 times its synthesized cells (run r01 against
+``make sizes``). With the warp's 54,000 placed cells (run r02) and about
+10,000 of the top's own, the design comes to about 96,000 placed cells at
+``SLOTS`` = 2 and about 106,000 at 3, both estimates. The value 3 misses
+the planned cells by 6% but the planned 35 macros by 46%, while 2 misses
+the cells by 15% and meets the macros exactly. ``SLOTS`` is therefore 2.
+The shortfall in cells is listed as an open item rather than filled with
+logic that serves no function.
 
 Scan and clock gating
 =====================
