@@ -53,27 +53,54 @@ module tcf_warp (
     // ------------------------------------------------------------------------
     // Valid chain and stage clocks
     // ------------------------------------------------------------------------
-    logic [STAGES:1] valid;
-    logic [STAGES:1] stage_clock;
-    logic [STAGES-1:0] feed;
+    // The input pins arrive late in the cycle, so they feed stage 1 registers
+    // only. Stage 1 therefore loads in every cycle without a stall.
+    logic              s1_valid;
+    logic [STAGES:2]   chain_valid;
+    logic [STAGES:1]   valid;
+    logic [STAGES:1]   stage_clock;
+    logic              offered;
+    logic              loaded;
 
-    assign feed = {valid[STAGES-1:1], prev_valid};
+    tcf_clock_gate u_gate_input (
+        .clk       (core_clk),
+        .enable    (!stall | reset),
+        .scan_en   (scan_en),
+        .gated_clk (stage_clock[1])
+    );
+
+    always_ff @(posedge stage_clock[1]) begin
+        s1_valid <= prev_valid & !reset;
+    end
 
     always_ff @(posedge core_clk) begin
         if (reset) begin
-            valid <= '0;
+            chain_valid <= '0;
         end else if (!stall) begin
-            valid <= feed[STAGES-1:0];
+            chain_valid <= valid[STAGES-1:1];
         end
     end
 
-    for (genvar k = 1; k <= STAGES; k++) begin : g_gate
+    assign valid = {chain_valid, s1_valid};
+
+    for (genvar k = 2; k <= STAGES; k++) begin : g_gate
         tcf_clock_gate u_gate (
             .clk       (core_clk),
-            .enable    (!stall & (feed[k-1] | valid[k])),
+            .enable    (!stall & (valid[k-1] | valid[k])),
             .scan_en   (scan_en),
             .gated_clk (stage_clock[k])
         );
+    end
+
+    // Busy state of the cycle before
+    always_ff @(posedge core_clk) begin
+        if (reset) begin
+            offered <= 1'b0;
+            loaded  <= 1'b0;
+        end else begin
+            offered <= prev_valid;
+            loaded  <= |valid;
+        end
     end
 
     // ------------------------------------------------------------------------
@@ -98,7 +125,7 @@ module tcf_warp (
         .cfg_addr       (cfg_addr),
         .cfg_wdata      (cfg_wdata),
         .cfg_rdata      (cfg_rdata),
-        .busy           (prev_valid | (|valid)),
+        .busy           (offered | loaded),
         .transform_open (transform_open),
         .yaw            (yaw),
         .pitch          (pitch),

@@ -185,12 +185,11 @@ module tcf_warp_config (
     // Table word write
     // ------------------------------------------------------------------------
     // The macro is written one cycle after the HI access, and the index steps
-    // at the same edge. Busy includes a beat waiting at the input, because a
-    // beat taken in the HI cycle reads the beam and azimuth macros in the
-    // write cycle.
+    // at the same edge. Busy is the warp state of the HI cycle, seen a cycle
+    // late, and counts a beat at the input because that beat reads the beam
+    // and azimuth macros in the write cycle.
     logic        high_write;
     logic        drop;
-    logic        write_pending;
     logic        high_clock;
     logic [31:0] data_high;
 
@@ -199,11 +198,9 @@ module tcf_warp_config (
 
     always_ff @(posedge core_clk) begin
         if (reset) begin
-            step          <= 1'b0;
-            write_pending <= 1'b0;
+            step <= 1'b0;
         end else begin
-            step          <= high_write;
-            write_pending <= high_write & !drop;
+            step <= high_write;
         end
     end
 
@@ -218,7 +215,7 @@ module tcf_warp_config (
         data_high <= cfg_wdata;
     end
 
-    assign table_write = write_pending ? 3'(3'b001 << table_select) : 3'b000;
+    assign table_write = (step & !drop) ? 3'(3'b001 << table_select) : 3'b000;
 
     assign table_data = {data_high, data_low};
 
@@ -230,7 +227,7 @@ module tcf_warp_config (
     always_ff @(posedge core_clk) begin
         if (reset) begin
             dropped <= 1'b0;
-        end else if (high_write & drop) begin
+        end else if (step & drop) begin
             dropped <= 1'b1;
         end else if (writing & (access_addr == ADDR_STATUS) & cfg_wdata[0]) begin
             dropped <= 1'b0;
