@@ -33,9 +33,26 @@ module tcf_bank #(
 );
 
     localparam int         MACROS     = 4 * SLOTS;
+    localparam int         SOURCES    = 5;
     localparam logic [1:0] KIND_SPLAT = 2'd0;
     localparam logic [1:0] KIND_VOTE  = 2'd1;
     localparam logic [1:0] KIND_WIPE  = 2'd3;
+
+    // Magnitude compare as a tree of greater and equal pairs, because a
+    // generic compare is mapped as a ripple of majority cells.
+    function automatic logic greater(input logic [17:0] a, input logic [17:0] b);
+        logic [31:0] above;
+        logic [31:0] equal;
+        above = {14'b0, a & ~b};
+        equal = {14'h3fff, ~(a ^ b)};
+        for (int width = 16; width >= 1; width /= 2) begin
+            for (int i = 0; i < width; i++) begin
+                above[i] = above[2*i+1] | (equal[2*i+1] & above[2*i]);
+                equal[i] = equal[2*i+1] & equal[2*i];
+            end
+        end
+        return above[0];
+    endfunction
 
     // ------------------------------------------------------------------------
     // Reset and scan
@@ -232,15 +249,18 @@ module tcf_bank #(
     // ------------------------------------------------------------------------
     // B2 operation register
     // ------------------------------------------------------------------------
-    logic             b2_clock;
-    logic             b2_epoch;
-    logic [1:0][17:0] b2_range;
-    logic [1:0][7:0]  b2_conf;
-    logic [1:0][17:0] b2_low;
-    logic [1:0][17:0] b2_high;
-    logic             b2_from_memory;
-    logic             b2_from_forward;
-    logic             b2_same_half;
+    // Sources 0 to 3 are the macro groups and source 4 is the forwarding
+    // register, which gives zero behind a wipe. b2_source is one-hot, so
+    // every select below is a flat AND-OR on register outputs.
+    logic                   b2_clock;
+    logic                   b2_epoch;
+    logic [1:0][17:0]       b2_range;
+    logic [1:0][7:0]        b2_conf;
+    logic [1:0][17:0]       b2_low;
+    logic [1:0][17:0]       b2_high;
+    logic [SOURCES-1:0]     b2_source;
+    logic                   b2_forward_written;
+    logic                   b2_forward_other;
 
     tcf_clock_gate u_gate_b2 (
         .clk       (core_clk),
@@ -267,9 +287,12 @@ module tcf_bank #(
         b2_conf            <= b1_conf;
         b2_low             <= b1_low;
         b2_high            <= b1_high;
-        b2_from_memory     <= !collision;
-        b2_from_forward    <= forward_load;
-        b2_same_half       <= (b1_half == b2_half);
+        b2_forward_written <= forward_load & (b1_half == b2_half);
+        b2_forward_other   <= forward_load & (b1_half != b2_half);
+        for (int g = 0; g < 4; g++) begin
+            b2_source[g] <= !collision & (b1_group == 2'(g));
+        end
+        b2_source[4]       <= collision;
     end
 
     // ------------------------------------------------------------------------
@@ -293,55 +316,70 @@ module tcf_bank #(
     end
 
     // ------------------------------------------------------------------------
-    // B2 half select
+    // B2 source words
     // ------------------------------------------------------------------------
-    logic [3:0]             group_select;
-    logic                   own_written;
-    logic                   own_other;
-    logic [SLOTS-1:0][31:0] own_slot;
+    logic [SOURCES-1:0][SLOTS-1:0][31:0] source_own;
+    logic [SOURCES-1:0][SLOTS-1:0][31:0] source_other;
 
-    always_comb begin
-        group_select           = '0;
-        group_select[b2_group] = b2_from_memory;
+    for (genvar s = 0; s < SLOTS; s++) begin : g_source_word
+        for (genvar g = 0; g < 4; g++) begin : g_group
+            assign source_own[g][s]   = b2_half ? read_data[4*s+g][63:32] : read_data[4*s+g][31:0];
+            assign source_other[g][s] = b2_half ? read_data[4*s+g][31:0]  : read_data[4*s+g][63:32];
+        end
+
+        assign source_own[4][s]   = ({32{b2_forward_written}} & forward_written[s])
+                                  | ({32{b2_forward_other}}   & forward_other[s]);
+        assign source_other[4][s] = ({32{b2_forward_other}}   & forward_written[s])
+                                  | ({32{b2_forward_written}} & forward_other[s]);
     end
 
-    assign own_written = b2_from_forward & b2_same_half;
-    assign own_other   = b2_from_forward & !b2_same_half;
+    // ------------------------------------------------------------------------
+    // B2 slot compares per source
+    // ------------------------------------------------------------------------
+    // The compares run on every source at once and only their results pass
+    // the source select, which keeps the select off the compare inputs.
+    logic [SOURCES-1:0][SLOTS-1:0]      source_live;
+    logic [SOURCES-1:0][SLOTS-1:0]      source_beyond;
+    logic [SOURCES-1:0][1:0][SLOTS-1:0] source_in_window;
 
-    always_comb begin
-        for (int s = 0; s < SLOTS; s++) begin
-            own_slot[s]   = ({32{own_written}} & forward_written[s])
-                          | ({32{own_other}}   & forward_other[s]);
-            other_slot[s] = ({32{own_other}}   & forward_written[s])
-                          | ({32{own_written}} & forward_other[s]);
-            for (int g = 0; g < 4; g++) begin
-                if (b2_half) begin
-                    own_slot[s]   = own_slot[s]   | ({32{group_select[g]}} & read_data[4*s+g][63:32]);
-                    other_slot[s] = other_slot[s] | ({32{group_select[g]}} & read_data[4*s+g][31:0]);
-                end else begin
-                    own_slot[s]   = own_slot[s]   | ({32{group_select[g]}} & read_data[4*s+g][31:0]);
-                    other_slot[s] = other_slot[s] | ({32{group_select[g]}} & read_data[4*s+g][63:32]);
-                end
-            end
+    for (genvar k = 0; k < SOURCES; k++) begin : g_compare
+        for (genvar s = 0; s < SLOTS; s++) begin : g_slot
+            logic [17:0] slot_range;
+
+            assign slot_range        = source_own[k][s][29:12];
+            assign source_live[k][s] = source_own[k][s][31] & (source_own[k][s][30] == b2_epoch);
+
+            assign source_beyond[k][s]       = greater(slot_range, b2_high[0]);
+            assign source_in_window[k][0][s] = !greater(b2_low[0], slot_range) & !source_beyond[k][s];
+            assign source_in_window[k][1][s] = !greater(b2_low[1], slot_range)
+                                             & !greater(slot_range, b2_high[1]);
         end
     end
 
     // ------------------------------------------------------------------------
-    // B2 slot compares
+    // B2 source select
     // ------------------------------------------------------------------------
-    logic [SLOTS-1:0]      live;
-    logic [SLOTS-1:0]      beyond;
-    logic [1:0][SLOTS-1:0] in_window;
+    logic [SLOTS-1:0][31:0] own_slot;
+    logic [SLOTS-1:0]       live;
+    logic [SLOTS-1:0]       beyond;
+    logic [1:0][SLOTS-1:0]  in_window;
 
-    for (genvar s = 0; s < SLOTS; s++) begin : g_compare
-        logic [17:0] slot_range;
-
-        assign slot_range = own_slot[s][29:12];
-        assign live[s]    = own_slot[s][31] & (own_slot[s][30] == b2_epoch);
-        assign beyond[s]  = slot_range > b2_high[0];
-
-        assign in_window[0][s] = (slot_range >= b2_low[0]) & !beyond[s];
-        assign in_window[1][s] = (slot_range >= b2_low[1]) & (slot_range <= b2_high[1]);
+    always_comb begin
+        own_slot   = '0;
+        other_slot = '0;
+        live       = '0;
+        beyond     = '0;
+        in_window  = '0;
+        for (int k = 0; k < SOURCES; k++) begin
+            for (int s = 0; s < SLOTS; s++) begin
+                own_slot[s]   = own_slot[s]   | ({32{b2_source[k]}} & source_own[k][s]);
+                other_slot[s] = other_slot[s] | ({32{b2_source[k]}} & source_other[k][s]);
+            end
+            live         = live         | ({SLOTS{b2_source[k]}} & source_live[k]);
+            beyond       = beyond       | ({SLOTS{b2_source[k]}} & source_beyond[k]);
+            in_window[0] = in_window[0] | ({SLOTS{b2_source[k]}} & source_in_window[k][0]);
+            in_window[1] = in_window[1] | ({SLOTS{b2_source[k]}} & source_in_window[k][1]);
+        end
     end
 
     // ------------------------------------------------------------------------
@@ -355,7 +393,7 @@ module tcf_bank #(
         .apply       (b2_kind == KIND_SPLAT),
         .slot        (own_slot),
         .live        (live),
-        .in_window      (in_window[0]),
+        .in_window   (in_window[0]),
         .beyond      (beyond),
         .epoch       (b2_epoch),
         .range_value (b2_range[0]),
@@ -375,15 +413,15 @@ module tcf_bank #(
     tcf_bank_vote #(
         .SLOTS (SLOTS)
     ) u_vote (
-        .slot            (own_slot),
-        .live            (live),
-        .in_window          (in_window),
-        .range_value     (b2_range),
-        .return_conf     (b2_conf),
-        .conf_up         (conf_up),
-        .conf_down       (conf_down),
-        .confidence      (vote_confidence),
-        .status          (vote_status)
+        .slot        (own_slot),
+        .live        (live),
+        .in_window   (in_window),
+        .range_value (b2_range),
+        .return_conf (b2_conf),
+        .conf_up     (conf_up),
+        .conf_down   (conf_down),
+        .confidence  (vote_confidence),
+        .status      (vote_status)
     );
 
     // ------------------------------------------------------------------------

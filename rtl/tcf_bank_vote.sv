@@ -20,11 +20,59 @@ module tcf_bank_vote #(
     localparam logic [1:0] STATUS_NEW       = 2'd1;
     localparam logic [1:0] STATUS_CONFIRMED = 2'd2;
 
+    // ------------------------------------------------------------------------
+    // Carry trees
+    // ------------------------------------------------------------------------
+    // Compares and signs are written as generate and propagate trees, because
+    // a generic compare is mapped as a ripple of majority cells. Unused upper
+    // positions must propagate.
+    function automatic logic carry_out(input logic [31:0] carry_generate,
+                                       input logic [31:0] carry_propagate);
+        logic [31:0] term_generate;
+        logic [31:0] term_propagate;
+        term_generate  = carry_generate;
+        term_propagate = carry_propagate;
+        for (int width = 16; width >= 1; width /= 2) begin
+            for (int i = 0; i < width; i++) begin
+                term_generate[i]  = term_generate[2*i+1] | (term_propagate[2*i+1] & term_generate[2*i]);
+                term_propagate[i] = term_propagate[2*i+1] & term_propagate[2*i];
+            end
+        end
+        return term_generate[0];
+    endfunction
+
+    function automatic logic range_greater(input logic [17:0] a, input logic [17:0] b);
+        return carry_out({14'b0, a & ~b}, {14'h3fff, ~(a ^ b)});
+    endfunction
+
+    function automatic logic conf_greater(input logic [7:0] a, input logic [7:0] b);
+        return carry_out({24'b0, a & ~b}, {24'hffffff, ~(a ^ b)});
+    endfunction
+
+    // Sign of a + b - 2r - 1 + plus_one in 20 bits, from one carry-save row
+    function automatic logic sum_negative(input logic [17:0] a, input logic [17:0] b,
+                                          input logic [17:0] r, input logic plus_one);
+        logic [19:0] x;
+        logic [19:0] y;
+        logic [19:0] z;
+        logic [19:0] sum;
+        logic [19:0] carry;
+        x     = {2'b0, a};
+        y     = {2'b0, b};
+        z     = ~{1'b0, r, 1'b0};
+        sum   = x ^ y ^ z;
+        carry = {(x[18:0] & y[18:0]) | (x[18:0] & z[18:0]) | (y[18:0] & z[18:0]), plus_one};
+        return sum[19] ^ carry[19]
+             ^ carry_out({13'b0, sum[18:0] & carry[18:0]}, {13'h1fff, sum[18:0] ^ carry[18:0]});
+    endfunction
+
+    // ------------------------------------------------------------------------
     // Raised slot confidence
+    // ------------------------------------------------------------------------
     // Each slot's step (conf_up plus its hit count) is added to the slot and
-    // to the return before the maximum is taken. The saturating add is
-    // monotonic, so the result is the same, and the adders run in parallel
-    // with the distance compares.
+    // to the return in parallel, and the larger sum is picked by comparing
+    // the two confidences. The saturating add is monotonic, so this equals
+    // the step added to the maximum.
     logic [SLOTS-1:0][8:0] step;
     logic [SLOTS-1:0][7:0] raised;
 
@@ -37,30 +85,46 @@ module tcf_bank_vote #(
     end
 
     for (genvar j = 0; j < 2; j++) begin : g_return
-        logic [SLOTS-1:0]       match;
-        logic [SLOTS-1:0][17:0] distance;
-        logic [SLOTS-1:0]       nearest;
-        logic [7:0]             lowered_return;
-        logic [SLOTS-1:0][7:0]  larger;
-        logic [7:0]             chosen;
+        logic [SLOTS-1:0]            match;
+        logic [SLOTS-1:0]            at_or_above;
+        logic [SLOTS-1:0][SLOTS-1:0] not_farther;
+        logic [SLOTS-1:0]            nearest;
+        logic [7:0]                  lowered_return;
+        logic [SLOTS-1:0][7:0]       larger;
+        logic [7:0]                  chosen;
 
         assign match = live & in_window[j];
 
         // Return confidence steps
         assign lowered_return = (return_conf[j] > conf_down) ? return_conf[j] - conf_down : '0;
 
-        // Distance and confidence per slot
-        for (genvar s = 0; s < SLOTS; s++) begin : g_distance
-            logic [17:0] slot_range;
-            logic [9:0]  return_sum;
-            logic [7:0]  raised_return;
+        // Confidence per slot
+        for (genvar s = 0; s < SLOTS; s++) begin : g_confidence
+            logic [9:0] return_sum;
+            logic [7:0] raised_return;
 
-            assign return_sum    = {2'b0, return_conf[j]} + {1'b0, step[s]};
-            assign raised_return = (return_sum > 10'd255) ? 8'hff : return_sum[7:0];
-            assign slot_range    = slot[s][29:12];
-            assign larger[s]     = (raised[s] > raised_return) ? raised[s] : raised_return;
-            assign distance[s]   = (range_value[j] >= slot_range) ? range_value[j] - slot_range
-                                                                  : slot_range - range_value[j];
+            assign return_sum     = {2'b0, return_conf[j]} + {1'b0, step[s]};
+            assign raised_return  = (return_sum > 10'd255) ? 8'hff : return_sum[7:0];
+            assign larger[s]      = conf_greater(slot[s][11:4], return_conf[j]) ? raised[s] : raised_return;
+            assign at_or_above[s] = !range_greater(range_value[j], slot[s][29:12]);
+        end
+
+        // Distance order of slot pairs
+        // With r the return's range, |r - a| <= |r - b| follows from the
+        // sides of r that a and b lie on: a <= b or a >= b on one side,
+        // a + b against 2r across it.
+        always_comb begin
+            not_farther = '0;
+            for (int t = 0; t < SLOTS; t++) begin
+                for (int s = t + 1; s < SLOTS; s++) begin
+                    case ({at_or_above[t], at_or_above[s]})
+                        2'b11:   not_farther[t][s] = !range_greater(slot[t][29:12], slot[s][29:12]);
+                        2'b10:   not_farther[t][s] = sum_negative(slot[t][29:12], slot[s][29:12], range_value[j], 1'b0);
+                        2'b01:   not_farther[t][s] = !sum_negative(slot[t][29:12], slot[s][29:12], range_value[j], 1'b1);
+                        default: not_farther[t][s] = !range_greater(slot[s][29:12], slot[t][29:12]);
+                    endcase
+                end
+            end
         end
 
         // Nearest match, lowest index on a tie
@@ -68,10 +132,10 @@ module tcf_bank_vote #(
             for (int s = 0; s < SLOTS; s++) begin
                 nearest[s] = match[s];
                 for (int t = 0; t < SLOTS; t++) begin
-                    if (t < s && match[t] && distance[t] <= distance[s]) begin
+                    if (t < s && match[t] && not_farther[t][s]) begin
                         nearest[s] = 1'b0;
                     end
-                    if (t > s && match[t] && distance[t] < distance[s]) begin
+                    if (t > s && match[t] && !not_farther[s][t]) begin
                         nearest[s] = 1'b0;
                     end
                 end
