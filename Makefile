@@ -66,9 +66,11 @@ signoff-quick:
 	  signoff run signoff/$$level.toml --only lock,design,bench,mutants || exit 1; \
 	done
 
+# The bank is judged placed. The warp and the top are judged as netlists
+# where they have not been placed, as in CI.
 signoff-early: early-inputs
-	signoff run signoff/tcf_bank.toml --early build/tcf_bank/placed.odb
-	signoff run signoff/tcf_warp.toml --early build/tcf_warp/placed.odb
-	signoff run signoff/tcf_top.toml --early $$(cat build/tcf_top/early_input)
+	status=0; for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml --early $$(cat build/$$level/early_input) || status=1; \
+	done; exit $$status
 
 ci: model-test signoff-quick bank-place signoff-early check-floorplan

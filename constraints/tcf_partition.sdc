@@ -36,7 +36,11 @@ foreach memory $memory_cells {
 # Port environment
 # ==============================================================================
 
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# Abstracts are written without the driver, because write_timing_model
+# would add its delay to every arc of the view.
+if { ![info exists ::abstract_view] } {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 
 # ==============================================================================

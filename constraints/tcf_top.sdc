@@ -86,10 +86,18 @@ set_output_delay {*}$ring_outside -min 0    $ring_outputs
 # Scan ports
 # ==============================================================================
 
-set_input_delay  {*}$core_outside -max 4000 [concat $core_scan_in [get_ports scan_en]]
-set_input_delay  {*}$core_outside -min 0    [concat $core_scan_in [get_ports scan_en]]
-set_output_delay {*}$core_outside -max 4000 $core_scan_out
-set_output_delay {*}$core_outside -min 0    $core_scan_out
+# In function mode the chains still reach the scan inputs of the flops, so
+# the core_clk scan ports get half a period there.
+if { $scan_mode } {
+  set scan_budget 4000
+} else {
+  set scan_budget [expr {0.5 * $core_period}]
+}
+
+set_input_delay  {*}$core_outside -max $scan_budget [concat $core_scan_in [get_ports scan_en]]
+set_input_delay  {*}$core_outside -min 0            [concat $core_scan_in [get_ports scan_en]]
+set_output_delay {*}$core_outside -max $scan_budget $core_scan_out
+set_output_delay {*}$core_outside -min 0            $core_scan_out
 set_input_delay  {*}$ring_outside -max 4000 $ring_scan_in
 set_input_delay  {*}$ring_outside -min 0    $ring_scan_in
 set_output_delay {*}$ring_outside -max 4000 $ring_scan_out

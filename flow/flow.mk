@@ -9,6 +9,7 @@ FLOW_BUILD := $(TCF_ROOT)/build/flow
 NUM_CORES  ?= 8
 
 FLOW_LEVELS := bank warp top
+PARTITIONS  := bank warp
 
 # The platform config sets DONT_USE_CELLS itself, so only the command line wins.
 # DFFHQx4 has no scan twin.
@@ -28,15 +29,23 @@ floorplan_check = cd $(TCF_ROOT) && openroad -python -exit scripts/check_floorpl
                     --config flow/common.mk --config flow/tcf_$(1)/config.mk
 
 .PHONY: $(foreach level,$(FLOW_LEVELS),$(addprefix $(level)-,synth floorplan place place-check \
-          floorplan-check cts route final clean)) \
-        floorplan-check floorplan-check-bad
+          floorplan-check cts route final clean signoff-files netlist)) \
+        $(PARTITIONS:%=%-views) partition-views floorplan-check floorplan-check-bad early-inputs
 
 # ==============================================================================
 # Stages of every level
 # ==============================================================================
 
-$(FLOW_LEVELS:%=%-synth): %-synth:
+# The yosys netlist alone needs no views of the blocks below
+$(FLOW_LEVELS:%=%-netlist): %-netlist:
+	$(call orfs,$*) $(call results,$*)/1_2_yosys.v
+	python3 $(FLOW_DIR)/scripts/strip_parameters.py $(call results,$*)/1_2_yosys.v
+
+$(FLOW_LEVELS:%=%-synth): %-synth: %-netlist
 	$(call orfs,$*) synth
+
+# The top reads the partitions as abstracts of their placed databases
+top-synth: partition-views
 
 $(FLOW_LEVELS:%=%-floorplan): %-floorplan: %-synth
 	$(call orfs,$*) floorplan
@@ -74,6 +83,57 @@ $(FLOW_LEVELS:%=%-floorplan-check): %-floorplan-check:
 	$(call floorplan_check,$*) --odb $(call results,$*)/3_3_place_gp.odb
 
 floorplan-check: bank-floorplan-check
+
+# ==============================================================================
+# Partition views for the top
+# ==============================================================================
+
+VIEW_CORNERS := slow typical fast
+
+partition-views: $(PARTITIONS:%=%-views)
+
+$(PARTITIONS:%=%-views): %-views:
+	mkdir -p $(TCF_ROOT)/build/tcf_$*/views
+	for corner in $(VIEW_CORNERS); do \
+	  $(call orfs,$*) run RUN_SCRIPT=$(FLOW_DIR)/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_$$corner \
+	    TCF_VIEW_CORNER=$$corner TCF_VIEW_SOURCE=3_3_place_gp.odb TCF_VIEW_SDC=constraints/tcf_$*.func.sdc \
+	    TCF_VIEW_DIR=$(TCF_ROOT)/build/tcf_$*/views || exit 1; \
+	done
+
+# ==============================================================================
+# Files for sign-off
+# ==============================================================================
+
+SIGNOFF_BUILD := $(TCF_ROOT)/build
+
+# Newest first, so a stage left over from an earlier run never wins
+STAGE_ODBS := 6_final.odb 5_route.odb 4_cts.odb 3_place.odb 3_3_place_gp.odb 2_floorplan.odb 1_synth.odb
+
+# synth.v is the yosys netlist, before the flow swaps in scan flops
+$(FLOW_LEVELS:%=%-signoff-files): %-signoff-files:
+	mkdir -p $(SIGNOFF_BUILD)/tcf_$*
+	cp $(call results,$*)/1_2_yosys.v $(SIGNOFF_BUILD)/tcf_$*/synth.v
+	cd $(call results,$*) && latest=$$(ls -t $(STAGE_ODBS) 2>/dev/null | head -1); \
+	  if [ -n "$$latest" ]; then cp $$latest $(SIGNOFF_BUILD)/tcf_$*/final.odb; fi
+	if [ -f $(call results,$*)/3_3_place_gp.odb ]; then \
+	  cp $(call results,$*)/3_3_place_gp.odb $(SIGNOFF_BUILD)/tcf_$*/placed.odb; fi
+
+# CI places only the bank. The warp and the top then go to sign-off as
+# netlists, because a warp placement takes about 8 minutes and its synthesis 3.
+early-inputs:
+	test -f $(call results,bank)/3_3_place_gp.odb
+	$(MAKE) --no-print-directory -f $(FLOW_DIR)/flow.mk bank-signoff-files
+	echo build/tcf_bank/placed.odb > $(SIGNOFF_BUILD)/tcf_bank/early_input
+	for level in warp top; do \
+	  placed=$(FLOW_BUILD)/tcf_$$level/results/asap7/tcf_$$level/base/3_3_place_gp.odb; \
+	  if [ ! -f $$placed ]; then \
+	    $(MAKE) --no-print-directory -f $(FLOW_DIR)/flow.mk $$level-netlist || exit 1; \
+	  fi; \
+	  $(MAKE) --no-print-directory -f $(FLOW_DIR)/flow.mk $$level-signoff-files || exit 1; \
+	  if [ -f $$placed ]; then input=placed.odb; else input=synth.v; fi; \
+	  echo build/tcf_$$level/$$input > $(SIGNOFF_BUILD)/tcf_$$level/early_input; \
+	done
+	head $(SIGNOFF_BUILD)/tcf_*/early_input
 
 # ==============================================================================
 # Planted faults

@@ -451,14 +451,17 @@ module tcf_top #(
     // ------------------------------------------------------------------------
     // Scan chains
     // ------------------------------------------------------------------------
-    // Chains 0 to 3 pass u_bank0, u_bank1 and u_warp, chains 4 to 7 pass
+    // Chains 0 to 3 pass u_bank0, u_bank1 and u_warp, chains 4 to 6 pass
     // u_bank2 and u_bank3. The top's own flops are stitched in at the head of
-    // each chain after synthesis.
+    // each chain after synthesis, the ring_clk flops alone on chain 7.
     assign bank_scan_in[0] = scan_in[3:0];
     assign bank_scan_in[1] = bank_scan_out[0];
     assign warp_scan_in    = bank_scan_out[1];
-    assign bank_scan_in[2] = scan_in[7:4];
-    assign bank_scan_in[3] = bank_scan_out[2];
-    assign scan_out        = {bank_scan_out[3], warp_scan_out};
+    assign scan_out[3:0]   = warp_scan_out;
+
+    assign bank_scan_in[2]    = {bank_scan_out[3][2], scan_in[6:4]};
+    assign bank_scan_in[3]    = bank_scan_out[2];
+    assign scan_out[6:4]      = {bank_scan_out[3][3], bank_scan_out[3][1:0]};
+    assign scan_out[7]        = scan_in[7];
 
 endmodule

@@ -43,3 +43,20 @@ model = ["tb/models/fakeram_256x64.sv"]
 [[macro]]
 name  = "fakeram7_128x64"
 model = ["tb/models/fakeram7_128x64.sv"]
+
+# Partition ports, registered at both ends, 70% of the period outside
+[[timing.port]]
+name      = "*"
+modes     = ["func"]
+input_ns  = [0.0, 0.875]
+output_ns = [0.0, 0.875]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 5.0
+
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 7.0]
+output_ns = [0.0, 7.0]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 5.0

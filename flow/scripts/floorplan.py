@@ -28,7 +28,16 @@ MACRO_HALO_UM = 1.0
 INTERFACE_ORDER = {
     "bank": ["cfg", "op", "core", "res", "rst", "scan"],
     "warp": ["prev", "cfg", "core", "rst", "scan", "xform", "pt"],
+    "top":  ["scan", "core", "ring"],
 }
+
+# Top channels and the stretch of edge beside them that stream pins may use
+TOP_CHANNEL_UM   = 10.0
+TOP_PIN_REACH_UM = 4.0
+
+# place_macro moves each partition by a few nanometres to put its pins on
+# the routing tracks, so the rows between banks are kept that much narrower.
+TOP_SNAP_UM = 0.1
 
 # Warp tables are told apart by how many registers lie between prev_data and
 # their address pins. prev_valid is left out because it also reaches the
@@ -80,6 +89,10 @@ class Floorplan:
         self.emit(f"place_macro -macro_name {{{inst.getName()}}} "
                   f"-location {{{self.um(x):.3f} {self.um(y):.3f}}} -orientation {orient}")
         return x, y
+
+    @staticmethod
+    def snap_down(value, pitch, origin):
+        return origin + (value - origin) // pitch * pitch
 
     def blockage(self, x0, y0, x1, y1, density):
         x0, x1 = max(x0, self.core.xMin()), min(x1, self.core.xMax())
@@ -224,6 +237,55 @@ class Floorplan:
         self.pin_strip(row, "MY", x, y)
         self.south_low = x + width + int(PIN_STRIP_UM * self.dbu)
 
+    def top_macros(self):
+        macros = self.macros()
+        banks = [inst for inst in macros if inst.getMaster().getName() == "tcf_bank"]
+        warps = [inst for inst in macros if inst.getMaster().getName() == "tcf_warp"]
+        if len(banks) != 4 or len(warps) != 1:
+            sys.exit(f"floorplan: expected four tcf_bank and one tcf_warp, found "
+                     f"{[inst.getMaster().getName() for inst in macros]}")
+        core = self.core
+        bank_width  = banks[0].getMaster().getWidth()
+        bank_height = banks[0].getMaster().getHeight()
+        warp = warps[0]
+        warp_width  = warp.getMaster().getWidth()
+        warp_height = warp.getMaster().getHeight()
+
+        # Channels are rounded down to the site grid, so never above the limit
+        channel_x = (core.dx() - 2 * bank_width - warp_width) // 2
+        channel_x -= channel_x % self.site_w
+        limit = int(TOP_CHANNEL_UM * self.dbu)
+        snap_allowance = int(TOP_SNAP_UM * self.dbu)
+        channel_y = min(core.dy() - 2 * bank_height, limit - snap_allowance)
+        channel_y -= channel_y % self.row_h
+        if channel_x > limit or channel_x < 0 or channel_y < 0:
+            sys.exit(f"floorplan: channels of {self.um(channel_x):.2f} and {self.um(channel_y):.2f} um")
+
+        # The bank's pins are on its east edge. Banks 0 and 2 take the west
+        # corners, so the current-scan bus runs between them, and banks 1 and
+        # 3 the east corners beside the output bus. Mirrors face every bank's
+        # pins to the centre column.
+        west  = core.xMin()
+        east  = self.snap_down(core.xMax() - bank_width, self.site_w, core.xMin())
+        north = self.snap_down(core.yMax() - bank_height, self.row_h, core.yMin())
+        south = north - channel_y - bank_height
+        south = self.snap_down(south, self.row_h, core.yMin())
+        corners = [(west, north, "R0"), (east, north, "MY"), (west, south, "MX"), (east, south, "R180")]
+        self.bank_boxes = []
+        for inst, (x, y, orient) in zip(banks, corners):
+            self.emit(f"place_macro -macro_name {{{inst.getName()}}} "
+                      f"-location {{{self.um(x):.3f} {self.um(y):.3f}}} -orientation {orient}")
+            self.bank_boxes.append((x, y, x + bank_width, y + bank_height))
+
+        # Warp at the north of the centre column, under the prev_* pins
+        warp_x = self.snap_down(west + bank_width + channel_x, self.site_w, core.xMin())
+        warp_y = self.snap_down(core.yMax() - warp_height, self.row_h, core.yMin())
+        self.emit(f"place_macro -macro_name {{{warp.getName()}}} "
+                  f"-location {{{self.um(warp_x):.3f} {self.um(warp_y):.3f}}} -orientation R0")
+        self.warp_box = (warp_x, warp_y, warp_x + warp_width, warp_y + warp_height)
+        print(f"floorplan: channels {self.um(channel_x):.2f} um beside the warp, "
+              f"{self.um(channel_y):.2f} um between bank rows")
+
     # ==========================================================================
     # Pins
     # ==========================================================================
@@ -286,6 +348,21 @@ class Floorplan:
         self.place_pins_on_edge(north, "north", "M5", self.north_low, self.north_high)
         self.place_pins_on_edge(south, "south", "M5", self.south_low, self.core.xMax())
 
+    # Streams enter and leave through the channels between the bank rows
+    def top_pins(self):
+        ports = self.signal_ports()
+        def group(prefixes):
+            chosen = [term for term in ports if term.getName().split("_")[0] in prefixes]
+            return sorted(chosen, key=lambda term: bus_key(term.getName()))
+        gap_low  = min(box[3] for box in self.bank_boxes)
+        gap_high = max(box[1] for box in self.bank_boxes)
+        reach = int(TOP_PIN_REACH_UM * self.dbu)
+        self.place_pins_on_edge(group({"cur"}), "west", "M4", gap_low - reach, gap_high + reach)
+        self.place_pins_on_edge(group({"out"}), "east", "M4", gap_low - reach, gap_high + reach)
+        self.place_pins_on_edge(group({"prev"}), "north", "M5", self.warp_box[0], self.warp_box[2])
+        south = self.order_ports(group({"ring", "core", "scan"}), INTERFACE_ORDER["top"])
+        self.place_pins_on_edge(south, "south", "M5", self.warp_box[0], self.warp_box[2])
+
 
 # ==============================================================================
 # Main
@@ -294,7 +371,7 @@ class Floorplan:
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--odb", required=True)
-    parser.add_argument("--style", required=True, choices=["bank", "warp"])
+    parser.add_argument("--style", required=True, choices=["bank", "warp", "top"])
     parser.add_argument("--macros", required=True)
     parser.add_argument("--pins", required=True)
     parser.add_argument("--blockages", required=True)

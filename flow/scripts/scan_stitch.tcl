@@ -211,6 +211,17 @@ foreach domain $domains {
       set source [odb::dbNet_create $scan_block $port_in]
       $port_term connect $source
     }
+
+    # At the top each chain goes on into the partitions' chains, so
+    # whatever scan_in drove (a port buffer or a partition pin) now hangs
+    # on the end of the top's flops.
+    set onward {}
+    foreach iterm [$source getITerms] {
+      if { [$iterm isInputSignal] } {
+        lappend onward $iterm
+        $iterm disconnect
+      }
+    }
     foreach inst $members {
       set scan_input [$inst findITerm SI]
       if { [$scan_input getNet] != "NULL" } {
@@ -219,7 +230,13 @@ foreach domain $domains {
       $scan_input connect $source
       set source [output_net $inst]
     }
-    drive_scan_out $port_out $source
+    if { [llength $onward] > 0 } {
+      foreach iterm $onward {
+        $iterm connect $source
+      }
+    } else {
+      drive_scan_out $port_out $source
+    }
 
     lappend chain_report [format "%-14s %-10s %6d" $port_in $domain [llength $members]]
     incr chain_index

@@ -41,3 +41,8 @@ if { [llength $unswapped] > 0 } {
   utl::error FLW 901 "Flops without a scan twin: [join $unswapped {, }]"
 }
 puts "scan_swap: $swapped flops replaced by SDFH"
+
+# The swap destroys the flops that the constraints hold, so the constraints
+# are read again onto the scan flops, which keep the same names.
+sta::clear_sta
+read_sdc $::env(RESULTS_DIR)/1_synth.sdc

@@ -22,24 +22,28 @@ export SDC_FILE      = $(TCF_ROOT)/constraints/tcf_top.func.sdc
 export TCF_SDC_FILES = $(TCF_ROOT)/constraints/tcf_top.func.sdc \
                        $(TCF_ROOT)/constraints/tcf_top.shift.sdc
 
-# Abstracts of the hardened partitions
-TCF_BLOCKS = $(TCF_ROOT)/build/flow/tcf_bank/results/asap7/tcf_bank/base \
-             $(TCF_ROOT)/build/flow/tcf_warp/results/asap7/tcf_warp/base
+# Abstracts of the placed partitions, absent in CI
+TCF_VIEWS = $(foreach block,tcf_bank tcf_warp,$(TCF_ROOT)/build/$(block)/views)
 
 TCF_MEMORIES = fakeregfile_128x64 fakeram_256x64 fakeram7_128x64
 
-export ADDITIONAL_LEFS = $(foreach block,$(TCF_BLOCKS),$(wildcard $(block)/*.lef)) \
+export ADDITIONAL_LEFS = $(wildcard $(TCF_VIEWS:%=%/*.lef)) \
                          $(foreach memory,$(TCF_MEMORIES),$(TCF_PLATFORM)/lef/$(memory).lef)
-export ADDITIONAL_LIBS = $(foreach block,$(TCF_BLOCKS),$(wildcard $(block)/*.lib)) \
-                         $(foreach memory,$(TCF_MEMORIES),$(TCF_PLATFORM)/lib/NLDM/$(memory).lib)
+export ADDITIONAL_LIBS = $(foreach memory,$(TCF_MEMORIES),$(TCF_PLATFORM)/lib/NLDM/$(memory).lib)
+
+export SLOW_LIB_FILES    = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(wildcard $(TCF_VIEWS:%=%/*_slow.lib))
+export FAST_LIB_FILES    = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(wildcard $(TCF_VIEWS:%=%/*_fast.lib))
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(wildcard $(TCF_VIEWS:%=%/*_typical.lib))
 
 # ==============================================================================
 # Floorplan
 # ==============================================================================
 
-# Die of about 320 x 170 um with the banks at the corners
-export CORE_ASPECT_RATIO = 0.53
-export TCF_FLOORPLAN     = top
+# Die from the partition outlines, channels at most 10 um
+export TCF_FLOORPLAN   = top
+export TCF_CHANNEL     = 9.8
+export TCF_EDGE_MARGIN = 5.0
+export PDN_TCL         = $(TCF_SCRIPTS)/pdn_top.tcl
 
 # ==============================================================================
 # Routing

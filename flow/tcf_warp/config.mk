@@ -29,8 +29,9 @@ export ADDITIONAL_LIBS = $(TCF_PLATFORM)/lib/NLDM/fakeram_256x64.lib \
 # Floorplan
 # ==============================================================================
 
-# Points run north to south, so the core stands taller than wide
-export CORE_ASPECT_RATIO = 1.3
+# The warp lies across the top's centre column with the tables and the
+# prev_* pins along its north edge, about 141 x 108.5 um.
+export CORE_ASPECT_RATIO = 0.77
 export TCF_FLOORPLAN     = warp
 export PDN_TCL           = $(TCF_SCRIPTS)/pdn_partition.tcl
 
