@@ -11,4 +11,6 @@ Run    Level       Stage reached       WNS      TNS        Hold    Overflow  DRC
 =====  ==========  ==================  =======  =========  ======  ========  =====  ================
 r01    tcf_bank    global placement    -29.7    -1,072.9   -9.0    --        --     913.6 + 2,247.2
 r02    tcf_warp    global placement    -181.4   -463.1     -21.6   --        --     7,100.6 + 1,424.5
+r03    tcf_bank    global placement    +16.4    0.0        -11.1   --        --     947.2 + 2,247.2
+r04    tcf_top     global placement    -2876.2  -19,096.9  -0.4    0.0985    --     2,097.5 + 39,071.2
 =====  ==========  ==================  =======  =========  ======  ========  =====  ================
