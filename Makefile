@@ -52,6 +52,7 @@ sizes:
 # ============================================================================
 
 include flow/flow.mk
+include scripts/xcheck.mk
 
 place: bank-place warp-place top-place
 

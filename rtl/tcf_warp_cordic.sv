@@ -11,10 +11,28 @@ module tcf_warp_cordic (
     output logic [15:0]        angle_out
 );
 
-    localparam logic [15:0] ATAN [16] = '{
-        16'd8192, 16'd4836, 16'd2555, 16'd1297, 16'd651, 16'd326, 16'd163, 16'd81,
-        16'd41,   16'd20,   16'd10,   16'd5,    16'd3,   16'd1,   16'd1,   16'd0
-    };
+    // Arctangent table as a function, because Icarus rejects array
+    // parameters
+    function automatic logic [15:0] atan_step(input int i);
+        case (i)
+            0:       atan_step = 16'd8192;
+            1:       atan_step = 16'd4836;
+            2:       atan_step = 16'd2555;
+            3:       atan_step = 16'd1297;
+            4:       atan_step = 16'd651;
+            5:       atan_step = 16'd326;
+            6:       atan_step = 16'd163;
+            7:       atan_step = 16'd81;
+            8:       atan_step = 16'd41;
+            9:       atan_step = 16'd20;
+            10:      atan_step = 16'd10;
+            11:      atan_step = 16'd5;
+            12:      atan_step = 16'd3;
+            13:      atan_step = 16'd1;
+            14:      atan_step = 16'd1;
+            default: atan_step = 16'd0;
+        endcase
+    endfunction
 
     logic signed [23:0] x_stage [9];
     logic signed [23:0] y_stage [8];
@@ -27,6 +45,9 @@ module tcf_warp_cordic (
     for (genvar k = 0; k < 8; k++) begin : g_stage
         localparam int FIRST  = 2 * k;
         localparam int SECOND = 2 * k + 1;
+
+        localparam logic [15:0] ATAN_FIRST  = atan_step(FIRST);
+        localparam logic [15:0] ATAN_SECOND = atan_step(SECOND);
 
         logic               first_up;
         logic               second_up;
@@ -42,15 +63,15 @@ module tcf_warp_cordic (
                                     : x_stage[k] - (y_stage[k] >>> FIRST);
         assign y_mid     = first_up ? y_stage[k] - (x_stage[k] >>> FIRST)
                                     : y_stage[k] + (x_stage[k] >>> FIRST);
-        assign angle_mid = first_up ? angle_stage[k] + ATAN[FIRST]
-                                    : angle_stage[k] - ATAN[FIRST];
+        assign angle_mid = first_up ? angle_stage[k] + ATAN_FIRST
+                                    : angle_stage[k] - ATAN_FIRST;
 
         // Iteration 2k+1
         assign second_up  = !y_mid[23];
         assign x_next     = second_up ? x_mid + (y_mid >>> SECOND)
                                       : x_mid - (y_mid >>> SECOND);
-        assign angle_next = second_up ? angle_mid + ATAN[SECOND]
-                                      : angle_mid - ATAN[SECOND];
+        assign angle_next = second_up ? angle_mid + ATAN_SECOND
+                                      : angle_mid - ATAN_SECOND;
 
         logic signed [23:0] x_register;
         logic [15:0]        angle_register;
