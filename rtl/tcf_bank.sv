@@ -342,19 +342,30 @@ module tcf_bank #(
     logic [SOURCES-1:0][SLOTS-1:0]      source_beyond;
     logic [SOURCES-1:0][1:0][SLOTS-1:0] source_in_window;
 
+    logic [SOURCES-1:0][SLOTS-1:0][17:0] source_range;
+    logic [SOURCES-1:0][SLOTS-1:0]       source_in_second;
+
     for (genvar k = 0; k < SOURCES; k++) begin : g_compare
         for (genvar s = 0; s < SLOTS; s++) begin : g_slot
-            logic [17:0] slot_range;
+            assign source_range[k][s] = source_own[k][s][29:12];
+            assign source_live[k][s]  = source_own[k][s][31] & (source_own[k][s][30] == b2_epoch);
 
-            assign slot_range        = source_own[k][s][29:12];
-            assign source_live[k][s] = source_own[k][s][31] & (source_own[k][s][30] == b2_epoch);
-
-            assign source_beyond[k][s]       = greater(slot_range, b2_high[0]);
-            assign source_in_window[k][0][s] = !greater(b2_low[0], slot_range) & !source_beyond[k][s];
-            assign source_in_window[k][1][s] = !greater(b2_low[1], slot_range)
-                                             & !greater(slot_range, b2_high[1]);
+            assign source_beyond[k][s]       = greater(source_range[k][s], b2_high[0]);
+            assign source_in_window[k][0][s] = !greater(b2_low[0], source_range[k][s]) & !source_beyond[k][s];
+            assign source_in_window[k][1][s] = source_in_second[k][s];
         end
     end
+
+    // The second window feeds only the vote. Its compares sit in a module
+    // that synthesis keeps whole, so they are mapped as trees.
+    tcf_bank_compare #(
+        .SLOTS (SLOTS)
+    ) u_compare (
+        .slot_range (source_range),
+        .low        (b2_low[1]),
+        .high       (b2_high[1]),
+        .in_window  (source_in_second)
+    );
 
     // ------------------------------------------------------------------------
     // B2 source select
