@@ -7,6 +7,7 @@
     "rtl/tcf_bank_splat.sv",
     "rtl/tcf_bank_vote.sv",
     "rtl/tcf_bank_window.sv",
+    "rtl/tcf_bank_compare.sv",
     "rtl/tcf_bank.sv"
   ],
   "inc": [],
@@ -35,6 +36,8 @@
       "rtl/tcf_ring_link.sv",
       "rtl/tcf_ring_access.sv",
       "rtl/tcf_ring_node.sv",
+      "rtl/tcf_top_check.sv",
+      "rtl/tcf_top_compare.sv",
       "rtl/tcf_top_counter.sv",
       "rtl/tcf_top_fanout.sv",
       "rtl/tcf_top_gather.sv",

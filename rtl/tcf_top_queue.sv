@@ -45,6 +45,7 @@ module tcf_top_queue (
     // ------------------------------------------------------------------------
     logic [4:0]      write_ptr;
     logic [3:0][4:0] read_ptr;
+    logic [3:0][4:0] read_step;
 
     always_ff @(posedge core_clk) begin
         if (reset) begin
@@ -54,12 +55,16 @@ module tcf_top_queue (
         end
     end
 
+    // The incremented read pointer is held in its own register, so that a
+    // pop, decided late from the current-scan pins, only selects
     for (genvar k = 0; k < 4; k++) begin : g_read
         always_ff @(posedge core_clk) begin
             if (reset) begin
-                read_ptr[k] <= '0;
+                read_ptr[k]  <= '0;
+                read_step[k] <= 5'd1;
             end else if (pop[k]) begin
-                read_ptr[k] <= read_ptr[k] + 5'd1;
+                read_ptr[k]  <= read_step[k];
+                read_step[k] <= read_step[k] + 5'd1;
             end
         end
     end

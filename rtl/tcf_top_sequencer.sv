@@ -96,6 +96,7 @@ module tcf_top_sequencer (
     // ------------------------------------------------------------------------
     logic        prev_accept;
     logic [11:0] prev_in_column;
+    logic        column_fell;
     logic        malformed;
     logic        release_wait;
     logic        enter;
@@ -106,7 +107,7 @@ module tcf_top_sequencer (
 
     assign prev_accept    = prev_ready && prev_valid;
     assign prev_in_column = prev_data[44:33];
-    assign malformed      = prev_accept && prev_started && (prev_in_column < last_column);
+    assign malformed      = prev_accept && prev_started && column_fell;
 
     // A beat that ended the last frame by a lower column waits in the pin
     // register and is accepted again, without a second count, as the wipe ends
@@ -117,6 +118,12 @@ module tcf_top_sequencer (
     assign enter_last   = prev_accept ? prev_data[45] : prev_pin[45];
     assign enter_drop   = prev_accept && !malformed && cur_ended;
     assign taken        = warp_valid && !stall;
+
+    tcf_top_compare u_prev_compare (
+        .value     (last_column),
+        .reference (prev_in_column),
+        .above     (column_fell)
+    );
 
     // ------------------------------------------------------------------------
     // Previous-frame pin register
@@ -153,6 +160,12 @@ module tcf_top_sequencer (
     // Previous-frame state
     // ------------------------------------------------------------------------
     logic prev_ended_next;
+    logic column_load;
+
+    // A malformed beat loads the column too, which keeps the compare out of
+    // the load enable. The frame has ended then, so acc_limit ignores the
+    // column until the wipe reloads it from the waiting beat.
+    assign column_load = prev_accept || release_wait;
 
     always_comb begin
         if (wipe_done) begin
@@ -169,8 +182,8 @@ module tcf_top_sequencer (
             last_column  <= '0;
         end else begin
             prev_ended   <= prev_ended_next;
-            prev_started <= enter || (prev_started && !wipe_done);
-            if (enter) begin
+            prev_started <= column_load || (prev_started && !wipe_done);
+            if (column_load) begin
                 last_column <= enter_column;
             end else if (wipe_done) begin
                 last_column <= '0;
@@ -203,40 +216,50 @@ module tcf_top_sequencer (
     logic        cur_first;
     logic        cur_accept;
     logic        presented;
-    logic        same_column;
+    logic        same_group;
     logic        same_pixel;
     logic        earlier;
+    logic        later;
     logic        restart;
     logic        truncate;
     logic        limit_ok;
+    logic        clear_allowed;
     logic        clear_issue;
+    logic [3:0]  clear_past;
 
     assign cur_column = cur_data[70:59];
     assign cur_beam   = cur_data[58:52];
     assign cur_first  = cur_data[71];
     assign cur_accept = cur_ready && cur_valid;
 
-    assign presented   = cur_valid && !cur_ready && running && !cur_ended;
-    assign same_column = (cur_column == retire_column);
-    assign same_pixel  = same_column && (cur_beam == retire_beam);
-    assign earlier      = (cur_column < retire_column) || (same_column && (cur_beam < retire_beam));
-    assign restart     = cur_first && cur_started;
-    assign truncate    = presented && (earlier || restart);
-    assign limit_ok    = ($signed({1'b0, retire_column}) <= acc_limit);
-    assign clear_issue = presented && !same_pixel && !earlier && !restart && !vote_valid && limit_ok;
+    tcf_top_check u_check (
+        .cur_column    (cur_column),
+        .cur_beam      (cur_beam),
+        .retire_column (retire_column),
+        .retire_beam   (retire_beam),
+        .same_group    (same_group),
+        .same_pixel    (same_pixel),
+        .earlier       (earlier),
+        .later         (later),
+        .clear_past    (clear_past)
+    );
+
+    assign presented     = cur_valid && !cur_ready && running && !cur_ended;
+    assign restart       = cur_first && cur_started;
+    assign truncate      = presented && (earlier || restart);
+    assign limit_ok      = ($signed({1'b0, retire_column}) <= acc_limit);
+    assign clear_allowed = presented && !restart && !vote_valid && limit_ok;
+    assign clear_issue   = clear_allowed && later;
 
     // ------------------------------------------------------------------------
     // Skipped-pixel clears
     // ------------------------------------------------------------------------
-    // The group of four beams at the pointer has one pixel in each bank.
-    // Bank k holds beam bit 0 = k[1] and beam bit 1 = k[0] ^ column[0].
+    // The group of four beams at the pointer has one pixel in each bank
     logic [3:0]      clear_bank;
     logic [3:0][6:0] clear_beam;
-    logic            same_group;
     logic [11:0]     retire_column_step;
 
     assign retire_column_step = retire_column + 12'd1;
-    assign same_group         = same_column && (cur_beam[6:2] == retire_beam[6:2]);
 
     always_comb begin
         for (int k = 0; k < 4; k++) begin
@@ -246,9 +269,7 @@ module tcf_top_sequencer (
             bank          = 2'(k);
             offset        = {bank[0] ^ retire_column[0], bank[1]};
             clear_beam[k] = {retire_beam[6:2], offset};
-            clear_bank[k] = clear_issue
-                         && (offset >= retire_beam[1:0])
-                         && (!same_column || (clear_beam[k] < cur_beam));
+            clear_bank[k] = clear_allowed && clear_past[k];
         end
     end
 
