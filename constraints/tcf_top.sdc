@@ -34,12 +34,6 @@ source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival core_clk]
 set ring_outside [at_mean_arrival ring_clk]
 
-# Chain 7 is the ring_clk chain, chains 0 to 6 run on core_clk
-set core_scan_in  [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
-set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set ring_scan_in  [get_ports {scan_in[7]}]
-set ring_scan_out [get_ports {scan_out[7]}]
-
 set prev_inputs  [get_ports {prev_valid prev_data[*]}]
 set cur_inputs   [get_ports {cur_valid cur_data[*]}]
 set out_outputs  [get_ports {out_valid out_data[*]}]
@@ -85,6 +79,14 @@ set_output_delay {*}$ring_outside -min 0    $ring_outputs
 # ==============================================================================
 # Scan ports
 # ==============================================================================
+
+# Chains 0 to 6 hold the top's core_clk flops and go on through the
+# partitions. Chain 7 holds the ring node's ring_clk flops alone and passes no
+# partition, so its ports are timed like the ring interface.
+set core_scan_in  [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set ring_scan_in  [get_ports {scan_in[7]}]
+set ring_scan_out [get_ports {scan_out[7]}]
 
 # In function mode the chains still reach the scan inputs of the flops, so
 # the core_clk scan ports get half a period there.

@@ -40,6 +40,16 @@ FLOP_PATTERN   = re.compile(r"^(SDF|DFF)")
 BUFFER_PATTERN = re.compile(r"^(BUF|INV|HB)")
 
 
+def planned_chains(text):
+    plan = {}
+    for entry in text.split():
+        domain, _, span = entry.partition(":")
+        first, _, last = span.partition("-")
+        for bit in range(int(first), int(last or first) + 1):
+            plan[f"scan_in[{bit}]"] = domain
+    return plan
+
+
 def read_settings(config_paths):
     settings = {}
     for path in config_paths:
@@ -309,6 +319,7 @@ class Check:
         if len(ports) != self.level["chains"]:
             self.fail(f"{len(ports)} scan inputs, {self.level['chains']} chains planned")
 
+        plan = planned_chains(self.settings.get("TCF_SCAN_CHAINS", ""))
         on_chain = set()
         for port in ports:
             members = []
@@ -340,6 +351,8 @@ class Check:
                 self.fail(f"chain {port.getName()} does not reach {out_name}")
             if len(domains) > 1:
                 self.fail(f"chain {port.getName()} mixes clocks {sorted(str(d) for d in domains)}")
+            elif port.getName() in plan and domains != {plan[port.getName()]}:
+                self.fail(f"chain {port.getName()} holds {domains.pop()} flops, planned for {plan[port.getName()]}")
             if self.first_stage(members[-1], domain_of):
                 self.fail(f"chain {port.getName()} ends on a synchronizer first stage {members[-1].getName()}")
 

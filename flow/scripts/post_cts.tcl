@@ -33,13 +33,24 @@ proc ungated_leaf { net root } {
 # Memory clock pins onto the register tree
 # ==============================================================================
 
+# Each memory gets a leaf buffer of its own, a twin of the nearest ungated
+# leaf buffer on the same input net. Hung on that leaf directly, the pins of
+# eight memories loaded it with a long wire and arrived about 420 ps late at FF.
+set block [ord::get_db_block]
+set memory_pins {}
 foreach entry $memory_clock_pins {
   lassign $entry iterm root
-  lassign [$iterm getAvgXY] found pin_x pin_y
+  dict lappend memory_pins [[$iterm getInst] getName] $entry
+}
+
+set memory_index 0
+dict for {memory entries} $memory_pins {
+  lassign [lindex $entries 0] first_iterm root
+  lassign [$first_iterm getAvgXY] found pin_x pin_y
 
   set best_net  "NULL"
   set best_dist -1
-  foreach inst [[ord::get_db_block] getInsts] {
+  foreach inst [$block getInsts] {
     if { ![string match SDF* [[$inst getMaster] getName]] } {
       continue
     }
@@ -54,11 +65,34 @@ foreach entry $memory_clock_pins {
       set best_net  $leaf
     }
   }
-  if { $best_net == "NULL" } {
-    set best_net $root
+
+  set leaf_driver "NULL"
+  if { $best_net != "NULL" && $best_net != $root } {
+    foreach iterm [$best_net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set leaf_driver [$iterm getInst]
+      }
+    }
   }
-  $iterm connect $best_net
+
+  if { $leaf_driver == "NULL" } {
+    set memory_net $root
+  } else {
+    set memory_net [odb::dbNet_create $block "memory_clock_$memory_index"]
+    $memory_net setSigType CLOCK
+    set buffer [odb::dbInst_create $block [$leaf_driver getMaster] "memory_clock_buffer_$memory_index"]
+    [$buffer findITerm A] connect [[$leaf_driver findITerm A] getNet]
+    [$buffer findITerm Y] connect $memory_net
+    $buffer setLocation [expr {int($pin_x)}] [expr {int($pin_y)}]
+    $buffer setPlacementStatus PLACED
+  }
+  foreach entry $entries {
+    [lindex $entry 0] connect $memory_net
+  }
+  incr memory_index
 }
+global_connect
+puts "post_cts: $memory_index memories on leaf buffers of their own"
 
 # ==============================================================================
 # Port budgets from the built tree
@@ -67,8 +101,11 @@ foreach entry $memory_clock_pins {
 set ::clock_tree_built 1
 read_sdc [lindex $::env(TCF_SDC_FILES) 0]
 
-# Scan enable stays free during repair, so that shift paths get hold buffers
+# Scan enable stays free during repair, so that shift paths get hold buffers.
+# Its own paths are cut meanwhile, because the port is constant in function
+# mode and its 875 ps budget there only drew buffers onto the enables.
 unset_case_analysis [get_ports scan_en]
+set_false_path -from [get_ports scan_en]
 
 estimate_parasitics -placement
 
@@ -79,3 +116,7 @@ estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
 estimate_parasitics -placement
+
+# Constraints as committed for the stages after this one
+unset_path_exceptions -from [get_ports scan_en]
+set_case_analysis 0 [get_ports scan_en]

@@ -141,29 +141,69 @@ foreach term [$scan_block getBTerms] {
 set scan_in_ports [lsort -command {apply {{a b} {expr {[port_bit $a] - [port_bit $b]}}}} $scan_in_ports]
 set chain_count [llength $scan_in_ports]
 
-# Chains are shared out in proportion to each domain's flops, one at least
-set total_flops [dict size $domain_of]
+# A level may fix which chains each clock takes (TCF_SCAN_CHAINS, for
+# example "core_clk:0-6 ring_clk:7"), otherwise the chains are shared out in
+# proportion to each domain's flops, one at least.
 set domains [lsort [dict keys $domain_flops]]
-set chains_left $chain_count
-set domain_chains {}
-foreach domain $domains {
-  set share [expr {max(1, int(round(double($chain_count) * [llength [dict get $domain_flops $domain]] / $total_flops)))}]
-  dict set domain_chains $domain $share
+set domain_ports {}
+if { [info exists ::env(TCF_SCAN_CHAINS)] && [string trim $::env(TCF_SCAN_CHAINS)] ne "" } {
+  set planned_ports {}
+  foreach entry $::env(TCF_SCAN_CHAINS) {
+    lassign [split $entry :] domain range
+    lassign [split $range -] first last
+    if { $last eq "" } {
+      set last $first
+    }
+    for {set bit $first} {$bit <= $last} {incr bit} {
+      set port "scan_in\[$bit\]"
+      if { $port ni $scan_in_ports || $port in $planned_ports } {
+        utl::error FLW 903 "TCF_SCAN_CHAINS names $port twice or a port that does not exist"
+      }
+      lappend planned_ports $port
+      dict lappend domain_ports $domain $port
+    }
+  }
+  foreach domain $domains {
+    if { ![dict exists $domain_ports $domain] } {
+      utl::error FLW 904 "TCF_SCAN_CHAINS gives no chain to the $domain flops"
+    }
+  }
+  foreach domain [dict keys $domain_ports] {
+    if { $domain ni $domains } {
+      utl::error FLW 905 "TCF_SCAN_CHAINS plans a chain for $domain, which has no scan flops"
+    }
+  }
+  if { [llength $planned_ports] != $chain_count } {
+    utl::error FLW 906 "TCF_SCAN_CHAINS covers [llength $planned_ports] of $chain_count chains"
+  }
+} else {
+  set total_flops [dict size $domain_of]
+  set domain_chains {}
+  foreach domain $domains {
+    set share [expr {max(1, int(round(double($chain_count) * [llength [dict get $domain_flops $domain]] / $total_flops)))}]
+    dict set domain_chains $domain $share
+  }
+  set largest [lindex [lsort -command {apply {{a b} {
+    upvar domain_flops flops
+    expr {[llength [dict get $flops $b]] - [llength [dict get $flops $a]]}
+  }}} $domains] 0]
+  set assigned [tcl::mathop::+ {*}[dict values $domain_chains]]
+  dict incr domain_chains $largest [expr {$chain_count - $assigned}]
+  set next_port 0
+  foreach domain $domains {
+    set count [dict get $domain_chains $domain]
+    dict set domain_ports $domain [lrange $scan_in_ports $next_port [expr {$next_port + $count - 1}]]
+    incr next_port $count
+  }
 }
-set largest [lindex [lsort -command {apply {{a b} {
-  upvar domain_flops flops
-  expr {[llength [dict get $flops $b]] - [llength [dict get $flops $a]]}
-}}} $domains] 0]
-set assigned [tcl::mathop::+ {*}[dict values $domain_chains]]
-dict incr domain_chains $largest [expr {$chain_count - $assigned}]
 
 set row_band [expr {10 * [[[lindex [$scan_block getRows] 0] getSite] getHeight]}]
-set chain_index 0
 set chain_report {}
 
 foreach domain $domains {
   set flops [dict get $domain_flops $domain]
-  set chains [dict get $domain_chains $domain]
+  set ports [dict get $domain_ports $domain]
+  set chains [llength $ports]
 
   # Vertical slices of equal count, one chain each
   set by_x {}
@@ -179,7 +219,7 @@ foreach domain $domains {
       lappend members [lindex $item 1]
     }
     set members [serpentine $members $row_band]
-    set port_in  [lindex $scan_in_ports $chain_index]
+    set port_in  [lindex $ports $slice]
     set port_out "scan_out\[[port_bit $port_in]\]"
 
     # The chain ends next to its scan_out pin, because the output budget
@@ -239,7 +279,6 @@ foreach domain $domains {
     }
 
     lappend chain_report [format "%-14s %-10s %6d" $port_in $domain [llength $members]]
-    incr chain_index
   }
 }
 

@@ -12,7 +12,9 @@ export DESIGN_NICKNAME = tcf_top
 # ==============================================================================
 
 # The partitions are black boxes here, read only for their ports
-export VERILOG_FILES    = $(sort $(wildcard $(TCF_ROOT)/rtl/tcf_*.sv))
+TCF_TOP_RTL ?= $(sort $(wildcard $(TCF_ROOT)/rtl/tcf_*.sv))
+
+export VERILOG_FILES    = $(TCF_TOP_RTL)
 export SYNTH_BLACKBOXES = tcf_bank tcf_warp
 
 # Flat, so that the crossing registers named in the constraints keep one name
@@ -44,6 +46,13 @@ export TCF_FLOORPLAN   = top
 export TCF_CHANNEL     = 9.8
 export TCF_EDGE_MARGIN = 5.0
 export PDN_TCL         = $(TCF_SCRIPTS)/pdn_top.tcl
+
+# ==============================================================================
+# Scan
+# ==============================================================================
+
+# Chain 7 passes no partition, so the ring node's flops have it alone
+export TCF_SCAN_CHAINS = core_clk:0-6 ring_clk:7
 
 # ==============================================================================
 # Routing

@@ -17,12 +17,27 @@ foreach inst [$block getInsts] {
 # Operation pin on the far edge
 place_pin -pin_name op_valid -layer M4 -location {0.05 40.0} -pin_size {0.096 0.024} -force_to_die_boundary
 
-# Broken scan chain
-foreach inst [$block getInsts] {
-  if { [string match SDF* [[$inst getMaster] getName]] } {
-    [$inst findITerm SI] disconnect
-    break
+proc chain_member { block port position } {
+  set net [[$block findBTerm $port] getNet]
+  for {set k 0} {$k <= $position} {incr k} {
+    foreach iterm [$net getITerms] {
+      if { [[$iterm getMTerm] getName] eq "SI" } {
+        set flop [$iterm getInst]
+      }
+    }
+    set net [[$flop findITerm QN] getNet]
   }
+  return $flop
 }
+
+# Broken scan chain
+[[chain_member $block {scan_in[0]} 4] findITerm SI] disconnect
+
+# Flop of a second clock inside a chain
+set foreign_clock [odb::dbNet_create $block ring_clk]
+odb::dbBTerm_create $foreign_clock ring_clk
+set foreign_flop [chain_member $block {scan_in[3]} 1]
+[$foreign_flop findITerm CLK] disconnect
+[$foreign_flop findITerm CLK] connect $foreign_clock
 
 write_db $::env(BAD_OUTPUT)
