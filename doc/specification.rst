@@ -742,8 +742,34 @@ global placement.
 Partition   Cell area   Macro area  Core area    Core (w x h)      Run
 ==========  ==========  ==========  ===========  ================  ======
 tcf_bank    913.6 um2   2,247.2     5,456 um2    72.7 x 75.1 um    r01
-tcf_warp    7,100.6     1,424.5     15,298       108.5 x 140.9     r02
+tcf_warp    7,039.3     1,424.5     15,169       140.5 x 108.0     r05
 ==========  ==========  ==========  ===========  ================  ======
+
+The warp lies on its side (wider than tall), with its tables and the
+``prev_*`` pins on its north edge, so that the die comes to about 2:1.
+
+Die
+---
+
+The die is derived from the partition outlines as given in their views
+(each with a 1 um margin), as follows.
+
+================================================  ==========  ==========
+Quantity                                          Width (um)  Height (um)
+================================================  ==========  ==========
+Bank outline                                      75.7        77.2
+Warp outline, lying                               142.5       110.2
+Top logic strip, 2,001 um2 / 0.56 across the warp 142.5       25.1
+Channels                                          9.8         9.8
+Core: two banks, two channels and the warp;       313.5       164.4
+the greater of two banks and a channel, and the
+warp, a channel and the logic strip
+Edge ring of 5.13 um on each side                 +10.3       +10.3
+Die, on the site and row grid                     323.8       174.7
+================================================  ==========  ==========
+
+The die's aspect is 1.85:1. With the warp upright it would be 1.49:1, with
+30 um between the bank rows, against the 10 um channel rule.
 
 The bank is far smaller than the plan's 110 x 80 um because its logic
 maps to about 7,500 placed cells, not 20,000. Its core keeps the

@@ -13,4 +13,7 @@ r01    tcf_bank    global placement    -29.7    -1,072.9   -9.0    --        -- 
 r02    tcf_warp    global placement    -181.4   -463.1     -21.6   --        --     7,100.6 + 1,424.5
 r03    tcf_bank    global placement    +16.4    0.0        -11.1   --        --     947.2 + 2,247.2
 r04    tcf_top     global placement    -2876.2  -19,096.9  -0.4    0.0985    --     2,097.5 + 39,071.2
+r05    tcf_warp    global placement    +21.7    0.0        -20.1   --        --     7,039.3 + 1,424.5
+r06    tcf_top     global placement    -201.5   -12,102.9  -0.7    --        --     2,102.6 + 39,268.5
+r07    tcf_bank    clock tree          -11.2    -130.0     -1.3    --        --     --
 =====  ==========  ==================  =======  =========  ======  ========  =====  ================
