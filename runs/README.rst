@@ -16,4 +16,5 @@ r04    tcf_top     global placement    -2876.2  -19,096.9  -0.4    0.0985    -- 
 r05    tcf_warp    global placement    +21.7    0.0        -20.1   --        --     7,039.3 + 1,424.5
 r06    tcf_top     global placement    -201.5   -12,102.9  -0.7    --        --     2,102.6 + 39,268.5
 r07    tcf_bank    clock tree          -11.2    -130.0     -1.3    --        --     --
+r08    tcf_bank    global placement    +82.4    0.0        -10.0   --        --     1,027.7 + 2,247.2
 =====  ==========  ==================  =======  =========  ======  ========  =====  ================
