@@ -376,20 +376,26 @@ module tcf_bank #(
     logic [1:0][SLOTS-1:0]  in_window;
 
     always_comb begin
+        logic [SLOTS-1:0][31:0] own_row;
+        logic [SLOTS-1:0][31:0] other_row;
+        logic [1:0][SLOTS-1:0]  window_row;
         own_slot   = '0;
         other_slot = '0;
         live       = '0;
         beyond     = '0;
         in_window  = '0;
         for (int k = 0; k < SOURCES; k++) begin
+            own_row    = source_own[k];
+            other_row  = source_other[k];
+            window_row = source_in_window[k];
             for (int s = 0; s < SLOTS; s++) begin
-                own_slot[s]   = own_slot[s]   | ({32{b2_source[k]}} & source_own[k][s]);
-                other_slot[s] = other_slot[s] | ({32{b2_source[k]}} & source_other[k][s]);
+                own_slot[s]   = own_slot[s]   | ({32{b2_source[k]}} & own_row[s]);
+                other_slot[s] = other_slot[s] | ({32{b2_source[k]}} & other_row[s]);
             end
             live         = live         | ({SLOTS{b2_source[k]}} & source_live[k]);
             beyond       = beyond       | ({SLOTS{b2_source[k]}} & source_beyond[k]);
-            in_window[0] = in_window[0] | ({SLOTS{b2_source[k]}} & source_in_window[k][0]);
-            in_window[1] = in_window[1] | ({SLOTS{b2_source[k]}} & source_in_window[k][1]);
+            in_window[0] = in_window[0] | ({SLOTS{b2_source[k]}} & window_row[0]);
+            in_window[1] = in_window[1] | ({SLOTS{b2_source[k]}} & window_row[1]);
         end
     end
 

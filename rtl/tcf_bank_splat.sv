@@ -83,21 +83,25 @@ module tcf_bank_splat #(
     // through one AND-OR stage only.
     always_comb begin
         for (int k = 0; k < SLOTS; k++) begin
+            logic [SLOTS-1:0] select_row;
             select_new[k]    = apply & !merge & (new_position == COUNT_BITS'(k));
             select_merged[k] = apply & target[k];
             for (int s = 0; s < SLOTS; s++) begin
-                select_slot[k][s] = apply & live[s]
+                select_row[s] = apply & live[s]
                                   & (merge ? (s == k) & !target[s]
                                            : (position[s] == COUNT_BITS'(k)));
             end
+            select_slot[k] = select_row;
         end
     end
 
     always_comb begin
         for (int k = 0; k < SLOTS; k++) begin
+            logic [SLOTS-1:0] select_row;
+            select_row = select_slot[k];
             result[k] = ({32{select_new[k]}} & new_slot) | ({32{select_merged[k]}} & merged[k]);
             for (int s = 0; s < SLOTS; s++) begin
-                result[k] = result[k] | ({32{select_slot[k][s]}} & slot[s]);
+                result[k] = result[k] | ({32{select_row[s]}} & slot[s]);
             end
         end
     end

@@ -116,26 +116,45 @@ module tcf_bank_vote #(
         always_comb begin
             not_farther = '0;
             for (int t = 0; t < SLOTS; t++) begin
+                logic [SLOTS-1:0] far_row;
+                /* verilator lint_off UNUSEDSIGNAL */
+                logic [31:0]      slot_t;
+                /* verilator lint_on UNUSEDSIGNAL */
+                logic [17:0]      range_t;
+                far_row = not_farther[t];
+                slot_t  = slot[t];
+                range_t = slot_t[29:12];
                 for (int s = t + 1; s < SLOTS; s++) begin
+                    /* verilator lint_off UNUSEDSIGNAL */
+                    logic [31:0] slot_s;
+                    /* verilator lint_on UNUSEDSIGNAL */
+                    logic [17:0] range_s;
+                    slot_s  = slot[s];
+                    range_s = slot_s[29:12];
                     case ({at_or_above[t], at_or_above[s]})
-                        2'b11:   not_farther[t][s] = !range_greater(slot[t][29:12], slot[s][29:12]);
-                        2'b10:   not_farther[t][s] = sum_negative(slot[t][29:12], slot[s][29:12], range_value[j], 1'b0);
-                        2'b01:   not_farther[t][s] = !sum_negative(slot[t][29:12], slot[s][29:12], range_value[j], 1'b1);
-                        default: not_farther[t][s] = !range_greater(slot[s][29:12], slot[t][29:12]);
+                        2'b11:   far_row[s] = !range_greater(range_t, range_s);
+                        2'b10:   far_row[s] = sum_negative(range_t, range_s, range_value[j], 1'b0);
+                        2'b01:   far_row[s] = !sum_negative(range_t, range_s, range_value[j], 1'b1);
+                        default: far_row[s] = !range_greater(range_s, range_t);
                     endcase
                 end
+                not_farther[t] = far_row;
             end
         end
 
         // Nearest match, lowest index on a tie
         always_comb begin
             for (int s = 0; s < SLOTS; s++) begin
+                logic [SLOTS-1:0] own_row;
+                logic [SLOTS-1:0] other_row;
+                own_row = not_farther[s];
                 nearest[s] = match[s];
                 for (int t = 0; t < SLOTS; t++) begin
-                    if (t < s && match[t] && not_farther[t][s]) begin
+                    other_row = not_farther[t];
+                    if (t < s && match[t] && other_row[s]) begin
                         nearest[s] = 1'b0;
                     end
-                    if (t > s && match[t] && !not_farther[s][t]) begin
+                    if (t > s && match[t] && !own_row[t]) begin
                         nearest[s] = 1'b0;
                     end
                 end
