@@ -43,6 +43,7 @@
       "rtl/tcf_top_gather.sv",
       "rtl/tcf_top_queue.sv",
       "rtl/tcf_top_regs.sv",
+      "rtl/tcf_top_select.sv",
       "rtl/tcf_top_sequencer.sv",
       "rtl/tcf_top.sv",
       "tb/tcf_tb.sv"

@@ -55,17 +55,40 @@ module tcf_top_queue (
         end
     end
 
-    // The incremented read pointer is held in its own register, so that a
-    // pop, decided late from the current-scan pins, only selects
+    // The incremented read pointer is held in its own register, and reset is
+    // folded into both choices, so that a pop, decided late from the
+    // current-scan pins, is the last select in front of the flops
     for (genvar k = 0; k < 4; k++) begin : g_read
+        logic [4:0] ptr_hold;
+        logic [4:0] ptr_pop;
+        logic [4:0] step_hold;
+        logic [4:0] step_pop;
+
+        assign ptr_hold  = reset ? 5'd0 : read_ptr[k];
+        assign ptr_pop   = reset ? 5'd0 : read_step[k];
+        assign step_hold = reset ? 5'd1 : read_step[k];
+        assign step_pop  = reset ? 5'd1 : read_step[k] + 5'd1;
+
+        logic [4:0] ptr_next;
+        logic [4:0] step_next;
+
+        tcf_top_select #(.WIDTH(5)) u_ptr_select (
+            .select (pop[k]),
+            .chosen (ptr_pop),
+            .other  (ptr_hold),
+            .value  (ptr_next)
+        );
+
+        tcf_top_select #(.WIDTH(5)) u_step_select (
+            .select (pop[k]),
+            .chosen (step_pop),
+            .other  (step_hold),
+            .value  (step_next)
+        );
+
         always_ff @(posedge core_clk) begin
-            if (reset) begin
-                read_ptr[k]  <= '0;
-                read_step[k] <= 5'd1;
-            end else if (pop[k]) begin
-                read_ptr[k]  <= read_step[k];
-                read_step[k] <= read_step[k] + 5'd1;
-            end
+            read_ptr[k]  <= ptr_next;
+            read_step[k] <= step_next;
         end
     end
 

@@ -100,7 +100,6 @@ module tcf_top_sequencer (
     logic        malformed;
     logic        release_wait;
     logic        enter;
-    logic [11:0] enter_column;
     logic        enter_last;
     logic        enter_drop;
     logic        taken;
@@ -114,7 +113,6 @@ module tcf_top_sequencer (
     assign release_wait = wipe_done && prev_wait;
 
     assign enter        = (prev_accept && !malformed) || release_wait;
-    assign enter_column = prev_accept ? prev_in_column : prev_pin[44:33];
     assign enter_last   = prev_accept ? prev_data[45] : prev_pin[45];
     assign enter_drop   = prev_accept && !malformed && cur_ended;
     assign taken        = warp_valid && !stall;
@@ -179,16 +177,40 @@ module tcf_top_sequencer (
         if (reset) begin
             prev_ended   <= 1'b0;
             prev_started <= 1'b0;
-            last_column  <= '0;
         end else begin
             prev_ended   <= prev_ended_next;
             prev_started <= column_load || (prev_started && !wipe_done);
-            if (column_load) begin
-                last_column <= enter_column;
-            end else if (wipe_done) begin
-                last_column <= '0;
-            end
         end
+    end
+
+    // prev_valid itself selects last, because it is the late input
+    logic        column_take;
+    logic [11:0] column_held;
+    logic [11:0] column_ready;
+    logic [11:0] last_next;
+
+    assign column_take  = prev_ready && !reset;
+    assign column_ready = column_take ? prev_in_column : column_held;
+
+    always_comb begin
+        if (reset || (wipe_done && !release_wait)) begin
+            column_held = '0;
+        end else if (release_wait) begin
+            column_held = prev_pin[44:33];
+        end else begin
+            column_held = last_column;
+        end
+    end
+
+    tcf_top_select #(.WIDTH(12)) u_last_select (
+        .select (prev_valid),
+        .chosen (column_ready),
+        .other  (column_held),
+        .value  (last_next)
+    );
+
+    always_ff @(posedge core_clk) begin
+        last_column <= last_next;
     end
 
     // ------------------------------------------------------------------------
@@ -215,47 +237,58 @@ module tcf_top_sequencer (
     logic [6:0]  cur_beam;
     logic        cur_first;
     logic        cur_accept;
-    logic        presented;
+    logic        check_enable;
+    logic        ready_enable;
+    logic        clear_enable;
     logic        same_group;
-    logic        same_pixel;
-    logic        earlier;
-    logic        later;
-    logic        restart;
+    logic        ready_next;
     logic        truncate;
     logic        limit_ok;
-    logic        clear_allowed;
     logic        clear_issue;
-    logic [3:0]  clear_past;
+    logic        column_move;
+    logic [3:0]  clear_bank;
+    logic [3:0]  load_early;
+    logic [3:0]  pop_early;
+    logic [3:0]  pop_enable;
 
     assign cur_column = cur_data[70:59];
     assign cur_beam   = cur_data[58:52];
     assign cur_first  = cur_data[71];
     assign cur_accept = cur_ready && cur_valid;
 
+    assign limit_ok     = ($signed({1'b0, retire_column}) <= acc_limit);
+    assign check_enable = !cur_ready && running && !cur_ended;
+    assign ready_enable = check_enable && limit_ok;
+    assign clear_enable = ready_enable && !vote_valid;
+
     tcf_top_check u_check (
+        .cur_valid     (cur_valid),
+        .cur_first     (cur_first),
         .cur_column    (cur_column),
         .cur_beam      (cur_beam),
         .retire_column (retire_column),
         .retire_beam   (retire_beam),
+        .cur_started   (cur_started),
+        .check_enable  (check_enable),
+        .ready_enable  (ready_enable),
+        .clear_enable  (clear_enable),
+        .pop_early     (pop_early),
+        .pop_enable    (pop_enable),
+        .load_early    (load_early),
         .same_group    (same_group),
-        .same_pixel    (same_pixel),
-        .earlier       (earlier),
-        .later         (later),
-        .clear_past    (clear_past)
+        .ready_next    (ready_next),
+        .truncate      (truncate),
+        .clear_issue   (clear_issue),
+        .column_move   (column_move),
+        .clear_bank    (clear_bank),
+        .load          (op_load),
+        .pop           (pop)
     );
-
-    assign presented     = cur_valid && !cur_ready && running && !cur_ended;
-    assign restart       = cur_first && cur_started;
-    assign truncate      = presented && (earlier || restart);
-    assign limit_ok      = ($signed({1'b0, retire_column}) <= acc_limit);
-    assign clear_allowed = presented && !restart && !vote_valid && limit_ok;
-    assign clear_issue   = clear_allowed && later;
 
     // ------------------------------------------------------------------------
     // Skipped-pixel clears
     // ------------------------------------------------------------------------
     // The group of four beams at the pointer has one pixel in each bank
-    logic [3:0]      clear_bank;
     logic [3:0][6:0] clear_beam;
     logic [11:0]     retire_column_step;
 
@@ -269,7 +302,6 @@ module tcf_top_sequencer (
             bank          = 2'(k);
             offset        = {bank[0] ^ retire_column[0], bank[1]};
             clear_beam[k] = {retire_beam[6:2], offset};
-            clear_bank[k] = clear_allowed && clear_past[k];
         end
     end
 
@@ -280,27 +312,95 @@ module tcf_top_sequencer (
 
     assign at_last_pixel = (retire_column == LAST_COLUMN) && (retire_beam == LAST_BEAM);
 
-    always_ff @(posedge core_clk) begin
-        if (reset || wipe_done) begin
-            retire_column <= '0;
-            retire_beam   <= '0;
-        end else if (cur_accept) begin
-            if (retire_beam == LAST_BEAM) begin
-                retire_column <= retire_column_step;
-                retire_beam   <= '0;
-            end else begin
-                retire_beam <= retire_beam + 7'd1;
-            end
-        end else if (clear_issue) begin
-            if (same_group) begin
-                retire_beam <= cur_beam;
-            end else if (retire_beam[6:2] == 5'd31) begin
-                retire_column <= retire_column_step;
-                retire_beam   <= '0;
-            end else begin
-                retire_beam <= {retire_beam[6:2] + 5'd1, 2'b00};
-            end
+    // Next pointer for each outcome, from registers only, so that the check
+    // outputs pick one last. A clear never comes with an accept or a wipe
+    // end, because the check is off while cur_ready is high or wiping is.
+    logic        retire_clear;
+    logic [11:0] column_idle;
+    logic [6:0]  beam_idle;
+    logic [11:0] column_accept;
+    logic [6:0]  beam_accept;
+    logic [11:0] column_skip;
+    logic [6:0]  beam_skip;
+    logic [6:0]  beam_group;
+    logic [11:0] column_valid;
+    logic [6:0]  beam_valid;
+
+    assign retire_clear = reset || wipe_done;
+
+    always_comb begin
+        column_idle   = retire_clear ? '0 : retire_column;
+        beam_idle     = retire_clear ? '0 : retire_beam;
+        column_accept = column_idle;
+        beam_accept   = retire_beam + 7'd1;
+        column_skip   = retire_column;
+        beam_skip     = {retire_beam[6:2] + 5'd1, 2'b00};
+        beam_group    = reset ? '0 : cur_beam;
+
+        if (retire_beam == LAST_BEAM) begin
+            column_accept = retire_column_step;
+            beam_accept   = '0;
         end
+        if (retire_beam[6:2] == 5'd31) begin
+            column_skip = retire_column_step;
+            beam_skip   = '0;
+        end
+        if (retire_clear) begin
+            column_accept = '0;
+            beam_accept   = '0;
+            column_skip   = '0;
+            beam_skip     = '0;
+        end
+
+        column_valid = cur_ready ? column_accept : column_idle;
+        beam_valid   = cur_ready ? beam_accept : beam_idle;
+    end
+
+    // A clear within the group leaves the column, and cur_ready is low then
+    logic [11:0] column_stay;
+    logic [11:0] column_next;
+    logic [6:0]  beam_stay;
+    logic [6:0]  beam_clear;
+    logic [6:0]  beam_next;
+
+    tcf_top_select #(.WIDTH(12)) u_column_stay (
+        .select (cur_valid),
+        .chosen (column_valid),
+        .other  (column_idle),
+        .value  (column_stay)
+    );
+
+    tcf_top_select #(.WIDTH(12)) u_column_select (
+        .select (column_move),
+        .chosen (column_skip),
+        .other  (column_stay),
+        .value  (column_next)
+    );
+
+    tcf_top_select #(.WIDTH(7)) u_beam_stay (
+        .select (cur_valid),
+        .chosen (beam_valid),
+        .other  (beam_idle),
+        .value  (beam_stay)
+    );
+
+    tcf_top_select #(.WIDTH(7)) u_beam_clear (
+        .select (same_group),
+        .chosen (beam_group),
+        .other  (beam_skip),
+        .value  (beam_clear)
+    );
+
+    tcf_top_select #(.WIDTH(7)) u_beam_select (
+        .select (clear_issue),
+        .chosen (beam_clear),
+        .other  (beam_stay),
+        .value  (beam_next)
+    );
+
+    always_ff @(posedge core_clk) begin
+        retire_column <= column_next;
+        retire_beam   <= beam_next;
     end
 
     always_ff @(posedge core_clk) begin
@@ -317,7 +417,7 @@ module tcf_top_sequencer (
         if (reset) begin
             cur_ready <= 1'b0;
         end else begin
-            cur_ready <= presented && same_pixel && !restart && limit_ok;
+            cur_ready <= ready_next;
         end
     end
 
@@ -460,7 +560,6 @@ module tcf_top_sequencer (
     // ------------------------------------------------------------------------
     logic [1:0]      vote_bank;
     logic [3:0]      op_load;
-    logic [3:0]      splat_take;
     logic [3:0][1:0] kind_next;
     logic [3:0][9:0] pixel_next;
     logic [3:0]      epoch_next;
@@ -471,12 +570,13 @@ module tcf_top_sequencer (
 
     // The clear decision comes from the pins, so it selects last between a
     // clear and whatever the registers alone would load
-    logic [3:0] early_load;
+    logic [3:0]       splat_ready;
+    logic [3:0][12:0] clear_op;
 
     always_comb begin
         for (int k = 0; k < 4; k++) begin
-            early_load[k] = 1'b1;
-            splat_take[k] = 1'b0;
+            load_early[k]  = 1'b1;
+            splat_ready[k] = 1'b0;
             kind_next[k]  = KIND_SPLAT;
             pixel_next[k] = head_pixel[k];
             epoch_next[k] = head_epoch[k];
@@ -494,21 +594,20 @@ module tcf_top_sequencer (
                 range_next[k] = vote_pixel[17:0];
                 conf_next[k]  = vote_pixel[25:18];
             end else begin
-                early_load[k] = head_ready[k];
-                splat_take[k] = head_ready[k] && !clear_bank[k];
+                load_early[k]  = head_ready[k];
+                splat_ready[k] = head_ready[k];
             end
 
-            if (clear_bank[k]) begin
-                kind_next[k]  = KIND_CLEAR;
-                pixel_next[k] = {retire_column[4:1], clear_beam[k][6:1]};
-                epoch_next[k] = retire_column[5];
-            end
-
-            op_load[k] = early_load[k] || clear_bank[k];
+            clear_op[k] = {KIND_CLEAR, retire_column[4:1], clear_beam[k][6:1], retire_column[5]};
         end
     end
 
-    assign pop = (head_valid & head_noop) | head_late | head_behind | splat_take;
+    // Pops other than a splat never wait for a clear
+    logic [3:0] pop_other;
+
+    assign pop_other  = (head_valid & head_noop) | head_late | head_behind;
+    assign pop_early  = pop_other | splat_ready;
+    assign pop_enable = splat_ready & ~pop_other;
 
     always_ff @(posedge core_clk) begin
         if (reset) begin
@@ -520,6 +619,7 @@ module tcf_top_sequencer (
 
     for (genvar k = 0; k < 4; k++) begin : g_op
         logic        op_clk;
+        logic [12:0] op_next;
         logic [1:0]  kind;
         logic [9:0]  pixel;
         logic        epoch;
@@ -535,10 +635,15 @@ module tcf_top_sequencer (
             .gated_clk (op_clk)
         );
 
+        tcf_top_select #(.WIDTH(13)) u_op_select (
+            .select (clear_bank[k]),
+            .chosen (clear_op[k]),
+            .other  ({kind_next[k], pixel_next[k], epoch_next[k]}),
+            .value  (op_next)
+        );
+
         always_ff @(posedge op_clk) begin
-            kind   <= kind_next[k];
-            pixel  <= pixel_next[k];
-            epoch  <= epoch_next[k];
+            {kind, pixel, epoch} <= op_next;
             range0 <= range_next[k];
             conf0  <= conf_next[k];
             range1 <= vote_pixel[43:26];
