@@ -136,10 +136,14 @@ module tcf_top_queue (
             logic [5:0] beam_upper;
             logic       column_step;
             logic [11:0] column;
+            logic [4:0] pointer;
+            logic [3:0] noop;
 
-            bank = 2'(k);
-            head = entry[read_ptr[k][3:0]];
-            fill = write_ptr - read_ptr[k];
+            bank    = 2'(k);
+            pointer = read_ptr[k];
+            head    = entry[pointer[3:0]];
+            noop    = head.noop;
+            fill    = write_ptr - pointer;
 
             // Banks 0 and 1 hold the even beam, which is the lower row plus
             // one when the lower row is odd
@@ -148,7 +152,7 @@ module tcf_top_queue (
             column      = head.column + {11'd0, column_step};
 
             head_valid[k]  = (fill != 5'd0);
-            head_noop[k]   = head.noop[k];
+            head_noop[k]   = noop[k];
             head_column[k] = column;
             head_pixel[k]  = {column[4:1], beam_upper};
             head_epoch[k]  = column[5];

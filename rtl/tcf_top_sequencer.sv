@@ -256,6 +256,8 @@ module tcf_top_sequencer (
     assign cur_first  = cur_data[71];
     assign cur_accept = cur_ready && cur_valid;
 
+    logic [3:0] op_load;
+
     assign limit_ok     = ($signed({1'b0, retire_column}) <= acc_limit);
     assign check_enable = !cur_ready && running && !cur_ended;
     assign ready_enable = check_enable && limit_ok;
@@ -559,7 +561,6 @@ module tcf_top_sequencer (
     // Bank operation registers
     // ------------------------------------------------------------------------
     logic [1:0]      vote_bank;
-    logic [3:0]      op_load;
     logic [3:0][1:0] kind_next;
     logic [3:0][9:0] pixel_next;
     logic [3:0]      epoch_next;
@@ -575,6 +576,9 @@ module tcf_top_sequencer (
 
     always_comb begin
         for (int k = 0; k < 4; k++) begin
+            /* verilator lint_off UNUSEDSIGNAL */
+            logic [6:0] clear_row;
+            /* verilator lint_on UNUSEDSIGNAL */
             load_early[k]  = 1'b1;
             splat_ready[k] = 1'b0;
             kind_next[k]  = KIND_SPLAT;
@@ -598,7 +602,8 @@ module tcf_top_sequencer (
                 splat_ready[k] = head_ready[k];
             end
 
-            clear_op[k] = {KIND_CLEAR, retire_column[4:1], clear_beam[k][6:1], retire_column[5]};
+            clear_row   = clear_beam[k];
+            clear_op[k] = {KIND_CLEAR, retire_column[4:1], clear_row[6:1], retire_column[5]};
         end
     end
 
