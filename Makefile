@@ -74,4 +74,4 @@ signoff-early: early-inputs
 	  signoff run signoff/$$level.toml --early $$(cat build/$$level/early_input) || status=1; \
 	done; exit $$status
 
-ci: model-test signoff-quick bank-place signoff-early check-floorplan
+ci: model-test xcheck xcheck-bad signoff-quick bank-place signoff-early check-floorplan

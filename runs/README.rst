@@ -17,4 +17,5 @@ r05    tcf_warp    global placement    +21.7    0.0        -20.1   --        -- 
 r06    tcf_top     global placement    -201.5   -12,102.9  -0.7    --        --     2,102.6 + 39,268.5
 r07    tcf_bank    clock tree          -11.2    -130.0     -1.3    --        --     --
 r08    tcf_bank    global placement    +82.4    0.0        -10.0   --        --     1,027.7 + 2,247.2
+r09    tcf_top     global placement    -13.1    --         --      --        --     --
 =====  ==========  ==================  =======  =========  ======  ========  =====  ================
