@@ -28,12 +28,17 @@ Figures that rest on the typical-only SRAM views are estimates.
 | Frame time, two previous returns per pixel | at most 1,250,000 cycles | 1,186,344 (strip method); 1,175,207 for a full frame | bench `workload`; `make frame` |
 | Current-scan pixel to filtered output | at most 10 cycles | 8 | every bench run |
 | Latency spread | 0 | 0 | every bench run |
-| core_clk | 800 MHz at SS | bank placed at -29.7 ps WNS | r01 |
-| Partition utilization | 56% | bank 57.9% at global placement | r01 |
-| SLVT share | at most 25% per level | bank 20.6% | r01 |
-| Placed cells, all levels | about 113,000 | open: bank 6,804 (planned 20,000) | r01 |
+| core_clk 800 MHz at SS, tcf_bank | slack >= 0 | +82.4 ps at global placement (ideal clocks) | r08 |
+| core_clk 800 MHz at SS, tcf_warp | slack >= 0 | +21.7 ps at global placement | r05 |
+| core_clk 800 MHz at SS, tcf_top | slack >= 0 | -13.1 ps at global placement | r09 |
+| Bank loop margin for the ECO | 60 ps after hold padding | +82.4 ps before the clock tree | r08 |
+| Partition utilization | 56% | bank 57.1%, warp 55.8% at global placement | r08, r05 |
+| Partition aspect | at most 1.5:1 | bank 1.02, warp 1.30 | r08, r05 |
+| Die aspect, channels | about 2:1, at most 10 um | 1.91:1 core, channels 9.7 to 9.9 um | r06 |
+| SLVT share | at most 25% per level | bank 23.5%, warp 18.0%, top 11.4% | r08, r05, r06 |
+| Placed cells, all levels | about 113,000 | about 99,000 (open) | r05, r06, r08 |
 | Macros | 35 | 35 at SLOTS = 2 | `make sizes` |
-| Static IR drop | 3% per rail | not yet measured | |
+| Static IR drop | 3% per rail (0.6% per partition, 2.4% top) | not yet measured | |
 | Sign-off | SIGNOFF PASS at every level | not signed off | |
 
 ## Building and testing
@@ -45,7 +50,8 @@ project's sign-off: only its `SIGNOFF PASS` counts as signed off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command of CI (`.ci/run`): model self-checks, `signoff` lock, design, bench and mutants at every level, the bank through global placement with its checks, `signoff --early` at every level, and the floorplan check with its bad input |
+| `make ci` | the test command of CI (`.ci/run`): model self-checks, the four-state reset check and its bad input, `signoff` lock, design, bench and mutants at every level, the bank through global placement with its checks, `signoff --early` at every level, and the floorplan check with its bad input |
+| `make xcheck` | four-state Icarus run: no control output unknown after reset (`xcheck-bad` shows it fails on a bad input) |
 | `make bench` | every testbench run on the RTL, from the usual and from all-ones starts |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make frame` | one full 4,096-column frame on the RTL |
@@ -58,4 +64,7 @@ committed files.
 ## Open items
 
 Open items stand in [signoff/pending](signoff/pending) with their figures.
-The design is not signed off.
+The design is not signed off: no level has been routed, and the whole
+`signoff` run, flat timing, static IR drop and the scan shift simulation
+are still to come. Figures at global placement use ideal clocks and the
+typical-only SRAM views with a 10% derate, so they are estimates.
