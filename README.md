@@ -11,11 +11,11 @@ and floorplan are specified in [doc/specification.rst](doc/specification.rst),
 the ports and registers in [doc/interface.rst](doc/interface.rst), and the
 review of the plan in [doc/design_review.rst](doc/design_review.rst).
 
-![tcf_bank after global placement (run r01)](doc/images/tcf_bank_place.png)
+![tcf_top after global placement (run r06)](doc/images/tcf_top_place.png)
 
-*tcf_bank after global placement, run r01: eight register files in four
-columns of two, pins facing two logic channels, partition pins on the east
-edge.*
+*tcf_top after global placement, run r06: the four banks at the corners,
+the warp lying in the centre column at the north, the top's own logic south
+of it; shading is cell density.*
 
 ## Targets and results
 
