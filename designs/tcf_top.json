@@ -11,6 +11,7 @@
     "rtl/tcf_bank_vote.sv",
     "rtl/tcf_bank_window.sv",
     "rtl/tcf_bank_compare.sv",
+    "rtl/tcf_bank_copy.sv",
     "rtl/tcf_bank.sv",
     "rtl/tcf_warp_config.sv",
     "rtl/tcf_warp_cordic.sv",

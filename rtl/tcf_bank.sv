@@ -259,8 +259,17 @@ module tcf_bank #(
     logic [1:0][17:0]       b2_low;
     logic [1:0][17:0]       b2_high;
     logic [SOURCES-1:0]     b2_source;
-    logic                   b2_forward_written;
-    logic                   b2_forward_other;
+    logic [SOURCES-1:0]     b1_source;
+    logic [1:0]             b1_forward;
+
+    // The half select gets a copy for each macro's read word. One register
+    // drove all 1,024 select inputs through about 280 ps of buffers, which
+    // put it behind the read data on the write path.
+    logic [MACROS-1:0]      b2_half_select;
+
+    // The word selects get a copy for each slot, for the same reason
+    logic [SLOTS-1:0][SOURCES-1:0] b2_source_select;
+    logic [SLOTS-1:0][1:0]         b2_forward_select;
 
     tcf_clock_gate u_gate_b2 (
         .clk       (core_clk),
@@ -268,6 +277,14 @@ module tcf_bank #(
         .scan_en   (scan_en),
         .gated_clk (b2_clock)
     );
+
+    for (genvar macro = 0; macro < MACROS; macro++) begin : g_half_select
+        tcf_bank_copy u_copy (
+            .clk (b2_clock),
+            .d   (b1_half),
+            .q   (b2_half_select[macro])
+        );
+    end
 
     always_ff @(posedge core_clk) begin
         if (reset) begin
@@ -287,12 +304,33 @@ module tcf_bank #(
         b2_conf            <= b1_conf;
         b2_low             <= b1_low;
         b2_high            <= b1_high;
-        b2_forward_written <= forward_load & (b1_half == b2_half);
-        b2_forward_other   <= forward_load & (b1_half != b2_half);
-        for (int g = 0; g < 4; g++) begin
-            b2_source[g] <= !collision & (b1_group == 2'(g));
-        end
-        b2_source[4]       <= collision;
+        b2_source          <= b1_source;
+    end
+
+    for (genvar g = 0; g < 4; g++) begin : g_b1_source
+        assign b1_source[g] = !collision & (b1_group == 2'(g));
+    end
+    assign b1_source[4] = collision;
+
+    assign b1_forward[0] = forward_load & (b1_half == b2_half);
+    assign b1_forward[1] = forward_load & (b1_half != b2_half);
+
+    for (genvar s = 0; s < SLOTS; s++) begin : g_select
+        tcf_bank_copy #(
+            .WIDTH (SOURCES)
+        ) u_source_copy (
+            .clk (b2_clock),
+            .d   (b1_source),
+            .q   (b2_source_select[s])
+        );
+
+        tcf_bank_copy #(
+            .WIDTH (2)
+        ) u_forward_copy (
+            .clk (b2_clock),
+            .d   (b1_forward),
+            .q   (b2_forward_select[s])
+        );
     end
 
     // ------------------------------------------------------------------------
@@ -323,14 +361,14 @@ module tcf_bank #(
 
     for (genvar s = 0; s < SLOTS; s++) begin : g_source_word
         for (genvar g = 0; g < 4; g++) begin : g_group
-            assign source_own[g][s]   = b2_half ? read_data[4*s+g][63:32] : read_data[4*s+g][31:0];
-            assign source_other[g][s] = b2_half ? read_data[4*s+g][31:0]  : read_data[4*s+g][63:32];
+            assign source_own[g][s]   = b2_half_select[4*s+g] ? read_data[4*s+g][63:32] : read_data[4*s+g][31:0];
+            assign source_other[g][s] = b2_half_select[4*s+g] ? read_data[4*s+g][31:0]  : read_data[4*s+g][63:32];
         end
 
-        assign source_own[4][s]   = ({32{b2_forward_written}} & forward_written[s])
-                                  | ({32{b2_forward_other}}   & forward_other[s]);
-        assign source_other[4][s] = ({32{b2_forward_other}}   & forward_written[s])
-                                  | ({32{b2_forward_written}} & forward_other[s]);
+        assign source_own[4][s]   = ({32{b2_forward_select[s][0]}} & forward_written[s])
+                                  | ({32{b2_forward_select[s][1]}} & forward_other[s]);
+        assign source_other[4][s] = ({32{b2_forward_select[s][1]}} & forward_written[s])
+                                  | ({32{b2_forward_select[s][0]}} & forward_other[s]);
     end
 
     // ------------------------------------------------------------------------
@@ -389,8 +427,8 @@ module tcf_bank #(
             other_row  = source_other[k];
             window_row = source_in_window[k];
             for (int s = 0; s < SLOTS; s++) begin
-                own_slot[s]   = own_slot[s]   | ({32{b2_source[k]}} & own_row[s]);
-                other_slot[s] = other_slot[s] | ({32{b2_source[k]}} & other_row[s]);
+                own_slot[s]   = own_slot[s]   | ({32{b2_source_select[s][k]}} & own_row[s]);
+                other_slot[s] = other_slot[s] | ({32{b2_source_select[s][k]}} & other_row[s]);
             end
             live         = live         | ({SLOTS{b2_source[k]}} & source_live[k]);
             beyond       = beyond       | ({SLOTS{b2_source[k]}} & source_beyond[k]);
