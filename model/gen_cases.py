@@ -465,7 +465,69 @@ def case_sameword():
     for _, fields in case.cur:
         if fields["column"] == burst_column + 1 and fields["beam"] in (20, 21):
             fields.update(range0=hit_ranges[0], conf0=5, range1=hit_ranges[1], conf1=5)
+
+    # Frame 2: directed votes in macro group 3
+    block_votes(case, warp, BLOCK_VOTES)
     return case
+
+
+# Blocks of the second sameword frame: the block's first column and row, the
+# previous-frame range and confidence of each of its slots, and the two
+# returns voted on every pixel of the block. With zero motion each point
+# lands on its own pixel and splats the 2 x 2 block from there, one pixel in
+# each bank. Columns 24 to 27 are read from macro group 3.
+BLOCK_VOTES = (
+    # Two slots 2,038 apart, with returns near the middle where the nearest
+    # slot follows from long carries through the distance sum
+    ((24, 10), ((65554, 40), (67590, 90)), ((66548, 10), (66566, 10))),
+    # Two slots 954 apart, a return exactly between them and one a unit above
+    ((24, 14), ((40000, 40), (40954, 90)), ((40481, 10), (40482, 10))),
+    # Window of return 1 ending one unit below the slot, equal to it above bit 1
+    ((26, 10), ((30000, 70),), ((15000, 50), (29523, 60))),
+    # Window of return 0 starting one unit above the slot
+    ((26, 14), ((20000, 70),), ((20336, 50), (26000, 60))),
+)
+
+
+def block_votes(case, warp, blocks):
+    """Append a frame of the given slot blocks and the votes on them."""
+    bank = model.Bank(1)
+    beats = []
+    pixels = {}
+    for (column, row), slots, returns in blocks:
+        ranges = []
+        for range_value, conf in slots:
+            az, _, range_out, landing = warp.point(range_value, row, column)
+            assert (az >> 4, landing >> 8) == (column, row), (
+                "%s: point of range %d misses its block" % (case.name, range_value))
+            beats.append(dict(range=range_value, conf=conf, beam=row, column=column,
+                              last=0))
+            ranges.append(range_out)
+
+        # Returns between two slots meet both, and a lone slot lies a unit
+        # outside one window and is met by neither
+        edges = []
+        for return_range, _ in returns:
+            low, high = bank.window(return_range)
+            if len(ranges) == 2:
+                assert low <= ranges[0] < return_range <= ranges[1] <= high, (
+                    "%s: return %d not between its slots" % (case.name, return_range))
+            else:
+                assert not low <= ranges[0] <= high, (
+                    "%s: return %d meets a lone slot" % (case.name, return_range))
+                edges.append(ranges[0] in (low - 1, high + 1))
+        assert len(ranges) == 2 or any(edges), (
+            "%s: no window edge next to slot %d" % (case.name, ranges[0]))
+        for dc in (0, 1):
+            for dr in (0, 1):
+                pixels[column + dc, row + dr] = returns
+
+    beats.sort(key=lambda fields: (fields["column"], fields["beam"]))
+    beats[-1]["last"] = 1
+    for fields in beats:
+        case.prev.append((0, fields))
+    for index, (column, beam) in enumerate(sorted(pixels)):
+        case.add_cur(0, beam, column, pixels[column, beam], frame_start=index == 0)
 
 
 def case_frames():
