@@ -7,7 +7,8 @@ LEVELS  := tcf_bank tcf_warp tcf_top
 FRAME_DIR ?= build/frame
 
 .PHONY: help ci cases model-test lint bench frame sizes signoff-quick \
-        signoff-early place check-floorplan
+        signoff-early place check-floorplan signoff signoff-build signoff-run own-checks \
+        scan-shift-bank scan-shift-warp scan-shift-top
 
 help:
 	@echo "ci              what CI runs (.ci/run)"
@@ -18,8 +19,9 @@ help:
 	@echo "frame           one full frame on the RTL"
 	@echo "sizes           bank synthesis at SLOTS = 1, 2 and 3"
 	@echo "place           every level through global placement"
-	@echo "signoff-quick   signoff lock, design, bench and mutants at every level"
+	@echo "signoff-quick   signoff lock, design, bench, mutants and coverage at every level"
 	@echo "signoff-early   signoff --early at every level"
+	@echo "signoff         every level to GDS, signoff run whole, own checks"
 
 # ============================================================================
 # Model and cases
@@ -53,6 +55,9 @@ sizes:
 
 include flow/flow.mk
 include scripts/xcheck.mk
+include scripts/targets.mk
+include scripts/scan.mk
+include scripts/flat.mk
 
 place: bank-place warp-place top-place
 
@@ -64,7 +69,7 @@ check-floorplan: floorplan-check floorplan-check-bad
 
 signoff-quick:
 	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml --only lock,design,bench,mutants || exit 1; \
+	  signoff run signoff/$$level.toml --only lock,design,bench,mutants,coverage || exit 1; \
 	done
 
 # The bank is judged placed. The warp and the top are judged as netlists
@@ -75,3 +80,38 @@ signoff-early: early-inputs
 	done; exit $$status
 
 ci: model-test xcheck xcheck-bad signoff-quick bank-place signoff-early check-floorplan
+
+# ============================================================================
+# Whole sign-off
+# ============================================================================
+
+SIGNOFF_OUT ?= build/signoff
+
+# The top's synthesis reads the partitions' views, so it builds them first
+signoff-build: top-final
+	for level in bank warp top; do \
+	  $(MAKE) --no-print-directory -f flow/flow.mk $$level-signoff-files || exit 1; \
+	done
+
+# Every level runs whole, also after an earlier level failed
+signoff-run:
+	status=0; for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml --out $(SIGNOFF_OUT)/$$level || status=1; \
+	done; exit $$status
+
+OWN_CHECKS := xcheck xcheck-bad targets targets-bad scan-shift-bad \
+              scan-shift-bank scan-shift-warp scan-shift-top flat-timing flat-timing-bad
+
+scan-shift-bank scan-shift-warp scan-shift-top: scan-shift-%:
+	$(MAKE) --no-print-directory scan-shift LEVEL=$*
+
+own-checks:
+	status=0; for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || { echo "own check $$check failed"; status=1; }; \
+	done; exit $$status
+
+signoff: signoff-build
+	status=0; \
+	$(MAKE) --no-print-directory signoff-run || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status

@@ -30,7 +30,7 @@ floorplan_check = cd $(TCF_ROOT) && openroad -python -exit scripts/check_floorpl
 
 .PHONY: $(foreach level,$(FLOW_LEVELS),$(addprefix $(level)-,synth floorplan place place-check \
           floorplan-check cts route final clean signoff-files netlist)) \
-        $(PARTITIONS:%=%-views) partition-views floorplan-check floorplan-check-bad early-inputs
+        $(PARTITIONS:%=%-views) partition-views floorplan-check floorplan-check-bad early-inputs bump-sources
 
 # ==============================================================================
 # Stages of every level
@@ -41,10 +41,15 @@ $(FLOW_LEVELS:%=%-netlist): %-netlist:
 	$(call orfs,$*) $(call results,$*)/1_2_yosys.v
 	python3 $(FLOW_DIR)/scripts/strip_parameters.py $(call results,$*)/1_2_yosys.v
 
-$(FLOW_LEVELS:%=%-synth): %-synth: %-netlist
+# The netlist is made and stripped again here, because the top's yosys step
+# depends on the partitions' views, and new views would otherwise make the
+# synth step rerun yosys without the stripping.
+$(FLOW_LEVELS:%=%-synth): %-synth:
+	$(call orfs,$*) $(call results,$*)/1_2_yosys.v $(call results,$*)/1_2_yosys.sdc
+	python3 $(FLOW_DIR)/scripts/strip_parameters.py $(call results,$*)/1_2_yosys.v
 	$(call orfs,$*) synth
 
-# The top reads the partitions as abstracts of their placed databases
+# The top reads the partitions as abstracts of their routed databases
 top-synth: partition-views
 
 $(FLOW_LEVELS:%=%-floorplan): %-floorplan: %-synth
@@ -92,11 +97,12 @@ VIEW_CORNERS := slow typical fast
 
 partition-views: $(PARTITIONS:%=%-views)
 
-$(PARTITIONS:%=%-views): %-views:
+# Views come from the routed database and its extracted parasitics
+$(PARTITIONS:%=%-views): %-views: %-final
 	mkdir -p $(TCF_ROOT)/build/tcf_$*/views
 	for corner in $(VIEW_CORNERS); do \
 	  $(call orfs,$*) run RUN_SCRIPT=$(FLOW_DIR)/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_$$corner \
-	    TCF_VIEW_CORNER=$$corner TCF_VIEW_SOURCE=3_3_place_gp.odb TCF_VIEW_SDC=constraints/tcf_$*.func.sdc \
+	    TCF_VIEW_CORNER=$$corner TCF_VIEW_SOURCE=6_final.odb TCF_VIEW_SDC=constraints/tcf_$*.func.sdc \
 	    TCF_VIEW_DIR=$(TCF_ROOT)/build/tcf_$*/views || exit 1; \
 	done
 
@@ -117,6 +123,8 @@ $(FLOW_LEVELS:%=%-signoff-files): %-signoff-files:
 	  if [ -n "$$latest" ]; then cp $$latest $(SIGNOFF_BUILD)/tcf_$*/final.odb; fi
 	if [ -f $(call results,$*)/3_3_place_gp.odb ]; then \
 	  cp $(call results,$*)/3_3_place_gp.odb $(SIGNOFF_BUILD)/tcf_$*/placed.odb; fi
+	if [ -f $(call results,$*)/6_final.gds ]; then \
+	  cp $(call results,$*)/6_final.gds $(SIGNOFF_BUILD)/tcf_$*/final.gds; fi
 
 # CI places only the bank. The warp and the top then go to sign-off as
 # netlists, because a warp placement takes about 8 minutes and its synthesis 3.
@@ -152,3 +160,12 @@ floorplan-check-bad:
 	grep -q "chain scan_in\[3\] mixes clocks" $(FLOW_BUILD)/floorplan_bad_bank.log
 	grep -q "MAX_ROUTING_LAYER is M7" $(FLOW_BUILD)/floorplan_bad_bank.log
 	@echo "floorplan-check-bad: every planted fault was caught"
+
+# ==============================================================================
+# Supply feed points of the top
+# ==============================================================================
+
+# Prints the [power] sources for signoff/tcf_top.toml from the top's grid
+bump-sources:
+	cd $(TCF_ROOT) && openroad -python -exit scripts/bump_sources.py \
+	  --odb $(call results,top)/2_floorplan.odb 2>/dev/null | sed -n '/^# VDD/,$$p'

@@ -60,3 +60,105 @@ input_ns  = [0.0, 0.625]
 output_ns = [0.0, 0.625]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 5.0
+
+# Supply feed points under the bump sites, written by scripts/bump_sources.py
+# from the top's floorplan (make bump-sources); not edited by hand
+[power]
+# VDD: 32 bumps, 44 feed points
+sources.VDD = [
+  ["M9", 19.930, 27.345],
+  ["M9", 63.130, 27.345],
+  ["M9", 106.330, 27.345],
+  ["M9", 95.530, 27.345],
+  ["M9", 149.530, 27.345],
+  ["M9", 138.730, 27.345],
+  ["M9", 181.930, 27.345],
+  ["M9", 225.130, 27.345],
+  ["M9", 268.330, 27.345],
+  ["M9", 257.530, 27.345],
+  ["M9", 300.730, 27.345],
+  ["M9", 19.930, 67.345],
+  ["M9", 63.130, 67.345],
+  ["M9", 106.330, 67.345],
+  ["M9", 95.530, 67.345],
+  ["M9", 149.530, 67.345],
+  ["M9", 138.730, 67.345],
+  ["M9", 181.930, 67.345],
+  ["M9", 225.130, 67.345],
+  ["M9", 268.330, 67.345],
+  ["M9", 257.530, 67.345],
+  ["M9", 300.730, 67.345],
+  ["M9", 19.930, 107.345],
+  ["M9", 63.130, 107.345],
+  ["M9", 106.330, 107.345],
+  ["M9", 95.530, 107.345],
+  ["M9", 149.530, 107.345],
+  ["M9", 138.730, 107.345],
+  ["M9", 181.930, 107.345],
+  ["M9", 225.130, 107.345],
+  ["M9", 268.330, 107.345],
+  ["M9", 257.530, 107.345],
+  ["M9", 300.730, 107.345],
+  ["M9", 19.930, 147.345],
+  ["M9", 63.130, 147.345],
+  ["M9", 106.330, 147.345],
+  ["M9", 95.530, 147.345],
+  ["M9", 149.530, 147.345],
+  ["M9", 138.730, 147.345],
+  ["M9", 181.930, 147.345],
+  ["M9", 225.130, 147.345],
+  ["M9", 268.330, 147.345],
+  ["M9", 257.530, 147.345],
+  ["M9", 300.730, 147.345]
+]
+# VSS: 32 bumps, 48 feed points
+sources.VSS = [
+  ["M9", 7.130, 47.345],
+  ["M9", 50.330, 47.345],
+  ["M9", 39.530, 47.345],
+  ["M9", 82.730, 47.345],
+  ["M9", 125.930, 47.345],
+  ["M9", 115.130, 47.345],
+  ["M9", 169.130, 47.345],
+  ["M9", 158.330, 47.345],
+  ["M9", 201.530, 47.345],
+  ["M9", 244.730, 47.345],
+  ["M9", 287.930, 47.345],
+  ["M9", 277.130, 47.345],
+  ["M9", 7.130, 87.345],
+  ["M9", 50.330, 87.345],
+  ["M9", 39.530, 87.345],
+  ["M9", 82.730, 87.345],
+  ["M9", 125.930, 87.345],
+  ["M9", 115.130, 87.345],
+  ["M9", 169.130, 87.345],
+  ["M9", 158.330, 87.345],
+  ["M9", 201.530, 87.345],
+  ["M9", 244.730, 87.345],
+  ["M9", 287.930, 87.345],
+  ["M9", 277.130, 87.345],
+  ["M9", 7.130, 127.345],
+  ["M9", 50.330, 127.345],
+  ["M9", 39.530, 127.345],
+  ["M9", 82.730, 127.345],
+  ["M9", 125.930, 127.345],
+  ["M9", 115.130, 127.345],
+  ["M9", 169.130, 127.345],
+  ["M9", 158.330, 127.345],
+  ["M9", 201.530, 127.345],
+  ["M9", 244.730, 127.345],
+  ["M9", 287.930, 127.345],
+  ["M9", 277.130, 127.345],
+  ["M9", 7.130, 167.345],
+  ["M9", 50.330, 167.345],
+  ["M9", 39.530, 167.345],
+  ["M9", 82.730, 167.345],
+  ["M9", 125.930, 167.345],
+  ["M9", 115.130, 167.345],
+  ["M9", 169.130, 167.345],
+  ["M9", 158.330, 167.345],
+  ["M9", 201.530, 167.345],
+  ["M9", 244.730, 167.345],
+  ["M9", 287.930, 167.345],
+  ["M9", 277.130, 167.345]
+]

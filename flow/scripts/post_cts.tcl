@@ -95,6 +95,92 @@ global_connect
 puts "post_cts: $memory_index memories on leaf buffers of their own"
 
 # ==============================================================================
+# Memory clock arrival against the registers
+# ==============================================================================
+
+# The leaves that feed the memory buffers sit behind the delay buffers that
+# balance the gated branches, so a memory clocked from one arrives about a
+# buffer stage after the registers. That costs the read path its setup and
+# the memory inputs hold buffers. Each memory buffer is therefore driven from
+# the net up its leaf's chain whose arrival at the memory is nearest the mean
+# arrival at the registers.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+set register_arrivals {}
+foreach inst [$block getInsts] {
+  if { [string match SDF* [[$inst getMaster] getName]] } {
+    set pin [get_pins [$inst getName]/CLK]
+    lappend register_arrivals [get_property $pin arrival_max_rise]
+  }
+}
+set register_mean [expr {[tcl::mathop::+ {*}$register_arrivals] / [llength $register_arrivals]}]
+puts [format "post_cts: mean register clock arrival %.1f ps" $register_mean]
+
+proc driving_net { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set input [[$iterm getInst] findITerm A]
+      if { $input != "NULL" } {
+        return [$input getNet]
+      }
+    }
+  }
+  return "NULL"
+}
+
+for {set index 0} {$index < $memory_index} {incr index} {
+  set buffer [$block findInst "memory_clock_buffer_$index"]
+  if { $buffer == "NULL" } {
+    continue
+  }
+  set buffer_input [$buffer findITerm A]
+  set memory_net [[$buffer findITerm Y] getNet]
+  set memory_pin ""
+  foreach iterm [$memory_net getITerms] {
+    if { [[[$iterm getInst] getMaster] isBlock] } {
+      set memory_pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      set memory_pin_iterm $iterm
+      break
+    }
+  }
+
+  # A partition's own tree comes on top of its pin's arrival
+  set target $register_mean
+  set master [[[$memory_pin_iterm getInst] getMaster] getName]
+  foreach view_dir [split [expr {[info exists ::env(TCF_VIEW_DIRS)] ? $::env(TCF_VIEW_DIRS) : ""}]] {
+    set latency_file $view_dir/${master}_slow.latency
+    if { [file exists $latency_file] } {
+      set latency [open $latency_file]
+      set target [expr {$register_mean - [string trim [read $latency]]}]
+      close $latency
+    }
+  }
+
+  set best_net   [$buffer_input getNet]
+  set best_error -1
+  set net $best_net
+  while { $net != "NULL" } {
+    $buffer_input disconnect
+    $buffer_input connect $net
+    estimate_parasitics -placement
+    set arrival [get_property $memory_pin arrival_max_rise]
+    set error [expr {abs($arrival - $target)}]
+    if { $best_error < 0 || $error < $best_error } {
+      set best_error $error
+      set best_net   $net
+      set best_arrival $arrival
+    }
+    set net [driving_net $net]
+  }
+  $buffer_input disconnect
+  $buffer_input connect $best_net
+  puts [format "post_cts: memory_clock_buffer_%d from %s, %s clock at %.1f ps for %.1f ps" \
+          $index [$best_net getName] $master $best_arrival $target]
+}
+estimate_parasitics -placement
+
+# ==============================================================================
 # Port budgets from the built tree
 # ==============================================================================
 

@@ -252,6 +252,15 @@ foreach domain $domains {
       $port_term connect $source
     }
 
+    # A chain that passes no partition has scan_out on the scan_in net in
+    # the RTL, which would close the chain into a loop. The output gets a
+    # net of its own.
+    set out_term [$scan_block findBTerm $port_out]
+    if { [$out_term getNet] == $source } {
+      $out_term disconnect
+      $out_term connect [odb::dbNet_create $scan_block "scan_out_[port_bit $port_out]_chain"]
+    }
+
     # At the top each chain goes on into the partitions' chains, so
     # whatever scan_in drove (a port buffer or a partition pin) now hangs
     # on the end of the top's flops.

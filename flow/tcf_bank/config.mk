@@ -34,6 +34,22 @@ export TCF_FLOORPLAN     = bank
 export PDN_TCL           = $(TCF_SCRIPTS)/pdn_partition.tcl
 
 # ==============================================================================
+# Placement
+# ==============================================================================
+
+# The loop logic is spread below the shared 60%, because the tree, the hold
+# buffers and the ECO's gates still have to fit beside it at under 65%.
+export PLACE_DENSITY = 0.50
+
+# ==============================================================================
+# Timing repair
+# ==============================================================================
+
+# Repair aims above zero by the margin that the ECO's replace mux needs in
+# the loop.
+export SETUP_SLACK_MARGIN = 60
+
+# ==============================================================================
 # Routing
 # ==============================================================================
 

@@ -27,6 +27,9 @@ export TCF_SDC_FILES = $(TCF_ROOT)/constraints/tcf_top.func.sdc \
 # Abstracts of the placed partitions, absent in CI
 TCF_VIEWS = $(foreach block,tcf_bank tcf_warp,$(TCF_ROOT)/build/$(block)/views)
 
+# The clock tree reads each partition's register latency from its views
+export TCF_VIEW_DIRS = $(TCF_VIEWS)
+
 TCF_MEMORIES = fakeregfile_128x64 fakeram_256x64 fakeram7_128x64
 
 export ADDITIONAL_LEFS = $(wildcard $(TCF_VIEWS:%=%/*.lef)) \
