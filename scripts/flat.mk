@@ -1,0 +1,141 @@
+# ============================================================================
+# flat.mk : flat timing of the whole chip in OpenSTA
+# ============================================================================
+
+FLAT_SAVED_GOAL := $(.DEFAULT_GOAL)
+
+FLAT_ROOT    := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+FLOW_HOME    ?= /opt/orfs/flow
+FLAT_DIR     ?= build/flat
+FLAT_THREADS ?= 4
+
+flat_output = $(abspath $(FLAT_DIR))
+
+flat_results = $(FLAT_ROOT)/build/flow/tcf_$(1)/results/asap7/tcf_$(1)/base
+
+# ============================================================================
+# Inputs
+# ============================================================================
+
+# FLAT_INPUT=placed times the netlists that flat-placed-netlists writes from
+# the placed databases, with ideal clocks. Without wires those runs need
+# FLAT_PARASITICS=none, which their summaries print as "no parasitics".
+FLAT_INPUT      ?= final
+FLAT_PARASITICS ?= spef
+
+ifeq ($(FLAT_INPUT),placed)
+FLAT_TOP_NETLIST  ?= $(FLAT_DIR)/placed/tcf_top.v
+FLAT_WARP_NETLIST ?= $(FLAT_DIR)/placed/tcf_warp.v
+FLAT_BANK_NETLIST ?= $(FLAT_DIR)/placed/tcf_bank.v
+FLAT_CLOCKS       ?= ideal
+else
+FLAT_TOP_NETLIST  ?= $(call flat_results,top)/6_final.v
+FLAT_WARP_NETLIST ?= $(call flat_results,warp)/6_final.v
+FLAT_BANK_NETLIST ?= $(call flat_results,bank)/6_final.v
+FLAT_CLOCKS       ?= propagated
+endif
+
+FLAT_TOP_SPEF  ?= $(call flat_results,top)/6_final.spef
+FLAT_WARP_SPEF ?= $(call flat_results,warp)/6_final.spef
+FLAT_BANK_SPEF ?= $(call flat_results,bank)/6_final.spef
+
+# Cell libraries as the platform lists them for the top's settings
+flat_platform_list = $(shell $(MAKE) --no-print-directory -s -C $(FLAT_ROOT) -f $(FLOW_HOME)/Makefile \
+                       DESIGN_CONFIG=$(FLAT_ROOT)/flow/tcf_top/config.mk FLOW_HOME=$(FLOW_HOME) \
+                       print-$(1) | sed 's/^[A-Z_]*: *//')
+
+FLAT_MEMORY_LIBERTY = $(foreach memory,fakeregfile_128x64 fakeram_256x64 fakeram7_128x64, \
+                        $(FLOW_HOME)/platforms/asap7/lib/NLDM/$(memory).lib)
+FLAT_SS_LIBERTY     = $(call flat_platform_list,WC_NLDM_LIB_FILES) $(FLAT_MEMORY_LIBERTY)
+FLAT_FF_LIBERTY     = $(call flat_platform_list,BC_NLDM_LIB_FILES) $(FLAT_MEMORY_LIBERTY)
+
+# One sta session: mode, corner (ss or ff), absolute run folder, then any
+# settings that differ
+flat_run = cd $(FLAT_ROOT) && rm -rf $(3) && mkdir -p $(3) && \
+           env FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_OUT=$(3) \
+             FLAT_LIBERTY="$(if $(filter ss,$(2)),$(FLAT_SS_LIBERTY),$(FLAT_FF_LIBERTY))" \
+             FLAT_PARASITICS=$(FLAT_PARASITICS) FLAT_CLOCKS=$(FLAT_CLOCKS) \
+             FLAT_TOP_NETLIST=$(abspath $(FLAT_TOP_NETLIST)) \
+             FLAT_WARP_NETLIST=$(abspath $(FLAT_WARP_NETLIST)) \
+             FLAT_BANK_NETLIST=$(abspath $(FLAT_BANK_NETLIST)) \
+             FLAT_TOP_SPEF=$(abspath $(FLAT_TOP_SPEF)) \
+             FLAT_WARP_SPEF=$(abspath $(FLAT_WARP_SPEF)) \
+             FLAT_BANK_SPEF=$(abspath $(FLAT_BANK_SPEF)) $(4) \
+           sta -no_init -no_splash -threads $(FLAT_THREADS) -exit scripts/flat_timing.tcl \
+             > $(3)/sta.log 2>&1
+
+.PHONY: flat-timing flat-timing-bad flat-placed-netlists
+
+# ============================================================================
+# Whole chip, both modes at SS and FF
+# ============================================================================
+
+# Every run is made, and the target fails afterwards if any of them failed
+flat-timing:
+	mkdir -p $(FLAT_DIR)
+	rm -f $(FLAT_DIR)/summary.txt
+	status=0; \
+	for mode in func shift; do for corner in ss ff; do \
+	  run=$(flat_output)/$${mode}_$${corner}; \
+	  if [ $$corner = ss ]; then \
+	    ( $(call flat_run,$$mode,ss,$$run) ) || status=1; \
+	  else \
+	    ( $(call flat_run,$$mode,ff,$$run) ) || status=1; \
+	  fi; \
+	  if [ -f $$run/summary.txt ]; then \
+	    cat $$run/summary.txt >> $(FLAT_DIR)/summary.txt; \
+	  else \
+	    echo "$$mode $$corner: no summary, see $$run/sta.log" >> $(FLAT_DIR)/summary.txt; status=1; \
+	  fi; \
+	  echo >> $(FLAT_DIR)/summary.txt; \
+	done; done; \
+	cat $(FLAT_DIR)/summary.txt; \
+	if [ $$status -ne 0 ]; then echo "FLAT TIMING FAIL: see $(FLAT_DIR)/*/sta.log"; exit 1; fi
+	@echo "flat-timing: four runs complete, summary in $(FLAT_DIR)/summary.txt"
+
+# ============================================================================
+# Planted faults
+# ============================================================================
+
+# A bank netlist without its first scan flop, and a bank SPEF that is not
+# there. Each run must stop with its own message, or this target fails. The
+# second run gets empty stand-ins for the other two SPEF files, so that the
+# absent one is the only missing input whatever the flow has written.
+flat-timing-bad:
+	rm -rf $(FLAT_DIR)/bad
+	mkdir -p $(FLAT_DIR)/bad
+	awk '!done && /^ *SDFH[a-z0-9]*_ASAP7_75t_[A-Z]+ / { skip = 1 } \
+	     skip { if (/\);/) { skip = 0; done = 1 }; next } { print }' \
+	  $(FLAT_BANK_NETLIST) > $(FLAT_DIR)/bad/tcf_bank.v
+	test $$(grep -c '^ *SDFH' $(FLAT_BANK_NETLIST)) -eq $$(( $$(grep -c '^ *SDFH' $(FLAT_DIR)/bad/tcf_bank.v) + 1 ))
+	( $(call flat_run,func,ss,$(flat_output)/bad/cell,FLAT_BANK_NETLIST=$(flat_output)/bad/tcf_bank.v) ); \
+	  test $$? -ne 0
+	tail -3 $(FLAT_DIR)/bad/cell/summary.txt
+	grep -Eq "^FAIL: (SPEF of u_bank0: .* not found|.* unconstrained endpoints)" $(FLAT_DIR)/bad/cell/summary.txt
+	touch $(FLAT_DIR)/bad/top.spef $(FLAT_DIR)/bad/warp.spef
+	( $(call flat_run,func,ss,$(flat_output)/bad/spef,FLAT_PARASITICS=spef FLAT_TOP_SPEF=$(flat_output)/bad/top.spef \
+	    FLAT_WARP_SPEF=$(flat_output)/bad/warp.spef FLAT_BANK_SPEF=$(flat_output)/bad/absent.spef) ); \
+	  test $$? -ne 0
+	tail -1 $(FLAT_DIR)/bad/spef/summary.txt
+	grep -qx "FAIL: missing input: $(flat_output)/bad/absent.spef" $(FLAT_DIR)/bad/spef/summary.txt
+	@echo "flat-timing-bad: both planted faults were caught"
+
+# ============================================================================
+# Netlists of the placed levels
+# ============================================================================
+
+# The databases are copied first, because the flow may rewrite them while
+# they are read. Taps are left out, as the final netlists leave them out.
+flat-placed-netlists:
+	mkdir -p $(FLAT_DIR)/placed
+	for level in bank warp top; do \
+	  cp $(call flat_results,$$level)/3_3_place_gp.odb $(FLAT_DIR)/placed/tcf_$$level.odb || exit 1; \
+	  rm -f $(FLAT_DIR)/placed/tcf_$$level.v; \
+	  printf 'read_db %s\nwrite_verilog -remove_cells {TAPCELL_ASAP7_75t_L} %s\n' \
+	    $(FLAT_DIR)/placed/tcf_$$level.odb $(FLAT_DIR)/placed/tcf_$$level.v \
+	    | openroad -no_init -no_splash -threads 1 -exit > $(FLAT_DIR)/placed/tcf_$$level.log 2>&1; \
+	  test -s $(FLAT_DIR)/placed/tcf_$$level.v || { cat $(FLAT_DIR)/placed/tcf_$$level.log; exit 1; }; \
+	done
+
+# Leave the including makefile's default goal alone
+.DEFAULT_GOAL := $(FLAT_SAVED_GOAL)
