@@ -35,6 +35,12 @@ what   = "unread_input"
 names  = ["cfg_wdata[28]"]
 reason = "BANK_CTRL bit 28 is kept at the pins for the ECO revision, which reads it"
 
+# Unused register bits
+[[allow]]
+what   = "unread_input"
+names  = ["cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
+reason = "no bank register has bits 31 to 29; the top drives the whole 32-bit write word to every target"
+
 # Memories of the rest of the top, for the top's bench
 [[macro]]
 name  = "fakeram_256x64"

@@ -195,6 +195,10 @@ set_false_path -from [get_ports scan_en]
 
 estimate_parasitics -placement
 
+# The constant scan_en is skipped by every later repair, so its tree to the
+# scan and clock-gate enables is built here, while it is free.
+repair_design
+
 # ==============================================================================
 # Timing repair
 # ==============================================================================

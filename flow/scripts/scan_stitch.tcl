@@ -93,7 +93,9 @@ proc drive_scan_out { port_name source_net } {
     odb::dbInst_destroy [$driver getInst]
   }
   set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
-  set buffer [odb::dbInst_create $scan_block $buffer_master "${port_name}_scan_buffer"]
+  # A bracket in an instance name is escaped differently in the netlist and
+  # the SPEF, which leaves the buffer's nets without parasitics.
+  set buffer [odb::dbInst_create $scan_block $buffer_master "scan_out_[port_bit $port_name]_buffer"]
   [$buffer findITerm A] connect $source_net
   [$buffer findITerm Y] connect $port_net
   set pin_box [[lindex [[$scan_block findBTerm $port_name] getBPins] 0] getBBox]

@@ -41,6 +41,12 @@ export PDN_TCL           = $(TCF_SCRIPTS)/pdn_partition.tcl
 # buffers and the ECO's gates still have to fit beside it at under 65%.
 export PLACE_DENSITY = 0.50
 
+# One free site on each side of every cell keeps the strip between the
+# memories and the pins below 65% once the tree and hold buffers are in
+# (81.9% without it at global routing, run r11).
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
+
 # ==============================================================================
 # Timing repair
 # ==============================================================================
