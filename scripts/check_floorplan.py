@@ -327,6 +327,14 @@ class Check:
             while net is not None:
                 loads = [item for item in net.getITerms()
                          if item.getMTerm().getName() == "SI" and item.isInputSignal()]
+                # Port, hold and repair buffers sit in the links
+                buffers = [item.getInst() for item in net.getITerms()
+                           if item.isInputSignal() and BUFFER_PATTERN.match(item.getInst().getMaster().getName())
+                           and not item.getInst().getMaster().getName().startswith("INV")]
+                if not loads and len(buffers) == 1:
+                    output = [item for item in buffers[0].getITerms() if item.isOutputSignal()]
+                    net = output[0].getNet() if output else None
+                    continue
                 if not loads:
                     break
                 if len(loads) > 1:

@@ -33,6 +33,10 @@ add_pdn_connect -grid core -layers {M5 M6}
 # ==============================================================================
 
 # Memory supply rails run on M4 and meet the M5 straps that cross the macro.
+# The macro grid doubles those straps, because at the core grid's pitch the
+# bank's static drop was 0.88% against its 0.6% share (run r12).
 define_pdn_grid -name memory -voltage_domains CORE -macro -default \
   -orient {R0 R180 MX MY} -halo {1.0 1.0 1.0 1.0}
+add_pdn_stripe -grid memory -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 2.999
 add_pdn_connect -grid memory -layers {M4 M5}
+add_pdn_connect -grid memory -layers {M5 M6}

@@ -195,6 +195,10 @@ set_false_path -from [get_ports scan_en]
 
 estimate_parasitics -placement
 
+# Leaf wires that reach flops placed far off by their memories (the bank's
+# half-select copies) broke the 60 ps clock slew at TT in signoff, run r12.
+repair_clock_nets -max_wire_length 30
+
 # The constant scan_en is skipped by every later repair, so its tree to the
 # scan and clock-gate enables is built here, while it is free.
 repair_design
@@ -203,8 +207,19 @@ repair_design
 # Timing repair
 # ==============================================================================
 
-repair_timing_helper
-detailed_placement
+# The top's hold repair needs more buffers than the default share of its
+# instances, because its own flops are few beside its long scan links.
+set repair_arguments {}
+if { [info exists ::env(TCF_REPAIR_ARGS)] } {
+  set repair_arguments $::env(TCF_REPAIR_ARGS)
+}
+repair_timing_helper {*}$repair_arguments
+
+set placement_arguments {}
+if { [info exists ::env(DETAIL_PLACEMENT_ARGS)] } {
+  set placement_arguments $::env(DETAIL_PLACEMENT_ARGS)
+}
+detailed_placement {*}$placement_arguments
 estimate_parasitics -placement
 
 # Constraints as committed for the stages after this one

@@ -273,6 +273,17 @@ foreach domain $domains {
         $iterm disconnect
       }
     }
+
+    # The port meets a buffer of its own before the first flop
+    set bit [port_bit $port_in]
+    set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+    set port_buffer [odb::dbInst_create $scan_block $buffer_master "scan_in_${bit}_buffer"]
+    [$port_buffer findITerm A] connect $source
+    set source [odb::dbNet_create $scan_block "scan_in_${bit}_buffered"]
+    [$port_buffer findITerm Y] connect $source
+    set in_box [[lindex [$port_term getBPins] 0] getBBox]
+    $port_buffer setLocation [$in_box xMin] [$in_box yMin]
+    $port_buffer setPlacementStatus PLACED
     foreach inst $members {
       set scan_input [$inst findITerm SI]
       if { [$scan_input getNet] != "NULL" } {

@@ -51,6 +51,18 @@ export TCF_EDGE_MARGIN = 5.0
 export PDN_TCL         = $(TCF_SCRIPTS)/pdn_top.tcl
 
 # ==============================================================================
+# Clock tree and timing repair
+# ==============================================================================
+
+# Hold repair after the tree stopped at the default cap of buffers (RSZ-0060,
+# 3,633 inserted) with 168 ps of hold TNS left.
+export TCF_REPAIR_ARGS = -max_buffer_percent 60
+
+# The hold buffers crowd the channels beside the partitions' pins, and 42 of
+# them found no site within the default search (DPL-0036).
+export DETAIL_PLACEMENT_ARGS = -max_displacement {2000 400}
+
+# ==============================================================================
 # Scan
 # ==============================================================================
 
