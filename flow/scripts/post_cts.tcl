@@ -216,8 +216,8 @@ if { [info exists ::env(TCF_REPAIR_ARGS)] } {
 repair_timing_helper {*}$repair_arguments
 
 set placement_arguments {}
-if { [info exists ::env(DETAIL_PLACEMENT_ARGS)] } {
-  set placement_arguments $::env(DETAIL_PLACEMENT_ARGS)
+if { [info exists ::env(TCF_DETAIL_PLACEMENT_ARGS)] } {
+  set placement_arguments $::env(TCF_DETAIL_PLACEMENT_ARGS)
 }
 detailed_placement {*}$placement_arguments
 estimate_parasitics -placement

@@ -59,8 +59,9 @@ export PDN_TCL         = $(TCF_SCRIPTS)/pdn_top.tcl
 export TCF_REPAIR_ARGS = -max_buffer_percent 60
 
 # The hold buffers crowd the channels beside the partitions' pins, and 42 of
-# them found no site within the default search (DPL-0036).
-export DETAIL_PLACEMENT_ARGS = -max_displacement {2000 400}
+# them found no site within the default search (DPL-0036). ORFS clears its
+# own DETAIL_PLACEMENT_ARGS in this stage, so the hook reads a name of its own.
+export TCF_DETAIL_PLACEMENT_ARGS = -max_displacement {2000 400}
 
 # ==============================================================================
 # Scan

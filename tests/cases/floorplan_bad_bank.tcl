@@ -17,8 +17,14 @@ foreach inst [$block getInsts] {
 # Operation pin on the far edge
 place_pin -pin_name op_valid -layer M4 -location {0.05 40.0} -pin_size {0.096 0.024} -force_to_die_boundary
 
+# Each chain starts behind its port buffer
 proc chain_member { block port position } {
   set net [[$block findBTerm $port] getNet]
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]] } {
+      set net [[[$iterm getInst] findITerm Y] getNet]
+    }
+  }
   for {set k 0} {$k <= $position} {incr k} {
     foreach iterm [$net getITerms] {
       if { [[$iterm getMTerm] getName] eq "SI" } {
