@@ -413,10 +413,19 @@ module tcf_bank #(
     logic [SLOTS-1:0]       beyond;
     logic [1:0][SLOTS-1:0]  in_window;
 
+    logic [SOURCES-1:0][SLOTS-1:0] select_by_source;
+
+    for (genvar k = 0; k < SOURCES; k++) begin : g_select_by_source
+        for (genvar s = 0; s < SLOTS; s++) begin : g_slot
+            assign select_by_source[k][s] = b2_source_select[s][k];
+        end
+    end
+
     always_comb begin
         logic [SLOTS-1:0][31:0] own_row;
         logic [SLOTS-1:0][31:0] other_row;
         logic [1:0][SLOTS-1:0]  window_row;
+        logic [SLOTS-1:0]       select_row;
         own_slot   = '0;
         other_slot = '0;
         live       = '0;
@@ -426,9 +435,10 @@ module tcf_bank #(
             own_row    = source_own[k];
             other_row  = source_other[k];
             window_row = source_in_window[k];
+            select_row = select_by_source[k];
             for (int s = 0; s < SLOTS; s++) begin
-                own_slot[s]   = own_slot[s]   | ({32{b2_source_select[s][k]}} & own_row[s]);
-                other_slot[s] = other_slot[s] | ({32{b2_source_select[s][k]}} & other_row[s]);
+                own_slot[s]   = own_slot[s]   | ({32{select_row[s]}} & own_row[s]);
+                other_slot[s] = other_slot[s] | ({32{select_row[s]}} & other_row[s]);
             end
             live         = live         | ({SLOTS{b2_source[k]}} & source_live[k]);
             beyond       = beyond       | ({SLOTS{b2_source[k]}} & source_beyond[k]);

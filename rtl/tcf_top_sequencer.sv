@@ -633,9 +633,13 @@ module tcf_top_sequencer (
         logic [17:0] range1;
         logic [7:0]  conf1;
 
+        // The gate opens on a superset of the load that the registers alone
+        // decide, because the exact load comes from the current-scan pins
+        // and missed the gate's enable setup by 90 ps after the tree. The
+        // bank reads these registers only with op_valid, which stays exact.
         tcf_clock_gate u_op_gate (
             .clk       (core_clk),
-            .enable    (op_load[k]),
+            .enable    (load_early[k] || clear_enable),
             .scan_en   (scan_en),
             .gated_clk (op_clk)
         );
