@@ -748,6 +748,24 @@ tcf_warp    7,039.3     1,424.5     15,169       140.5 x 108.0     r05
 The warp lies on its side (wider than tall), with its tables and the
 ``prev_*`` pins on its north edge, so that the die comes to about 2:1.
 
+The routed partitions of the first full pass are larger, because the tree,
+the hold buffers and the repair add to the cells. The outlines that the
+56% rule gives for them are listed below, with the aspect of the present
+cores kept. These are the outlines that are fixed at RTL freeze.
+
+==========  ==========  ==========  ==========  ===============  ================  ======
+Partition   Cell area   Macro area  Core now    Core at 56%      Core (w x h)      Run
+==========  ==========  ==========  ==========  ===============  ================  ======
+tcf_bank    1,154.4     2,247.2     5,723       6,074 um2        78.6 x 77.3 um    r13
+tcf_warp    7,713.7     1,424.5     15,169      16,318           145.7 x 112.0     r15
+==========  ==========  ==========  ==========  ===============  ================  ======
+
+With a 1 um margin round each core, two banks, two 9.8 um channels and the
+lying warp make the core 328.5 um wide (2 x 80.6 + 147.7 + 2 x 9.8), and
+two banks and a channel make it 168.4 um high, so that with the 5.13 um
+edge ring the die comes to about 338.8 x 178.7 um (1.90:1, about
+60,500 um2).
+
 Die
 ---
 
@@ -807,3 +825,33 @@ has eight chains on ``scan_in[7:0]`` and ``scan_out[7:0]``, each passing
 through its own flops and then through partition chains. Clock gates sit
 behind one wrapper around the kit's integrated clock gate, one gate per
 pipeline stage or register group, with the test enable on ``scan_en``.
+
+Clock trees
+===========
+
+Each level's tree is built by the flow's tree builder from ``core_clk`` (and
+``ring_clk`` at the top), with the clock wires priced on M5. Memory and
+partition clock pins are held off the net while the tree is built, because
+the builder would otherwise give them a tree of their own that arrives far
+from the registers. Each is then driven by a leaf buffer of its own, fed from
+the point on the ungated register branch whose arrival at the pin is nearest
+its target, as measured at SS on the placed tree:
+
+* a memory's target is the mean clock arrival at the level's registers, so
+  that the loop's read and write paths are clocked together with the flops
+  at each end;
+* a partition's target at the top is the mean arrival at the top's registers
+  less the partition's own mean register latency, which its slow view gives
+  (``build/tcf_<level>/views/tcf_<level>_slow.latency``), so that the
+  registers on both sides of each boundary are clocked together.
+
+The bank's repair after the tree aims at 60 ps of setup slack rather than
+zero. That is the margin held in the loop for the replace mux of the planned
+ECO, which is enabled by the reserved bit 28 of ``BANK_CTRL``.
+
+RTL freeze
+==========
+
+The RTL is frozen from this revision on. A later change to ``rtl/`` needs a
+reason from a report, a review or a failing test, and its commit names it.
+The floorplan outlines of section 9 are fixed with it.

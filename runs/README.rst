@@ -18,4 +18,8 @@ r06    tcf_top     global placement    -201.5   -12,102.9  -0.7    --        -- 
 r07    tcf_bank    clock tree          -11.2    -130.0     -1.3    --        --     --
 r08    tcf_bank    global placement    +82.4    0.0        -10.0   --        --     1,027.7 + 2,247.2
 r09    tcf_top     global placement    -13.1    --         --      --        --     --
+r10    tcf_bank    detailed routing    +3.45    0.0        --      0         0      --
+r11    tcf_bank    GDS, signoff        +53.4    0.0        +9.2    0         0      1,134.2 + 2,247.2
+r12    tcf_bank    GDS, signoff        +56.3    0.0        -1.5    0         0      1,141.4 + 2,247.2
+r13    tcf_bank    GDS, signoff        +68.6    0.0        +8.4    0         0      1,154.4 + 2,247.2
 =====  ==========  ==================  =======  =========  ======  ========  =====  ================

@@ -54,3 +54,9 @@ input_ns  = [0.0, 7.0]
 output_ns = [0.0, 7.0]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 5.0
+
+# Frame flag
+[[allow]]
+what   = "unread_input"
+names  = ["prev_data[45]"]
+reason = "bit 45 is the previous frame's last flag, which the top's sequencer acts on; the warp takes the whole beat so that its port stays the stream's"

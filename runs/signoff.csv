@@ -1,0 +1,17 @@
+name,figure,value
+tcf_bank,bench_frame_cycles,1.18634e+06
+tcf_bank,bench_latency_cycles,8
+tcf_bank,bench_latency_spread_cycles,0
+tcf_bank,bench_total_cycles,15632
+tcf_bank,cell_area_um2,1106.42
+tcf_bank,core_area_um2,5723.17
+tcf_bank,die_area_um2,6046
+tcf_bank,excepted_endpoints,0
+tcf_bank,exceptions,1
+tcf_bank,hold_slack_ns,0.008396
+tcf_bank,period_ns,1.25
+tcf_bank,power_mw,62.0609
+tcf_bank,setup_slack_ns,0.068556
+tcf_bank,synth_cells,7808
+tcf_bank,timed_endpoints,4924
+tcf_bank,wire_length_um,81142.4
