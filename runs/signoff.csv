@@ -15,3 +15,19 @@ tcf_bank,setup_slack_ns,0.068556
 tcf_bank,synth_cells,7808
 tcf_bank,timed_endpoints,4924
 tcf_bank,wire_length_um,81142.4
+tcf_warp,bench_frame_cycles,1.18634e+06
+tcf_warp,bench_latency_cycles,8
+tcf_warp,bench_latency_spread_cycles,0
+tcf_warp,bench_total_cycles,15632
+tcf_warp,cell_area_um2,7664.57
+tcf_warp,core_area_um2,15169
+tcf_warp,die_area_um2,15707.7
+tcf_warp,excepted_endpoints,0
+tcf_warp,exceptions,1
+tcf_warp,hold_slack_ns,0.009742
+tcf_warp,period_ns,1.25
+tcf_warp,power_mw,19.3744
+tcf_warp,setup_slack_ns,0.020677
+tcf_warp,synth_cells,55189
+tcf_warp,timed_endpoints,18008
+tcf_warp,wire_length_um,220159
