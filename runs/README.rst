@@ -22,4 +22,5 @@ r10    tcf_bank    detailed routing    +3.45    0.0        --      0         0  
 r11    tcf_bank    GDS, signoff        +53.4    0.0        +9.2    0         0      1,134.2 + 2,247.2
 r12    tcf_bank    GDS, signoff        +56.3    0.0        -1.5    0         0      1,141.4 + 2,247.2
 r13    tcf_bank    GDS, signoff        +68.6    0.0        +8.4    0         0      1,154.4 + 2,247.2
+r15    tcf_warp    GDS, signoff        +20.7    0.0        +9.8    0         0      7,713.7 + 1,424.5
 =====  ==========  ==================  =======  =========  ======  ========  =====  ================

@@ -197,7 +197,11 @@ estimate_parasitics -placement
 
 # Leaf wires that reach flops placed far off by their memories (the bank's
 # half-select copies) broke the 60 ps clock slew at TT in signoff, run r12.
-repair_clock_nets -max_wire_length 30
+# The top leaves this out, since its pin registers sit far from any leaf and
+# the repair made them later still.
+if { [info exists ::env(TCF_CLOCK_WIRE_UM)] } {
+  repair_clock_nets -max_wire_length $::env(TCF_CLOCK_WIRE_UM)
+}
 
 # The constant scan_en is skipped by every later repair, so its tree to the
 # scan and clock-gate enables is built here, while it is free.

@@ -32,6 +32,9 @@ export TCF_VIEW_DIRS = $(TCF_VIEWS)
 
 TCF_MEMORIES = fakeregfile_128x64 fakeram_256x64 fakeram7_128x64
 
+# The partitions' own layouts go into the top's GDS
+export ADDITIONAL_GDS = $(foreach block,tcf_bank tcf_warp,$(TCF_ROOT)/build/$(block)/final.gds)
+
 export ADDITIONAL_LEFS = $(wildcard $(TCF_VIEWS:%=%/*.lef)) \
                          $(foreach memory,$(TCF_MEMORIES),$(TCF_PLATFORM)/lef/$(memory).lef)
 export ADDITIONAL_LIBS = $(foreach memory,$(TCF_MEMORIES),$(TCF_PLATFORM)/lib/NLDM/$(memory).lib)
@@ -62,6 +65,17 @@ export TCF_REPAIR_ARGS = -max_buffer_percent 60
 # them found no site within the default search (DPL-0036). ORFS clears its
 # own DETAIL_PLACEMENT_ARGS in this stage, so the hook reads a name of its own.
 export TCF_DETAIL_PLACEMENT_ARGS = -max_displacement {2000 400}
+
+# The repair after global routing buffers long wires over the partitions,
+# where its buffers find no site (DPL-0036), so the top keeps the repair
+# made after the tree.
+export SKIP_INCREMENTAL_REPAIR = 1
+
+# ==============================================================================
+# Final report
+# ==============================================================================
+
+export PRE_FINAL_REPORT_TCL = $(TCF_SCRIPTS)/pre_final_report.tcl
 
 # ==============================================================================
 # Scan
