@@ -8,7 +8,7 @@ FRAME_DIR ?= build/frame
 
 .PHONY: help ci cases model-test lint bench frame sizes signoff-quick \
         signoff-early place check-floorplan signoff signoff-build signoff-run own-checks \
-        scan-shift-bank scan-shift-warp scan-shift-top
+        scan-shift-bank scan-shift-warp scan-shift-top loop-density loop-density-bad
 
 help:
 	@echo "ci              what CI runs (.ci/run)"
@@ -100,7 +100,8 @@ signoff-run:
 	done; exit $$status
 
 OWN_CHECKS := xcheck xcheck-bad targets targets-bad scan-shift-bad \
-              scan-shift-bank scan-shift-warp scan-shift-top flat-timing flat-timing-bad
+              scan-shift-bank scan-shift-warp scan-shift-top flat-timing flat-timing-bad \
+              loop-density loop-density-bad
 
 scan-shift-bank scan-shift-warp scan-shift-top: scan-shift-%:
 	$(MAKE) --no-print-directory scan-shift LEVEL=$*
@@ -115,3 +116,21 @@ signoff: signoff-build
 	$(MAKE) --no-print-directory signoff-run || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
+
+# ============================================================================
+# Bank density for the ECO
+# ============================================================================
+
+LOOP_ODB ?= $(call targets_latest,bank,6_final.odb 5_route.odb 4_cts.odb 3_3_place_gp.odb)
+
+loop-density:
+	openroad -python -exit scripts/loop_density.py --odb $(LOOP_ODB)
+
+# The crowded copy must fail
+loop-density-bad:
+	mkdir -p build/targets
+	BAD_INPUT=$(LOOP_ODB) BAD_OUTPUT=build/targets/loop_density_bad.odb \
+	  openroad -exit -no_init tests/cases/loop_density_bad.tcl
+	openroad -python -exit scripts/loop_density.py --odb build/targets/loop_density_bad.odb \
+	  > build/targets/loop_density_bad.log 2>&1; test $$? -eq 1
+	grep "LOOP DENSITY FAIL" build/targets/loop_density_bad.log

@@ -350,6 +350,16 @@ class Check:
 
             out_name = port.getName().replace("scan_in", "scan_out")
             reached = self.reaches_port(net, out_name) or self.reaches_partition(net)
+
+            # At the top a chain may pass the partitions first, with the
+            # top's flops between the last partition and scan_out
+            if not members and self.reaches_partition(port.getNet()):
+                members, from_partition = self.trace_back(out_name)
+                for flop in members:
+                    if flop.getName() in on_chain:
+                        self.fail(f"{flop.getName()} appears twice in the chains")
+                    on_chain.add(flop.getName())
+                reached = from_partition
             domains = {domain_of.get(flop.getName()) for flop in members}
             self.figure(f"chain_{port.getName()}", f"{len(members)}", "/".join(sorted(str(d) for d in domains)))
             if not members:
@@ -368,6 +378,30 @@ class Check:
         self.figure("flops_off_chain", f"{len(missing)}", "0")
         if missing:
             self.fail(f"{len(missing)} flops on no chain, first {missing[0]}")
+
+    # From scan_out back through QN and SI to a partition's scan output
+    def trace_back(self, out_name):
+        term = self.block.findBTerm(out_name)
+        net = term.getNet() if term else None
+        members = []
+        for _ in range(100000):
+            if net is None:
+                return members[::-1], False
+            driver = next((item for item in net.getITerms() if item.isOutputSignal()), None)
+            if driver is None:
+                return members[::-1], False
+            cell = driver.getInst()
+            master = cell.getMaster()
+            if master.isBlock():
+                return members[::-1], driver.getMTerm().getName().startswith("scan_out")
+            if FLOP_PATTERN.match(master.getName()):
+                members.append(cell)
+                net = cell.findITerm("SI").getNet()
+            elif master.getName().startswith("BUF"):
+                net = cell.findITerm("A").getNet()
+            else:
+                return members[::-1], False
+        return members[::-1], False
 
     # At the top a chain goes on into a partition's scan input
     def reaches_partition(self, net, depth=0):

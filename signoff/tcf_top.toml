@@ -61,6 +61,42 @@ output_ns = [0.0, 0.625]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 5.0
 
+
+# Reserved stream bits
+[[allow]]
+what   = "unread_input"
+names  = ["prev_data[46]", "prev_data[47]", "prev_data[48]", "prev_data[49]", "prev_data[50]", "prev_data[51]",
+          "prev_data[52]", "prev_data[53]", "prev_data[54]", "prev_data[55]", "prev_data[56]", "prev_data[57]",
+          "prev_data[58]", "prev_data[59]", "prev_data[60]", "prev_data[61]", "prev_data[62]", "prev_data[63]"]
+reason = "prev_data[63:46] are reserved and ignored (specification, previous-frame stream)"
+
+[[allow]]
+what   = "constant_output"
+names  = ["out_data[76]", "out_data[77]", "out_data[78]", "out_data[79]"]
+reason = "out_data[79:76] are reserved and driven 0 (specification, filtered output)"
+
+# Ring crossing
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring.u_access.acknowledge_toggle", "u_ring.u_link.request_toggle"]
+reason = "request and acknowledge toggles, each through the two-stage synchronizer wrapper (specification, ring node)"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring.u_link.request_write", "u_ring.u_link.held_data", "u_ring.u_link.request_address"]
+reason = "held by the ring side from the request toggle until the acknowledge returns; the core side loads them only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring.u_access.response_data", "u_ring.u_access.response_bad"]
+reason = "held by the core side from the acknowledge toggle until the next request; the ring side loads them only on the synchronized acknowledge"
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "ring_rst_n"]
+reason = "asynchronous reset pins, each into two-stage synchronizers of both clocks (specification, resets)"
+
 # Supply feed points under the bump sites, written by scripts/bump_sources.py
 # from the top's floorplan (make bump-sources); not edited by hand
 [power]

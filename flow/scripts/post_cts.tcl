@@ -205,7 +205,11 @@ if { [info exists ::env(TCF_CLOCK_WIRE_UM)] } {
 
 # The constant scan_en is skipped by every later repair, so its tree to the
 # scan and clock-gate enables is built here, while it is free.
-repair_design
+set design_arguments {}
+if { [info exists ::env(TCF_DESIGN_ARGS)] } {
+  set design_arguments $::env(TCF_DESIGN_ARGS)
+}
+repair_design {*}$design_arguments
 
 # ==============================================================================
 # Timing repair

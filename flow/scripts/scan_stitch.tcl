@@ -42,11 +42,46 @@ proc is_first_stage { inst domain_of } {
   }
   foreach iterm [$net getITerms] {
     if { [$iterm isOutputSignal] } {
+      # A port reached through its input buffer counts as the port
+      set driver_inst [$iterm getInst]
+      if { [string match BUF* [[$driver_inst getMaster] getName]] } {
+        set buffered [[$driver_inst findITerm A] getNet]
+        if { $buffered != "NULL" && [llength [$buffered getBTerms]] > 0 } {
+          return 1
+        }
+      }
       set driver [[$iterm getInst] getName]
       if { [dict exists $domain_of $driver]
            && [dict get $domain_of $driver] ne [dict get $domain_of [$inst getName]] } {
         return 1
       }
+    }
+  }
+  return 0
+}
+
+# A net comes from a partition when a block drives it, perhaps through
+# buffers
+proc from_partition { net } {
+  for {set depth 0} {$depth < 8} {incr depth} {
+    set driver "NULL"
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver [$iterm getInst]
+      }
+    }
+    if { $driver == "NULL" } {
+      return 0
+    }
+    if { [[$driver getMaster] isBlock] } {
+      return 1
+    }
+    if { ![string match BUF* [[$driver getMaster] getName]] } {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
+    if { $net == "NULL" } {
+      return 0
     }
   }
   return 0
@@ -263,27 +298,37 @@ foreach domain $domains {
       $out_term connect [odb::dbNet_create $scan_block "scan_out_[port_bit $port_out]_chain"]
     }
 
-    # At the top each chain goes on into the partitions' chains, so
-    # whatever scan_in drove (a port buffer or a partition pin) now hangs
-    # on the end of the top's flops.
+    # At the top a chain passes the partitions first, as the RTL wires
+    # them, and the top's own flops follow the last partition. Whatever the
+    # partition's scan output drove (an output buffer or the port) then
+    # hangs on the end of the top's flops, so the partitions' scan inputs
+    # stay as the RTL has them.
     set onward {}
-    foreach iterm [$source getITerms] {
-      if { [$iterm isInputSignal] } {
-        lappend onward $iterm
-        $iterm disconnect
+    set out_net [$out_term getNet]
+    if { $out_net != "NULL" && [from_partition $out_net] } {
+      set source $out_net
+      foreach iterm [$out_net getITerms] {
+        if { [$iterm isInputSignal] } {
+          lappend onward $iterm
+          $iterm disconnect
+        }
       }
+      if { [llength $onward] == 0 } {
+        $out_term disconnect
+        $out_term connect [odb::dbNet_create $scan_block "scan_out_[port_bit $port_out]_chain"]
+      }
+    } else {
+      # The port meets a buffer of its own before the first flop
+      set bit [port_bit $port_in]
+      set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+      set port_buffer [odb::dbInst_create $scan_block $buffer_master "scan_in_${bit}_buffer"]
+      [$port_buffer findITerm A] connect $source
+      set source [odb::dbNet_create $scan_block "scan_in_${bit}_buffered"]
+      [$port_buffer findITerm Y] connect $source
+      set in_box [[lindex [$port_term getBPins] 0] getBBox]
+      $port_buffer setLocation [$in_box xMin] [$in_box yMin]
+      $port_buffer setPlacementStatus PLACED
     }
-
-    # The port meets a buffer of its own before the first flop
-    set bit [port_bit $port_in]
-    set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
-    set port_buffer [odb::dbInst_create $scan_block $buffer_master "scan_in_${bit}_buffer"]
-    [$port_buffer findITerm A] connect $source
-    set source [odb::dbNet_create $scan_block "scan_in_${bit}_buffered"]
-    [$port_buffer findITerm Y] connect $source
-    set in_box [[lindex [$port_term getBPins] 0] getBBox]
-    $port_buffer setLocation [$in_box xMin] [$in_box yMin]
-    $port_buffer setPlacementStatus PLACED
     foreach inst $members {
       set scan_input [$inst findITerm SI]
       if { [$scan_input getNet] != "NULL" } {

@@ -61,6 +61,12 @@ export PDN_TCL         = $(TCF_SCRIPTS)/pdn_top.tcl
 # 3,633 inserted) with 168 ps of hold TNS left.
 export TCF_REPAIR_ARGS = -max_buffer_percent 60
 
+# With the repair after global routing skipped, the repair after the tree
+# keeps margins for routing: setup slack and slew (run r16 ended at -85.2 ps
+# and with 136 data pins over the slew limit).
+export SETUP_SLACK_MARGIN = 40
+export TCF_DESIGN_ARGS    = -slew_margin 30 -cap_margin 20
+
 # The hold buffers crowd the channels beside the partitions' pins, and 42 of
 # them found no site within the default search (DPL-0036). ORFS clears its
 # own DETAIL_PLACEMENT_ARGS in this stage, so the hook reads a name of its own.

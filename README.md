@@ -11,11 +11,11 @@ and floorplan are specified in [doc/specification.rst](doc/specification.rst),
 the ports and registers in [doc/interface.rst](doc/interface.rst), and the
 review of the plan in [doc/design_review.rst](doc/design_review.rst).
 
-![tcf_top after global placement (run r06)](doc/images/tcf_top_place.png)
+![tcf_top routed (run r16)](doc/images/tcf_top_final.png)
 
-*tcf_top after global placement, run r06: the four banks at the corners,
-the warp lying in the centre column at the north, the top's own logic south
-of it; shading is cell density.*
+*tcf_top routed, run r16: the four banks at the corners, the warp lying in
+the centre column at the north, the top's own logic south of it; shading
+is cell density.*
 
 ## Targets and results
 
@@ -28,31 +28,40 @@ Figures that rest on the typical-only SRAM views are estimates.
 | Frame time, two previous returns per pixel | at most 1,250,000 cycles | 1,186,344 (strip method); 1,175,207 for a full frame | bench `workload`; `make frame` |
 | Current-scan pixel to filtered output | at most 10 cycles | 8 | every bench run |
 | Latency spread | 0 | 0 | every bench run |
-| core_clk 800 MHz at SS, tcf_bank | slack >= 0 | +82.4 ps at global placement (ideal clocks) | r08 |
-| core_clk 800 MHz at SS, tcf_warp | slack >= 0 | +21.7 ps at global placement | r05 |
-| core_clk 800 MHz at SS, tcf_top | slack >= 0 | -13.1 ps at global placement | r09 |
-| Bank loop margin for the ECO | 60 ps after hold padding | +82.4 ps before the clock tree | r08 |
-| Partition utilization | 56% | bank 57.1%, warp 55.8% at global placement | r08, r05 |
-| Partition aspect | at most 1.5:1 | bank 1.02, warp 1.30 | r08, r05 |
+| core_clk 800 MHz at SS, tcf_bank | slack >= 0 | +68.6 ps setup, +8.4 ps hold, routed, signoff | r13 |
+| core_clk 800 MHz at SS, tcf_warp | slack >= 0 | +20.7 ps setup, +9.8 ps hold, routed; signoff slack passes | r15 |
+| core_clk 800 MHz at SS, tcf_top | slack >= 0 | -85.2 ps setup at SS, -21.9 ps hold at FF (open) | r16 |
+| Bank loop margin for the ECO | 60 ps at SS after hold repair | +68.6 ps | r13 |
+| Placement density around the bank loop | below 65% | 64.6% in the densest 5 um bin | r13 |
+| Partition utilization | 56% | bank 59.4%, warp 60.2% after routing (outlines at 56% in the specification, section 9) | r13, r15 |
+| Partition aspect | at most 1.5:1 | bank 1.02, warp 1.30 | r13, r15 |
 | Die aspect, channels | about 2:1, at most 10 um | 1.91:1 core, channels 9.7 to 9.9 um | r06 |
-| SLVT share | at most 25% per level | bank 23.5%, warp 18.0%, top 11.4% | r08, r05, r06 |
-| Placed cells, all levels | about 113,000 | about 99,000 (open) | r05, r06, r08 |
-| Macros | 35 | 35 at SLOTS = 2 | `make sizes` |
-| Static IR drop | 3% per rail (0.6% per partition, 2.4% top) | not yet measured | |
-| Sign-off | SIGNOFF PASS at every level | not signed off | |
+| SLVT share | at most 25% per level | bank 21.7%, warp 16.5%, top 10.2% | r13, r15, r16 (`make targets`) |
+| Placed cells, all levels | about 113,000 | 116,989 (+3.5%, taps and fill left out) | r13, r15, r16 (`make targets`) |
+| Macros | 35 | 35 at SLOTS = 2 | r13, r15, r16 (`make targets`) |
+| Flat timing across the levels | slack >= 0 | -85.2 ps setup at SS (top path), -30.1 ps hold at FF into `u_bank1` | `make flat-timing` on r13, r15, r16 |
+| Scan shift through every chain | every chain | pass: 4 bank, 4 warp and 8 top chains through the partitions | `make scan-shift-*` on r13, r15, r16 |
+| Static IR drop | 0.6% per partition, 2.4% top, 3% total | bank 0.97% / 1.01% (open), warp 0.37%, top 7.1% / 8.0% (open) | r13, r15, r16 |
+| Sign-off | SIGNOFF PASS at every level | not signed off: bank open on ir, warp on port skew, top on slack, electrical, clocks, ir, crossings, equiv and rtl | r13, r15, r16 |
 
 ## Building and testing
 
 The project needs the installed tools of this machine kind: OpenROAD-flow-scripts
 (`$FLOW_HOME`, platform asap7), Yosys with `read_slang`, OpenROAD and OpenSTA,
-Verilator, Python 3, and the sign-off command `signoff`, which is the
-project's sign-off: only its `SIGNOFF PASS` counts as signed off.
+Verilator, Icarus Verilog, Python 3, and the sign-off command `signoff`, which
+is the project's sign-off: only its `SIGNOFF PASS` counts as signed off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command of CI (`.ci/run`): model self-checks, the four-state reset check and its bad input, `signoff` lock, design, bench and mutants at every level, the bank through global placement with its checks, `signoff --early` at every level, and the floorplan check with its bad input |
-| `make xcheck` | four-state Icarus run: no control output unknown after reset (`xcheck-bad` shows it fails on a bad input) |
+| `make ci` | the test command of CI (`.ci/run`): model self-checks, the four-state reset check and its bad input, `signoff` lock, design, bench, mutants and coverage at every level, the bank through global placement with its checks, `signoff --early` at every level, and the floorplan check with its bad input |
+| `make signoff` | every level from a clean checkout to GDS (bank, warp, their views, top), then the whole `signoff run` at every level and the project's own checks; takes about two and a half hours on 8 threads |
 | `make bench` | every testbench run on the RTL, from the usual and from all-ones starts |
+| `make xcheck` | four-state Icarus run: no control output unknown after reset (`xcheck-bad` shows it fails on a bad input) |
+| `make scan-shift LEVEL=bank` | shifts a pattern through every chain of a level's final netlist in Icarus (`scan-shift-bad`) |
+| `make flat-timing` | setup and hold across all levels in OpenSTA, SS and FF, both modes (`flat-timing-bad`) |
+| `make targets` | SLVT share, placed cells, macros and the IR split (`targets-bad`) |
+| `make clock-report LEVEL=top` | insertion delay and skew of a level's tree |
+| `make loop-density` | placement density beside the bank loop, for the ECO (`loop-density-bad`) |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make frame` | one full 4,096-column frame on the RTL |
 | `make sizes` | bank cell counts at SLOTS = 1, 2 and 3 |
@@ -61,10 +70,14 @@ project's sign-off: only its `SIGNOFF PASS` counts as signed off.
 `build/` may be a link to a scratch disk. Every result rebuilds from the
 committed files.
 
-## Open items
+## Status
 
-Open items stand in [signoff/pending](signoff/pending) with their figures.
-The design is not signed off: no level has been routed, and the whole
-`signoff` run, flat timing, static IR drop and the scan shift simulation
-are still to come. Figures at global placement use ideal clocks and the
-typical-only SRAM views with a 10% derate, so they are estimates.
+The RTL is frozen (specification, section 12): a later change needs a
+reason from a report, a review or a failing test. Every level has been
+routed to GDS and run whole through `signoff`, and the design is not
+signed off. The bank passes every check but its static IR drop, the warp
+every check but the port register skew, and the top misses setup, hold,
+slew, clock skew, IR drop, one reset crossing and the equivalence of the
+partitions' scan inputs. Each miss stands in
+[signoff/pending](signoff/pending) with its figure and cause. Figures rest
+on the typical-only SRAM views with a 10% derate, so they are estimates.
