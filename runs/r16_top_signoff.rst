@@ -42,10 +42,14 @@ crossings    the core reset synchronizer's first stage ends a chain
 equiv, rtl   7 partition scan inputs differ from the RTL, because the
              top's flops were stitched ahead of the partitions
 structure    reserved stream bits not listed (now listed)
+drc          ``rule/M8.L.1: 9 of 'Minimum feature length of M8'`` at
+             y = 168.33 um, short M8 supply pieces along the north edge
+levels       the bank's and the warp's whole runs are not passes
 ===========  ==========================================================
 
 Placement, grid, macros, routing, lvs, parasitics, corners, power,
-constraints, exceptions, bench, coverage, gatesim and mutants passed.
+constraints, exceptions, sdc, goals, bench, coverage, gatesim and mutants
+passed (19 checks; 17 min 31 s on 12 cores, most of it in drc).
 The clock report gives the top's registers 473.2 ps of mean insertion
 (116.8 ps skew) and the partition pins 136.0 to 337.5 ps. Flat timing over
 r13, r15 and r16 (``make flat-timing``) gives -85.2 ps of setup at SS on

@@ -100,101 +100,197 @@ reason = "asynchronous reset pins, each into two-stage synchronizers of both clo
 # Supply feed points under the bump sites, written by scripts/bump_sources.py
 # from the top's floorplan (make bump-sources); not edited by hand
 [power]
-# VDD: 32 bumps, 44 feed points
+# VDD: 32 bumps, 96 feed points
 sources.VDD = [
-  ["M9", 19.930, 27.345],
-  ["M9", 63.130, 27.345],
-  ["M9", 106.330, 27.345],
-  ["M9", 95.530, 27.345],
-  ["M9", 149.530, 27.345],
-  ["M9", 138.730, 27.345],
-  ["M9", 181.930, 27.345],
-  ["M9", 225.130, 27.345],
-  ["M9", 268.330, 27.345],
-  ["M9", 257.530, 27.345],
-  ["M9", 300.730, 27.345],
-  ["M9", 19.930, 67.345],
-  ["M9", 63.130, 67.345],
-  ["M9", 106.330, 67.345],
-  ["M9", 95.530, 67.345],
-  ["M9", 149.530, 67.345],
-  ["M9", 138.730, 67.345],
-  ["M9", 181.930, 67.345],
-  ["M9", 225.130, 67.345],
-  ["M9", 268.330, 67.345],
-  ["M9", 257.530, 67.345],
-  ["M9", 300.730, 67.345],
-  ["M9", 19.930, 107.345],
-  ["M9", 63.130, 107.345],
-  ["M9", 106.330, 107.345],
-  ["M9", 95.530, 107.345],
-  ["M9", 149.530, 107.345],
-  ["M9", 138.730, 107.345],
-  ["M9", 181.930, 107.345],
-  ["M9", 225.130, 107.345],
-  ["M9", 268.330, 107.345],
-  ["M9", 257.530, 107.345],
-  ["M9", 300.730, 107.345],
-  ["M9", 19.930, 147.345],
-  ["M9", 63.130, 147.345],
-  ["M9", 106.330, 147.345],
-  ["M9", 95.530, 147.345],
-  ["M9", 149.530, 147.345],
-  ["M9", 138.730, 147.345],
-  ["M9", 181.930, 147.345],
-  ["M9", 225.130, 147.345],
-  ["M9", 268.330, 147.345],
-  ["M9", 257.530, 147.345],
-  ["M9", 300.730, 147.345]
+  ["M9", 31.130, 27.345],
+  ["M9", 25.730, 27.345],
+  ["M9", 20.330, 27.345],
+  ["M9", 68.930, 27.345],
+  ["M9", 63.530, 27.345],
+  ["M9", 58.130, 27.345],
+  ["M9", 112.130, 27.345],
+  ["M9", 106.730, 27.345],
+  ["M9", 101.330, 27.345],
+  ["M9", 149.930, 27.345],
+  ["M9", 144.530, 27.345],
+  ["M9", 139.130, 27.345],
+  ["M9", 187.730, 27.345],
+  ["M9", 182.330, 27.345],
+  ["M9", 176.930, 27.345],
+  ["M9", 230.930, 27.345],
+  ["M9", 225.530, 27.345],
+  ["M9", 220.130, 27.345],
+  ["M9", 268.730, 27.345],
+  ["M9", 263.330, 27.345],
+  ["M9", 257.930, 27.345],
+  ["M9", 311.930, 27.345],
+  ["M9", 306.530, 27.345],
+  ["M9", 301.130, 27.345],
+  ["M9", 31.130, 67.345],
+  ["M9", 25.730, 67.345],
+  ["M9", 20.330, 67.345],
+  ["M9", 68.930, 67.345],
+  ["M9", 63.530, 67.345],
+  ["M9", 58.130, 67.345],
+  ["M9", 112.130, 67.345],
+  ["M9", 106.730, 67.345],
+  ["M9", 101.330, 67.345],
+  ["M9", 149.930, 67.345],
+  ["M9", 144.530, 67.345],
+  ["M9", 139.130, 67.345],
+  ["M9", 187.730, 67.345],
+  ["M9", 182.330, 67.345],
+  ["M9", 176.930, 67.345],
+  ["M9", 230.930, 67.345],
+  ["M9", 225.530, 67.345],
+  ["M9", 220.130, 67.345],
+  ["M9", 268.730, 67.345],
+  ["M9", 263.330, 67.345],
+  ["M9", 257.930, 67.345],
+  ["M9", 311.930, 67.345],
+  ["M9", 306.530, 67.345],
+  ["M9", 301.130, 67.345],
+  ["M9", 31.130, 107.345],
+  ["M9", 25.730, 107.345],
+  ["M9", 20.330, 107.345],
+  ["M9", 68.930, 107.345],
+  ["M9", 63.530, 107.345],
+  ["M9", 58.130, 107.345],
+  ["M9", 112.130, 107.345],
+  ["M9", 106.730, 107.345],
+  ["M9", 101.330, 107.345],
+  ["M9", 149.930, 107.345],
+  ["M9", 144.530, 107.345],
+  ["M9", 139.130, 107.345],
+  ["M9", 187.730, 107.345],
+  ["M9", 182.330, 107.345],
+  ["M9", 176.930, 107.345],
+  ["M9", 230.930, 107.345],
+  ["M9", 225.530, 107.345],
+  ["M9", 220.130, 107.345],
+  ["M9", 268.730, 107.345],
+  ["M9", 263.330, 107.345],
+  ["M9", 257.930, 107.345],
+  ["M9", 311.930, 107.345],
+  ["M9", 306.530, 107.345],
+  ["M9", 301.130, 107.345],
+  ["M9", 31.130, 147.345],
+  ["M9", 25.730, 147.345],
+  ["M9", 20.330, 147.345],
+  ["M9", 68.930, 147.345],
+  ["M9", 63.530, 147.345],
+  ["M9", 58.130, 147.345],
+  ["M9", 112.130, 147.345],
+  ["M9", 106.730, 147.345],
+  ["M9", 101.330, 147.345],
+  ["M9", 149.930, 147.345],
+  ["M9", 144.530, 147.345],
+  ["M9", 139.130, 147.345],
+  ["M9", 187.730, 147.345],
+  ["M9", 182.330, 147.345],
+  ["M9", 176.930, 147.345],
+  ["M9", 230.930, 147.345],
+  ["M9", 225.530, 147.345],
+  ["M9", 220.130, 147.345],
+  ["M9", 268.730, 147.345],
+  ["M9", 263.330, 147.345],
+  ["M9", 257.930, 147.345],
+  ["M9", 311.930, 147.345],
+  ["M9", 306.530, 147.345],
+  ["M9", 301.130, 147.345]
 ]
-# VSS: 32 bumps, 48 feed points
+# VSS: 32 bumps, 92 feed points
 sources.VSS = [
+  ["M9", 12.530, 47.345],
   ["M9", 7.130, 47.345],
   ["M9", 50.330, 47.345],
+  ["M9", 44.930, 47.345],
   ["M9", 39.530, 47.345],
+  ["M9", 88.130, 47.345],
   ["M9", 82.730, 47.345],
+  ["M9", 77.330, 47.345],
+  ["M9", 131.330, 47.345],
   ["M9", 125.930, 47.345],
-  ["M9", 115.130, 47.345],
+  ["M9", 120.530, 47.345],
   ["M9", 169.130, 47.345],
+  ["M9", 163.730, 47.345],
   ["M9", 158.330, 47.345],
+  ["M9", 212.330, 47.345],
+  ["M9", 206.930, 47.345],
   ["M9", 201.530, 47.345],
+  ["M9", 250.130, 47.345],
   ["M9", 244.730, 47.345],
+  ["M9", 239.330, 47.345],
   ["M9", 287.930, 47.345],
+  ["M9", 282.530, 47.345],
   ["M9", 277.130, 47.345],
+  ["M9", 12.530, 87.345],
   ["M9", 7.130, 87.345],
   ["M9", 50.330, 87.345],
+  ["M9", 44.930, 87.345],
   ["M9", 39.530, 87.345],
+  ["M9", 88.130, 87.345],
   ["M9", 82.730, 87.345],
+  ["M9", 77.330, 87.345],
+  ["M9", 131.330, 87.345],
   ["M9", 125.930, 87.345],
-  ["M9", 115.130, 87.345],
+  ["M9", 120.530, 87.345],
   ["M9", 169.130, 87.345],
+  ["M9", 163.730, 87.345],
   ["M9", 158.330, 87.345],
+  ["M9", 212.330, 87.345],
+  ["M9", 206.930, 87.345],
   ["M9", 201.530, 87.345],
+  ["M9", 250.130, 87.345],
   ["M9", 244.730, 87.345],
+  ["M9", 239.330, 87.345],
   ["M9", 287.930, 87.345],
+  ["M9", 282.530, 87.345],
   ["M9", 277.130, 87.345],
+  ["M9", 12.530, 127.345],
   ["M9", 7.130, 127.345],
   ["M9", 50.330, 127.345],
+  ["M9", 44.930, 127.345],
   ["M9", 39.530, 127.345],
+  ["M9", 88.130, 127.345],
   ["M9", 82.730, 127.345],
+  ["M9", 77.330, 127.345],
+  ["M9", 131.330, 127.345],
   ["M9", 125.930, 127.345],
-  ["M9", 115.130, 127.345],
+  ["M9", 120.530, 127.345],
   ["M9", 169.130, 127.345],
+  ["M9", 163.730, 127.345],
   ["M9", 158.330, 127.345],
+  ["M9", 212.330, 127.345],
+  ["M9", 206.930, 127.345],
   ["M9", 201.530, 127.345],
+  ["M9", 250.130, 127.345],
   ["M9", 244.730, 127.345],
+  ["M9", 239.330, 127.345],
   ["M9", 287.930, 127.345],
+  ["M9", 282.530, 127.345],
   ["M9", 277.130, 127.345],
+  ["M9", 12.530, 167.345],
   ["M9", 7.130, 167.345],
   ["M9", 50.330, 167.345],
+  ["M9", 44.930, 167.345],
   ["M9", 39.530, 167.345],
+  ["M9", 88.130, 167.345],
   ["M9", 82.730, 167.345],
+  ["M9", 77.330, 167.345],
+  ["M9", 131.330, 167.345],
   ["M9", 125.930, 167.345],
-  ["M9", 115.130, 167.345],
+  ["M9", 120.530, 167.345],
   ["M9", 169.130, 167.345],
+  ["M9", 163.730, 167.345],
   ["M9", 158.330, 167.345],
+  ["M9", 212.330, 167.345],
+  ["M9", 206.930, 167.345],
   ["M9", 201.530, 167.345],
+  ["M9", 250.130, 167.345],
   ["M9", 244.730, 167.345],
+  ["M9", 239.330, 167.345],
   ["M9", 287.930, 167.345],
+  ["M9", 282.530, 167.345],
   ["M9", 277.130, 167.345]
 ]
