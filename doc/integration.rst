@@ -54,12 +54,17 @@ Test
 Mode ``shift`` holds ``scan_en`` at 1 and runs both clocks at 10 ns. Chains
 0 to 6 hold ``core_clk`` flops and chain 7 the ring node's ``ring_clk``
 flops (interface datasheet, section 4). The ASAP7 scan flop has only an
-inverted output, so each chain inverts at every stage.
+inverted output, so each chain inverts at every stage, and a chain as a
+whole inverts when it holds an odd number of flops and inverters. ``make
+scan-shift`` gives each chain's length and inversion from the database.
 
 Hand-off views
 ==============
 
-The hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and
-SDC for each level) are built by the Makefile once each level is routed.
-Until then the partition views are written from the placed partitions with
-ideal clocks and serve the top's placement only.
+``make signoff`` builds every level to GDS. The partitions' views (LEF,
+Liberty at SS, TT and FF, one corner per session, each with the mean
+register latency that the top's tree allows for) are written from their
+routed databases and extracted parasitics into ``build/tcf_<level>/views``.
+The routed netlist, SPEF, SDC and GDS of each level stand in
+``build/flow/tcf_<level>/results/asap7/tcf_<level>/base`` as ``6_final.*``,
+and the files that signoff reads are copied to ``build/tcf_<level>``.

@@ -109,8 +109,9 @@ cfg_*        --    --     as for the bank
 Scan chains
 ===========
 
-The top's chain ``k`` runs from ``scan_in[k]`` through the top's own flops
-and then through partition chains to ``scan_out[k]``. Chains 0 to 3 pass
+The top's chain ``k`` runs from ``scan_in[k]`` through partition chains,
+as the RTL connects them, and then through the top's own flops to
+``scan_out[k]``. Chains 0 to 3 pass
 through chain ``k`` of ``u_bank0``, ``u_bank1`` and ``u_warp``. Chains 4 to 6
 pass through chain ``k - 4`` of ``u_bank2`` and ``u_bank3``, and chain 6 goes
 on through chain 3 of both. Chain 7 holds the ``ring_clk`` flops of the ring

@@ -822,7 +822,7 @@ Scan and clock gating
 
 Every flop is a scan flop. The partitions have four chains each, and the top
 has eight chains on ``scan_in[7:0]`` and ``scan_out[7:0]``, each passing
-through its own flops and then through partition chains. Clock gates sit
+through partition chains and then through its own flops. Clock gates sit
 behind one wrapper around the kit's integrated clock gate, one gate per
 pipeline stage or register group, with the test enable on ``scan_en``.
 
