@@ -23,4 +23,6 @@ r11    tcf_bank    GDS, signoff        +53.4    0.0        +9.2    0         0  
 r12    tcf_bank    GDS, signoff        +56.3    0.0        -1.5    0         0      1,141.4 + 2,247.2
 r13    tcf_bank    GDS, signoff        +68.6    0.0        +8.4    0         0      1,154.4 + 2,247.2
 r15    tcf_warp    GDS, signoff        +20.7    0.0        +9.8    0         0      7,713.7 + 1,424.5
+r16    tcf_top     GDS, signoff        -85.2    --         -21.9   0         9      --
+r17    tcf_top     GDS, signoff        -67.7    --         -14.6   0         0      2,545.2 + partitions
 =====  ==========  ==================  =======  =========  ======  ========  =====  ================

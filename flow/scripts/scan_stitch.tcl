@@ -307,6 +307,11 @@ foreach domain $domains {
     set out_net [$out_term getNet]
     if { $out_net != "NULL" && [from_partition $out_net] } {
       set source $out_net
+      # The net keeps the port's name, which the netlist would then give
+      # two drivers, so it is renamed
+      if { [$out_net getName] eq $port_out } {
+        $out_net rename "scan_out_[port_bit $port_out]_partition"
+      }
       foreach iterm [$out_net getITerms] {
         if { [$iterm isInputSignal] } {
           lappend onward $iterm

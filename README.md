@@ -11,9 +11,9 @@ and floorplan are specified in [doc/specification.rst](doc/specification.rst),
 the ports and registers in [doc/interface.rst](doc/interface.rst), and the
 review of the plan in [doc/design_review.rst](doc/design_review.rst).
 
-![tcf_top routed (run r16)](doc/images/tcf_top_final.png)
+![tcf_top routed (run r17)](doc/images/tcf_top_final.png)
 
-*tcf_top routed, run r16: the four banks at the corners, the warp lying in
+*tcf_top routed, run r17: the four banks at the corners, the warp lying in
 the centre column at the north, the top's own logic south of it; shading
 is cell density.*
 
@@ -30,7 +30,7 @@ Figures that rest on the typical-only SRAM views are estimates.
 | Latency spread | 0 | 0 | every bench run |
 | core_clk 800 MHz at SS, tcf_bank | slack >= 0 | +68.6 ps setup, +8.4 ps hold, routed, signoff | r13 |
 | core_clk 800 MHz at SS, tcf_warp | slack >= 0 | +20.7 ps setup, +9.8 ps hold, routed; signoff slack passes | r15 |
-| core_clk 800 MHz at SS, tcf_top | slack >= 0 | -85.2 ps setup at SS, -21.9 ps hold at FF (open) | r16 |
+| core_clk 800 MHz at SS, tcf_top | slack >= 0 | -67.7 ps setup at SS, -14.6 ps hold at FF (open) | r17 |
 | Bank loop margin for the ECO | 60 ps at SS after hold repair | +68.6 ps | r13 |
 | Placement density around the bank loop | below 65% | 64.6% in the densest 5 um bin | r13 |
 | Partition utilization | 56% | bank 59.4%, warp 60.2% after routing (outlines at 56% in the specification, section 9) | r13, r15 |
@@ -40,9 +40,9 @@ Figures that rest on the typical-only SRAM views are estimates.
 | Placed cells, all levels | about 113,000 | 116,989 (+3.5%, taps and fill left out) | r13, r15, r16 (`make targets`) |
 | Macros | 35 | 35 at SLOTS = 2 | r13, r15, r16 (`make targets`) |
 | Flat timing across the levels | slack >= 0 | -85.2 ps setup at SS (top path), -30.1 ps hold at FF into `u_bank1` | `make flat-timing` on r13, r15, r16 |
-| Scan shift through every chain | every chain | pass: 4 bank, 4 warp and 8 top chains through the partitions | `make scan-shift-*` on r13, r15, r16 |
-| Static IR drop | 0.6% per partition, 2.4% top, 3% total | bank 0.97% / 1.01% (open), warp 0.37%, top 7.1% / 8.0% (open) | r13, r15, r16 |
-| Sign-off | SIGNOFF PASS at every level | not signed off: bank open on ir, warp on port skew, top on slack, electrical, clocks, ir, crossings, equiv and rtl | r13, r15, r16 |
+| Scan shift through every chain | every chain | pass: 4 bank, 4 warp and 8 top chains through the partitions | `make scan-shift-*` on r13, r15, r17 |
+| Static IR drop | 0.6% per partition, 2.4% top, 3% total | bank 0.97% / 1.01% (open), warp 0.37%, top 3.57% / 3.81% (open) | r13, r15, r17 |
+| Sign-off | SIGNOFF PASS at every level | not signed off: bank open on ir, warp on port skew, top on slack, electrical, clocks and ir (structure passes after a net rename, run record r17) | r13, r15, r17 |
 
 ## Building and testing
 
@@ -76,8 +76,7 @@ The RTL is frozen (specification, section 12): a later change needs a
 reason from a report, a review or a failing test. Every level has been
 routed to GDS and run whole through `signoff`, and the design is not
 signed off. The bank passes every check but its static IR drop, the warp
-every check but the port register skew, and the top misses setup, hold,
-slew, clock skew, IR drop, one reset crossing and the equivalence of the
-partitions' scan inputs. Each miss stands in
+every check but the port register skew (both SIGNOFF OPEN), and the top
+misses setup, hold, slew, clock skew and IR drop. Each miss stands in
 [signoff/pending](signoff/pending) with its figure and cause. Figures rest
 on the typical-only SRAM views with a 10% derate, so they are estimates.
