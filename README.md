@@ -36,9 +36,9 @@ Figures that rest on the typical-only SRAM views are estimates.
 | Partition utilization | 56% | bank 59.4%, warp 60.2% after routing (outlines at 56% in the specification, section 9) | r13, r15 |
 | Partition aspect | at most 1.5:1 | bank 1.02, warp 1.30 | r13, r15 |
 | Die aspect, channels | about 2:1, at most 10 um | 1.91:1 core, channels 9.7 to 9.9 um | r06 |
-| SLVT share | at most 25% per level | bank 21.7%, warp 16.5%, top 10.2% | r13, r15, r16 (`make targets`) |
-| Placed cells, all levels | about 113,000 | 116,989 (+3.5%, taps and fill left out) | r13, r15, r16 (`make targets`) |
-| Macros | 35 | 35 at SLOTS = 2 | r13, r15, r16 (`make targets`) |
+| SLVT share | at most 25% per level | bank 21.7%, warp 16.5%, top 10.6% | r13, r15, r17 (`make targets`) |
+| Placed cells, all levels | about 113,000 | 116,930 (+3.5%, taps and fill left out) | r13, r15, r17 (`make targets`) |
+| Macros | 35 | 35 at SLOTS = 2 | r13, r15, r17 (`make targets`) |
 | Flat timing across the levels | slack >= 0 | -85.2 ps setup at SS (top path), -30.1 ps hold at FF into `u_bank1` | `make flat-timing` on r13, r15, r16 |
 | Scan shift through every chain | every chain | pass: 4 bank, 4 warp and 8 top chains through the partitions | `make scan-shift-*` on r13, r15, r17 |
 | Static IR drop | 0.6% per partition, 2.4% top, 3% total | bank 0.97% / 1.01% (open), warp 0.37%, top 3.57% / 3.81% (open) | r13, r15, r17 |
