@@ -284,13 +284,21 @@ if { $parasitics eq "spef" } {
   set unannotated 0
   set partial -1
   set open_drivers 0
+  set partial_listed 0
   set in_list 0
   foreach line [split $annotation "\n"] {
     if { [regexp {^Found (\d+) unannotated drivers} $line -> count] } {
       set in_list 1
     } elseif { [regexp {^Found (\d+) partially unannotated drivers} $line -> partial] } {
-      set in_list 0
-    } elseif { $in_list && [string trim $line] ne "" } {
+      set in_list 2
+    } elseif { $in_list == 2 && [regexp {^ (\S+)$} $line -> name] } {
+      # A partly annotated driver, followed by its loads without parasitics
+      if { [incr partial_listed] <= 10 } {
+        note "  partly annotated: $name"
+      }
+    } elseif { $in_list == 2 && [regexp {^  \S+$} $line] } {
+      continue
+    } elseif { $in_list == 1 && [string trim $line] ne "" } {
       set name [string trim $line]
       set driver [get_pins -quiet $name]
       if { [llength $driver] == 0 && [llength [get_ports -quiet $name]] == 1 } {

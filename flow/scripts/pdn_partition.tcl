@@ -33,10 +33,11 @@ add_pdn_connect -grid core -layers {M5 M6}
 # ==============================================================================
 
 # Memory supply rails run on M4 and meet the M5 straps that cross the macro.
-# The macro grid doubles those straps, because at the core grid's pitch the
-# bank's static drop was 0.88% against its 0.6% share (run r12).
+# Most of the bank's drop lay in the vias from those rails up to M6, which
+# the strap width sets. With 0.12 um straps the drop read 0.97% against the
+# 0.6% share (run r13), and with 0.312 um straps 0.52% on the same layout.
 define_pdn_grid -name memory -voltage_domains CORE -macro -default \
   -orient {R0 R180 MX MY} -halo {1.0 1.0 1.0 1.0}
-add_pdn_stripe -grid memory -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 2.999
+add_pdn_stripe -grid memory -layer M5 -width 0.312 -spacing 0.096 -pitch 5.4 -offset 2.7
 add_pdn_connect -grid memory -layers {M4 M5}
 add_pdn_connect -grid memory -layers {M5 M6}

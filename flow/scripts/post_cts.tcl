@@ -29,6 +29,150 @@ proc ungated_leaf { net root } {
   return 0
 }
 
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# The clock buffers added below are legalized before their arrivals are
+# measured, so that each target holds for the placed buffers.
+set placement_arguments {}
+if { [info exists ::env(TCF_DETAIL_PLACEMENT_ARGS)] } {
+  set placement_arguments $::env(TCF_DETAIL_PLACEMENT_ARGS)
+}
+
+# Register latency of a partition at SS from its view, or nothing for a memory
+proc view_latency { master } {
+  if { ![info exists ::env(TCF_VIEW_DIRS)] } {
+    return ""
+  }
+  foreach view_dir $::env(TCF_VIEW_DIRS) {
+    set latency_file $view_dir/${master}_slow.latency
+    if { [file exists $latency_file] } {
+      set latency [open $latency_file]
+      set value [string trim [read $latency]]
+      close $latency
+      return $value
+    }
+  }
+  return ""
+}
+
+# ==============================================================================
+# Clock root at the port
+# ==============================================================================
+
+# The SDC drives core_clk through a BUFx2, and the tree builder hangs its
+# root and delay buffers on the port net across the die (about 300 um in run
+# r17). A strong buffer beside the port takes that wire.
+set clock_root "NULL"
+if { [info exists ::env(TCF_CLOCK_ROOT_BUFFER)] } {
+  set port [$block findBTerm core_clk]
+  set port_net [$port getNet]
+  set port_box [[lindex [$port getBPins] 0] getBBox]
+  set core_box [$block getCoreArea]
+  set root_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+  set root_y [expr {max([$port_box yMin], [$core_box yMin])}]
+
+  set clock_root [odb::dbNet_create $block clock_root]
+  $clock_root setSigType CLOCK
+  foreach iterm [$port_net getITerms] {
+    $iterm disconnect
+    $iterm connect $clock_root
+  }
+  set root_buffer [odb::dbInst_create $block [$db findMaster $::env(TCF_CLOCK_ROOT_BUFFER)] clock_root_buffer]
+  [$root_buffer findITerm A] connect $port_net
+  [$root_buffer findITerm Y] connect $clock_root
+  $root_buffer setLocation $root_x $root_y
+  $root_buffer setPlacementStatus PLACED
+  foreach index [lsearch -all -index 1 $memory_clock_pins $port_net] {
+    lset memory_clock_pins $index 1 $clock_root
+  }
+  puts "post_cts: core_clk root buffer at [expr {$root_x / 1000.0}] [expr {$root_y / 1000.0}] um"
+}
+
+# ==============================================================================
+# Clock repeaters
+# ==============================================================================
+
+# The tree builder left top clock wires up to 186 um long (the leaf that
+# feeds the prev_data pin registers' gate in run r17). Long clock wires get
+# repeaters before the steps below measure any arrival.
+if { [info exists ::env(TCF_CLOCK_REPEAT_UM)] } {
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  repair_clock_nets -max_wire_length $::env(TCF_CLOCK_REPEAT_UM)
+}
+
+# ==============================================================================
+# Far registers of a leaf
+# ==============================================================================
+
+# The tree builder places a small gated branch's leaf buffers near the
+# branch's centre, up to 80 um from some of its registers (154 ps of clock
+# slew at TT in run r17). Registers and clock gates beyond the radius get a
+# leaf buffer of their own, placed at their centre.
+if { [info exists ::env(TCF_CLOCK_LEAF_RADIUS_UM)] } {
+  set radius [expr {$::env(TCF_CLOCK_LEAF_RADIUS_UM) * [$block getDbUnitsPerMicron]}]
+  set leaf_nets {}
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if { [string match SDF* $master] || [string match ICG* $master] } {
+      set net [[$inst findITerm CLK] getNet]
+      if { $net != "NULL" } {
+        dict set leaf_nets [$net getName] $net
+      }
+    }
+  }
+
+  set split_index 0
+  dict for {name net} $leaf_nets {
+    set driver "NULL"
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver [$iterm getInst]
+      }
+    }
+    if { $driver == "NULL" } {
+      continue
+    }
+    lassign [$driver getLocation] driver_x driver_y
+    set far {}
+    set sum_x 0
+    set sum_y 0
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if { ![$iterm isInputSignal] || !([string match SDF* $master] || [string match ICG* $master]) } {
+        continue
+      }
+      lassign [$inst getLocation] x y
+      if { abs($x - $driver_x) + abs($y - $driver_y) > $radius } {
+        lappend far $iterm
+        incr sum_x $x
+        incr sum_y $y
+      }
+    }
+    if { [llength $far] == 0 } {
+      continue
+    }
+    set leaf_net [odb::dbNet_create $block "clock_leaf_$split_index"]
+    $leaf_net setSigType CLOCK
+    set leaf_buffer [odb::dbInst_create $block [$db findMaster BUFx8_ASAP7_75t_L] "clock_leaf_buffer_$split_index"]
+    [$leaf_buffer findITerm A] connect $net
+    [$leaf_buffer findITerm Y] connect $leaf_net
+    foreach iterm $far {
+      $iterm disconnect
+      $iterm connect $leaf_net
+    }
+    $leaf_buffer setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
+    $leaf_buffer setPlacementStatus PLACED
+    incr split_index
+  }
+  puts "post_cts: $split_index leaves split for registers over $::env(TCF_CLOCK_LEAF_RADIUS_UM) um away"
+}
+if { [info exists ::env(TCF_CLOCK_REPEAT_UM)] || [info exists ::env(TCF_CLOCK_LEAF_RADIUS_UM)] } {
+  detailed_placement {*}$placement_arguments
+}
+
 # ==============================================================================
 # Memory clock pins onto the register tree
 # ==============================================================================
@@ -36,11 +180,15 @@ proc ungated_leaf { net root } {
 # Each memory gets a leaf buffer of its own, a twin of the nearest ungated
 # leaf buffer on the same input net. Hung on that leaf directly, the pins of
 # eight memories loaded it with a long wire and arrived about 420 ps late at FF.
-set block [ord::get_db_block]
 set memory_pins {}
+set partition_pins {}
 foreach entry $memory_clock_pins {
   lassign $entry iterm root
-  dict lappend memory_pins [[$iterm getInst] getName] $entry
+  if { [view_latency [[[$iterm getInst] getMaster] getName]] ne "" } {
+    lappend partition_pins $entry
+  } else {
+    dict lappend memory_pins [[$iterm getInst] getName] $entry
+  }
 }
 
 set memory_index 0
@@ -145,17 +293,8 @@ for {set index 0} {$index < $memory_index} {incr index} {
     }
   }
 
-  # A partition's own tree comes on top of its pin's arrival
   set target $register_mean
   set master [[[$memory_pin_iterm getInst] getMaster] getName]
-  foreach view_dir [split [expr {[info exists ::env(TCF_VIEW_DIRS)] ? $::env(TCF_VIEW_DIRS) : ""}]] {
-    set latency_file $view_dir/${master}_slow.latency
-    if { [file exists $latency_file] } {
-      set latency [open $latency_file]
-      set target [expr {$register_mean - [string trim [read $latency]]}]
-      close $latency
-    }
-  }
 
   set best_net   [$buffer_input getNet]
   set best_error -1
@@ -178,6 +317,267 @@ for {set index 0} {$index < $memory_index} {incr index} {
   puts [format "post_cts: memory_clock_buffer_%d from %s, %s clock at %.1f ps for %.1f ps" \
           $index [$best_net getName] $master $best_arrival $target]
 }
+estimate_parasitics -placement
+
+# ==============================================================================
+# Clock gates against the register mean
+# ==============================================================================
+
+# Registers behind a clock gate that the tree builder hung on an early net
+# are clocked up to 108 ps before the mean (the op registers in run r17), so
+# their gate's enable loses that time and they break the port skew limit.
+# Delay buffers go ahead of each such gate's clock pin.
+proc gated_clock_pins { net depth } {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if { [string match SDF* $master] } {
+      lappend pins [get_pins [$inst getName]/CLK]
+    } elseif { [string match BUF* $master] && $depth < 12 } {
+      set output [[$inst findITerm Y] getNet]
+      if { $output != "NULL" } {
+        lappend pins {*}[gated_clock_pins $output [expr {$depth + 1}]]
+      }
+    }
+  }
+  return $pins
+}
+
+proc mean_arrival { pins } {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+# A clock pin's tree root, through buffers and gates
+proc clock_source { net } {
+  for {set depth 0} {$depth < 30} {incr depth} {
+    set driver "NULL"
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver [$iterm getInst]
+      }
+    }
+    if { $driver == "NULL" } {
+      return $net
+    }
+    set master [[$driver getMaster] getName]
+    if { [string match BUF* $master] } {
+      set net [[$driver findITerm A] getNet]
+    } elseif { [string match ICG* $master] } {
+      set net [[$driver findITerm CLK] getNet]
+    } else {
+      return $net
+    }
+  }
+  return $net
+}
+
+# Mean register arrival for each clock source, so that ring_clk counts apart
+proc clock_means { block } {
+  set source_pins {}
+  foreach inst [$block getInsts] {
+    if { [string match SDF* [[$inst getMaster] getName]] } {
+      set source [clock_source [[$inst findITerm CLK] getNet]]
+      dict lappend source_pins [$source getName] [get_pins [$inst getName]/CLK]
+    }
+  }
+  set means {}
+  dict for {source pins} $source_pins {
+    dict set means $source [mean_arrival $pins]
+  }
+  return $means
+}
+
+if { [info exists ::env(TCF_GATE_BALANCE_PS)] } {
+  set margin $::env(TCF_GATE_BALANCE_PS)
+  set pad_master [$db findMaster BUFx4_ASAP7_75t_L]
+  set root_means [clock_means $block]
+
+  set pad_index 0
+  foreach gate [$block getInsts] {
+    if { ![string match ICG* [[$gate getMaster] getName]] } {
+      continue
+    }
+    set pins [gated_clock_pins [[$gate findITerm GCLK] getNet] 0]
+    if { [llength $pins] == 0 } {
+      continue
+    }
+    set clock_input [$gate findITerm CLK]
+    set mean [dict get $root_means [[clock_source [$clock_input getNet]] getName]]
+    set before [mean_arrival $pins]
+    set gate_mean $before
+    lassign [$gate getLocation] gate_x gate_y
+    set pads 0
+    while { $mean - $gate_mean > $margin && $pads < 16 } {
+      set pad_net [odb::dbNet_create $block "clock_pad_$pad_index"]
+      $pad_net setSigType CLOCK
+      set pad [odb::dbInst_create $block $pad_master "clock_pad_buffer_$pad_index"]
+      [$pad findITerm A] connect [$clock_input getNet]
+      [$pad findITerm Y] connect $pad_net
+      $clock_input disconnect
+      $clock_input connect $pad_net
+      $pad setLocation $gate_x $gate_y
+      $pad setPlacementStatus PLACED
+      incr pad_index
+      incr pads
+      estimate_parasitics -placement
+      set gate_mean [mean_arrival $pins]
+    }
+    if { $pads > 0 } {
+      puts [format "post_cts: %s delayed by %d buffers, registers %.1f to %.1f ps for a mean of %.1f ps" \
+              [$gate getName] $pads $before $gate_mean $mean]
+    }
+  }
+}
+
+if { [info exists ::env(TCF_GATE_BALANCE_PS)] } {
+  detailed_placement {*}$placement_arguments
+}
+
+# ==============================================================================
+# Partition clock pins
+# ==============================================================================
+
+# Each partition's pin is reached by a buffer chain from the root, along the
+# south edge and up the channel beside the pin. Hung on the nearest leaf
+# instead, u_bank1 was clocked 100 ps late and took hold misses from the op
+# registers (run r17).
+set chains {}
+set chain_index 0
+foreach entry $partition_pins {
+  lassign $entry pin_iterm root
+  set partition [$pin_iterm getInst]
+
+  lassign [$pin_iterm getAvgXY] found pin_x pin_y
+  set box [$partition getBBox]
+  set way_x $pin_x
+  set way_y $pin_y
+  if { $pin_x - [$box xMin] < 1000 } {
+    set way_x [expr {$pin_x - 4500}]
+  } elseif { [$box xMax] - $pin_x < 1000 } {
+    set way_x [expr {$pin_x + 4500}]
+  } elseif { $pin_y - [$box yMin] < 1000 } {
+    set way_y [expr {$pin_y - 2000}]
+  } else {
+    set way_y [expr {$pin_y + 2000}]
+  }
+
+  set root_driver "NULL"
+  foreach iterm [$root getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set root_driver [$iterm getInst]
+    }
+  }
+  if { $root_driver != "NULL" } {
+    lassign [$root_driver getLocation] start_x start_y
+  } else {
+    set start_x $way_x
+    set start_y $way_y
+  }
+
+  # A buffer every 50 um along the path, the last beside the pin
+  set length [expr {abs($way_x - $start_x) + abs($way_y - $start_y)}]
+  set run_x  [expr {abs($way_x - $start_x)}]
+  set stages [expr {max(1, int(ceil($length / 50000.0)))}]
+  set net $root
+  for {set stage 1} {$stage <= $stages} {incr stage} {
+    set along [expr {$length * $stage / $stages}]
+    if { $along <= $run_x } {
+      set x [expr {$start_x + ($way_x > $start_x ? $along : -$along)}]
+      set y $start_y
+    } else {
+      set rise [expr {$along - $run_x}]
+      set x $way_x
+      set y [expr {$start_y + ($way_y > $start_y ? $rise : -$rise)}]
+    }
+    set buffer [odb::dbInst_create $block [$db findMaster BUFx16f_ASAP7_75t_L] "partition_clock_buffer_${chain_index}_$stage"]
+    set chain_net [odb::dbNet_create $block "partition_clock_${chain_index}_$stage"]
+    $chain_net setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $chain_net
+    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+    $buffer setPlacementStatus PLACED
+    set net $chain_net
+  }
+  $pin_iterm connect $net
+  set pin [get_pins [$partition getName]/[[$pin_iterm getMTerm] getName]]
+  set latency [view_latency [[$partition getMaster] getName]]
+  lappend chains [list $partition $pin $latency $pin_iterm $stages [expr {int($x)}] [expr {int($y)}]]
+  incr chain_index
+}
+
+# The top's registers are delayed at their root when the farthest partition
+# cannot reach the mean less its latency, so that the two trees meet.
+if { [llength $chains] > 0 } {
+  detailed_placement {*}$placement_arguments
+  estimate_parasitics -placement
+  set root_means [clock_means $block]
+  set source_name [[clock_source $root] getName]
+  set needed 0.0
+  foreach chain $chains {
+    lassign $chain partition pin latency
+    set needed [expr {max($needed, [get_property $pin arrival_max_rise] + $latency)}]
+  }
+
+  set tree_pads 0
+  set pad_master [$db findMaster BUFx4_ASAP7_75t_L]
+  while { [dict get $root_means $source_name] < $needed - 10.0 && $tree_pads < 8 } {
+    set pad_net [odb::dbNet_create $block "clock_tree_pad_$tree_pads"]
+    $pad_net setSigType CLOCK
+    set pad [odb::dbInst_create $block $pad_master "clock_tree_pad_buffer_$tree_pads"]
+    foreach iterm [$root getITerms] {
+      if { [$iterm isInputSignal] && ![string match partition_clock_* [[$iterm getInst] getName]] } {
+        $iterm disconnect
+        $iterm connect $pad_net
+      }
+    }
+    [$pad findITerm A] connect $root
+    [$pad findITerm Y] connect $pad_net
+    lassign [$root_driver getLocation] x y
+    $pad setLocation $x $y
+    $pad setPlacementStatus PLACED
+    incr tree_pads
+    estimate_parasitics -placement
+    set root_means [clock_means $block]
+  }
+  set mean [dict get $root_means $source_name]
+  puts [format "post_cts: register tree delayed by %d buffers to %.1f ps for the partitions' %.1f ps" \
+          $tree_pads $mean $needed]
+
+  # Delay buffers at each chain's pin end until the pin meets its target.
+  # There each drives only the next one, not a stage's wire.
+  foreach chain $chains {
+    lassign $chain partition pin latency pin_iterm stages end_x end_y
+    set target [expr {$mean - $latency}]
+    set arrival [get_property $pin arrival_max_rise]
+    set pads 0
+    while { $arrival < $target - 8.0 && $pads < 20 } {
+      set pad_net [odb::dbNet_create $block "partition_clock_pad_[$partition getName]_$pads"]
+      $pad_net setSigType CLOCK
+      set pad [odb::dbInst_create $block $pad_master "partition_clock_pad_buffer_[$partition getName]_$pads"]
+      [$pad findITerm A] connect [$pin_iterm getNet]
+      [$pad findITerm Y] connect $pad_net
+      $pin_iterm disconnect
+      $pin_iterm connect $pad_net
+      $pad setLocation $end_x $end_y
+      $pad setPlacementStatus PLACED
+      incr pads
+      estimate_parasitics -placement
+      set arrival [get_property $pin arrival_max_rise]
+    }
+    puts [format "post_cts: %s clock by %d chain and %d delay buffers at %.1f ps for %.1f ps" \
+            [$partition getName] $stages $pads $arrival $target]
+  }
+  detailed_placement {*}$placement_arguments
+}
+global_connect
 estimate_parasitics -placement
 
 # ==============================================================================
@@ -223,10 +623,6 @@ if { [info exists ::env(TCF_REPAIR_ARGS)] } {
 }
 repair_timing_helper {*}$repair_arguments
 
-set placement_arguments {}
-if { [info exists ::env(TCF_DETAIL_PLACEMENT_ARGS)] } {
-  set placement_arguments $::env(TCF_DETAIL_PLACEMENT_ARGS)
-}
 detailed_placement {*}$placement_arguments
 estimate_parasitics -placement
 

@@ -77,6 +77,12 @@ export TCF_DETAIL_PLACEMENT_ARGS = -max_displacement {2000 400}
 # made after the tree.
 export SKIP_INCREMENTAL_REPAIR = 1
 
+# Clock structure built after the tree (post_cts.tcl)
+export TCF_CLOCK_ROOT_BUFFER    = BUFx16f_ASAP7_75t_L
+export TCF_CLOCK_REPEAT_UM      = 60
+export TCF_CLOCK_LEAF_RADIUS_UM = 30
+export TCF_GATE_BALANCE_PS      = 15
+
 # ==============================================================================
 # Final report
 # ==============================================================================
