@@ -603,6 +603,112 @@ if { [info exists ::env(TCF_CLOCK_WIRE_UM)] } {
   repair_clock_nets -max_wire_length $::env(TCF_CLOCK_WIRE_UM)
 }
 
+# ==============================================================================
+# Late registers
+# ==============================================================================
+
+# A register placed far from its leaf, behind the leaf's repeaters, can
+# arrive beyond the port skew limit (the warp's transform_open 94 ps after
+# the mean in run r15). The late registers of each leaf get a buffer of
+# their own, driven from the net up the leaf's chain, within its clock gate,
+# that brings them nearest the mean. They stay on the leaf where no net does
+# better.
+if { [info exists ::env(TCF_LATE_REGISTER_PS)] } {
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  set means [clock_means $block]
+
+  set late_leaves {}
+  foreach inst [$block getInsts] {
+    if { ![string match SDF* [[$inst getMaster] getName]] } {
+      continue
+    }
+    set leaf [[$inst findITerm CLK] getNet]
+    set mean [dict get $means [[clock_source $leaf] getName]]
+    if { [get_property [get_pins [$inst getName]/CLK] arrival_max_rise] - $mean > $::env(TCF_LATE_REGISTER_PS) } {
+      dict lappend late_leaves [$leaf getName] $inst
+    }
+  }
+
+  set late_index 0
+  dict for {leaf_name registers} $late_leaves {
+    set leaf [$block findNet $leaf_name]
+    set mean [dict get $means [[clock_source $leaf] getName]]
+    set pins {}
+    set sum_x 0
+    set sum_y 0
+    foreach inst $registers {
+      lappend pins [get_pins [$inst getName]/CLK]
+      lassign [$inst getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set before [mean_arrival $pins]
+
+    set candidates {}
+    set net $leaf
+    for {set depth 0} {$depth < 20} {incr depth} {
+      set driver "NULL"
+      foreach iterm [$net getITerms] {
+        if { [$iterm isOutputSignal] } {
+          set driver [$iterm getInst]
+        }
+      }
+      if { $driver == "NULL" || ![string match BUF* [[$driver getMaster] getName]] } {
+        break
+      }
+      set net [[$driver findITerm A] getNet]
+      lappend candidates $net
+    }
+    if { [llength $candidates] == 0 } {
+      continue
+    }
+
+    set buffer [odb::dbInst_create $block [$db findMaster BUFx8_ASAP7_75t_L] "late_clock_buffer_$late_index"]
+    set own_net [odb::dbNet_create $block "late_clock_$late_index"]
+    $own_net setSigType CLOCK
+    [$buffer findITerm Y] connect $own_net
+    $buffer setLocation [expr {$sum_x / [llength $registers]}] [expr {$sum_y / [llength $registers]}]
+    $buffer setPlacementStatus PLACED
+    foreach inst $registers {
+      [$inst findITerm CLK] disconnect
+      [$inst findITerm CLK] connect $own_net
+    }
+
+    set best_net "NULL"
+    set best_error [expr {abs($before - $mean)}]
+    set best_arrival $before
+    foreach candidate $candidates {
+      [$buffer findITerm A] disconnect
+      [$buffer findITerm A] connect $candidate
+      estimate_parasitics -placement
+      set arrival [mean_arrival $pins]
+      if { abs($arrival - $mean) < $best_error } {
+        set best_error [expr {abs($arrival - $mean)}]
+        set best_net $candidate
+        set best_arrival $arrival
+      }
+    }
+    [$buffer findITerm A] disconnect
+    if { $best_net == "NULL" } {
+      foreach inst $registers {
+        [$inst findITerm CLK] disconnect
+        [$inst findITerm CLK] connect $leaf
+      }
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $own_net
+    } else {
+      [$buffer findITerm A] connect $best_net
+      incr late_index
+    }
+    estimate_parasitics -placement
+    puts [format "post_cts: %d late registers of %s from %.1f to %.1f ps for a mean of %.1f ps" \
+            [llength $registers] $leaf_name $before $best_arrival $mean]
+  }
+  detailed_placement {*}$placement_arguments
+  estimate_parasitics -placement
+}
+
 # The constant scan_en is skipped by every later repair, so its tree to the
 # scan and clock-gate enables is built here, while it is free.
 set design_arguments {}

@@ -82,6 +82,7 @@ export TCF_CLOCK_ROOT_BUFFER    = BUFx16f_ASAP7_75t_L
 export TCF_CLOCK_REPEAT_UM      = 60
 export TCF_CLOCK_LEAF_RADIUS_UM = 30
 export TCF_GATE_BALANCE_PS      = 15
+export TCF_LATE_REGISTER_PS     = 40
 
 # ==============================================================================
 # Final report

@@ -42,6 +42,9 @@ export PDN_TCL           = $(TCF_SCRIPTS)/pdn_partition.tcl
 # Longest leaf wire before post_cts.tcl buffers it
 export TCF_CLOCK_WIRE_UM = 30
 
+# Port registers later than this after the mean get their own clock buffer
+export TCF_LATE_REGISTER_PS = 40
+
 # ==============================================================================
 # Routing
 # ==============================================================================
