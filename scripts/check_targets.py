@@ -3,8 +3,10 @@
 # ==============================================================================
 
 import argparse
+import csv
 import json
 import os
+import re
 import sys
 
 import odb
@@ -33,6 +35,12 @@ LEVELS = {
 PARTITIONS = ("bank", "warp")
 
 CHECKS = ("slvt", "cells", "macros", "ir")
+
+# signoff's solver joins a partition's whole current to one node on each of
+# its supply pins, at the instance's centre, so the top's figure is read
+# there. The worst drop at the top's own cells stands in for it.
+PARTITION_INSTANCE = re.compile(r"^u_(bank[0-3]|warp)$")
+VOLTAGE_HEADER = ["Instance", "Terminal", "Layer", "X location", "Y location", "Voltage"]
 
 EXIT_FAIL = 1
 EXIT_CELLS_MISSED = 3
@@ -104,7 +112,7 @@ class Check:
         self.failures.append(text)
 
     def figure(self, name, value, limit=""):
-        self.lines.append(f"{name:<28} {value:>14} {limit:>18}")
+        self.lines.append(f"{name:<34} {value:>14} {limit:>18}")
 
     # ==========================================================================
     # Threshold mix
@@ -191,6 +199,52 @@ class Check:
             return None
         return float(value)
 
+    def supply_volts(self, folder):
+        with open(os.path.join(folder, "report.json")) as source:
+            figures = json.load(source)["checks"]["ir"]["figures"]
+        return figures["ir_drop_mv"]["value"] / figures["ir_drop_pct"]["value"] / 10.0
+
+    def top_cells_drop(self, folder):
+        try:
+            supply = self.supply_volts(folder)
+        except (OSError, ValueError, KeyError, TypeError, ZeroDivisionError) as error:
+            self.fail(f"no supply voltage for the top's cells in {folder}/report.json ({error})")
+            return None
+        worst = None
+        for net in ("VDD", "VSS"):
+            path = os.path.join(folder, "ir", f"{net}.voltage.csv")
+            if not os.path.isfile(path):
+                self.fail(f"no voltages of the top's cells: {path} does not exist")
+                return None
+            cells = 0
+            with open(path, newline="") as source:
+                reader = csv.reader(source)
+                if next(reader, None) != VOLTAGE_HEADER:
+                    self.fail(f"{path} does not start with the header {','.join(VOLTAGE_HEADER)}")
+                    return None
+                for number, row in enumerate(reader, start=2):
+                    if len(row) != len(VOLTAGE_HEADER):
+                        self.fail(f"{path} line {number} not understood: {','.join(row)}")
+                        return None
+                    name = row[0].replace("\\", "")
+                    if PARTITION_INSTANCE.match(name):
+                        continue
+                    try:
+                        volts = float(row[5])
+                    except ValueError:
+                        self.fail(f"{path} line {number} has no voltage: {row[5]}")
+                        return None
+                    drop = supply - volts if net == "VDD" else volts
+                    cells += 1
+                    if worst is None or drop > worst[0]:
+                        worst = (drop, net, name)
+            if cells == 0:
+                self.fail(f"{path} holds no cell of the top")
+                return None
+        drop, net, name = worst
+        print(f"top cells: worst drop {1000.0 * drop:.2f} mV on {net} at {name}, supply {supply:.3f} V")
+        return 100.0 * drop / supply
+
     def ir(self, folders):
         drops = {key: self.ir_figure(key, folders[key]) for key in LEVELS}
         for key, drop in drops.items():
@@ -207,6 +261,23 @@ class Check:
             self.figure(f"ir_drop_pct_{key}_and_top", f"{total:.2f}", f"<= {MAX_TOTAL_IR_PCT}")
             if total > MAX_TOTAL_IR_PCT:
                 self.fail(f"IR drop of {LEVELS[key]['design']} and tcf_top together is {total:.2f}%, "
+                          f"above {MAX_TOTAL_IR_PCT}%")
+
+        # The same with the drop at the top's own cells
+        cells = self.top_cells_drop(folders["top"])
+        if cells is None:
+            return
+        limit = LEVELS["top"]["ir_pct"]
+        self.figure("ir_drop_pct_top_cells", f"{cells:.2f}", f"<= {limit}")
+        if cells > limit:
+            self.fail(f"IR drop at the top's own cells is {cells:.2f}%, above its share of {limit}%")
+        for key in PARTITIONS:
+            if drops[key] is None:
+                continue
+            total = drops[key] + cells
+            self.figure(f"ir_drop_pct_{key}_and_top_cells", f"{total:.2f}", f"<= {MAX_TOTAL_IR_PCT}")
+            if total > MAX_TOTAL_IR_PCT:
+                self.fail(f"IR drop of {LEVELS[key]['design']} and the top's cells together is {total:.2f}%, "
                           f"above {MAX_TOTAL_IR_PCT}%")
 
 
@@ -273,7 +344,7 @@ def main():
     if "ir" in only:
         check.ir({key: getattr(args, f"{key}_signoff") for key in LEVELS})
 
-    print(f"{'figure':<28} {'measured':>14} {'target':>18}")
+    print(f"{'figure':<34} {'measured':>14} {'target':>18}")
     for line in check.lines:
         print(line)
     for miss in check.misses:

@@ -78,6 +78,8 @@ targets-bad:
 	grep -q "FAIL: IR drop of tcf_bank is 0.90%" $(TARGETS_BAD_DIR)/faults.log
 	grep -q "FAIL: IR drop of tcf_bank and tcf_top together is 3.20%" $(TARGETS_BAD_DIR)/faults.log
 	grep -q "FAIL: no IR drop figure for tcf_warp" $(TARGETS_BAD_DIR)/faults.log
+	grep -q "FAIL: IR drop at the top's own cells is 2.60%" $(TARGETS_BAD_DIR)/faults.log
+	grep -q "FAIL: IR drop of tcf_bank and the top's cells together is 3.50%" $(TARGETS_BAD_DIR)/faults.log
 	@# With the bank given for the warp, the cell count cannot be made
 	$(check_targets) --only cells --bank $(TARGETS_BANK_ODB) --warp $(TARGETS_BANK_ODB) --top $(TARGETS_TOP_ODB) \
 	    > $(TARGETS_BAD_DIR)/hierarchy.log 2>&1; test $$? -eq 1

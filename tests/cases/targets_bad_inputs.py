@@ -80,4 +80,17 @@ for design, content in reports.items():
     os.makedirs(folder, exist_ok=True)
     with open(os.path.join(folder, "report.json"), "w") as target:
         json.dump(content, target, indent=1)
+
+# The top's own cells: one 2.6% below VDD, beside a partition node far lower
+# that the check must skip.
+top_ir = os.path.join(args.out, "signoff", "tcf_top", "ir")
+os.makedirs(top_ir, exist_ok=True)
+header = "Instance,Terminal,Layer,X location,Y location,Voltage\n"
+with open(os.path.join(top_ir, "VDD.voltage.csv"), "w") as target:
+    target.write(header)
+    target.write("u_bank1,VDD,M1,284.7570,129.4290,0.600000\n")
+    target.write("FILLER_1_1,VDD,M1,10.0000,10.0000,0.681800\n")
+with open(os.path.join(top_ir, "VSS.voltage.csv"), "w") as target:
+    target.write(header)
+    target.write("FILLER_1_1,VSS,M1,10.0000,10.0000,0.002100\n")
 print(f"targets_bad_inputs: planted reports in {os.path.join(args.out, 'signoff')}")
