@@ -472,8 +472,8 @@ def case_sameword():
 
 
 # Blocks of the second sameword frame: the block's first column and row, the
-# previous-frame range and confidence of each of its slots, and the two
-# returns voted on every pixel of the block. With zero motion each point
+# previous-frame range and confidence of each of its slots in splat order, and
+# the two returns voted on every pixel of the block. With zero motion each point
 # lands on its own pixel and splats the 2 x 2 block from there, one pixel in
 # each bank. Columns 24 to 27 are read from macro group 3.
 BLOCK_VOTES = (
@@ -486,6 +486,11 @@ BLOCK_VOTES = (
     ((26, 10), ((30000, 70),), ((15000, 50), (29523, 60))),
     # Window of return 0 starting one unit above the slot
     ((26, 14), ((20000, 70),), ((20336, 50), (26000, 60))),
+    # Two slots below both returns, the upper one splatted first so that the
+    # lower one stays outside its window. Their ranges are equal above bit 13
+    # and first differ in bit 12, so the nearer slot is the carry out of bits
+    # 13 and 12 through the equal bits above.
+    ((24, 22), ((112140, 90), (110390, 40)), ((112144, 10), (112150, 10))),
 )
 
 
@@ -503,15 +508,19 @@ def block_votes(case, warp, blocks):
             beats.append(dict(range=range_value, conf=conf, beam=row, column=column,
                               last=0))
             ranges.append(range_out)
+        if len(ranges) == 2:
+            low, high = bank.window(ranges[1])
+            assert not low <= ranges[0] <= high, (
+                "%s: slot %d merges into slot %d" % (case.name, ranges[1], ranges[0]))
 
-        # Returns between two slots meet both, and a lone slot lies a unit
+        # Every return meets both of two slots, and a lone slot lies a unit
         # outside one window and is met by neither
         edges = []
         for return_range, _ in returns:
             low, high = bank.window(return_range)
             if len(ranges) == 2:
-                assert low <= ranges[0] < return_range <= ranges[1] <= high, (
-                    "%s: return %d not between its slots" % (case.name, return_range))
+                assert low <= min(ranges) and max(ranges) <= high, (
+                    "%s: return %d misses a slot" % (case.name, return_range))
             else:
                 assert not low <= ranges[0] <= high, (
                     "%s: return %d meets a lone slot" % (case.name, return_range))
