@@ -2,12 +2,14 @@
 # post_global_route.tcl : timing repair on global routing parasitics
 # ==============================================================================
 
-# The stock repair after global routing also buffers long wires over the
-# partitions, where its buffers find no site (DPL-0036), so the top repairs
-# timing alone here. Buffer removal crashed this repair on the routed top
-# (a segmentation fault in UnbufferMove, run r18), so it is left out.
+# Slew and timing repair on the global routes. Buffers that the repair puts
+# over a partition are legalized into the channels beside it, within the
+# wide displacement that the top allows. Buffer removal crashed this repair
+# on the routed top (a segmentation fault in UnbufferMove, run r18), so it
+# is left out.
 estimate_parasitics -global_routing
 global_route -start_incremental
+repair_design -slew_margin 20 -cap_margin 20 -verbose
 repair_timing -setup_margin $::env(TCF_GRT_SETUP_MARGIN) -hold_margin $::env(TCF_GRT_HOLD_MARGIN) \
   -max_buffer_percent 5 -skip_buffer_removal -verbose
 
@@ -23,3 +25,4 @@ puts "post_global_route: after the repair"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
+report_check_types -max_slew -max_capacitance -violators

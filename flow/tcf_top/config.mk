@@ -72,9 +72,9 @@ export TCF_DESIGN_ARGS    = -slew_margin 30 -cap_margin 20
 # own DETAIL_PLACEMENT_ARGS in this stage, so the hook reads a name of its own.
 export TCF_DETAIL_PLACEMENT_ARGS = -max_displacement {2000 400}
 
-# The repair after global routing buffers long wires over the partitions,
-# where its buffers find no site (DPL-0036), so the top keeps the repair
-# made after the tree.
+# The stock repair after global routing legalizes within the default
+# displacement, and its buffers over the partitions found no site there
+# (DPL-0036). The top runs its own repair in post_global_route.tcl instead.
 export SKIP_INCREMENTAL_REPAIR = 1
 
 # Clock structure built after the tree (post_cts.tcl)
@@ -84,7 +84,7 @@ export TCF_CLOCK_LEAF_RADIUS_UM = 30
 export TCF_GATE_BALANCE_PS      = 15
 export TCF_LATE_REGISTER_PS     = 40
 
-# Timing alone is repaired after global routing (post_global_route.tcl)
+# Slew and timing are repaired after global routing (post_global_route.tcl)
 export POST_GLOBAL_ROUTE_TCL = $(TCF_SCRIPTS)/post_global_route.tcl
 export TCF_GRT_SETUP_MARGIN  = 20
 export TCF_GRT_HOLD_MARGIN   = 10
