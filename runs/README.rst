@@ -25,4 +25,5 @@ r13    tcf_bank    GDS, signoff        +68.6    0.0        +8.4    0         0  
 r15    tcf_warp    GDS, signoff        +20.7    0.0        +9.8    0         0      7,713.7 + 1,424.5
 r16    tcf_top     GDS, signoff        -85.2    --         -21.9   0         9      --
 r17    tcf_top     GDS, signoff        -67.7    --         -14.6   0         0      2,545.2 + partitions
+r18    tcf_top     GDS, signoff        -43.4    --         -6.1    0         0      2,539.5 + partitions
 =====  ==========  ==================  =======  =========  ======  ========  =====  ================
