@@ -288,21 +288,21 @@ Tables
 The tables are written through the register port while the warp holds no
 point (section 8.4). Their words are laid out as follows.
 
-================  ======  ===========  ================================================
-Table             Words   Bits         Field
-================  ======  ===========  ================================================
-beam direction    128     [15:0]       sin_el, signed, 2^-14
-(fakeram7_128x64) (beam)  [31:16]      cos_el, signed, 2^-14
-                          [47:32]      z_off, signed, 2 mm
-                          [63:48]      r_off, signed, 2 mm
-azimuth sine      256     [15:0]       sine of column 2i, unsigned, 2^-15
-(fakeram_256x64)          [31:16]      cosine of column 2i
-                          [47:32]      sine of column 2i+1
-                          [63:48]      cosine of column 2i+1
-elevation to row  128     [15:0]       row0, signed, 2^-8 row
-(fakeram7_128x64)         [31:16]      slope, signed, 2^-8 row per 128 elevation units
-                          [63:32]      unused
-================  ======  ===========  ================================================
+=================  ======  ===========  ================================================
+Table              Words   Bits         Field
+=================  ======  ===========  ================================================
+beam direction     128     [15:0]       sin_el, signed, 2^-14
+(fakeram7_128x64)  (beam)  [31:16]      cos_el, signed, 2^-14
+                           [47:32]      z_off, signed, 2 mm
+                           [63:48]      r_off, signed, 2 mm
+azimuth sine       256     [15:0]       sine of column 2i, unsigned, 2^-15
+(fakeram_256x64)           [31:16]      cosine of column 2i
+                           [47:32]      sine of column 2i+1
+                           [63:48]      cosine of column 2i+1
+elevation to row   128     [15:0]       row0, signed, 2^-8 row
+(fakeram7_128x64)          [31:16]      slope, signed, 2^-8 row per 128 elevation units
+                           [63:32]      unused
+=================  ======  ===========  ================================================
 
 Entry ``i`` of the elevation-to-row table covers elevations ``128*(i - 64)``
 to ``128*(i - 64) + 127``. Entry ``i`` of the azimuth-sine table covers the
@@ -684,40 +684,40 @@ Register map
 
 The registers are listed below with their reset values.
 
-=======  ==============  ====  ======================================================
-Address  Name            Reset Fields
-=======  ==============  ====  ======================================================
-0x000    TOP_CTRL        14    [3:0] MAX_SHIFT (a write of 15 stores 14)
-0x001    TOP_STATUS      --    [0] previous frame ended, [1] current frame ended,
-                               [2] wiping, [3] xform_open (read-only)
-0x002    FRAME_COUNT     0     frame boundaries since reset (read-only)
-0x003    POINT_COUNT     0     previous-frame beats accepted (read-only)
-0x004    DROP_SHIFT      0     footprint pixels dropped for shift (read-only)
-0x005    DROP_OUTSIDE    0     footprint pixels outside the image (read-only)
-0x006    DROP_BEHIND     0     footprint pixels behind the window (read-only)
-0x007    DROP_LATE       0     footprint pixels after the current frame ended
-0x008    MALFORMED       0     previous frames ended by a lower column
-0x009    TRUNCATED       0     current frames ended early
-0x100    WARP_YAW        0     [15:0] signed, 2^-20 rad (shadow)
-0x101    WARP_PITCH      0     [15:0]
-0x102    WARP_ROLL       0     [15:0]
-0x103    WARP_TX         0     [15:0] signed, 2 mm
-0x104    WARP_TY         0     [15:0]
-0x105    WARP_TZ         0     [15:0]
-0x106    XFORM_COMMIT    0     [0] write 1 to commit, reads 1 until loaded
-0x108    TABLE_ADDR      0     [7:0] word index, [9:8] table: 0 beam direction,
-                               1 azimuth sine, 2 elevation to row
-0x109    TABLE_DATA_LO   0     [31:0] low half of the next table word
-0x10A    TABLE_DATA_HI   --    write: table word {HI, LO} is written at
-                               TABLE_ADDR, whose index then increments
-0x10B    WARP_STATUS     0     [0] table write dropped (sticky, write 1 to
-                               clear), [1] warp busy
-0x200    BANK_CTRL       --    [3:0] tol_shift (6), [11:4] tol_floor (16),
-+0x100k                        [19:12] conf_up (16), [27:20] conf_down (32),
-                               [28] reserved: reads 0
-0x201    BANK_DROPS      0     slot-insert drops (read-only)
+=======  ==============  =====  ======================================================
+Address  Name            Reset  Fields
+=======  ==============  =====  ======================================================
+0x000    TOP_CTRL        14     [3:0] MAX_SHIFT (a write of 15 stores 14)
+0x001    TOP_STATUS      --     [0] previous frame ended, [1] current frame ended,
+                                [2] wiping, [3] xform_open (read-only)
+0x002    FRAME_COUNT     0      frame boundaries since reset (read-only)
+0x003    POINT_COUNT     0      previous-frame beats accepted (read-only)
+0x004    DROP_SHIFT      0      footprint pixels dropped for shift (read-only)
+0x005    DROP_OUTSIDE    0      footprint pixels outside the image (read-only)
+0x006    DROP_BEHIND     0      footprint pixels behind the window (read-only)
+0x007    DROP_LATE       0      footprint pixels after the current frame ended
+0x008    MALFORMED       0      previous frames ended by a lower column
+0x009    TRUNCATED       0      current frames ended early
+0x100    WARP_YAW        0      [15:0] signed, 2^-20 rad (shadow)
+0x101    WARP_PITCH      0      [15:0]
+0x102    WARP_ROLL       0      [15:0]
+0x103    WARP_TX         0      [15:0] signed, 2 mm
+0x104    WARP_TY         0      [15:0]
+0x105    WARP_TZ         0      [15:0]
+0x106    XFORM_COMMIT    0      [0] write 1 to commit, reads 1 until loaded
+0x108    TABLE_ADDR      0      [7:0] word index, [9:8] table: 0 beam direction,
+                                1 azimuth sine, 2 elevation to row
+0x109    TABLE_DATA_LO   0      [31:0] low half of the next table word
+0x10A    TABLE_DATA_HI   --     write: table word {HI, LO} is written at
+                                TABLE_ADDR, whose index then increments
+0x10B    WARP_STATUS     0      [0] table write dropped (sticky, write 1 to
+                                clear), [1] warp busy
+0x200    BANK_CTRL       --     [3:0] tol_shift (6), [11:4] tol_floor (16),
++0x100k                         [19:12] conf_up (16), [27:20] conf_down (32),
+                                [28] reserved: reads 0
+0x201    BANK_DROPS      0      slot-insert drops (read-only)
 +0x100k
-=======  ==============  ====  ======================================================
+=======  ==============  =====  ======================================================
 
 Counters are 32 bits wide and saturate. A table write while the warp holds a
 point or a beat waits at its input, or to table 3, is dropped and sets ``WARP_STATUS[0]``, and the index
@@ -833,17 +833,34 @@ Each level's tree is built by the flow's tree builder from ``core_clk`` (and
 ``ring_clk`` at the top), with the clock wires priced on M5. Memory and
 partition clock pins are held off the net while the tree is built, because
 the builder would otherwise give them a tree of their own that arrives far
-from the registers. Each is then driven by a leaf buffer of its own, fed from
-the point on the ungated register branch whose arrival at the pin is nearest
-its target, as measured at SS on the placed tree:
+from the registers. The tree is then finished in the steps below, each
+measured at SS on the placed tree.
 
-* a memory's target is the mean clock arrival at the level's registers, so
-  that the loop's read and write paths are clocked together with the flops
-  at each end;
-* a partition's target at the top is the mean arrival at the top's registers
-  less the partition's own mean register latency, which its slow view gives
-  (``build/tcf_<level>/views/tcf_<level>_slow.latency``), so that the
-  registers on both sides of each boundary are clocked together.
+1. At the top, a BUFx16f beside the ``core_clk`` port drives the root net,
+   which the SDC's BUFx2 would otherwise drive across the die. Clock wires
+   longer than 60 um get repeaters, and registers and clock gates more than
+   30 um from their leaf buffer get a leaf buffer of their own.
+2. Each memory of a partition is driven by a leaf buffer of its own, fed
+   from the point on the ungated register branch whose arrival at the pin
+   is nearest the mean clock arrival at the level's registers. The loop's
+   read and write paths are then clocked together with the flops at each
+   end.
+3. At the top, a clock gate whose registers arrive more than 15 ps before
+   the mean gets delay buffers ahead of its clock pin.
+4. At the top, each partition pin is reached by a chain of BUFx16f from the
+   root, one every 50 um along the south edge and up the channel beside the
+   pin. Its target is the mean arrival at the top's registers less the
+   partition's own mean register latency, which its slow view gives
+   (``build/tcf_<level>/views/tcf_<level>_slow.latency``), so that the
+   registers on both sides of each boundary are clocked together. Where the
+   farthest partition cannot reach its target, the top's register tree is
+   delayed at its root until it can, and the nearer partitions get delay
+   buffers at the pin end of their chains.
+5. In the warp and the top, the registers of a leaf that arrive more than
+   40 ps after the mean get a buffer of their own, driven from the net up
+   the leaf's chain, within its clock gate, that brings them nearest the
+   mean. The port registers must lie within 62.5 ps (5% of the period) of
+   the mean.
 
 The bank's repair after the tree aims at 60 ps of setup slack rather than
 zero. That is the margin held in the loop for the replace mux of the planned
