@@ -845,8 +845,9 @@ measured at SS on the placed tree.
    is nearest the mean clock arrival at the level's registers. The loop's
    read and write paths are then clocked together with the flops at each
    end.
-3. At the top, a clock gate whose registers arrive more than 15 ps before
-   the mean gets delay buffers ahead of its clock pin.
+3. At the top, a clock gate whose registers arrive before the mean gets
+   delay buffers ahead of its clock pin, because the gate's enable is timed
+   at that pin, a subtree ahead of the registers.
 4. At the top, each partition pin is reached by a chain of BUFx16f from the
    root, one every 50 um along the south edge and up the channel beside the
    pin. Its target is the mean arrival at the top's registers less the

@@ -81,7 +81,10 @@ export SKIP_INCREMENTAL_REPAIR = 1
 export TCF_CLOCK_ROOT_BUFFER    = BUFx16f_ASAP7_75t_L
 export TCF_CLOCK_REPEAT_UM      = 60
 export TCF_CLOCK_LEAF_RADIUS_UM = 30
-export TCF_GATE_BALANCE_PS      = 15
+# Gated registers are delayed to the mean at least, because each gate's
+# enable is timed at its clock pin, a subtree ahead of its registers, and
+# the op-register gates bound setup in r18.
+export TCF_GATE_BALANCE_PS      = 0
 export TCF_LATE_REGISTER_PS     = 40
 
 # Slew and timing are repaired after global routing (post_global_route.tcl)
