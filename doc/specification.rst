@@ -772,19 +772,19 @@ Die
 The die is derived from the partition outlines as given in their views
 (each with a 1 um margin), as follows.
 
-================================================  ==========  ==========
-Quantity                                          Width (um)  Height (um)
-================================================  ==========  ==========
-Bank outline                                      75.7        77.2
-Warp outline, lying                               142.5       110.2
-Top logic strip, 2,001 um2 / 0.56 across the warp 142.5       25.1
-Channels                                          9.8         9.8
-Core: two banks, two channels and the warp;       313.5       164.4
+=================================================  ==========  ==========
+Quantity                                           Width (um)  Height (um)
+=================================================  ==========  ==========
+Bank outline                                       75.7        77.2
+Warp outline, lying                                142.5       110.2
+Top logic strip, 2,001 um2 / 0.56 across the warp  142.5       25.1
+Channels                                           9.8         9.8
+Core: two banks, two channels and the warp;        313.5       164.4
 the greater of two banks and a channel, and the
 warp, a channel and the logic strip
-Edge ring of 5.13 um on each side                 +10.3       +10.3
-Die, on the site and row grid                     323.8       174.7
-================================================  ==========  ==========
+Edge ring of 5.13 um on each side                  +10.3       +10.3
+Die, on the site and row grid                      323.8       174.7
+=================================================  ==========  ==========
 
 The die's aspect is 1.85:1. With the warp upright it would be 1.49:1, with
 30 um between the bank rows, against the 10 um channel rule.

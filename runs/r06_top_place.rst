@@ -1,6 +1,6 @@
-======================================
+=======================================
 Run r06: top on the new partition views
-======================================
+=======================================
 
 The top was placed again (``build/flow/tcf_top``, 4 threads) with the
 lying warp's views, the bank views from run r03, chain 7 kept for the
@@ -8,14 +8,14 @@ lying warp's views, the bank views from run r03, chain 7 kept for the
 modules. The cross-clock path of run r04 is gone, and all 113 failing
 endpoints at SS are paths from the input pins.
 
-========================================  ===========  =======================
-Path                                      Worst (ps)   Endpoints
-========================================  ===========  =======================
-``prev_data`` to the last-column register -201.5       12
-``cur_data`` to the queue read pointers   -176.2       20
-``cur_data`` to the retire pointer        -159.3       12
-``cur_data`` to the operation registers   -145.3       40
-========================================  ===========  =======================
+=========================================  ===========  =======================
+Path                                       Worst (ps)   Endpoints
+=========================================  ===========  =======================
+``prev_data`` to the last-column register  -201.5       12
+``cur_data`` to the queue read pointers    -176.2       20
+``cur_data`` to the retire pointer         -159.3       12
+``cur_data`` to the operation registers    -145.3       40
+=========================================  ===========  =======================
 
 The top's core is 314.8 x 164.4 um (1.91:1), 14,278 cells of its own with
 2,102.6 um2, SLVT 11.4%. A separate run on the next RTL, with the pin checks

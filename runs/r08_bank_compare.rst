@@ -15,18 +15,18 @@ the select logic behind module inputs was built for area.
 The slacks at SS after global placement, ideal clocks, are given below
 (``build/bank_timing/v3``).
 
-===================================  ======  =======
-Path                                 r03     r08
-===================================  ======  =======
-SRAM read data to SRAM write pins    +26.5   +82.4
-SRAM read data to forwarding reg.    +54.7   +105.4
-Vote path to ``res_*``               +16.4   +109.0
-Cells (no taps)                      7,049   7,813
-Cell area (um2)                      947.2   1,027.7
+===================================  ===========  =======
+Path                                 r03          r08
+===================================  ===========  =======
+SRAM read data to SRAM write pins    +26.5        +82.4
+SRAM read data to forwarding reg.    +54.7        +105.4
+Vote path to ``res_*``               +16.4        +109.0
+Cells (no taps)                      7,049        7,813
+Cell area (um2)                      947.2        1,027.7
 Core (um)                            74.3 x 75.1  76.4 x 75.1
-SLVT share                           23.9 %  23.5 %
-Hold at FF, ideal clocks             -11.1   -10.0
-===================================  ======  =======
+SLVT share                           23.9 %       23.5 %
+Hold at FF, ideal clocks             -11.1        -10.0
+===================================  ===========  =======
 
 The largest placement density in 5 x 5 um bins clear of the macros is 70%
 (95th percentile 64%), against the 65% that the ECO needs around the loop.

@@ -1,6 +1,6 @@
-=====================================
+=======================================
 Run r09: top pin checks in kept modules
-=====================================
+=======================================
 
 Runs r04 and r06 failed on paths from the input pins into the sequencer:
 the malformed-frame compare behind the 500 ps ``prev_*`` budget, and the

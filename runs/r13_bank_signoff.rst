@@ -20,18 +20,18 @@ straps did not lower it (0.88% in r12 with fewer straps and less cell
 power), so the drop is in the memory pin rails and their vias to M5, which
 the partition grid does not reach. It stays open.
 
-=================================  ========  ========
-Figure                             r12       r13
-=================================  ========  ========
-Setup slack at SS (signoff)        +56.3     +68.6
-Hold slack (signoff)               -1.5      +8.4
-Clock slew over 60 ps at TT        4 pins    0
-Densest bin holding loop logic     67.9%     64.6%
-Static drop VDD / VSS              0.85/0.88 0.97/1.01
-Power at TT, mW                    62.0      62.1
-Standard cells (with taps)         10,660    10,813
-Standard cell area, um2            1,141.4   1,154.4
-=================================  ========  ========
+=================================  =========  ========
+Figure                             r12        r13
+=================================  =========  ========
+Setup slack at SS (signoff)        +56.3      +68.6
+Hold slack (signoff)               -1.5       +8.4
+Clock slew over 60 ps at TT        4 pins     0
+Densest bin holding loop logic     67.9%      64.6%
+Static drop VDD / VSS              0.85/0.88  0.97/1.01
+Power at TT, mW                    62.0       62.1
+Standard cells (with taps)         10,660     10,813
+Standard cell area, um2            1,141.4    1,154.4
+=================================  =========  ========
 
 With 68.6 ps of setup slack at SS after hold repair, the loop keeps the
 60 ps that the ECO's replace mux needs, and its densest bin is under 65%.

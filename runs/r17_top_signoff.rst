@@ -26,20 +26,20 @@ renamed database structure passes (``build/signoff_runs/top_r17_structure``)
 and the scan shift simulation passes on all eight chains through the
 partitions (9,406 flops).
 
-=====================================  ============  ============
-Figure                                 r16           r17
-=====================================  ============  ============
-Setup slack at SS, ps                  -85.2 (52)    -67.7 (107)
-Hold slack at FF, ps                   -21.9 (54)    -14.6 (45)
-Data pins over the slew limit at SS    136           12
-Port registers over the skew limit     14            13
-Static drop VDD / VSS                  7.09 / 8.03%  3.57 / 3.81%
-drc markers judged                     9 (M8.L.1)    0
-Checks passed in the whole run         19            19 + 3 on the
-                                                     pending list
-Power at TT, mW                        --            270.4
-Top register insertion, mean / skew    473.2 / 116.8 510.1 / 139.0
-=====================================  ============  ============
+=====================================  =============  ============
+Figure                                 r16            r17
+=====================================  =============  ============
+Setup slack at SS, ps                  -85.2 (52)     -67.7 (107)
+Hold slack at FF, ps                   -21.9 (54)     -14.6 (45)
+Data pins over the slew limit at SS    136            12
+Port registers over the skew limit     14             13
+Static drop VDD / VSS                  7.09 / 8.03%   3.57 / 3.81%
+drc markers judged                     9 (M8.L.1)     0
+Checks passed in the whole run         19             19 + 3 on the
+                                                      pending list
+Power at TT, mW                        --             270.4
+Top register insertion, mean / skew    473.2 / 116.8  510.1 / 139.0
+=====================================  =============  ============
 
 The worst setup path now ends at the enable of an op-register clock gate
 in the sequencer, which is placed beside the banks, and the op registers
