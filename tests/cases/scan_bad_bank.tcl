@@ -4,13 +4,25 @@
 
 set block [ord::get_db_block]
 
+# Buffers on a link, such as hold buffers, are passed through
 proc chain_member { block port position } {
   set net [[$block findBTerm $port] getNet]
   for {set k 0} {$k <= $position} {incr k} {
     set flop ""
-    foreach iterm [$net getITerms] {
-      if { [[$iterm getMTerm] getName] eq "SI" } {
-        set flop [$iterm getInst]
+    for {set hops 0} {$flop eq "" && $hops < 20} {incr hops} {
+      set buffer ""
+      foreach iterm [$net getITerms] {
+        set pin [[$iterm getMTerm] getName]
+        if { $pin eq "SI" } {
+          set flop [$iterm getInst]
+        } elseif { $pin eq "A" && [string match BUF* [[[$iterm getInst] getMaster] getName]] } {
+          set buffer [$iterm getInst]
+        }
+      }
+      if { $flop eq "" && $buffer ne "" } {
+        set net [[$buffer findITerm Y] getNet]
+      } elseif { $flop eq "" } {
+        break
       }
     }
     if { $flop eq "" } {
