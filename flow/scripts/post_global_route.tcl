@@ -2,14 +2,13 @@
 # post_global_route.tcl : timing repair on global routing parasitics
 # ==============================================================================
 
-# Slew and timing repair on the global routes. Buffers that the repair puts
-# over a partition are legalized into the channels beside it, within the
-# wide displacement that the top allows. Buffer removal crashed this repair
-# on the routed top (a segmentation fault in UnbufferMove, run r18), so it
-# is left out.
+# Timing alone is repaired on the global routes. The slew repair put its
+# buffers over the partitions, and eleven of them found no site even within
+# the top's wide displacement (DPL-0036, run r19). Buffer removal crashed
+# this repair on the routed top (a segmentation fault in UnbufferMove, run
+# r18), so it is left out too.
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design -slew_margin 20 -cap_margin 20 -verbose
 repair_timing -setup_margin $::env(TCF_GRT_SETUP_MARGIN) -hold_margin $::env(TCF_GRT_HOLD_MARGIN) \
   -max_buffer_percent 5 -skip_buffer_removal -verbose
 

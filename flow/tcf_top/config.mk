@@ -87,7 +87,7 @@ export TCF_CLOCK_LEAF_RADIUS_UM = 30
 export TCF_GATE_BALANCE_PS      = 0
 export TCF_LATE_REGISTER_PS     = 40
 
-# Slew and timing are repaired after global routing (post_global_route.tcl)
+# Timing alone is repaired after global routing (post_global_route.tcl)
 export POST_GLOBAL_ROUTE_TCL = $(TCF_SCRIPTS)/post_global_route.tcl
 export TCF_GRT_SETUP_MARGIN  = 20
 export TCF_GRT_HOLD_MARGIN   = 10
