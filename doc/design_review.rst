@@ -51,10 +51,10 @@ The findings are listed in the following table.
 9   A 330 um die with 110 um banks leaves 15 um gaps beside an   serious   Die about 320 x 170 um with the warp filling the centre         Floorplan check in CI
     80 um warp, against the 10 um channel rule.                            column. The outline is fixed at RTL freeze.                     (``make check-floorplan``)
 10  An IR split of 2.0% top and 1.0% partition fails: at the     serious   Split 2.4% top and 0.6% in each partition, top grid sized       ``signoff`` ir at every level: runs
-    macros' power density the top grid drops 2.2% to 4.6% with             from the workload power, bumps at 40 um or closer with          r13 (bank), r15 (warp), r16 (top,
-    bumps 50 um apart.                                                     sources over the pad, wide M8 and M9 straps.                    bump feed points); ``make targets``
+    macros' power density the top grid drops 2.2% to 4.6% with             from the workload power, bumps at 40 um or closer with          r19 (every level, the top with
+    bumps 50 um apart.                                                     sources over the pad, wide M8 and M9 straps.                    its bump feed points); ``make targets``
 11  SRAM inputs need 50 ps of hold at every corner, and hold     minor     Hold padding on the short branch ahead of the insert mux and    Bank placement and routing timing
-    buffers on the write data would sit inside the loop.                   site area along the macro pin edges.                            at SS and FF: runs r11 to r13
+    buffers on the write data would sit inside the loop.                   site area along the macro pin edges.                            at SS and FF: runs r11 to r13, r19
 12  An ECO flop on a pipeline leaf never loads a BANK_CTRL       minor     ``cfg_*`` held by the top for the whole access, BANK_CTRL       ECO bench run writing the bit while
     write while idle, and an unloaded pin register for the                 loads from the pins, and the ECO flop joins the BANK_CTRL       the bank is idle
     reserved bit is removed by synthesis.                                  group's clock gate.

@@ -756,14 +756,14 @@ cores kept. These are the outlines that are fixed at RTL freeze.
 ==========  ==========  ==========  ==========  ===============  ================  ======
 Partition   Cell area   Macro area  Core now    Core at 56%      Core (w x h)      Run
 ==========  ==========  ==========  ==========  ===============  ================  ======
-tcf_bank    1,154.4     2,247.2     5,723       6,074 um2        78.6 x 77.3 um    r13
-tcf_warp    7,713.7     1,424.5     15,169      16,318           145.7 x 112.0     r15
+tcf_bank    1,153.4     2,247.2     5,723       6,073 um2        78.5 x 77.3 um    r19
+tcf_warp    7,723.7     1,424.5     15,169      16,336           145.8 x 112.1     r19
 ==========  ==========  ==========  ==========  ===============  ================  ======
 
 With a 1 um margin round each core, two banks, two 9.8 um channels and the
-lying warp make the core 328.5 um wide (2 x 80.6 + 147.7 + 2 x 9.8), and
+lying warp make the core 328.4 um wide (2 x 80.5 + 147.8 + 2 x 9.8), and
 two banks and a channel make it 168.4 um high, so that with the 5.13 um
-edge ring the die comes to about 338.8 x 178.7 um (1.90:1, about
+edge ring the die comes to about 338.7 x 178.7 um (1.90:1, about
 60,500 um2).
 
 Die

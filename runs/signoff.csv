@@ -3,18 +3,18 @@ tcf_bank,bench_frame_cycles,1.18634e+06
 tcf_bank,bench_latency_cycles,8
 tcf_bank,bench_latency_spread_cycles,0
 tcf_bank,bench_total_cycles,15632
-tcf_bank,cell_area_um2,1106.42
+tcf_bank,cell_area_um2,1105.38
 tcf_bank,core_area_um2,5723.17
 tcf_bank,die_area_um2,6046
 tcf_bank,excepted_endpoints,0
 tcf_bank,exceptions,1
-tcf_bank,hold_slack_ns,0.008396
+tcf_bank,hold_slack_ns,0.002062
 tcf_bank,period_ns,1.25
-tcf_bank,power_mw,62.0609
-tcf_bank,setup_slack_ns,0.068556
+tcf_bank,power_mw,62.0757
+tcf_bank,setup_slack_ns,0.065068
 tcf_bank,synth_cells,7808
 tcf_bank,timed_endpoints,4924
-tcf_bank,wire_length_um,81142.4
+tcf_bank,wire_length_um,80190.7
 tcf_top,bench_frame_cycles,1.18634e+06
 tcf_top,bench_latency_cycles,8
 tcf_top,bench_latency_spread_cycles,0
@@ -36,15 +36,15 @@ tcf_warp,bench_frame_cycles,1.18634e+06
 tcf_warp,bench_latency_cycles,8
 tcf_warp,bench_latency_spread_cycles,0
 tcf_warp,bench_total_cycles,15632
-tcf_warp,cell_area_um2,7664.57
+tcf_warp,cell_area_um2,7674.62
 tcf_warp,core_area_um2,15169
 tcf_warp,die_area_um2,15707.7
 tcf_warp,excepted_endpoints,0
 tcf_warp,exceptions,1
-tcf_warp,hold_slack_ns,0.009742
+tcf_warp,hold_slack_ns,0.003366
 tcf_warp,period_ns,1.25
-tcf_warp,power_mw,19.3744
-tcf_warp,setup_slack_ns,0.020677
+tcf_warp,power_mw,19.4316
+tcf_warp,setup_slack_ns,0.012093
 tcf_warp,synth_cells,55189
 tcf_warp,timed_endpoints,18008
-tcf_warp,wire_length_um,220159
+tcf_warp,wire_length_um,221066

@@ -28,13 +28,13 @@ Figures that rest on the typical-only SRAM views are estimates.
 | Frame time, two previous returns per pixel | at most 1,250,000 cycles | 1,186,344 (strip method); 1,175,207 for a full frame | bench `workload`; `make frame` |
 | Current-scan pixel to filtered output | at most 10 cycles | 8 | every bench run |
 | Latency spread | 0 | 0 | every bench run |
-| core_clk 800 MHz at SS, tcf_bank | slack >= 0 | +68.6 ps setup, +8.4 ps hold, routed, signoff | r13 |
-| core_clk 800 MHz at SS, tcf_warp | slack >= 0 | +20.7 ps setup, +9.8 ps hold, routed; signoff slack passes | r15 |
+| core_clk 800 MHz at SS, tcf_bank | slack >= 0 | +65.1 ps setup at SS, +2.1 ps hold at FF, routed, signoff | r19 |
+| core_clk 800 MHz at SS, tcf_warp | slack >= 0 | +12.1 ps setup at SS, +3.4 ps hold at FF, routed, signoff | r19 |
 | core_clk 800 MHz at SS, tcf_top | slack >= 0 | -67.7 ps setup at SS, -14.6 ps hold at FF (open) | r17 |
-| Bank loop margin for the ECO | 60 ps at SS after hold repair | +68.6 ps | r13 |
-| Placement density around the bank loop | below 65% | 64.6% in the densest 5 um bin | r13 |
-| Partition utilization | 56% | bank 59.4%, warp 60.2% after routing (outlines at 56% in the specification, section 9) | r13, r15 |
-| Partition aspect | at most 1.5:1 | bank 1.02, warp 1.30 | r13, r15 |
+| Bank loop margin for the ECO | 60 ps at SS after hold repair | at least +65.1 ps (the bank's worst path, SRAM read to a vote result register) | r19 |
+| Placement density around the bank loop | below 65% | 64.2% in the densest 5 um bin | r19 (`make loop-density`) |
+| Partition utilization | 56% | bank 59.4%, warp 60.3% after routing (outlines at 56% in the specification, section 9) | r19 |
+| Partition aspect | at most 1.5:1 | bank 1.02, warp 1.30 | r19 |
 | Die aspect, channels | about 2:1, at most 10 um | 1.91:1 core, channels 9.7 to 9.9 um | r06 |
 | SLVT share | at most 25% per level | bank 21.7%, warp 16.5%, top 10.6% | r13, r15, r17 (`make targets`) |
 | Placed cells, all levels | about 113,000 | 116,930 (+3.5%, taps and fill left out) | r13, r15, r17 (`make targets`) |
