@@ -26,4 +26,7 @@ r15    tcf_warp    GDS, signoff        +20.7    0.0        +9.8    0         0  
 r16    tcf_top     GDS, signoff        -85.2    --         -21.9   0         9      --
 r17    tcf_top     GDS, signoff        -67.7    --         -14.6   0         0      2,545.2 + partitions
 r18    tcf_top     GDS, signoff        -43.4    --         -6.1    0         0      2,539.5 + partitions
+r19    tcf_bank    GDS, signoff        +65.1    0.0        +2.1    0         0      1,105.4 + 2,247.2
+r19    tcf_warp    GDS, signoff        +12.1    0.0        +3.4    0         0      7,674.6 + 1,424.5
+r19    tcf_top     GDS, signoff        -29.0    -1,184.9   -8.7    0         891    2,534.2 + partitions
 =====  ==========  ==================  =======  =========  ======  ========  =====  ================

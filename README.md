@@ -11,9 +11,9 @@ and floorplan are specified in [doc/specification.rst](doc/specification.rst),
 the ports and registers in [doc/interface.rst](doc/interface.rst), and the
 review of the plan in [doc/design_review.rst](doc/design_review.rst).
 
-![tcf_top routed (run r17)](doc/images/tcf_top_final.png)
+![tcf_top routed (run r19)](doc/images/tcf_top_final.png)
 
-*tcf_top routed, run r17: the four banks at the corners, the warp lying in
+*tcf_top routed, run r19: the four banks at the corners, the warp lying in
 the centre column at the north, the top's own logic south of it; shading
 is cell density.*
 
@@ -30,19 +30,19 @@ Figures that rest on the typical-only SRAM views are estimates.
 | Latency spread | 0 | 0 | every bench run |
 | core_clk 800 MHz at SS, tcf_bank | slack >= 0 | +65.1 ps setup at SS, +2.1 ps hold at FF, routed, signoff | r19 |
 | core_clk 800 MHz at SS, tcf_warp | slack >= 0 | +12.1 ps setup at SS, +3.4 ps hold at FF, routed, signoff | r19 |
-| core_clk 800 MHz at SS, tcf_top | slack >= 0 | -67.7 ps setup at SS, -14.6 ps hold at FF (open) | r17 |
+| core_clk 800 MHz at SS, tcf_top | slack >= 0 | -29.0 ps setup at SS, -8.7 ps hold at FF (open) | r19 |
 | Bank loop margin for the ECO | 60 ps at SS after hold repair | at least +65.1 ps (the bank's worst path, SRAM read to a vote result register) | r19 |
 | Placement density around the bank loop | below 65% | 64.2% in the densest 5 um bin | r19 (`make loop-density`) |
 | Partition utilization | 56% | bank 59.4%, warp 60.3% after routing (outlines at 56% in the specification, section 9) | r19 |
 | Partition aspect | at most 1.5:1 | bank 1.02, warp 1.30 | r19 |
 | Die aspect, channels | about 2:1, at most 10 um | 1.91:1 core, channels 9.7 to 9.9 um | r06 |
-| SLVT share | at most 25% per level | bank 21.7%, warp 16.5%, top 10.6% | r13, r15, r17 (`make targets`) |
-| Placed cells, all levels | about 113,000 | 116,930 (+3.5%, taps and fill left out) | r13, r15, r17 (`make targets`) |
-| Macros | 35 | 35 at SLOTS = 2 | r13, r15, r17 (`make targets`) |
-| Flat timing across the levels | slack >= 0 | -85.2 ps setup at SS (top path), -30.1 ps hold at FF into `u_bank1` | `make flat-timing` on r13, r15, r16 |
-| Scan shift through every chain | every chain | pass: 4 bank, 4 warp and 8 top chains through the partitions | `make scan-shift-*` on r13, r15, r17 |
-| Static IR drop | 0.6% per partition, 2.4% top, 3% total | bank 0.97% / 1.01% (open), warp 0.37%, top 3.57% / 3.81% (open) | r13, r15, r17 |
-| Sign-off | SIGNOFF PASS at every level | not signed off: bank open on ir, warp on port skew, top on slack, electrical, clocks and ir (structure passes after a net rename, run record r17) | r13, r15, r17 |
+| SLVT share | at most 25% per level | bank 21.7%, warp 16.5%, top 10.7% | r19 (`make targets`) |
+| Placed cells, all levels | about 113,000 | 116,624 (+3.2%, taps and fill left out) | r19 (`make targets`) |
+| Macros | 35 | 35 at SLOTS = 2 | r19 (`make targets`) |
+| Flat timing across the levels | slack >= 0 | -30.1 ps setup at SS (the top's current-scan input paths), -20.4 ps hold in shift at SS | `make flat-timing` on r19 |
+| Scan shift through every chain | every chain | pass: 4 bank, 4 warp and 8 top chains through the partitions | `make scan-shift-*` on r19 |
+| Static IR drop | 0.6% per partition, 2.4% top, 3% total | bank 0.515%, warp 0.24%, top 0.36%, bank and top 0.88% | r19 (`make targets`) |
+| Sign-off | SIGNOFF PASS at every level | bank SIGNOFF PASS; warp open on one port register's skew; top fails drc (M4.W.3) and is open on slack, slew and levels | r19 |
 
 ## Building and testing
 
@@ -54,7 +54,7 @@ is the project's sign-off: only its `SIGNOFF PASS` counts as signed off.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command of CI (`.ci/run`): model self-checks, the four-state reset check and its bad input, `signoff` lock, design, bench, mutants and coverage at every level, the bank through global placement with its checks, `signoff --early` at every level, and the floorplan check with its bad input |
-| `make signoff` | every level from a clean checkout to GDS (bank, warp, their views, top), then the whole `signoff run` at every level and the project's own checks; takes about two and a half hours on 8 threads |
+| `make signoff` | every level from a clean checkout to GDS (bank, warp, their views, top), then the whole `signoff run` at every level and the project's own checks; took 3 h 15 min for the partitions side by side and 2 h 9 min for the top on 12 threads, plus 35 min for the top's signoff run (run r19) |
 | `make bench` | every testbench run on the RTL, from the usual and from all-ones starts |
 | `make xcheck` | four-state Icarus run: no control output unknown after reset (`xcheck-bad` shows it fails on a bad input) |
 | `make scan-shift LEVEL=bank` | shifts a pattern through every chain of a level's final netlist in Icarus (`scan-shift-bad`) |
@@ -74,9 +74,11 @@ committed files.
 
 The RTL is frozen (specification, section 12): a later change needs a
 reason from a report, a review or a failing test. Every level has been
-routed to GDS and run whole through `signoff`, and the design is not
-signed off. The bank passes every check but its static IR drop, the warp
-every check but the port register skew (both SIGNOFF OPEN), and the top
-misses setup, hold, slew, clock skew and IR drop. Each miss stands in
+rebuilt from a clean clone to GDS and run whole through `signoff` (run
+r19). The bank is signed off (SIGNOFF PASS). The warp passes every check
+but the skew of one port register (SIGNOFF OPEN). The top is not signed
+off: it breaks the M4.W.3 rule in 891 places (SIGNOFF FAIL), and misses
+setup by 29.0 ps and hold by 8.7 ps on its current-scan input paths and
+the slew limit on 17 pins. Each miss stands in
 [signoff/pending](signoff/pending) with its figure and cause. Figures rest
 on the typical-only SRAM views with a 10% derate, so they are estimates.
