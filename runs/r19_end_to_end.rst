@@ -85,7 +85,10 @@ The drc check found a rule that r17 and r18 did not break::
     fail rule/M4.W.3: 891 of 'M4 vertical width may not be an even integer multiple
          of its minimum width' at (263.65, 79.85) in tcf_top ...
 
-Its cause has not been found yet. The remaining timing misses are the
+Its cause has not been found yet. The levels item stays open because the warp is, and because
+``make signoff-build`` merged the partitions' GDS again at 12:17, after
+their own runs had judged the earlier files, so the order of the targets
+must change. The remaining timing misses are the
 current-scan input paths::
 
     fail setup/func/SS: -0.029031 ns (at least 0), cur_data[64] to u_queue.read_step[13]$_DFF_P_/D;
