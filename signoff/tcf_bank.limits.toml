@@ -27,3 +27,10 @@ name = "core_clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.030]
+
+# Outline fixed at RTL freeze: core 78.5 x 77.3 um (56% of the routed cell
+# and macro area) with a 1 um margin, die about 80.5 x 79.3 um, within 2%
+[[goal]]
+figure = "die_area_um2"
+min = 6250
+max = 6510

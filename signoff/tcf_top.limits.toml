@@ -101,3 +101,10 @@ max = 10
 [[goal]]
 figure = "bench_max_latency_spread_cycles"
 max = 0
+
+# Outline fixed at RTL freeze: four banks and the lying warp at their outlines,
+# 9.8 um channels, 5.13 um edge ring, die about 338.7 x 178.7 um, within 2%
+[[goal]]
+figure = "die_area_um2"
+min = 59300
+max = 61700

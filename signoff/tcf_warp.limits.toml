@@ -28,3 +28,10 @@ name = "core_clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.030]
+
+# Outline fixed at RTL freeze: core 145.8 x 112.1 um (56% of the routed cell
+# and macro area) with a 1 um margin, die about 147.8 x 114.1 um, within 2%
+[[goal]]
+figure = "die_area_um2"
+min = 16520
+max = 17200
