@@ -147,7 +147,7 @@ early-inputs:
 # Planted faults
 # ==============================================================================
 
-# The faulty copy must fail on each of its five faults, or this target fails.
+# The faulty copy must fail on each of its six faults, or this target fails.
 floorplan-check-bad:
 	cd $(TCF_ROOT) && BAD_INPUT=$(call results,bank)/3_3_place_gp.odb BAD_OUTPUT=$(FLOW_BUILD)/floorplan_bad_bank.odb \
 	  openroad -exit -no_init tests/cases/floorplan_bad_bank.tcl
@@ -159,6 +159,7 @@ floorplan-check-bad:
 	grep -q "flops on no chain" $(FLOW_BUILD)/floorplan_bad_bank.log
 	grep -q "chain scan_in\[3\] mixes clocks" $(FLOW_BUILD)/floorplan_bad_bank.log
 	grep -q "MAX_ROUTING_LAYER is M7" $(FLOW_BUILD)/floorplan_bad_bank.log
+	grep -q "is not the frozen outline" $(FLOW_BUILD)/floorplan_bad_bank.log
 	@echo "floorplan-check-bad: every planted fault was caught"
 
 # ==============================================================================

@@ -12,11 +12,12 @@ import odb
 # Targets
 # ==============================================================================
 
-UTILIZATION_PCT = 56.0
-
-# Taps, port buffers, tie cells and the timing-driven buffers of global
-# placement add about 2 points between floorplan and this check.
+# The partition cores are frozen at 56% of the routed cell and macro area.
+# Placement holds fewer cells than routing (no tree or hold buffers yet), so
+# the placed figure may lie below 56% and is only held under the ceiling.
+UTILIZATION_PCT           = 56.0
 UTILIZATION_TOLERANCE_PCT = 3.0
+OUTLINE_TOLERANCE_UM      = 0.3
 
 MAX_ASPECT     = 1.5
 
@@ -94,10 +95,22 @@ class Check:
         area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight()
                    for inst in self.block.getInsts())
         percent = 100.0 * area / (self.core.dx() * self.core.dy())
-        self.figure("utilization_pct", f"{percent:.1f}",
-                    f"{UTILIZATION_PCT:.0f} +/- {UTILIZATION_TOLERANCE_PCT:.0f}")
-        if abs(percent - UTILIZATION_PCT) > UTILIZATION_TOLERANCE_PCT:
-            self.fail(f"utilization {percent:.1f}% is outside {UTILIZATION_PCT} +/- {UTILIZATION_TOLERANCE_PCT}")
+        ceiling = UTILIZATION_PCT + UTILIZATION_TOLERANCE_PCT
+        self.figure("utilization_pct", f"{percent:.1f}", f"<= {ceiling:.0f}")
+        if percent > ceiling:
+            self.fail(f"utilization {percent:.1f}% is above {ceiling:.0f}%")
+
+    def outline(self):
+        if "TCF_CORE_UM" not in self.settings:
+            if self.level["max_aspect"] <= MAX_ASPECT:
+                self.fail("no frozen outline (TCF_CORE_UM) in the settings")
+            return
+        width, height = (float(value) for value in self.settings["TCF_CORE_UM"].split())
+        self.figure("outline_um", f"{width:.1f}x{height:.1f}", "frozen")
+        if (abs(self.um(self.core.dx()) - width) > OUTLINE_TOLERANCE_UM
+                or abs(self.um(self.core.dy()) - height) > OUTLINE_TOLERANCE_UM):
+            self.fail(f"core {self.um(self.core.dx()):.2f} x {self.um(self.core.dy()):.2f} um "
+                      f"is not the frozen outline {width} x {height} um")
 
     def aspect(self):
         ratio = max(self.core.dx(), self.core.dy()) / min(self.core.dx(), self.core.dy())
@@ -453,6 +466,7 @@ def main():
     check = Check(database.getChip().getBlock(), read_settings(args.config))
 
     check.utilization()
+    check.outline()
     check.aspect()
     check.channels()
     check.macro_placement()

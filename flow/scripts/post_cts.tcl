@@ -612,11 +612,25 @@ if { [info exists ::env(TCF_CLOCK_WIRE_UM)] } {
 # the mean in run r15). The late registers of each leaf get a buffer of
 # their own, driven from the net up the leaf's chain, within its clock gate,
 # that brings them nearest the mean. They stay on the leaf where no net does
-# better.
+# better. Port registers are held to a tighter figure, since routing made
+# the warp's offered register 30 ps later than these estimates (run r19).
 if { [info exists ::env(TCF_LATE_REGISTER_PS)] } {
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement
   set means [clock_means $block]
+
+  set port_limit $::env(TCF_LATE_REGISTER_PS)
+  if { [info exists ::env(TCF_LATE_PORT_REGISTER_PS)] } {
+    set port_limit $::env(TCF_LATE_PORT_REGISTER_PS)
+  }
+  set port_registers {}
+  set data_inputs [lsearch -all -inline -not -regexp [get_object_name [all_inputs -no_clocks]] {^scan_|_rst_n$}]
+  foreach pin [get_object_name [all_fanout -from [get_ports $data_inputs] -endpoints_only -flat]] {
+    dict set port_registers [file dirname $pin] 1
+  }
+  foreach pin [get_object_name [all_fanin -to [all_outputs] -startpoints_only -flat]] {
+    dict set port_registers [file dirname $pin] 1
+  }
 
   set late_leaves {}
   foreach inst [$block getInsts] {
@@ -625,11 +639,18 @@ if { [info exists ::env(TCF_LATE_REGISTER_PS)] } {
     }
     set leaf [[$inst findITerm CLK] getNet]
     set mean [dict get $means [[clock_source $leaf] getName]]
-    if { [get_property [get_pins [$inst getName]/CLK] arrival_max_rise] - $mean > $::env(TCF_LATE_REGISTER_PS) } {
+    set limit $::env(TCF_LATE_REGISTER_PS)
+    if { [dict exists $port_registers [$inst getName]] } {
+      set limit $port_limit
+    }
+    if { [get_property [get_pins [$inst getName]/CLK] arrival_max_rise] - $mean > $limit } {
       dict lappend late_leaves [$leaf getName] $inst
     }
   }
 
+  # Each net up the chain is judged by its own arrival plus the new buffer's
+  # delay, measured once on the nearest net. Timing each net in turn took
+  # most of the warp's 68 minutes of clock tree stage in run r19.
   set late_index 0
   dict for {leaf_name registers} $late_leaves {
     set leaf [$block findNet $leaf_name]
@@ -646,6 +667,7 @@ if { [info exists ::env(TCF_LATE_REGISTER_PS)] } {
     set before [mean_arrival $pins]
 
     set candidates {}
+    set candidate_arrivals {}
     set net $leaf
     for {set depth 0} {$depth < 20} {incr depth} {
       set driver "NULL"
@@ -659,6 +681,7 @@ if { [info exists ::env(TCF_LATE_REGISTER_PS)] } {
       }
       set net [[$driver findITerm A] getNet]
       lappend candidates $net
+      lappend candidate_arrivals [get_property [get_pins [$driver getName]/A] arrival_max_rise]
     }
     if { [llength $candidates] == 0 } {
       continue
@@ -675,35 +698,41 @@ if { [info exists ::env(TCF_LATE_REGISTER_PS)] } {
       [$inst findITerm CLK] connect $own_net
     }
 
-    set best_net "NULL"
-    set best_error [expr {abs($before - $mean)}]
-    set best_arrival $before
-    foreach candidate $candidates {
-      [$buffer findITerm A] disconnect
-      [$buffer findITerm A] connect $candidate
-      estimate_parasitics -placement
-      set arrival [mean_arrival $pins]
-      if { abs($arrival - $mean) < $best_error } {
-        set best_error [expr {abs($arrival - $mean)}]
-        set best_net $candidate
-        set best_arrival $arrival
+    [$buffer findITerm A] connect [lindex $candidates 0]
+    estimate_parasitics -placement
+    set buffer_delay [expr {[mean_arrival $pins] - [lindex $candidate_arrivals 0]}]
+
+    set best_index 0
+    set best_error [expr {abs([lindex $candidate_arrivals 0] + $buffer_delay - $mean)}]
+    for {set index 1} {$index < [llength $candidates]} {incr index} {
+      set error [expr {abs([lindex $candidate_arrivals $index] + $buffer_delay - $mean)}]
+      if { $error < $best_error } {
+        set best_index $index
+        set best_error $error
       }
     }
-    [$buffer findITerm A] disconnect
-    if { $best_net == "NULL" } {
+    if { $best_index != 0 } {
+      [$buffer findITerm A] disconnect
+      [$buffer findITerm A] connect [lindex $candidates $best_index]
+      estimate_parasitics -placement
+    }
+    set after [mean_arrival $pins]
+
+    if { abs($after - $mean) < abs($before - $mean) } {
+      incr late_index
+    } else {
+      [$buffer findITerm A] disconnect
       foreach inst $registers {
         [$inst findITerm CLK] disconnect
         [$inst findITerm CLK] connect $leaf
       }
       odb::dbInst_destroy $buffer
       odb::dbNet_destroy $own_net
-    } else {
-      [$buffer findITerm A] connect $best_net
-      incr late_index
+      estimate_parasitics -placement
+      set after $before
     }
-    estimate_parasitics -placement
     puts [format "post_cts: %d late registers of %s from %.1f to %.1f ps for a mean of %.1f ps" \
-            [llength $registers] $leaf_name $before $best_arrival $mean]
+            [llength $registers] $leaf_name $before $after $mean]
   }
   detailed_placement {*}$placement_arguments
   estimate_parasitics -placement

@@ -56,8 +56,6 @@ proc top_die { block } {
 # Core shape
 # ==============================================================================
 
-# The core holds cell and macro area at the utilization target. Where two
-# macros must stack in the bank, the aspect ratio gives way to that height.
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set design_area  0.0
@@ -78,19 +76,26 @@ if { $::env(TCF_FLOORPLAN) eq "top" } {
   return
 }
 
-set core_area [expr {$design_area / ($::env(CORE_UTILIZATION) / 100.0)}]
-set height    [expr {sqrt($core_area * $::env(CORE_ASPECT_RATIO))}]
-
-if { $::env(TCF_FLOORPLAN) eq "bank" } {
-  set stack_height [expr {2 * $macro_height + 8.0}]
-  if { $height < $stack_height } {
-    set ::env(CORE_ASPECT_RATIO) [format %.4f [expr {$stack_height * $stack_height / $core_area}]]
-    set height $stack_height
-  }
+# Partitions take the outline frozen with the RTL, a core at 56% of the
+# routed cell and macro area. Synthesis alone sizes the core when no outline
+# is given.
+if { [info exists ::env(TCF_CORE_UM)] } {
+  lassign $::env(TCF_CORE_UM) width height
+  set margin $::env(CORE_MARGIN)
+  set ::env(DIE_AREA)  "0 0 [expr {$width + 2 * $margin}] [expr {$height + 2 * $margin}]"
+  set ::env(CORE_AREA) "$margin $margin [expr {$width + $margin}] [expr {$height + $margin}]"
+  unset ::env(CORE_UTILIZATION)
+} else {
+  set core_area [expr {$design_area / ($::env(CORE_UTILIZATION) / 100.0)}]
+  set height    [expr {sqrt($core_area * $::env(CORE_ASPECT_RATIO))}]
+  set width     [expr {$core_area / $height}]
 }
 
-set width [expr {$core_area / $height}]
+if { $::env(TCF_FLOORPLAN) eq "bank" && $height < 2 * $macro_height + 8.0 } {
+  utl::error FLW 904 [format "Core height %.1f um leaves no room for two stacked memories" $height]
+}
 if { max($width, $height) / min($width, $height) > 1.5 } {
   utl::error FLW 903 [format "Core %.1f x %.1f um exceeds an aspect of 1.5" $width $height]
 }
-puts [format "pre_floorplan: core %.1f x %.1f um for %.1f um2 of cells and macros" $width $height $design_area]
+puts [format "pre_floorplan: core %.1f x %.1f um, %.1f%% of it cells and macros after synthesis" \
+        $width $height [expr {100.0 * $design_area / ($width * $height)}]]

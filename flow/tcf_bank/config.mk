@@ -28,8 +28,8 @@ export ADDITIONAL_LIBS = $(TCF_PLATFORM)/lib/NLDM/fakeregfile_128x64.lib
 # Floorplan
 # ==============================================================================
 
-# Core of about 110 x 80 um at 56% of cell and macro area
-export CORE_ASPECT_RATIO = 0.727
+# Outline frozen with the RTL, specification section 9
+export TCF_CORE_UM   = 78.5 77.3
 export TCF_FLOORPLAN     = bank
 export PDN_TCL           = $(TCF_SCRIPTS)/pdn_partition.tcl
 

@@ -86,6 +86,7 @@ export TCF_CLOCK_LEAF_RADIUS_UM = 30
 # the op-register gates bound setup in r18.
 export TCF_GATE_BALANCE_PS      = 0
 export TCF_LATE_REGISTER_PS     = 40
+export TCF_LATE_PORT_REGISTER_PS = 20
 
 # Timing alone is repaired after global routing (post_global_route.tcl)
 export POST_GLOBAL_ROUTE_TCL = $(TCF_SCRIPTS)/post_global_route.tcl

@@ -29,9 +29,10 @@ export ADDITIONAL_LIBS = $(TCF_PLATFORM)/lib/NLDM/fakeram_256x64.lib \
 # Floorplan
 # ==============================================================================
 
-# The warp lies across the top's centre column with the tables and the
-# prev_* pins along its north edge, about 141 x 108.5 um.
-export CORE_ASPECT_RATIO = 0.77
+# Outline frozen with the RTL, specification section 9. The warp lies
+# across the top's centre column with the tables and the prev_* pins along
+# its north edge.
+export TCF_CORE_UM   = 145.8 112.1
 export TCF_FLOORPLAN     = warp
 export PDN_TCL           = $(TCF_SCRIPTS)/pdn_partition.tcl
 
@@ -44,6 +45,7 @@ export TCF_CLOCK_WIRE_UM = 30
 
 # Port registers later than this after the mean get their own clock buffer
 export TCF_LATE_REGISTER_PS = 40
+export TCF_LATE_PORT_REGISTER_PS = 20
 
 # ==============================================================================
 # Routing

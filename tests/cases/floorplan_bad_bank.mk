@@ -3,3 +3,6 @@
 # ==============================================================================
 
 export MAX_ROUTING_LAYER = M7
+
+# Core drawn to another outline than the frozen one
+export TCF_CORE_UM = 70.0 70.0
