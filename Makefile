@@ -8,7 +8,8 @@ FRAME_DIR ?= build/frame
 
 .PHONY: help ci cases model-test lint bench frame sizes signoff-quick \
         signoff-early place check-floorplan signoff signoff-build signoff-run own-checks \
-        scan-shift-bank scan-shift-warp scan-shift-top loop-density loop-density-bad
+        scan-shift-bank scan-shift-warp scan-shift-top loop-density loop-density-bad \
+        loop-slack loop-slack-bad
 
 help:
 	@echo "ci              what CI runs (.ci/run)"
@@ -58,6 +59,7 @@ include scripts/xcheck.mk
 include scripts/targets.mk
 include scripts/scan.mk
 include scripts/flat.mk
+include scripts/loop.mk
 
 place: bank-place warp-place top-place
 

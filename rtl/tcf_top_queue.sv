@@ -45,7 +45,6 @@ module tcf_top_queue (
     // ------------------------------------------------------------------------
     logic [4:0]      write_ptr;
     logic [3:0][4:0] read_ptr;
-    logic [3:0][4:0] read_step;
 
     always_ff @(posedge core_clk) begin
         if (reset) begin
@@ -55,40 +54,27 @@ module tcf_top_queue (
         end
     end
 
-    // The incremented read pointer is held in its own register, and reset is
-    // folded into both choices, so that a pop, decided late from the
-    // current-scan pins, is the last select in front of the flops
+    // A pop is decided late, from the current-scan pins, so it is only
+    // registered here (popped) and the pointer steps in the next cycle. The
+    // read pointer is the held pointer, or the held step when the last cycle
+    // popped, which is the same value that a pointer loaded at the pop holds.
     for (genvar k = 0; k < 4; k++) begin : g_read
-        logic [4:0] ptr_hold;
-        logic [4:0] ptr_pop;
-        logic [4:0] step_hold;
-        logic [4:0] step_pop;
+        logic [4:0] held_ptr;
+        logic [4:0] held_step;
+        logic       popped;
 
-        assign ptr_hold  = reset ? 5'd0 : read_ptr[k];
-        assign ptr_pop   = reset ? 5'd0 : read_step[k];
-        assign step_hold = reset ? 5'd1 : read_step[k];
-        assign step_pop  = reset ? 5'd1 : read_step[k] + 5'd1;
-
-        logic [4:0] ptr_next;
-        logic [4:0] step_next;
-
-        tcf_top_select #(.WIDTH(5)) u_ptr_select (
-            .select (pop[k]),
-            .chosen (ptr_pop),
-            .other  (ptr_hold),
-            .value  (ptr_next)
-        );
-
-        tcf_top_select #(.WIDTH(5)) u_step_select (
-            .select (pop[k]),
-            .chosen (step_pop),
-            .other  (step_hold),
-            .value  (step_next)
-        );
+        assign read_ptr[k] = popped ? held_step : held_ptr;
 
         always_ff @(posedge core_clk) begin
-            read_ptr[k]  <= ptr_next;
-            read_step[k] <= step_next;
+            if (reset) begin
+                held_ptr  <= 5'd0;
+                held_step <= 5'd1;
+                popped    <= 1'b0;
+            end else begin
+                held_ptr  <= read_ptr[k];
+                held_step <= read_ptr[k] + 5'd1;
+                popped    <= pop[k];
+            end
         end
     end
 

@@ -39,5 +39,10 @@ add_pdn_connect -grid core -layers {M5 M6}
 define_pdn_grid -name memory -voltage_domains CORE -macro -default \
   -orient {R0 R180 MX MY} -halo {1.0 1.0 1.0 1.0}
 add_pdn_stripe -grid memory -layer M5 -width 0.312 -spacing 0.096 -pitch 5.4 -offset 2.7
-add_pdn_connect -grid memory -layers {M4 M5}
+
+# A via of more than two cuts fills the whole crossing of strap and rail
+# with M4 (0.312 x 0.096 um). The memories' GDS is empty, so at the top that
+# landing stands alone and breaks M4.W.3 (891 markers in run r19). A via of
+# two cuts lands on 0.104 x 0.024 um, which the rule allows.
+add_pdn_connect -grid memory -layers {M4 M5} -max_columns 2
 add_pdn_connect -grid memory -layers {M5 M6}
