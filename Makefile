@@ -60,6 +60,7 @@ include scripts/targets.mk
 include scripts/scan.mk
 include scripts/flat.mk
 include scripts/loop.mk
+include scripts/pictures.mk
 
 place: bank-place warp-place top-place
 
@@ -101,7 +102,7 @@ signoff-run:
 	  signoff run signoff/$$level.toml --out $(SIGNOFF_OUT)/$$level || status=1; \
 	done; exit $$status
 
-OWN_CHECKS := xcheck xcheck-bad targets targets-bad scan-shift-bad \
+OWN_CHECKS := xcheck xcheck-bad targets targets-bad scan-shift-bad loop-slack loop-slack-bad \
               scan-shift-bank scan-shift-warp scan-shift-top flat-timing flat-timing-bad \
               loop-density loop-density-bad
 

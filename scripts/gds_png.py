@@ -90,15 +90,18 @@ def load(gds, top_name):
     return layout, top
 
 
+# A partition merged into the top keeps its own die area, a standard cell has none
 def partitions(layout, top, die_layer):
     found = []
     for instance in top.each_inst():
         if not instance.cell.bbox_per_layer(die_layer).empty():
             name = instance.property(1) or instance.cell.name
-            found.append((str(name), instance.dbbox()))
+            found.append((str(name), instance.cell.cell_index(), instance.dbbox()))
     return sorted(found)
 
 
+# The memories' GDS cells are empty, so their outlines come from the LEF size
+# placed with each instance's transformation.
 def macros(layout, top, sizes):
     empty = [cell.cell_index() for cell in layout.each_cell() if cell.is_empty()]
     if not empty:
@@ -118,8 +121,11 @@ def macros(layout, top, sizes):
     return found
 
 
-def straps(layout, top, layer_info, wide):
-    region = db.Region(top.begin_shapes_rec(layout.layer(layer_info)))
+def straps(layout, top, layer_info, wide, skipped=()):
+    shapes = top.begin_shapes_rec(layout.layer(layer_info))
+    if skipped:
+        shapes.unselect_cells(list(skipped))
+    region = db.Region(shapes)
     region.merged_semantics = False
     threshold = int(round(STRAP_WIDTH / layout.dbu))
     return region.with_bbox_min(threshold, None, not wide)
@@ -129,23 +135,26 @@ def straps(layout, top, layer_info, wide):
 # Drawing
 # ============================================================================
 
-# fill, frame, dither pattern, frame width in pixels
+# The kit's asap7.lyp colours are pale tints that vanish on a white
+# background, so the picture keeps its own. Dither 0 is solid, 1 hollow.
+# The M8 straps cover four fifths of the die, so only their edges are drawn.
+#                fill       frame      dither  width
 STYLES = {
-    "M1":        ("#e4d4c4", "#e4d4c4", 0, 1),
-    "M2":        ("#d0d0e4", "#d0d0e4", 0, 1),
-    "M3":        ("#c4dcc4", "#c4dcc4", 0, 1),
-    "M4":        ("#dcc8dc", "#dcc8dc", 0, 1),
-    "M5":        ("#b8cce4", "#b8cce4", 0, 1),
-    "M6":        ("#e4c0b8", "#e4c0b8", 0, 1),
-    "grid M5":   ("#3a6fb0", "#3a6fb0", 0, 1),
-    "grid M6":   ("#c0504d", "#c0504d", 0, 1),
-    "signal M7": ("#2e8b57", "#2e8b57", 0, 1),
-    "power M8":  ("#cfdcec", "#cfdcec", 0, 1),
-    "power M9":  ("#ecd6d6", "#ecd6d6", 0, 1),
-    "macro":     ("#fff4c8", "#fff4c8", 0, 1),
-    "macro edge":("#000000", "#6b5a00", 1, 1),
-    "partition": ("#000000", "#202020", 1, 2),
-    "label":     ("#101010", "#101010", 0, 1),
+    "M1":         ("#e4d4c4", "#e4d4c4", 0,      1),
+    "M2":         ("#d0d0e4", "#d0d0e4", 0,      1),
+    "M3":         ("#c4dcc4", "#c4dcc4", 0,      1),
+    "M4":         ("#dcc8dc", "#dcc8dc", 0,      1),
+    "M5":         ("#b8cce4", "#b8cce4", 0,      1),
+    "M6":         ("#e4c0b8", "#e4c0b8", 0,      1),
+    "grid M5":    ("#4a7cc0", "#4a7cc0", 0,      1),
+    "grid M6":    ("#cc6a66", "#cc6a66", 0,      1),
+    "signal M7":  ("#cc3300", "#cc3300", 0,      1),
+    "power M8":   ("#000000", "#b4c6e0", 1,      1),
+    "power M9":   ("#f0ecf6", "#d6cce6", 0,      1),
+    "macro":      ("#fff4c8", "#fff4c8", 0,      1),
+    "macro edge": ("#000000", "#6b5a00", 1,      1),
+    "partition":  ("#000000", "#202020", 1,      2),
+    "label":      ("#101010", "#101010", 0,      1),
 }
 
 
@@ -203,25 +212,32 @@ def main():
     outlines = macros(layout, top, sizes)
 
     # Layers drawn, lowest first
+    macro_boxes = boxes(layout, outlines)
     if blocks:
         width = arguments.width or 800
-        metals = [("power M9",  straps(layout, top, layers["M9"], True)),
-                  ("power M8",  straps(layout, top, layers["M8"], True)),
-                  ("signal M7", straps(layout, top, layers["M7"], False))]
-        stack = [metals[0], metals[1], ("macro", boxes(layout, outlines)), metals[2],
-                 ("partition", boxes(layout, [box for _, box in blocks]))]
+        inside = {cell for _, cell, _ in blocks}
+        channels = [(f"M{level}", straps(layout, top, layers[f"M{level}"], False, inside))
+                    for level in range(1, 7)]
+        power = [("power M9", straps(layout, top, layers["M9"], True)),
+                 ("power M8", straps(layout, top, layers["M8"], True))]
+        signals = [("signal M7", straps(layout, top, layers["M7"], False))]
+        metals = power + channels + signals
+        stack = power + channels + [("macro", macro_boxes)] + signals + \
+                [("partition", boxes(layout, [box for _, _, box in blocks]))]
     else:
         width = arguments.width or 500
-        metals = [(f"M{level}", straps(layout, top, layers[f"M{level}"], False)) for level in range(1, 7)]
-        metals += [("grid M5", straps(layout, top, layers["M5"], True)),
-                   ("grid M6", straps(layout, top, layers["M6"], True))]
-        stack = metals[:6] + [("macro", boxes(layout, outlines))] + metals[6:] + \
-                [("macro edge", boxes(layout, outlines))]
+        routing = [(f"M{level}", straps(layout, top, layers[f"M{level}"], False))
+                   for level in range(1, 7)]
+        grid = [("grid M5", straps(layout, top, layers["M5"], True)),
+                ("grid M6", straps(layout, top, layers["M6"], True))]
+        metals = routing + grid
+        stack = routing + [("macro", macro_boxes)] + grid + [("macro edge", macro_boxes)]
 
     if sum(region.count() for _, region in metals) == 0:
         names = ", ".join(name for name, _ in metals)
         fail(f"no shapes on the layers drawn ({names}) in {top.name}; the image would be empty")
 
+    # Drawn shapes and labels into the top cell
     indexes = []
     for name, region in stack:
         index = layout.layer(db.LayerInfo(name))
@@ -229,14 +245,14 @@ def main():
         indexes.append((name, index))
 
     label = layout.layer(db.LayerInfo("label"))
-    for name, box in blocks:
+    for name, _, box in blocks:
         text = db.DText(name, db.DTrans(box.center()))
         text.halign = db.HAlign.HAlignCenter
         text.valign = db.VAlign.VAlignCenter
         top.shapes(label).insert(text)
     indexes.append(("label", label))
 
-    # View
+    # View and image
     view = lay.LayoutView()
     view.set_config("background-color", f"#{BACKGROUND:06x}")
     view.set_config("grid-visible", "false")
@@ -245,7 +261,7 @@ def main():
     view.set_config("drawing-workers", "2")
     view.set_config("text-visible", "true")
     view.set_config("text-color", STYLES["label"][0])
-    view.set_config("text-font", "1")
+    view.set_config("text-font", "2")
     view.set_config("default-text-size", f"{die.width() / 40:.3f}")
     view.set_config("apply-text-trans", "true")
     view.show_layout(layout, False)

@@ -8,7 +8,8 @@ LOOP_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 FLOW_HOME ?= /opt/orfs/flow
 PYTHON    ?= python3
 
-# The routed bank and its sign-off extraction at SS
+# The routed bank and its sign-off extraction at SS. A netlist (.v) given as
+# LOOP_SLACK_ODB is timed in sta, a database in openroad.
 LOOP_SLACK_ODB       ?= $(LOOP_ROOT)/build/flow/tcf_bank/results/asap7/tcf_bank/base/6_final.odb
 LOOP_SLACK_SPEF      ?= $(LOOP_ROOT)/build/signoff/tcf_bank/parasitics/SS.spef
 LOOP_SLACK_SDC       ?= $(LOOP_ROOT)/constraints/tcf_bank.func.sdc
@@ -23,7 +24,8 @@ LOOP_SLACK_LIBERTY ?= $(shell MAKEFLAGS= $(MAKE) --no-print-directory -s -C $(LO
                         DESIGN_CONFIG=$(LOOP_ROOT)/flow/tcf_bank/config.mk FLOW_HOME=$(FLOW_HOME) \
                         print-SLOW_LIB_FILES | sed 's/^[A-Z_]*: *//')
 
-loop_dir = $(abspath $(LOOP_SLACK_DIR))
+loop_dir  = $(abspath $(LOOP_SLACK_DIR))
+loop_tool = $(if $(filter %.odb,$(LOOP_SLACK_ODB)),openroad,sta)
 
 # One run: output folder, then any settings that differ. Its log ends with
 # the LOOP SLACK line, and the run's status is the script's.
@@ -35,7 +37,7 @@ loop_slack_run = cd $(LOOP_ROOT) && mkdir -p $(1) && \
                      LOOP_SLACK_THRESHOLD=$(LOOP_SLACK_THRESHOLD) \
                      LOOP_SLACK_MARGIN=$(LOOP_SLACK_MARGIN) \
                      LOOP_SLACK_OUT=$(1) $(2) \
-                 openroad -no_init -no_splash -threads $(LOOP_SLACK_THREADS) -exit scripts/loop_slack.tcl \
+                 $(loop_tool) -no_init -no_splash -threads $(LOOP_SLACK_THREADS) -exit scripts/loop_slack.tcl \
                    > $(1)/loop_slack.log 2>&1
 
 .PHONY: loop-slack loop-slack-bad

@@ -1,32 +1,10 @@
 # ==============================================================================
 # loop_slack.tcl : worst setup slack of the bank's read-modify-write loop
 # ==============================================================================
-#
-# The B2 loop of tcf_bank runs from the memories' read data and the
-# forwarding registers through read select, forwarding, slot compare, insert
-# or merge and confidence saturate to the memories' write pins and back into
-# the forwarding registers. Every path from those startpoints to those
-# endpoints runs through that logic, so the pin sets alone give the loop.
-#
-#   openroad -exit scripts/loop_slack.tcl    (an .odb, or a netlist)
-#   sta -exit scripts/loop_slack.tcl         (a netlist only)
-#
-# Inputs, as environment variables (neither tool passes arguments on):
-#   LOOP_SLACK_DESIGN     routed bank, .odb or Verilog netlist
-#   LOOP_SLACK_SPEF       its extracted parasitics at SS
-#   LOOP_SLACK_LIBERTY    SS Liberty files, blank separated: the platform's
-#                         WC files and the register file's (typical) view
-#   LOOP_SLACK_SDC        default constraints/tcf_bank.func.sdc; read from the
-#                         folder above its constraints/ folder
-#   LOOP_SLACK_THRESHOLD  least slack in ps that passes, default 0
-#   LOOP_SLACK_MARGIN     margin in ps reported besides, default 60
-#   LOOP_SLACK_OUT        optional folder for the path and endpoint reports
-#   LOOP_SLACK_TOP        netlist top, default tcf_bank
-#
-# The last line printed is always one of
-#   LOOP SLACK <ps> ps at SS func, <n> endpoints
-#   LOOP SLACK FAIL <reason>
-# and the exit status is nonzero with the second.
+
+# Inputs come as LOOP_SLACK_* variables (scripts/loop.mk), because neither
+# openroad nor sta passes script arguments on. The last line is either
+# "LOOP SLACK <ps> ps at SS func, <n> endpoints" or "LOOP SLACK FAIL <reason>".
 
 set script_root [file normalize [file join [file dirname [info script]] ..]]
 
@@ -104,6 +82,9 @@ set is_odb [string equal -nocase [file extension $design] .odb]
 if { $is_odb && [info commands read_db] eq "" } {
   stop "an .odb needs openroad, not sta: $design"
 }
+if { !$is_odb && [info commands read_db] ne "" } {
+  stop "a netlist needs sta, as openroad links one only against LEF: $design"
+}
 
 puts "Design     $design"
 puts "SPEF       $spef_file"
@@ -132,16 +113,20 @@ if { $is_odb } {
   link_design $top
 }
 
-# The extractor's hierarchy divider, as the sign-off reads it. Read once,
-# before the constraints, whose port budgets time the clock tree.
+# Read once, before the constraints, whose port budgets time the clock tree.
+# On a database the SPEF's own hierarchy divider is used, as at sign-off
+# (the sign-off extraction writes '|', the flow's '/'). A netlist keeps '/':
+# its reader escapes the '/' inside flat names, and only '/' finds those.
 set divider /
-set spef_channel [open $spef_file r]
-for {set line_number 0} {$line_number < 40 && [gets $spef_channel line] >= 0} {incr line_number} {
-  if { [regexp {^\*DIVIDER\s+(\S)} $line -> divider] } {
-    break
+if { $is_odb } {
+  set spef_channel [open $spef_file r]
+  for {set line_number 0} {$line_number < 40 && [gets $spef_channel line] >= 0} {incr line_number} {
+    if { [regexp {^\*DIVIDER\s+(\S)} $line -> divider] } {
+      break
+    }
   }
+  close $spef_channel
 }
-close $spef_channel
 sta::set_path_divider $divider
 set spef_failed [catch { read_spef $spef_file } spef_error]
 sta::set_path_divider /

@@ -35,6 +35,11 @@ INTERFACE_ORDER = {
 TOP_CHANNEL_UM   = 10.0
 TOP_PIN_REACH_UM = 4.0
 
+# Rows left between the warp and the north edge, where the prev_* pin
+# registers and repeaters for nets around the warp can stand (14 nets over
+# the slew limit ran there without a buffer in run r19)
+TOP_NORTH_STRIP_UM = 4.0
+
 # place_macro moves each partition by a few nanometres to put its pins on
 # the routing tracks, so the rows between banks are kept that much narrower.
 TOP_SNAP_UM = 0.1
@@ -149,11 +154,15 @@ class Floorplan:
         column_x = placed_x
         lower_y, upper_y = placed_y
 
+        # place_macro nudges each memory by a few nanometres onto the pin
+        # tracks, so the strips reach one row past the stack.
+        strip_low  = lower_y - self.row_h
+        strip_high = upper_y + height + self.row_h
         for pair in range(2):
             east_pins  = column_x[2 * pair] + width
             west_pins  = column_x[2 * pair + 1]
-            self.blockage(east_pins, lower_y, east_pins + strip, upper_y + height, PIN_STRIP_DENSITY)
-            self.blockage(west_pins - strip, lower_y, west_pins, upper_y + height, PIN_STRIP_DENSITY)
+            self.blockage(east_pins, strip_low, east_pins + strip, strip_high, PIN_STRIP_DENSITY)
+            self.blockage(west_pins - strip, strip_low, west_pins, strip_high, PIN_STRIP_DENSITY)
             self.blockage(east_pins + strip, self.core.yMin(), west_pins - strip, self.core.yMax(),
                           CHANNEL_DENSITY)
 
@@ -279,7 +288,8 @@ class Floorplan:
 
         # Warp at the north of the centre column, under the prev_* pins
         warp_x = self.snap_down(west + bank_width + channel_x, self.site_w, core.xMin())
-        warp_y = self.snap_down(core.yMax() - warp_height, self.row_h, core.yMin())
+        north_strip = int(TOP_NORTH_STRIP_UM * self.dbu)
+        warp_y = self.snap_down(core.yMax() - north_strip - warp_height, self.row_h, core.yMin())
         self.emit(f"place_macro -macro_name {{{warp.getName()}}} "
                   f"-location {{{self.um(warp_x):.3f} {self.um(warp_y):.3f}}} -orientation R0")
         self.warp_box = (warp_x, warp_y, warp_x + warp_width, warp_y + warp_height)

@@ -63,9 +63,10 @@ export TCF_REPAIR_ARGS = -max_buffer_percent 60
 
 # With the repair after global routing skipped, the repair after the tree
 # keeps margins for routing: setup slack and slew (run r16 ended at -85.2 ps
-# and with 136 data pins over the slew limit).
+# and with 136 data pins over the slew limit). Wires are broken at 100 um,
+# because nets around the warp ran up to 230 um on one buffer (run r19).
 export SETUP_SLACK_MARGIN = 40
-export TCF_DESIGN_ARGS    = -slew_margin 30 -cap_margin 20
+export TCF_DESIGN_ARGS    = -slew_margin 30 -cap_margin 20 -max_wire_length 100
 
 # The hold buffers crowd the channels beside the partitions' pins, and 42 of
 # them found no site within the default search (DPL-0036). ORFS clears its
