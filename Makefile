@@ -90,11 +90,8 @@ ci: model-test xcheck xcheck-bad signoff-quick bank-place signoff-early check-fl
 
 SIGNOFF_OUT ?= build/signoff
 
-# The top's synthesis reads the partitions' views, so it builds them first
-signoff-build: top-final
-	for level in bank warp top; do \
-	  $(MAKE) --no-print-directory -f flow/flow.mk $$level-signoff-files || exit 1; \
-	done
+# Every level to GDS and its sign-off files, each level once
+signoff-build: top-built
 
 # Every level runs whole, also after an earlier level failed
 signoff-run:
@@ -114,9 +111,24 @@ own-checks:
 	  $(MAKE) --no-print-directory $$check || { echo "own check $$check failed"; status=1; }; \
 	done; exit $$status
 
-signoff: signoff-build
+# The partitions are signed off on exactly the files that the top then
+# reads, while the top is built. Logs of those runs stay beside their folders,
+# which each run empties.
+signoff:
+	$(MAKE) --no-print-directory -j2 bank-built warp-built
+	mkdir -p $(SIGNOFF_OUT)
 	status=0; \
-	$(MAKE) --no-print-directory signoff-run || status=1; \
+	for level in tcf_bank tcf_warp; do \
+	  ( signoff run signoff/$$level.toml --out $(SIGNOFF_OUT)/$$level > $(SIGNOFF_OUT)/$$level.log 2>&1; \
+	    echo $$? > $(SIGNOFF_OUT)/$$level.status ) & \
+	done; \
+	$(MAKE) --no-print-directory top-built || status=1; \
+	wait; \
+	for level in tcf_bank tcf_warp; do \
+	  tail -n 1 $(SIGNOFF_OUT)/$$level.log; \
+	  test "$$(cat $(SIGNOFF_OUT)/$$level.status)" = 0 || status=1; \
+	done; \
+	signoff run signoff/tcf_top.toml --out $(SIGNOFF_OUT)/tcf_top || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 

@@ -30,7 +30,7 @@ floorplan_check = cd $(TCF_ROOT) && openroad -python -exit scripts/check_floorpl
 
 .PHONY: $(foreach level,$(FLOW_LEVELS),$(addprefix $(level)-,synth floorplan place place-check \
           floorplan-check cts route final clean signoff-files netlist)) \
-        $(PARTITIONS:%=%-views) partition-views floorplan-check floorplan-check-bad early-inputs bump-sources
+        $(PARTITIONS:%=%-views) $(FLOW_LEVELS:%=%-built) partition-views floorplan-check floorplan-check-bad early-inputs bump-sources
 
 # ==============================================================================
 # Stages of every level
@@ -49,8 +49,9 @@ $(FLOW_LEVELS:%=%-synth): %-synth:
 	python3 $(FLOW_DIR)/scripts/strip_parameters.py $(call results,$*)/1_2_yosys.v
 	$(call orfs,$*) synth
 
-# The top reads the partitions as abstracts of their routed databases
-top-synth: partition-views
+# The top reads the partitions as abstracts of their routed databases,
+# built once and never merged again behind their own sign-off
+top-synth: $(PARTITIONS:%=%-built)
 
 $(FLOW_LEVELS:%=%-floorplan): %-floorplan: %-synth
 	$(call orfs,$*) floorplan
@@ -125,6 +126,23 @@ $(FLOW_LEVELS:%=%-signoff-files): %-signoff-files:
 	  cp $(call results,$*)/3_3_place_gp.odb $(SIGNOFF_BUILD)/tcf_$*/placed.odb; fi
 	if [ -f $(call results,$*)/6_final.gds ]; then \
 	  cp $(call results,$*)/6_final.gds $(SIGNOFF_BUILD)/tcf_$*/final.gds; fi
+
+# ==============================================================================
+# Whole levels, keyed by content
+# ==============================================================================
+
+# A level is rebuilt from an empty folder when the key of its inputs differs
+# from the one stored at its last complete build, and kept otherwise, so an
+# interrupted make signoff resumes at the first level not yet built.
+$(FLOW_LEVELS:%=%-built): %-built:
+	cd $(TCF_ROOT) && key=$$(python3 scripts/stage_key.py $*) || exit 1; \
+	if [ "$$(cat $(SIGNOFF_BUILD)/tcf_$*/built.key 2>/dev/null)" = "$$key" ]; then \
+	  echo "tcf_$*: kept, inputs unchanged ($$key)"; exit 0; \
+	fi; \
+	rm -rf $(FLOW_BUILD)/tcf_$* $(SIGNOFF_BUILD)/tcf_$*; \
+	$(MAKE) --no-print-directory -f $(FLOW_DIR)/flow.mk $(if $(filter $*,$(PARTITIONS)),$*-views,$*-final) && \
+	$(MAKE) --no-print-directory -f $(FLOW_DIR)/flow.mk $*-signoff-files && \
+	echo $$key > $(SIGNOFF_BUILD)/tcf_$*/built.key
 
 # CI places only the bank. The warp and the top then go to sign-off as
 # netlists, because a warp placement takes about 8 minutes and its synthesis 3.
