@@ -738,6 +738,93 @@ if { [info exists ::env(TCF_LATE_REGISTER_PS)] } {
   estimate_parasitics -placement
 }
 
+# ==============================================================================
+# Scan order by clock arrival
+# ==============================================================================
+
+# Links placed by location alone run from early to late clock leaves, and in
+# shift mode each such link needs the skew in hold buffers (2,747 of the
+# top's 3,501 hold buffers fed scan inputs in run r19). Within each chain
+# the flops are ordered from late to early arrival, in bins of this width,
+# and by location within a bin. The first and last flop keep their places.
+proc scan_link_load { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SI"
+         && [string match SDF* [[[$iterm getInst] getMaster] getName]] } {
+      return [$iterm getInst]
+    }
+  }
+  return "NULL"
+}
+
+if { [info exists ::env(TCF_SCAN_ORDER_BIN_PS)] } {
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  set bin $::env(TCF_SCAN_ORDER_BIN_PS)
+  set row_band [expr {10 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
+
+  # A chain of the level starts at a flop whose scan input no flop drives
+  set next_of {}
+  set starts {}
+  foreach inst [$block getInsts] {
+    if { ![string match SDF* [[$inst getMaster] getName]] } {
+      continue
+    }
+    set output [[$inst findITerm QN] getNet]
+    if { $output != "NULL" } {
+      set next [scan_link_load $output]
+      if { $next != "NULL" } {
+        dict set next_of [$inst getName] $next
+      }
+    }
+  }
+  set linked [lmap inst [dict values $next_of] {$inst getName}]
+  foreach name [dict keys $next_of] {
+    if { $name ni $linked } {
+      lappend starts [$block findInst $name]
+    }
+  }
+
+  set moved 0
+  foreach first $starts {
+    set members [list $first]
+    set inst $first
+    while { [dict exists $next_of [$inst getName]] } {
+      set inst [dict get $next_of [$inst getName]]
+      lappend members $inst
+    }
+    if { [llength $members] < 4 } {
+      continue
+    }
+    set middle [lrange $members 1 end-1]
+    set last [lindex $members end]
+
+    set keyed {}
+    foreach inst $middle {
+      set arrival [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
+      set slot [expr {-int(floor($arrival / $bin))}]
+      lassign [$inst getLocation] x y
+      set row [expr {$y / $row_band}]
+      lappend keyed [list $slot $row [expr {$row % 2 ? -$x : $x}] $inst]
+    }
+    set ordered [lmap item [lsort -integer -index 0 [lsort -integer -index 1 [lsort -integer -index 2 $keyed]]] {lindex $item 3}]
+
+    # Relink: first, the ordered middle, last
+    set chain [concat [list $first] $ordered [list $last]]
+    foreach inst [lrange $chain 1 end] {
+      [$inst findITerm SI] disconnect
+    }
+    set source [[$first findITerm QN] getNet]
+    foreach inst [lrange $chain 1 end] {
+      [$inst findITerm SI] connect $source
+      set source [[$inst findITerm QN] getNet]
+    }
+    incr moved [llength $middle]
+  }
+  puts "post_cts: $moved flops of [llength $starts] chains ordered by clock arrival in $bin ps bins"
+  estimate_parasitics -placement
+}
+
 # The constant scan_en is skipped by every later repair, so its tree to the
 # scan and clock-gate enables is built here, while it is free.
 set design_arguments {}

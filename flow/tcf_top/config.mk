@@ -89,6 +89,9 @@ export TCF_GATE_BALANCE_PS      = 0
 export TCF_LATE_REGISTER_PS     = 40
 export TCF_LATE_PORT_REGISTER_PS = 20
 
+# Scan links from late to early clock leaves (post_cts.tcl)
+export TCF_SCAN_ORDER_BIN_PS    = 20
+
 # Timing alone is repaired after global routing (post_global_route.tcl)
 export POST_GLOBAL_ROUTE_TCL = $(TCF_SCRIPTS)/post_global_route.tcl
 export TCF_GRT_SETUP_MARGIN  = 20
