@@ -734,65 +734,49 @@ is (cell area + macro area) / 0.56 with an aspect of at most 1.5:1.
 Partition sizes
 ---------------
 
-The partition outlines are derived from the first placed synthesis of each
-level, as follows. Cell areas include scan flops, taps and the buffers of
-global placement.
+The partition outlines are fixed at RTL freeze. Each core holds the routed
+cell area (taps, tree, hold and repair buffers included) and the macro area
+of the first full pass at 56%, with the aspect of the cores of that pass,
+as listed below. A 1 um margin surrounds each core.
 
-==========  ==========  ==========  ===========  ================  ======
-Partition   Cell area   Macro area  Core area    Core (w x h)      Run
-==========  ==========  ==========  ===========  ================  ======
-tcf_bank    913.6 um2   2,247.2     5,456 um2    72.7 x 75.1 um    r01
-tcf_warp    7,039.3     1,424.5     15,169       140.5 x 108.0     r05
-==========  ==========  ==========  ===========  ================  ======
+==========  ==========  ==========  ===============  ================  ===============  ======
+Partition   Cell area   Macro area  Core at 56%      Core (w x h)      Die (w x h)      Run
+==========  ==========  ==========  ===============  ================  ===============  ======
+tcf_bank    1,153.4     2,247.2     6,073 um2        78.5 x 77.3 um    80.5 x 79.3 um   r19
+tcf_warp    7,723.7     1,424.5     16,336           145.8 x 112.1     147.8 x 114.1    r19
+==========  ==========  ==========  ===============  ================  ===============  ======
 
 The warp lies on its side (wider than tall), with its tables and the
-``prev_*`` pins on its north edge, so that the die comes to about 2:1.
-
-The routed partitions of the first full pass are larger, because the tree,
-the hold buffers and the repair add to the cells. The outlines that the
-56% rule gives for them are listed below, with the aspect of the present
-cores kept. These are the outlines that are fixed at RTL freeze.
-
-==========  ==========  ==========  ==========  ===============  ================  ======
-Partition   Cell area   Macro area  Core now    Core at 56%      Core (w x h)      Run
-==========  ==========  ==========  ==========  ===============  ================  ======
-tcf_bank    1,153.4     2,247.2     5,723       6,073 um2        78.5 x 77.3 um    r19
-tcf_warp    7,723.7     1,424.5     15,169      16,336           145.8 x 112.1     r19
-==========  ==========  ==========  ==========  ===============  ================  ======
-
-With a 1 um margin round each core, two banks, two 9.8 um channels and the
-lying warp make the core 328.4 um wide (2 x 80.5 + 147.8 + 2 x 9.8), and
-two banks and a channel make it 168.4 um high, so that with the 5.13 um
-edge ring the die comes to about 338.7 x 178.7 um (1.90:1, about
-60,500 um2).
+``prev_*`` pins on its north edge, so that the die comes to about 2:1. The
+bank is far smaller than the plan's 110 x 80 um because its logic maps to
+about 9,100 placed cells, not 20,000. Its core is nearly square, so that
+two 33.6 um register files stack in each of its four columns.
 
 Die
 ---
 
-The die is derived from the partition outlines as given in their views
-(each with a 1 um margin), as follows.
+The die is derived from the partition outlines, as follows. A strip of
+rows between the warp and the north edge holds the ``prev_*`` pin
+registers and the repeaters of nets that pass north of the warp.
 
 =================================================  ==========  ==========
 Quantity                                           Width (um)  Height (um)
 =================================================  ==========  ==========
-Bank outline                                       75.7        77.2
-Warp outline, lying                                142.5       110.2
-Top logic strip, 2,001 um2 / 0.56 across the warp  142.5       25.1
+Bank die                                           80.5        79.3
+Warp die, lying                                    147.8       114.1
 Channels                                           9.8         9.8
-Core: two banks, two channels and the warp;        313.5       164.4
-the greater of two banks and a channel, and the
-warp, a channel and the logic strip
+Core: two banks, two channels and the warp;        328.4       168.4
+two banks and a channel
+North strip above the warp, inside the core                    4.0
 Edge ring of 5.13 um on each side                  +10.3       +10.3
-Die, on the site and row grid                      323.8       174.7
+Die                                                about 338.7 about 178.7
 =================================================  ==========  ==========
 
-The die's aspect is 1.85:1. With the warp upright it would be 1.49:1, with
-30 um between the bank rows, against the 10 um channel rule.
-
-The bank is far smaller than the plan's 110 x 80 um because its logic
-maps to about 7,500 placed cells, not 20,000. Its core keeps the
-56% rule and is nearly square, so that two 33.6 um register files stack in
-each of its four columns.
+The die's aspect is 1.90:1 and its area about 60,500 um2. The warp, the
+north strip, a channel and the top's logic (about 2,500 um2 at 56% across
+the warp, 30 um) fit within the height of two banks and a channel. With
+the warp upright the die would be about 1.5:1, with 30 um between the
+bank rows, against the 10 um channel rule.
 
 Size parameter
 --------------
@@ -808,14 +792,11 @@ SLOTS  Cells   Flops  Macros  Total macros with the warp
 3      5,755   662    12      51
 =====  ======  =====  ======  =========================================
 
-The placed bank has 1.7 times its synthesized cells (run r01 against
-``make sizes``). With the warp's 54,000 placed cells (run r02) and about
-10,000 of the top's own, the design comes to about 96,000 placed cells at
-``SLOTS`` = 2 and about 106,000 at 3, both estimates. The value 3 misses
-the planned cells by 6% but the planned 35 macros by 46%, while 2 misses
-the cells by 15% and meets the macros exactly. ``SLOTS`` is therefore 2.
-The shortfall in cells is listed as an open item rather than filled with
-logic that serves no function.
+``SLOTS`` was set from these counts and the first placements, when the
+design was estimated at about 96,000 placed cells at ``SLOTS`` = 2 and
+106,000 at 3. The value 3 misses the planned 35 macros by 46%, while 2
+meets them exactly. ``SLOTS`` is therefore 2. The first full pass placed
+116,624 cells in all (run r19), 3.2% above the planned 113,000.
 
 Scan and clock gating
 =====================

@@ -95,7 +95,7 @@ export TCF_SCAN_ORDER_BIN_PS    = 20
 # Timing alone is repaired after global routing (post_global_route.tcl)
 export POST_GLOBAL_ROUTE_TCL = $(TCF_SCRIPTS)/post_global_route.tcl
 export TCF_GRT_SETUP_MARGIN  = 20
-export TCF_GRT_HOLD_MARGIN   = 10
+export TCF_GRT_HOLD_MARGIN   = 20
 
 # ==============================================================================
 # Final report
