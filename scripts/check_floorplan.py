@@ -15,9 +15,10 @@ import odb
 # The partition cores are frozen at 56% of the routed cell and macro area.
 # Placement holds fewer cells than routing (no tree or hold buffers yet), so
 # the placed figure may lie below 56% and is only held under the ceiling.
+# The core snaps inward to whole rows, which takes up to two rows off it.
 UTILIZATION_PCT           = 56.0
 UTILIZATION_TOLERANCE_PCT = 3.0
-OUTLINE_TOLERANCE_UM      = 0.3
+OUTLINE_TOLERANCE_UM      = 0.6
 
 MAX_ASPECT     = 1.5
 
