@@ -166,6 +166,11 @@ class Floorplan:
             self.blockage(east_pins + strip, self.core.yMin(), west_pins - strip, self.core.yMax(),
                           CHANNEL_DENSITY)
 
+        # Loop logic also gathers beside the pins, east of the last column
+        # (67.4% in one 5 um bin at the frozen outline, run r20)
+        self.blockage(column_x[3] + width, self.core.yMin(), self.core.xMax(), self.core.yMax(),
+                      CHANNEL_DENSITY)
+
     def pin_strip(self, inst, orient, x, y):
         width  = inst.getMaster().getWidth()
         height = inst.getMaster().getHeight()
