@@ -614,6 +614,77 @@ if { [info exists ::env(TCF_CLOCK_WIRE_UM)] } {
 # that brings them nearest the mean. They stay on the leaf where no net does
 # better. Port registers are held to a tighter figure, since routing made
 # the warp's offered register 30 ps later than these estimates (run r19).
+# Registers reached from the named input ports, and registers that reach an
+# output port, through logic alone
+proc port_registers { block inputs } {
+  set found {}
+  set seen {}
+  set queue {}
+  foreach name $inputs {
+    set net [[$block findBTerm $name] getNet]
+    if { $net != "NULL" } {
+      lappend queue $net
+    }
+  }
+  while { [llength $queue] > 0 } {
+    set net [lindex $queue end]
+    set queue [lrange $queue 0 end-1]
+    if { [dict exists $seen [$net getName]] } {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if { ![$iterm isInputSignal] || [$master isBlock] } {
+        continue
+      }
+      if { [string match SDF* [$master getName]] } {
+        dict set found [$inst getName] 1
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if { [$output isOutputSignal] && [$output getNet] != "NULL" } {
+          lappend queue [$output getNet]
+        }
+      }
+    }
+  }
+
+  set seen {}
+  set queue {}
+  foreach term [$block getBTerms] {
+    if { [$term getIoType] eq "OUTPUT" && [$term getNet] != "NULL" } {
+      lappend queue [$term getNet]
+    }
+  }
+  while { [llength $queue] > 0 } {
+    set net [lindex $queue end]
+    set queue [lrange $queue 0 end-1]
+    if { [dict exists $seen [$net getName]] } {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if { ![$iterm isOutputSignal] || [$master isBlock] } {
+        continue
+      }
+      if { [string match SDF* [$master getName]] } {
+        dict set found [$inst getName] 1
+        continue
+      }
+      foreach input [$inst getITerms] {
+        if { [$input isInputSignal] && [$input getNet] != "NULL" && ![[$input getNet] isSpecial] } {
+          lappend queue [$input getNet]
+        }
+      }
+    }
+  }
+  return $found
+}
+
 if { [info exists ::env(TCF_LATE_REGISTER_PS)] } {
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement
@@ -623,14 +694,14 @@ if { [info exists ::env(TCF_LATE_REGISTER_PS)] } {
   if { [info exists ::env(TCF_LATE_PORT_REGISTER_PS)] } {
     set port_limit $::env(TCF_LATE_PORT_REGISTER_PS)
   }
-  set port_registers {}
-  set data_inputs [lsearch -all -inline -not -regexp [get_object_name [all_inputs -no_clocks]] {^scan_|_rst_n$}]
-  foreach pin [get_object_name [all_fanout -from [get_ports $data_inputs] -endpoints_only -flat]] {
-    dict set port_registers [file dirname $pin] 1
+  set data_inputs {}
+  foreach port [all_inputs -no_clocks] {
+    if { ![regexp {^scan_|_rst_n$} [get_name $port]] } {
+      lappend data_inputs [get_name $port]
+    }
   }
-  foreach pin [get_object_name [all_fanin -to [all_outputs] -startpoints_only -flat]] {
-    dict set port_registers [file dirname $pin] 1
-  }
+  set port_registers [port_registers $block $data_inputs]
+  puts "post_cts: [dict size $port_registers] port registers"
 
   set late_leaves {}
   foreach inst [$block getInsts] {
