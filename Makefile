@@ -70,10 +70,21 @@ check-floorplan: floorplan-check floorplan-check-bad
 # Sign-off
 # ============================================================================
 
+# The three levels run side by side, each in its own folder
 signoff-quick:
+	status=0; \
 	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml --only lock,design,bench,mutants,coverage || exit 1; \
-	done
+	  mkdir -p build/signoff; \
+	  ( signoff run signoff/$$level.toml --only lock,design,bench,mutants,coverage \
+	      --out build/signoff/$$level > build/signoff/$$level.quick.log 2>&1; \
+	    echo $$? > build/signoff/$$level.quick.status ) & \
+	done; \
+	wait; \
+	for level in $(LEVELS); do \
+	  cat build/signoff/$$level.quick.log; \
+	  test "$$(cat build/signoff/$$level.quick.status)" = 0 || status=1; \
+	done; \
+	exit $$status
 
 # The bank is judged placed. The warp and the top are judged as netlists
 # where they have not been placed, as in CI.
@@ -82,7 +93,10 @@ signoff-early: early-inputs
 	  signoff run signoff/$$level.toml --early $$(cat build/$$level/early_input) || status=1; \
 	done; exit $$status
 
-ci: model-test xcheck xcheck-bad signoff-quick bank-place signoff-early check-floorplan
+# The bank's placement runs beside the quick sign-off
+ci: model-test xcheck xcheck-bad
+	$(MAKE) --no-print-directory -j2 signoff-quick bank-place
+	$(MAKE) --no-print-directory signoff-early check-floorplan
 
 # ============================================================================
 # Whole sign-off
