@@ -53,6 +53,7 @@ export MACRO_ROWS_HALO_X       = 1.0
 export MACRO_ROWS_HALO_Y       = 1.0
 export MACRO_PLACE_HALO        = 1.0 1.0
 export TAPCELL_TCL             = $(TCF_PLATFORM)/openRoad/tapcell.tcl
+export POST_MACRO_PLACE_TCL    = $(TCF_SCRIPTS)/post_macro_place.tcl
 
 # ==============================================================================
 # Placement

@@ -17,6 +17,5 @@ exec $::env(OPENROAD_EXE) -python -exit $::env(TCF_ROOT)/flow/scripts/floorplan.
   >@ stdout 2>@ stderr
 
 source $plan_dir/macros.tcl
-source $plan_dir/blockages.tcl
 source $plan_dir/pins.tcl
 file delete $plan_dir/initial.odb
