@@ -773,20 +773,32 @@ if { [info exists ::env(TCF_LATE_REGISTER_PS)] } {
     estimate_parasitics -placement
     set buffer_delay [expr {[mean_arrival $pins] - [lindex $candidate_arrivals 0]}]
 
+    # The three nets predicted nearest the mean are timed in turn, because
+    # the wire from a net's driver to the buffer adds to the prediction
+    # (registers left 110 ps late in the warp on the prediction alone, run r20)
+    set predicted {}
+    for {set index 0} {$index < [llength $candidates]} {incr index} {
+      lappend predicted [list [expr {abs([lindex $candidate_arrivals $index] + $buffer_delay - $mean)}] $index]
+    }
     set best_index 0
-    set best_error [expr {abs([lindex $candidate_arrivals 0] + $buffer_delay - $mean)}]
-    for {set index 1} {$index < [llength $candidates]} {incr index} {
-      set error [expr {abs([lindex $candidate_arrivals $index] + $buffer_delay - $mean)}]
-      if { $error < $best_error } {
+    set after [mean_arrival $pins]
+    foreach item [lrange [lsort -real -index 0 $predicted] 0 2] {
+      set index [lindex $item 1]
+      if { $index == 0 } {
+        continue
+      }
+      [$buffer findITerm A] disconnect
+      [$buffer findITerm A] connect [lindex $candidates $index]
+      estimate_parasitics -placement
+      set arrival [mean_arrival $pins]
+      if { abs($arrival - $mean) < abs($after - $mean) } {
         set best_index $index
-        set best_error $error
+        set after $arrival
       }
     }
-    if { $best_index != 0 } {
-      [$buffer findITerm A] disconnect
-      [$buffer findITerm A] connect [lindex $candidates $best_index]
-      estimate_parasitics -placement
-    }
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect [lindex $candidates $best_index]
+    estimate_parasitics -placement
     set after [mean_arrival $pins]
 
     if { abs($after - $mean) < abs($before - $mean) } {
