@@ -93,9 +93,18 @@ signoff-early: early-inputs
 	  signoff run signoff/$$level.toml --early $$(cat build/$$level/early_input) || status=1; \
 	done; exit $$status
 
-# The bank's placement runs beside the quick sign-off
+# The bank's placement runs beside the quick sign-off, as a job of the
+# shell, because the flow's own make breaks under a parallel parent make.
 ci: model-test xcheck xcheck-bad
-	$(MAKE) --no-print-directory -j2 signoff-quick bank-place
+	mkdir -p build
+	( $(MAKE) --no-print-directory bank-place > build/ci_bank_place.log 2>&1; \
+	  echo $$? > build/ci_bank_place.status ) & \
+	status=0; \
+	$(MAKE) --no-print-directory signoff-quick || status=1; \
+	wait; \
+	tail -n 40 build/ci_bank_place.log; \
+	test "$$(cat build/ci_bank_place.status)" = 0 || status=1; \
+	exit $$status
 	$(MAKE) --no-print-directory signoff-early check-floorplan
 
 # ============================================================================
@@ -129,7 +138,12 @@ own-checks:
 # reads, while the top is built. Logs of those runs stay beside their folders,
 # which each run empties.
 signoff:
-	$(MAKE) --no-print-directory -j2 bank-built warp-built
+	( $(MAKE) --no-print-directory bank-built > build/bank_built.log 2>&1; \
+	  echo $$? > build/bank_built.status ) & \
+	$(MAKE) --no-print-directory warp-built; status=$$?; \
+	wait; \
+	tail -n 20 build/bank_built.log; \
+	test $$status = 0 && test "$$(cat build/bank_built.status)" = 0
 	mkdir -p $(SIGNOFF_OUT)
 	status=0; \
 	for level in tcf_bank tcf_warp; do \

@@ -33,6 +33,9 @@ export TCF_CORE_UM   = 78.5 77.3
 export TCF_FLOORPLAN     = bank
 export PDN_TCL           = $(TCF_SCRIPTS)/pdn_partition.tcl
 
+# Memory straps at half the core pitch, for the two-cut vias to the rails
+export TCF_MEMORY_STRAP_PITCH = 2.7
+
 # ==============================================================================
 # Placement
 # ==============================================================================
