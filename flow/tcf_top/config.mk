@@ -63,10 +63,9 @@ export TCF_REPAIR_ARGS = -max_buffer_percent 60
 
 # With the repair after global routing skipped, the repair after the tree
 # keeps margins for routing: setup slack and slew (run r16 ended at -85.2 ps
-# and with 136 data pins over the slew limit). Wires are broken at 100 um,
-# because nets around the warp ran up to 230 um on one buffer (run r19).
+# and with 136 data pins over the slew limit).
 export SETUP_SLACK_MARGIN = 40
-export TCF_DESIGN_ARGS    = -slew_margin 30 -cap_margin 20 -max_wire_length 100
+export TCF_DESIGN_ARGS    = -slew_margin 30 -cap_margin 20
 
 # The hold buffers crowd the channels beside the partitions' pins, and 42 of
 # them found no site within the default search (DPL-0036). ORFS clears its
@@ -95,7 +94,7 @@ export TCF_SCAN_ORDER_BIN_PS    = 20
 # Timing alone is repaired after global routing (post_global_route.tcl)
 export POST_GLOBAL_ROUTE_TCL = $(TCF_SCRIPTS)/post_global_route.tcl
 export TCF_GRT_SETUP_MARGIN  = 20
-export TCF_GRT_HOLD_MARGIN   = 20
+export TCF_GRT_HOLD_MARGIN   = 10
 
 # ==============================================================================
 # Final report
