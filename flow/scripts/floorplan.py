@@ -35,11 +35,6 @@ INTERFACE_ORDER = {
 TOP_CHANNEL_UM   = 10.0
 TOP_PIN_REACH_UM = 4.0
 
-# Rows left between the warp and the north edge, where the prev_* pin
-# registers and repeaters for nets around the warp can stand (14 nets over
-# the slew limit ran there without a buffer in run r19)
-TOP_NORTH_STRIP_UM = 4.0
-
 # place_macro moves each partition by a few nanometres to put its pins on
 # the routing tracks, so the rows between banks are kept that much narrower.
 TOP_SNAP_UM = 0.1
@@ -293,8 +288,7 @@ class Floorplan:
 
         # Warp at the north of the centre column, under the prev_* pins
         warp_x = self.snap_down(west + bank_width + channel_x, self.site_w, core.xMin())
-        north_strip = int(TOP_NORTH_STRIP_UM * self.dbu)
-        warp_y = self.snap_down(core.yMax() - north_strip - warp_height, self.row_h, core.yMin())
+        warp_y = self.snap_down(core.yMax() - warp_height, self.row_h, core.yMin())
         self.emit(f"place_macro -macro_name {{{warp.getName()}}} "
                   f"-location {{{self.um(warp_x):.3f} {self.um(warp_y):.3f}}} -orientation R0")
         self.warp_box = (warp_x, warp_y, warp_x + warp_width, warp_y + warp_height)
