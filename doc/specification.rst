@@ -755,9 +755,7 @@ two 33.6 um register files stack in each of its four columns.
 Die
 ---
 
-The die is derived from the partition outlines, as follows. A strip of
-rows between the warp and the north edge holds the ``prev_*`` pin
-registers and the repeaters of nets that pass north of the warp.
+The die is derived from the partition outlines, as follows.
 
 =================================================  ==========  ==========
 Quantity                                           Width (um)  Height (um)
@@ -767,13 +765,12 @@ Warp die, lying                                    147.8       114.1
 Channels                                           9.8         9.8
 Core: two banks, two channels and the warp;        328.4       168.4
 two banks and a channel
-North strip above the warp, inside the core                    4.0
 Edge ring of 5.13 um on each side                  +10.3       +10.3
 Die                                                about 338.7 about 178.7
 =================================================  ==========  ==========
 
-The die's aspect is 1.90:1 and its area about 60,500 um2. The warp, the
-north strip, a channel and the top's logic (about 2,500 um2 at 56% across
+The die's aspect is 1.90:1 and its area about 60,500 um2. The warp, a
+channel and the top's logic (about 2,500 um2 at 56% across
 the warp, 30 um) fit within the height of two banks and a channel. With
 the warp upright the die would be about 1.5:1, with 30 um between the
 bank rows, against the 10 um channel rule.

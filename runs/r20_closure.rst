@@ -106,7 +106,20 @@ pin register, now in the strip north of the warp, whose clock branch
 carried repair buffers (``wire4301``, 59 ps on placement estimates). It
 met hold by 22.5 ps at the clock tree. The attempt with a 20 ps margin
 after global routing and wires broken at 100 um failed the same way, and
-those two settings were taken back. The cause is open.
+those two settings were taken back. Timing the clock tree database on
+global routing parasitics showed the cause::
+
+    2   94.8   18.3  171.6 ^ wire4304/Y (BUFx6f_ASAP7_75t_L)
+    1   59.9   27.2  198.7 ^ max_length4303/Y (BUFx4f_ASAP7_75t_SL)
+    1    1.9  182.2  380.9 ^ wire4301/Y (BUFx6f_ASAP7_75t_SL)
+    ...
+                    -116.1   slack (VIOLATED)
+
+The previous-stream pin gate had moved into the new strip of rows north of
+the warp, and its clock net ran round the warp with no repeater, 182 ps in
+one stage against 59 ps on placement estimates. The strip was removed
+again and x1 restarted from its floorplan. The 14 slew nets that pass the
+warp are open.
 
 Warp port register and clock tree time
 --------------------------------------
