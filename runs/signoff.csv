@@ -3,18 +3,18 @@ tcf_bank,bench_frame_cycles,1.18634e+06
 tcf_bank,bench_latency_cycles,8
 tcf_bank,bench_latency_spread_cycles,0
 tcf_bank,bench_total_cycles,15632
-tcf_bank,cell_area_um2,1105.38
-tcf_bank,core_area_um2,5723.17
-tcf_bank,die_area_um2,6046
+tcf_bank,cell_area_um2,1103.44
+tcf_bank,core_area_um2,6058.84
+tcf_bank,die_area_um2,6383.65
 tcf_bank,excepted_endpoints,0
 tcf_bank,exceptions,1
-tcf_bank,hold_slack_ns,0.002062
+tcf_bank,hold_slack_ns,0.009757
 tcf_bank,period_ns,1.25
-tcf_bank,power_mw,62.0757
-tcf_bank,setup_slack_ns,0.065068
+tcf_bank,power_mw,62.0529
+tcf_bank,setup_slack_ns,0.079392
 tcf_bank,synth_cells,7808
 tcf_bank,timed_endpoints,4924
-tcf_bank,wire_length_um,80190.7
+tcf_bank,wire_length_um,81565.4
 tcf_top,bench_frame_cycles,1.18634e+06
 tcf_top,bench_latency_cycles,8
 tcf_top,bench_latency_spread_cycles,0
