@@ -71,9 +71,9 @@ the next cycle. No path from the pins passes the pin check and the pop any
 more, and the cycle-by-cycle behaviour is the same: every bench run passes
 against the reference model's traces, from both start states
 (``make bench``, 24 runs). In the x1 top the repair after global routing
-ended at +13.2 ps of setup, with ``u_sequencer.retire_beam[4]`` the worst
-endpoint, and no read pointer among the failing endpoints. The routed
-figure is still to come.
+ended at +13.0 ps of setup, with ``u_sequencer.retire_beam[0]`` the worst
+endpoint, and legalization after it left -21.1 ps on one endpoint, which
+was not named in the log. The routed figure is still to come.
 
 Hold buffers and scan links
 ---------------------------
@@ -94,7 +94,8 @@ Hold buffers inserted            3,454       2,878
 ===============================  ==========  ==========
 
 The links that needed two or more buffers, which the skew caused, fell
-from 527 to 195. Most links still need one buffer, which the 15 ps hold
+from 527 to 195. In the second attempt of x1 the tree placed 2,935 hold
+buffers. Most links still need one buffer, which the 15 ps hold
 margin of the repair and the 10 ps hold uncertainty ask of two adjacent
 flops at FF.
 
@@ -118,8 +119,30 @@ global routing parasitics showed the cause::
 The previous-stream pin gate had moved into the new strip of rows north of
 the warp, and its clock net ran round the warp with no repeater, 182 ps in
 one stage against 59 ps on placement estimates. The strip was removed
-again and x1 restarted from its floorplan. The 14 slew nets that pass the
-warp are open.
+again and x1 restarted from its floorplan, with the queue's registered
+pops and the scan order by arrival. It passed global routing::
+
+    [INFO RSZ-0032] Inserted 32 hold buffers.
+    post_global_route: after the repair
+    worst slack max -21.1
+    worst slack min -1.8
+    tns max -21.1
+
+==============================  ============  ============
+Top at global routing           r19           x1
+==============================  ============  ============
+Setup WNS after the repair, ps  -22.8         -21.1
+Setup TNS, ps                   --            -21.1
+Hold WNS, ps                    --            -1.8
+Hold buffers at the tree        3,454         2,935
+Pins over the slew limit        --            12
+==============================  ============  ============
+
+The x1 top had not finished detailed routing when this record was
+written, so its routed and signed-off figures are not known. Its slew
+misses at global routing reach 599 ps (``place3535/A``), and one is on a
+late-register clock buffer (``late_clock_buffer_1/A``, 545 ps). The 14
+slew nets that pass round the warp in r19 are open.
 
 Warp port register and clock tree time
 --------------------------------------
@@ -134,8 +157,8 @@ in r19, was 30 ps later there than on the estimates).
 ==============================  ============  ============
 Figure                          r19           r20
 ==============================  ============  ============
-post_cts.tcl                    3,882 s       1,295 s
-Clock tree stage                68 min 3 s    24 min 3 s
+post_cts.tcl                    3,882 s       1,536 s
+Clock tree stage                68 min 3 s    28 min 2 s
 Late leaves buffered            24            30
 Port registers found            --            338
 ==============================  ============  ============
@@ -174,6 +197,20 @@ register group that the plan gates has its own gate in the routed
 netlist: 615 of the 622 flops sit behind one of the nine gates, and the 7
 others are single control bits that change in every cycle. No gate was
 missing, so nothing was changed.
+
+Rebuilds by date
+----------------
+
+The flow's own make redoes a stage when a file that it names, such as the
+grid script, is newer than the stage's result. Scripts pulled into the
+clone during the run made the warp start again from its floorplan once
+(18:59), and, after detailed routing had finished, made the finish step
+start the grid and placement again. That second rebuild was stopped, the
+stage files were touched again in their order, and the finish step ran
+alone on the routed database (``5_route.odb``, 21:31). The warp's grid
+script had changed only in a way that leaves the warp's grid as it was
+(its strap pitch stays 5.4 um). ``make signoff`` now builds a level only
+when the content key of its inputs changes.
 
 Not run
 -------
