@@ -30,5 +30,6 @@ r19    tcf_bank    GDS, signoff        +65.1    0.0        +2.1    0         0  
 r19    tcf_warp    GDS, signoff        +12.1    0.0        +3.4    0         0      7,674.6 + 1,424.5
 r19    tcf_top     GDS, signoff        -29.0    -1,184.9   -8.7    0         891    2,534.2 + partitions
 r20    tcf_bank    GDS, signoff        +79.4    0.0        +9.8    0         0      1,103.4 + 2,247.2
+r20    tcf_warp    GDS, signoff        +12.0    0.0        +7.1    0         0      7,695.2 + 1,424.5
 x1     tcf_top     global routing      -21.1    -21.1      -1.8    0         --     --
 =====  ==========  ==================  =======  =========  ======  ========  =====  ================

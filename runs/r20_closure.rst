@@ -212,6 +212,39 @@ script had changed only in a way that leaves the warp's grid as it was
 (its strap pitch stays 5.4 um). ``make signoff`` now builds a level only
 when the content key of its inputs changes.
 
+Partition results
+-----------------
+
+The bank passes every check (``SIGNOFF PASS tcf_bank: 27 passed``), the
+outline goal included. The warp's whole run ended ``SIGNOFF FAIL tcf_warp
+(not signed off): 26 passed; failed: clocks``, and the only failed item
+was the pending row of r19, which the clone of that run still held::
+
+    fail pending/*: nothing fails under the pending row tcf_warp:clocks: remove the row
+    pass port_skew/func/SS/core_clk 0.038735 ns (at most 0.0625) ... 0 of 340 port registers over
+
+The row is gone from the list. The figures of both runs are compared with
+r19 below.
+
+==================================  ==========  ==========  ==========  ==========
+Figure                              bank r19    bank r20    warp r19    warp r20
+==================================  ==========  ==========  ==========  ==========
+Die, um2                            6,046       6,383.6     15,707.7    16,864
+Utilization after routing, %        59.4        56.1        60.3        56.3
+Setup slack at SS, ps               +65.1       +79.4       +12.1       +12.0
+Hold slack at FF, ps                +2.1        +9.8        +3.4        +7.1
+Port register skew at SS, ps        30.5        22.9        77.0        38.7
+Clock skew, ps                      87.9        77.5        117.9       133.9
+IR drop, worst rail, %              0.515       0.493       0.24        0.278
+Placed cells                        9,132       9,114       60,665      60,934
+Power at TT, mW                     62.08       62.05       19.4        19.39
+Mutants caught, %                   86.7        86.7        90          90
+Bank loop slack at SS, ps           --          +79.4       --          --
+Bank loop density, %                64.2        61.4        --          --
+==================================  ==========  ==========  ==========  ==========
+
+The warp placed 5,559 hold buffers at its tree (5,277 in r19).
+
 Not run
 -------
 

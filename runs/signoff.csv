@@ -36,15 +36,15 @@ tcf_warp,bench_frame_cycles,1.18634e+06
 tcf_warp,bench_latency_cycles,8
 tcf_warp,bench_latency_spread_cycles,0
 tcf_warp,bench_total_cycles,15632
-tcf_warp,cell_area_um2,7674.62
-tcf_warp,core_area_um2,15169
-tcf_warp,die_area_um2,15707.7
+tcf_warp,cell_area_um2,7695.16
+tcf_warp,core_area_um2,16291.5
+tcf_warp,die_area_um2,16864
 tcf_warp,excepted_endpoints,0
 tcf_warp,exceptions,1
-tcf_warp,hold_slack_ns,0.003366
+tcf_warp,hold_slack_ns,0.007126
 tcf_warp,period_ns,1.25
-tcf_warp,power_mw,19.4316
-tcf_warp,setup_slack_ns,0.012093
+tcf_warp,power_mw,19.3869
+tcf_warp,setup_slack_ns,0.012035
 tcf_warp,synth_cells,55189
 tcf_warp,timed_endpoints,18008
-tcf_warp,wire_length_um,221066
+tcf_warp,wire_length_um,220490
