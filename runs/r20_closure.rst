@@ -223,7 +223,9 @@ was the pending row of r19, which the clone of that run still held::
     fail pending/*: nothing fails under the pending row tcf_warp:clocks: remove the row
     pass port_skew/func/SS/core_clk 0.038735 ns (at most 0.0625) ... 0 of 340 port registers over
 
-The row is gone from the list. The figures of both runs are compared with
+The row is gone from the list, and the clocks check run again alone with
+the present list passes (``PASS clocks 10 of 10 items passed``, ``--only
+clocks``). The figures of both runs are compared with
 r19 below.
 
 ==================================  ==========  ==========  ==========  ==========
@@ -248,6 +250,8 @@ The warp placed 5,559 hold buffers at its tree (5,277 in r19).
 Not run
 -------
 
-The top was not routed or signed off in this run, and no ``make signoff``
-ran as one command. The DRC deck judges a fifth of the top's windows in
+The top was not routed or signed off in this run: x1 was still in detailed
+routing when the work stopped. No ``make signoff`` ran as one command,
+and the flat timing, scan shift and target checks were not run again on
+the r20 partitions. The DRC deck judges a fifth of the top's windows in
 each sign-off run, and no run judged every window.
