@@ -131,16 +131,23 @@ $(FLOW_LEVELS:%=%-signoff-files): %-signoff-files:
 # Whole levels, keyed by content
 # ==============================================================================
 
+# Thread count of each level, part of its key, because the placer and the
+# router give other results at another count
+BUILT_CORES_bank ?= 4
+BUILT_CORES_warp ?= 8
+BUILT_CORES_top  ?= 8
+
 # A level is rebuilt from an empty folder when the key of its inputs differs
 # from the one stored at its last complete build, and kept otherwise, so an
 # interrupted make signoff resumes at the first level not yet built.
 $(FLOW_LEVELS:%=%-built): %-built:
-	cd $(TCF_ROOT) && key=$$(python3 scripts/stage_key.py $*) || exit 1; \
+	cd $(TCF_ROOT) && key=$$(python3 scripts/stage_key.py $* --cores $(BUILT_CORES_$*)) || exit 1; \
 	if [ "$$(cat $(SIGNOFF_BUILD)/tcf_$*/built.key 2>/dev/null)" = "$$key" ]; then \
 	  echo "tcf_$*: kept, inputs unchanged ($$key)"; exit 0; \
 	fi; \
 	rm -rf $(FLOW_BUILD)/tcf_$* $(SIGNOFF_BUILD)/tcf_$*; \
-	$(MAKE) --no-print-directory -f $(FLOW_DIR)/flow.mk $(if $(filter $*,$(PARTITIONS)),$*-views,$*-final) && \
+	$(MAKE) --no-print-directory -f $(FLOW_DIR)/flow.mk NUM_CORES=$(BUILT_CORES_$*) \
+	  $(if $(filter $*,$(PARTITIONS)),$*-views,$*-final) && \
 	$(MAKE) --no-print-directory -f $(FLOW_DIR)/flow.mk $*-signoff-files && \
 	echo $$key > $(SIGNOFF_BUILD)/tcf_$*/built.key
 

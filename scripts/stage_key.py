@@ -27,6 +27,7 @@ TOOLS = [["openroad", "-version"], ["yosys", "-V"]]
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("level", choices=sorted(SOURCES))
+    parser.add_argument("--cores", type=int, required=True, help="thread count of the build")
     parser.add_argument("--list", action="store_true", help="print the files keyed")
     args = parser.parse_args()
 
@@ -45,6 +46,9 @@ def main():
                 digest.update(path.encode() + b"\0" + hashlib.sha256(source.read()).digest())
             if args.list:
                 print(path)
+
+    # The placer and router give other results at another thread count
+    digest.update(f"cores {args.cores}".encode())
 
     for command in TOOLS:
         try:
