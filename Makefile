@@ -138,6 +138,7 @@ own-checks:
 # reads, while the top is built. Logs of those runs stay beside their folders,
 # which each run empties.
 signoff:
+	mkdir -p build
 	( $(MAKE) --no-print-directory bank-built > build/bank_built.log 2>&1; \
 	  echo $$? > build/bank_built.status ) & \
 	$(MAKE) --no-print-directory warp-built; status=$$?; \
