@@ -61,6 +61,8 @@ include scripts/scan.mk
 include scripts/flat.mk
 include scripts/loop.mk
 include scripts/pictures.mk
+include eco/eco.mk
+include eco/bench.mk
 
 place: bank-place warp-place top-place
 

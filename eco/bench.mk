@@ -1,0 +1,3 @@
+# ============================================================================
+# bench.mk : ECO revision testbench runs
+# ============================================================================

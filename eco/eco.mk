@@ -1,0 +1,3 @@
+# ============================================================================
+# eco.mk : ECO revision of the bank, RTL copy and layout
+# ============================================================================
