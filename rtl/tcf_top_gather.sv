@@ -94,8 +94,10 @@ module tcf_top_gather (
     // ------------------------------------------------------------------------
     // Gather register
     // ------------------------------------------------------------------------
+    // The last stage's bank field is replaced by the one-hot select below
+    // verilator lint_off UNUSEDSIGNAL
     tag_t        last_tag;
-    logic        result_valid;
+    // verilator lint_on UNUSEDSIGNAL
     logic        gather_valid;
     logic        gather_frame_start;
     logic [11:0] gather_column;
@@ -108,8 +110,38 @@ module tcf_top_gather (
     logic [1:0] gather_status1;
     logic       gather_clk;
 
-    assign last_tag     = tag[STAGES-1];
-    assign result_valid = res_valid[last_tag.bank];
+    assign last_tag = tag[STAGES-1];
+
+    // Bank select, one flop per bank
+    // Each bank's result gates stand at that bank's pins, in the channel on
+    // its own side of the warp. A shared two-bit select reached all four and
+    // was routed over the warp, where no repeater can stand.
+    logic [3:0] last_select;
+    logic [3:0] result_select;
+
+    always_ff @(posedge tag_clk[STAGES-1]) begin
+        last_select <= 4'b0001 << tag[STAGES-2].bank;
+    end
+
+    assign result_select = last_select & res_valid;
+
+    logic [7:0] result_conf0;
+    logic [1:0] result_status0;
+    logic [7:0] result_conf1;
+    logic [1:0] result_status1;
+
+    always_comb begin
+        result_conf0   = '0;
+        result_status0 = '0;
+        result_conf1   = '0;
+        result_status1 = '0;
+        for (int bank = 0; bank < 4; bank++) begin
+            result_conf0   = result_conf0   | ({8{result_select[bank]}} & res_conf0[bank]);
+            result_status0 = result_status0 | ({2{result_select[bank]}} & res_status0[bank]);
+            result_conf1   = result_conf1   | ({8{result_select[bank]}} & res_conf1[bank]);
+            result_status1 = result_status1 | ({2{result_select[bank]}} & res_status1[bank]);
+        end
+    end
 
     always_ff @(posedge core_clk) begin
         if (reset) begin
@@ -132,10 +164,10 @@ module tcf_top_gather (
         gather_beam        <= last_tag.beam;
         gather_range1      <= last_tag.range1;
         gather_range0      <= last_tag.range0;
-        gather_conf0       <= result_valid ? res_conf0[last_tag.bank]   : 8'd0;
-        gather_status0     <= result_valid ? res_status0[last_tag.bank] : 2'd0;
-        gather_conf1       <= result_valid ? res_conf1[last_tag.bank]   : 8'd0;
-        gather_status1     <= result_valid ? res_status1[last_tag.bank] : 2'd0;
+        gather_conf0       <= result_conf0;
+        gather_status0     <= result_status0;
+        gather_conf1       <= result_conf1;
+        gather_status1     <= result_status1;
     end
 
     // ------------------------------------------------------------------------
