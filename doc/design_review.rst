@@ -55,9 +55,11 @@ The findings are listed in the following table.
     bumps 50 um apart.                                                     sources over the pad, wide M8 and M9 straps.                    its bump feed points); ``make targets``
 11  SRAM inputs need 50 ps of hold at every corner, and hold     minor     Hold padding on the short branch ahead of the insert mux and    Bank placement and routing timing
     buffers on the write data would sit inside the loop.                   site area along the macro pin edges.                            at SS and FF: runs r11 to r13, r19
-12  An ECO flop on a pipeline leaf never loads a BANK_CTRL       minor     ``cfg_*`` held by the top for the whole access, BANK_CTRL       ECO bench run writing the bit while
-    write while idle, and an unloaded pin register for the                 loads from the pins, and the ECO flop joins the BANK_CTRL       the bank is idle
-    reserved bit is removed by synthesis.                                  group's clock gate.
+12  An ECO flop on a pipeline leaf never loads a BANK_CTRL       minor     ``cfg_*`` held by the top for the whole access, BANK_CTRL       ECO bench run (``make eco-bench``):
+    write while idle, and an unloaded pin register for the                 loads from the pins, and the ECO flop joins the BANK_CTRL       ``eco_idle`` (the bit written while
+    reserved bit is removed by synthesis.                                  group's clock gate.                                             the bank is idle, before traffic
+                                                                                                                                           and between frames), ``eco_ring``
+                                                                                                                                           (the bit read back)
 13  The hit count sees up to 8 merges in a pass, and a 3-bit     minor     4-bit hit count, saturating.                                    ``sameword`` (both returns on one
     field wraps to 0.                                                                                                                      echo)
 ==  ===========================================================  ========  ==============================================================  =====================================

@@ -75,7 +75,8 @@ res_status1  out   2
 cfg_valid    in    1      one-cycle access strobe
 cfg_write    in    1      held from the strobe to two cycles after it
 cfg_addr     in    8      held likewise
-cfg_wdata    in    32     held likewise, bit 28 reserved for the ECO revision
+cfg_wdata    in    32     held likewise, bit 28 the replace enable of the ECO
+                          revision (section 5)
 cfg_rdata    out   32     two cycles after the strobe
 ===========  ====  =====  ===================================================
 
@@ -129,6 +130,10 @@ Case                          Outcome
 Splat and splat on one word   Both take effect in the order of issue, as if the second started
                               after the first had written. This holds for two pixels of one
                               word and for one pixel.
+Replace and splat on one      ECO revision only. Both take effect in the order of issue, as for
+word                          two splats. A splat issued after a replace sees the replaced range,
+                              also on the same pixel in the next cycle, and a splat on the other
+                              pixel of the word leaves that range in place.
 Splat and vote on one pixel   The vote sees every splat of every point whose footprint covers
                               the pixel and whose shift is within ``MAX_SHIFT``. In one cycle
                               the vote wins the bank port and the splat waits in its queue.
@@ -143,6 +148,8 @@ Clear and splat on one pixel  As for a vote: the clear of a skipped pixel follow
 Register write during         A write to ``BANK_CTRL`` or ``TOP_CTRL`` takes effect in some
 traffic                       cycle between the request and its response. Which operations
                               see the old value is free. Write them between frames.
+Replace enable written        A splat issued between the request and the response is judged
+during traffic                with the old or the new ``BANK_CTRL[28]``. Which one is free.
 Transform write during        The shadow copy is written, and the active copy changes only
 traffic                       when the commit mark is set and ``xform_open`` is 1, so a frame
                               is warped with one transform (specification 4.4).
@@ -162,3 +169,19 @@ Core reset alone              The ring keeps forwarding and answers ``RESET``. S
 Ring reset alone              ``ring_out_valid`` is low and ``ring_in`` is ignored. The core
                               streams run on.
 ============================  ==================================================================
+
+ECO revision
+============
+
+The ECO revision of the bank differs from the base stepping at the ports
+and registers only as listed below (specification, section 13).
+
+=============================  ====================  ===================================
+Access                         Base stepping         ECO revision
+=============================  ====================  ===================================
+Write of ``BANK_CTRL[28]``     ignored               loads the bank's replace enable
+Read of ``BANK_CTRL[28]``      0                     the value last written, 0 after a
+                                                     core reset
+Splat with the bit at 1        merge or insert       replace where specification 13.1
+                                                     applies, else merge or insert
+=============================  ====================  ===================================

@@ -714,7 +714,7 @@ Address  Name            Reset  Fields
                                 clear), [1] warp busy
 0x200    BANK_CTRL       --     [3:0] tol_shift (6), [11:4] tol_floor (16),
 +0x100k                         [19:12] conf_up (16), [27:20] conf_down (32),
-                                [28] reserved: reads 0
+                                [28] reserved: reads 0 (section 13)
 0x201    BANK_DROPS      0      slot-insert drops (read-only)
 +0x100k
 =======  ==============  =====  ======================================================
@@ -843,7 +843,7 @@ measured at SS on the placed tree.
 
 The bank's repair after the tree aims at 60 ps of setup slack rather than
 zero. That is the margin held in the loop for the replace mux of the planned
-ECO, which is enabled by the reserved bit 28 of ``BANK_CTRL``.
+ECO, which is enabled by the reserved bit 28 of ``BANK_CTRL`` (section 13).
 
 RTL freeze
 ==========
@@ -851,3 +851,89 @@ RTL freeze
 The RTL is frozen from this revision on. A later change to ``rtl/`` needs a
 reason from a report, a review or a failing test, and its commit names it.
 The floorplan outlines of section 9 are fixed with it.
+
+ECO revision
+============
+
+The block ships as the base stepping and as an ECO revision, which adds one
+rule to the bank, the replace. The rule awaits validation on road data, so
+the base stepping ships without it and both revisions are delivered. The
+ECO's RTL change is a patch in ``eco/`` that is applied to a copy of
+``rtl/``, so the frozen RTL of section 12 builds as before.
+
+Replace rule
+------------
+
+A splat with range ``r`` and confidence ``c`` replaces the range of a slot
+when all of the following hold:
+
+* exactly one live slot of the pixel lies in the tolerance window of ``r``
+  (the slot that the base merges into),
+* ``c`` is greater than that slot's stored confidence, both compared as 8-bit
+  values before the merge adds them, and
+* ``BANK_CTRL`` bit 28 is 1.
+
+The slot's range then becomes ``r``. Its confidence becomes
+``min(255, conf + c)`` and its hit count ``min(15, hits + 1)``, as on a
+merge, and its valid and epoch bits are kept. The other slot of the pixel is
+left as it is. In every other case the splat merges or inserts as in
+section 6.3.
+
+Settled points
+--------------
+
+The points below fix the rule where the block's requirements leave it
+open. Each is given with its reason.
+
+==  ==================================================  ==================================================
+#   Point                                               Reason
+==  ==================================================  ==================================================
+1   A replace needs a splat, exactly one live slot in   The requirements ask for a return within tolerance
+    the window, a confidence strictly above the stored  of a stored slot and of higher confidence. The
+    one (8-bit compare before the merge adds) and bit   window match and the stored confidence are already
+    28 set.                                             in the loop, so the condition adds only an 8-bit
+                                                        compare and a test that one slot matches.
+2   The range becomes the splat's range. Confidence     The requirements replace the range instead of only
+    and hit count change exactly as on a merge, and     adding confidence, so the addition stays, and the
+    valid and epoch are kept.                           change is a select on the range field.
+3   With two live slots in the window the splat merges  A lone slot's neighbours lie outside the window on
+    into the first as in the base, with no replace.     their own sides, so the new range keeps the slots
+    With one slot in the window the slots are not       nearest-first. With two slots in the window the new
+    re-sorted.                                          range can pass the second one. No sort logic is
+                                                        added to the one-cycle loop.
+4   Equal confidence is not higher, and the splat       The requirements ask for a higher confidence, so a
+    merges as in the base.                              tie keeps the stored range.
+5   A splat that follows a replace on the same SRAM     The forwarding register takes the whole written
+    word sees the replaced range through the            word (section 6.2), and the replace changes only
+    forwarding register, as it sees any merge.          the data written. Nothing changes in forwarding.
+6   The bit is one new flop of the ``BANK_CTRL``        A flop loaded with its register group is loaded
+    register group. It is loaded from                   by a write while the bank is idle (design review
+    ``cfg_wdata[28]`` with the other fields on a        of the plan, finding 12). The reset value puts the
+    ``BANK_CTRL`` write, cleared to 0 by core reset     revision in the base behaviour.
+    like the group's other defaults, and read back at
+    bit 28.
+==  ==================================================  ==================================================
+
+Register
+--------
+
+The ECO revision defines bit 28 of ``BANK_CTRL`` as given below. The base
+stepping ignores a write of the bit and reads it as 0.
+
+=======  =========  =====  ========================================================
+Address  Name       Reset  Fields
+=======  =========  =====  ========================================================
+0x200    BANK_CTRL  --     [3:0] tol_shift (6), [11:4] tol_floor (16),
++0x100k                    [19:12] conf_up (16), [27:20] conf_down (32),
+                           [28] replace enable (0), [31:29] reserved: read 0
+=======  =========  =====  ========================================================
+
+Unchanged
+---------
+
+Votes, inserts, drops and ``BANK_DROPS`` are unchanged, as are the ports,
+the bank pipeline and its forwarding, the latency and the throughput. With
+bit 28 at 0 the ECO revision behaves exactly as the base stepping. The
+``eco_*`` cases of the top testbench cover the rule (``make eco-bench`` on
+the ECO revision), and each of them fails on the base stepping
+(``make eco-bench-base``).

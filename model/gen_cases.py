@@ -133,6 +133,7 @@ class Case:
         self.checks = Ring()
         self.slots = 2
         self.tables = FULL_TABLES
+        self.eco = False
 
     def add_prev(self, offer, range_value, conf, beam, column, last=False):
         self.prev.append((offer, dict(range=range_value, conf=conf, beam=beam,
@@ -145,8 +146,10 @@ class Case:
                                      frame_start=int(frame_start))))
 
 
-def simulate(case, ring, full_tables, landing=model.LANDING_FIRST):
-    top = model.Top(case.slots)
+def simulate(case, ring, full_tables, landing=model.LANDING_FIRST, bank_class=None):
+    top = model.Top(case.slots, case.eco)
+    if bank_class:
+        top.banks = [bank_class(case.slots, case.eco) for _ in range(4)]
     if full_tables:
         for table, words in case.tables.items():
             top.registers.tables[table] = list(words)
@@ -218,7 +221,7 @@ def hex_lines(values, digits):
     return ["%0*x" % (digits, value) for value in values]
 
 
-def write_case(case, result, folder):
+def write_case(case, result, folder, command=COMMAND):
     os.makedirs(folder, exist_ok=True)
     operations = result["operations"]
     ring_words = []
@@ -242,7 +245,7 @@ def write_case(case, result, folder):
     }
     for name, lines in files.items():
         with open(os.path.join(folder, name), "w") as handle:
-            handle.write("// %s (model %s)\n" % (COMMAND, model.MODEL_VERSION))
+            handle.write("// %s (model %s)\n" % (command, model.MODEL_VERSION))
             for line in lines:
                 handle.write(line + "\n")
 
@@ -820,6 +823,583 @@ CASE_BUILDERS = {
 
 
 # ----------------------------------------------------------------------------
+# ECO revision cases
+# ----------------------------------------------------------------------------
+
+ECO_CTRL = model.BANK_CTRL_RESET | model.REPLACE_ENABLE
+ECO_COMMAND = COMMAND + " --eco"
+ZERO_MOTION = model.Warp(FULL_TABLES, [0] * 6)
+RANGE_SLACK = 8
+
+
+def rule_variant(rule):
+    """Bank whose replace rule is loosened in one way, to show that a case
+    sees the difference."""
+
+    class Variant(model.Bank):
+        def replaces(self, matches, slot_conf, conf):
+            enabled = self.ctrl & model.REPLACE_ENABLE or rule == "bit"
+            lone = len(matches) == 1 or rule == "two"
+            higher = (conf > slot_conf or rule == "conf"
+                      or (rule == "equal" and conf == slot_conf))
+            return bool(self.eco and enabled and lone and higher)
+
+    return Variant
+
+
+RULE_VARIANTS = ("equal", "conf", "two", "bit")
+
+
+def block_pixels(column, row):
+    return [(column + dc, row + dr) for dc in (0, 1) for dr in (0, 1)]
+
+
+def landing_source(column, row, targets, source_column=None):
+    """Source pixel and input ranges whose points land on the block at
+    (column, row) with output ranges nearest the targets. Near the block the
+    warp's output range steps by a few units and its row by one now and
+    then, so a target is met to within RANGE_SLACK."""
+    columns = (column, column + 1) if source_column is None else (source_column,)
+    best = None
+    for source in columns:
+        for beam in (row, row + 1, row + 2):
+            found = []
+            for target in targets:
+                nearest = None
+                for value in range(max(1, target - 60), target + 60):
+                    az, _, range_out, landing = ZERO_MOTION.point(value, beam, source)
+                    error = abs(range_out - target)
+                    if (az >> 4, landing >> 8) == (column, row) and (
+                            nearest is None or error < nearest[0]):
+                        nearest = (error, value)
+                if nearest is None or nearest[0] > RANGE_SLACK:
+                    break
+                found.append(nearest)
+            if len(found) == len(targets):
+                error = max(error for error, _ in found)
+                if best is None or error < best[0]:
+                    best = (error, (source, beam, [value for _, value in found]))
+    return best[1] if best else None
+
+
+class EcoPlan:
+    """Bursts of splats on 2 x 2 blocks at zero motion, and the votes on them."""
+
+    def __init__(self, case):
+        self.case = case
+        case.eco = True
+        self.offer = 0
+        self.frame = 0
+        self.last_source = 0
+        self.pixels = {}
+        self.expect = {}
+        self.bursts = []
+        self.first_cur = {}
+
+    def burst(self, splats, spacing=1, offer=None):
+        """Splats (block, range, confidence) in this order, one every spacing
+        cycles from the offer cycle. Every block of a burst shares one source
+        column, so that the burst may interleave them."""
+        if offer is not None:
+            self.offer = offer
+        blocks = sorted(set(block for block, _, _ in splats))
+        columns = set(c for c, _ in blocks) | set(c + 1 for c, _ in blocks)
+        for source_column in sorted(c for c in columns if c >= self.last_source):
+            sources = {}
+            for block in blocks:
+                targets = [value for where, value, _ in splats if where == block]
+                sources[block] = landing_source(block[0], block[1], targets, source_column)
+            if all(sources.values()):
+                break
+        else:
+            raise AssertionError("%s: no common source for blocks %s" % (self.case.name, blocks))
+        self.last_source = source_column
+
+        used = {block: 0 for block in blocks}
+        beats = []
+        for block, _, conf in splats:
+            source, beam, ranges = sources[block]
+            beats.append((len(self.case.prev), block))
+            self.case.add_prev(self.offer, ranges[used[block]], conf, beam, source)
+            used[block] += 1
+            self.offer += spacing
+        self.bursts.append((self.frame, spacing, beats))
+
+    def block(self, block, returns, expect="replace", banks=None):
+        """Votes on the block's four pixels. expect is "replace" where the ECO
+        result must differ from the base, else the rule variants whose
+        result must differ from the ECO one. banks overrides it per bank."""
+        for column, beam in block_pixels(*block):
+            wanted = (banks or {}).get(model.bank_of(column, beam), expect)
+            self.pixels[self.frame, column, beam] = returns
+            self.expect[self.frame, column, beam] = wanted
+
+    def votes(self, dense=None, offer=0):
+        """Current scan of the frame: the block pixels, with every pixel of
+        the dense columns before them voted as well."""
+        returns = {(column, beam): value for (frame, column, beam), value in self.pixels.items()
+                   if frame == self.frame}
+        positions = set(returns)
+        if dense:
+            generator = random.Random(40 + self.frame)
+            for column in dense:
+                for beam in range(128):
+                    if (column, beam) not in returns:
+                        returns[column, beam] = ((generator.randint(1500, 60000),
+                                                  generator.randint(20, 220)), (0, 0))
+                    positions.add((column, beam))
+        self.first_cur[self.frame] = len(self.case.cur)
+        for index, (column, beam) in enumerate(sorted(positions)):
+            self.case.add_cur(offer, beam, column, returns[column, beam], frame_start=index == 0)
+
+    def close_frame(self):
+        self.case.prev[-1][1]["last"] = 1
+
+    def next_frame(self):
+        self.frame += 1
+        self.last_source = 0
+
+
+def eco_outputs(case, bank_class=None, eco=True):
+    saved = case.eco
+    case.eco = eco
+    try:
+        result = simulate(case, traffic_ring(case), True, bank_class=bank_class)
+    finally:
+        case.eco = saved
+    return result
+
+
+def frame_of_outputs(case, plan):
+    """(frame, column, beam) of every current-scan pixel, in output order."""
+    starts = sorted(plan.first_cur.items(), key=lambda item: item[1])
+    keys = []
+    for index, (_, fields) in enumerate(case.cur):
+        frame = max(frame for frame, first in starts if first <= index)
+        keys.append((frame, fields["column"], fields["beam"]))
+    return keys
+
+
+def check_rule(case, plan):
+    """Every block pixel shows what it is built for, and the case as a whole
+    differs between the ECO revision and the base."""
+    keys = frame_of_outputs(case, plan)
+    eco = eco_outputs(case)
+    base = eco_outputs(case, eco=False)
+    variants = {rule: eco_outputs(case, rule_variant(rule)) for rule in RULE_VARIANTS}
+
+    def by_pixel(result):
+        return dict(zip(keys, [data for _, data in result["outputs"]]))
+
+    eco_votes = by_pixel(eco)
+    base_votes = by_pixel(base)
+    variant_votes = {rule: by_pixel(result) for rule, result in variants.items()}
+    for key, wanted in plan.expect.items():
+        if wanted == "replace":
+            assert eco_votes[key] != base_votes[key], (
+                "%s: pixel %s votes the same with and without the replace" % (case.name, key))
+            continue
+        assert eco_votes[key] == base_votes[key], (
+            "%s: pixel %s should vote as on the base" % (case.name, key))
+        for rule in wanted:
+            assert variant_votes[rule][key] != eco_votes[key], (
+                "%s: pixel %s does not tell the rule from variant %s" % (case.name, key, rule))
+    assert eco["outputs"] != base["outputs"] or eco["ring"] != base["ring"], (
+        "%s: the base stepping would pass" % case.name)
+
+
+def operation_log(case):
+    """Bank operations of a run: (cycle, bank, kind, column, beam, eligible),
+    where eligible marks a splat that meets the replace condition apart from
+    the bit."""
+    log = []
+    top = model.Top(case.slots, case.eco)
+
+    class Recording(model.Bank):
+        def __init__(self, slots, eco, index):
+            super().__init__(slots, eco)
+            self.index = index
+            self.eligible = False
+
+        def replaces(self, matches, slot_conf, conf):
+            self.eligible = len(matches) == 1 and conf > slot_conf
+            return super().replaces(matches, slot_conf, conf)
+
+        def splat(self, column, beam, range_value, conf):
+            self.eligible = False
+            super().splat(column, beam, range_value, conf)
+            log.append((top.cycle, self.index, "splat", column, beam, self.eligible))
+
+        def vote(self, column, beam, returns):
+            log.append((top.cycle, self.index, "vote", column, beam, False))
+            return super().vote(column, beam, returns)
+
+        def clear(self, column, beam):
+            log.append((top.cycle, self.index, "clear", column, beam, False))
+            super().clear(column, beam)
+
+        def wipe(self, word):
+            log.append((top.cycle, self.index, "wipe", word, 0, False))
+            super().wipe(word)
+
+    top.banks = [Recording(case.slots, case.eco, k) for k in range(4)]
+    for table, words in case.tables.items():
+        top.registers.tables[table] = list(words)
+    for _, write, address, data, _ in case.setup.operations:
+        top.access(write, address, data)
+    live = [(op[4], op[1], op[2], op[3]) for op in case.live.operations]
+    result = top.run(case.prev, case.cur, live)
+    return log, result
+
+
+def check_back_to_back(case, plan, log):
+    """Splats of a one-cycle burst reach each bank in consecutive cycles."""
+    splats = {}
+    for cycle, bank, kind, column, beam, _ in log:
+        if kind == "splat":
+            splats.setdefault(bank, []).append((cycle, column, beam))
+    for frame, spacing, beats in plan.bursts:
+        if spacing != 1:
+            continue
+        blocks = set(block for _, block in beats)
+        for bank in range(4):
+            cycles = [cycle for cycle, column, beam in splats[bank]
+                      if cycle >= case.prev[beats[0][0]][0]
+                      and any((column, beam) in block_pixels(*block) for block in blocks)]
+            cycles = cycles[:len(beats)]
+            assert len(cycles) == len(beats), "%s: burst lost a splat" % case.name
+            assert cycles == list(range(cycles[0], cycles[0] + len(cycles))), (
+                "%s: burst on bank %d not back to back: %s" % (case.name, bank, cycles))
+
+
+def check_landing(case, log, idle=False):
+    """No splat that meets the replace condition (and, with idle set, no bank
+    operation at all) falls in the landing window of a BANK_CTRL write
+    during traffic."""
+    for _, write, address, _, issue in case.live.operations:
+        if not (write and address & 0xFF == 0 and address >> 8 >= 2):
+            continue
+        first, last = issue + model.LANDING_FIRST, issue + model.LANDING_LAST
+        for cycle, bank, kind, column, beam, eligible in log:
+            if first <= cycle <= last:
+                assert not eligible, (
+                    "%s: replace of (%d, %d) in cycle %d depends on the write issued in cycle %d"
+                    % (case.name, column, beam, cycle, issue))
+                assert not idle, (
+                    "%s: bank %d busy (%s) in cycle %d while the write issued in cycle %d lands"
+                    % (case.name, bank, kind, cycle, issue))
+
+
+def eco_setup(case, values=(ECO_CTRL,) * 4):
+    for bank, value in enumerate(values):
+        case.setup.write(model.BANK_CTRL + 0x100 * bank, value)
+
+
+def bank_ctrl_reads(case):
+    for bank in range(4):
+        case.checks.read(model.BANK_CTRL + 0x100 * bank, PHASE_CHECK)
+
+
+# Splat sequences of one block, output ranges and confidences. The tolerance
+# at the default BANK_CTRL is about 170 at a range of 10,000.
+REPLACE = ((10000, 20), (10120, 60))
+REPLACE_RETURNS = ((10250, 30), (9870, 30))
+
+
+def finish(case, plan):
+    check_rule(case, plan)
+    log, _ = operation_log(case)
+    check_back_to_back(case, plan, log)
+    check_landing(case, log)
+    return case
+
+
+def case_eco_replace():
+    case = Case("eco_replace")
+    plan = EcoPlan(case)
+    eco_setup(case)
+
+    # Lone slot, back to back and then four cycles apart through the SRAM
+    plan.burst([((2, 12), r, c) for r, c in REPLACE])
+    plan.block((2, 12), REPLACE_RETURNS)
+    plan.burst([((2, 40), r, c) for r, c in REPLACE], spacing=4)
+    plan.block((2, 40), REPLACE_RETURNS)
+
+    # Upper slot of two, the lower one outside the window
+    plan.burst([((5, 12), 6000, 50), ((5, 12), 10000, 20), ((5, 12), 10120, 60)])
+    plan.block((5, 12), ((10250, 30), (6000, 30)))
+
+    # Lower slot of two, the upper one outside the window
+    plan.burst([((5, 40), 10000, 20), ((5, 40), 14000, 50), ((5, 40), 9880, 60)])
+    plan.block((5, 40), ((9740, 30), (14000, 30)))
+
+    # Confidence saturates at 255
+    plan.burst([((8, 12), 10000, 200), ((8, 12), 10120, 250)])
+    plan.block((8, 12), REPLACE_RETURNS)
+
+    # Hit count saturated at 15 before the replace
+    plan.burst([((8, 40), 10000, 0)] * 17 + [((8, 40), 10120, 3)])
+    plan.block((8, 40), ((10250, 1), (9870, 1)))
+
+    # Merge into the first of two slots in the window
+    plan.burst([((11, 12), 10000, 20), ((11, 12), 10190, 20), ((11, 12), 10090, 100)])
+    plan.block((11, 12), ((9850, 30), (10330, 30)), expect=("two",))
+
+    # Insert, and a drop beyond both slots
+    plan.burst([((11, 40), 6000, 10), ((11, 40), 10000, 20), ((11, 40), 14000, 90)])
+    plan.block((11, 40), ((6000, 30), (14000, 30)), expect=())
+
+    plan.close_frame()
+    plan.votes()
+    return finish(case, plan)
+
+
+def case_eco_equal():
+    case = Case("eco_equal")
+    plan = EcoPlan(case)
+    eco_setup(case)
+
+    # Equal confidence, back to back and through the SRAM
+    plan.burst([((2, 12), 10000, 40), ((2, 12), 10120, 40)])
+    plan.block((2, 12), REPLACE_RETURNS, expect=("equal",))
+    plan.burst([((2, 40), 10000, 40), ((2, 40), 10120, 40)], spacing=4)
+    plan.block((2, 40), REPLACE_RETURNS, expect=("equal",))
+
+    # Equal to the stored confidence of two merged splats
+    plan.burst([((5, 12), 10000, 30), ((5, 12), 10000, 30), ((5, 12), 10120, 60)])
+    plan.block((5, 12), REPLACE_RETURNS, expect=("equal",))
+
+    # Equal at both ends of the confidence range
+    plan.burst([((5, 40), 10000, 0), ((5, 40), 10120, 0)])
+    plan.block((5, 40), REPLACE_RETURNS, expect=("equal",))
+    plan.burst([((8, 12), 10000, 255), ((8, 12), 10120, 255)])
+    plan.block((8, 12), REPLACE_RETURNS, expect=("equal",))
+
+    # A replace, which the base misses
+    plan.burst([((8, 40), r, c) for r, c in REPLACE])
+    plan.block((8, 40), REPLACE_RETURNS)
+
+    plan.close_frame()
+    plan.votes()
+    return finish(case, plan)
+
+
+def case_eco_lower():
+    case = Case("eco_lower")
+    plan = EcoPlan(case)
+    eco_setup(case)
+
+    # One below, back to back and through the SRAM
+    plan.burst([((2, 12), 10000, 60), ((2, 12), 10120, 59)])
+    plan.block((2, 12), REPLACE_RETURNS, expect=("conf",))
+    plan.burst([((2, 40), 10000, 60), ((2, 40), 10120, 59)], spacing=4)
+    plan.block((2, 40), REPLACE_RETURNS, expect=("conf",))
+
+    # Zero against a full slot, and a small splat into a nearly full one
+    plan.burst([((5, 12), 10000, 255), ((5, 12), 10120, 0)])
+    plan.block((5, 12), REPLACE_RETURNS, expect=("conf",))
+    plan.burst([((5, 40), 10000, 250), ((5, 40), 10120, 10)])
+    plan.block((5, 40), REPLACE_RETURNS, expect=("conf",))
+
+    # Above the first splat's confidence, below the stored sum
+    plan.burst([((8, 12), 10000, 30), ((8, 12), 10000, 30), ((8, 12), 10120, 50)])
+    plan.block((8, 12), REPLACE_RETURNS, expect=("conf",))
+
+    # A replace, which the base misses
+    plan.burst([((8, 40), r, c) for r, c in REPLACE])
+    plan.block((8, 40), REPLACE_RETURNS)
+
+    plan.close_frame()
+    plan.votes()
+    return finish(case, plan)
+
+
+def case_eco_sameword():
+    case = Case("eco_sameword")
+    plan = EcoPlan(case)
+    eco_setup(case)
+
+    # Blocks on rows 4 and 6 of an even column give each bank one pixel of
+    # each, and the two pixels share an SRAM word. So do rows 20 and 22.
+    first, second = (8, 4), (8, 6)
+    plan.burst([(first, 10000, 20), (first, 10120, 60), (second, 20000, 30),
+                (first, 10290, 10), (second, 20300, 80), (second, 20600, 5)])
+    plan.block(first, ((10200, 30), (9850, 30)))
+    plan.block(second, ((20450, 30), (19800, 30)))
+
+    first, second = (12, 20), (12, 22)
+    plan.burst([(second, 30000, 10), (first, 8000, 90), (second, 30300, 100),
+                (first, 8100, 95), (second, 30700, 1), (first, 8230, 1)])
+    plan.block(first, ((8200, 30), (7900, 30)))
+    plan.block(second, ((30600, 30), (29700, 30)))
+
+    for column, row in ((8, 4), (12, 20)):
+        for pixel in block_pixels(column, row):
+            partner = (pixel[0] ^ 1, pixel[1] + 2)
+            assert model.bank_of(*pixel) == model.bank_of(*partner)
+            assert model.pixel_index(*pixel) ^ model.pixel_index(*partner) == 1
+
+    plan.close_frame()
+    plan.votes()
+    return finish(case, plan)
+
+
+def case_eco_idle():
+    case = Case("eco_idle")
+    plan = EcoPlan(case)
+
+    # Banks 0 and 2 replace in the first frame, with conf_up of 40 in bank 2
+    wide = (ECO_CTRL & ~(0xFF << 12)) | 40 << 12
+    eco_setup(case, (ECO_CTRL, model.BANK_CTRL_RESET, wide, model.BANK_CTRL_RESET))
+    blocks = ((2, 12), (5, 40), (8, 70))
+    for block in blocks:
+        plan.burst([(block, r, c) for r, c in REPLACE])
+        plan.block(block, REPLACE_RETURNS, expect=("bit",), banks={0: "replace", 2: "replace"})
+    plan.close_frame()
+    plan.votes()
+    plan.next_frame()
+
+    # Banks 1 and 2 replace in the second frame, offered once the writes
+    # between the frames are placed
+    second = len(case.prev)
+    for block in blocks:
+        plan.burst([(block, r, c) for r, c in REPLACE], offer=100000 if block == blocks[0] else None)
+        plan.block(block, REPLACE_RETURNS, expect=("bit",), banks={1: "replace", 2: "replace"})
+    plan.close_frame()
+    plan.votes()
+
+    # Between the frames, once the wipe is over, bank 1 is set and bank 0
+    # cleared. The second frame's beats are offered after both have landed.
+    boundary = simulate(case, traffic_ring(case), True)["boundaries"][0]
+    after = case.live.live(boundary + model.WIPE_WORDS + 20,
+                           [(1, model.BANK_CTRL + 0x100, ECO_CTRL),
+                            (1, model.BANK_CTRL, model.BANK_CTRL_RESET)])
+    offer = after - LIVE_SPACING + model.LANDING_LAST + 100
+    for index in range(second, len(case.prev)):
+        case.prev[index] = (offer + index - second, case.prev[index][1])
+    bank_ctrl_reads(case)
+
+    check_rule(case, plan)
+    log, result = operation_log(case)
+    assert result["boundaries"][0] == boundary
+    check_back_to_back(case, plan, log)
+    check_landing(case, log, idle=True)
+    return case
+
+
+def case_eco_live():
+    case = Case("eco_live")
+    plan = EcoPlan(case)
+    eco_setup(case, (model.BANK_CTRL_RESET,) * 4)
+
+    # Replace-shaped bursts before the bit is set, while it is set, and
+    # after it is cleared again. Empty beats in columns 5 to 21 let the
+    # dense current scan of columns 0 to 5 run while the bit is written.
+    before = ((2, 12), (3, 40))
+    during = ((22, 8), (24, 40), (26, 72))
+    after = ((28, 8), (30, 40))
+    for block in before:
+        plan.burst([(block, r, c) for r, c in REPLACE])
+        plan.block(block, REPLACE_RETURNS, expect=("bit",))
+    for column in range(5, 22):
+        case.add_prev(0, 0, 0, 0, column)
+
+    trial_offer = 3000
+    for block in during:
+        plan.burst([(block, r, c) for r, c in REPLACE],
+                   offer=trial_offer if block == during[0] else None)
+        plan.block(block, REPLACE_RETURNS)
+    during_beats = list(range(len(case.prev) - 2 * len(during), len(case.prev)))
+    for block in after:
+        plan.burst([(block, r, c) for r, c in REPLACE],
+                   offer=2 * trial_offer if block == after[0] else None)
+        plan.block(block, REPLACE_RETURNS, expect=("bit",))
+    after_beats = list(range(len(case.prev) - 2 * len(after), len(case.prev)))
+    plan.close_frame()
+    plan.votes(dense=range(6))
+
+    # Set the bit once the first bursts are in, during the dense votes
+    trial = simulate(case, traffic_ring(case), True)
+    set_from = 300
+    assert trial["cur_acc"][0] < set_from < trial["cur_acc"][-1] // 2
+    writes = [(1, model.BANK_CTRL + 0x100 * bank, ECO_CTRL) for bank in range(4)]
+    landed = case.live.live(set_from, writes) - LIVE_SPACING + model.LANDING_LAST
+    for index in during_beats:
+        case.prev[index] = (landed + 100 + index - during_beats[0], case.prev[index][1])
+
+    # Clear it once the second bursts are in
+    log, trial = operation_log(case)
+    last_splat = max(cycle for cycle, _, kind, column, beam, _ in log
+                     if kind == "splat" and column >= during[0][0]
+                     and column < after[0][0])
+    clears = [(1, model.BANK_CTRL + 0x100 * bank, model.BANK_CTRL_RESET) for bank in range(4)]
+    landed = case.live.live(last_splat + 100, clears) - LIVE_SPACING + model.LANDING_LAST
+    for index in after_beats:
+        case.prev[index] = (landed + 100 + index - after_beats[0], case.prev[index][1])
+    bank_ctrl_reads(case)
+
+    # Votes are accepted while each write can land, so a vote may take the
+    # bank port between the splats of a burst.
+    check_rule(case, plan)
+    log, result = operation_log(case)
+    check_landing(case, log)
+    for operation in case.live.operations:
+        issue = operation[4]
+        assert any(issue < cycle <= issue + model.LANDING_LAST for cycle in result["cur_acc"]), (
+            "%s: no vote accepted while the write issued in cycle %d lands" % (case.name, issue))
+    return case
+
+
+def case_eco_ring():
+    case = Case("eco_ring")
+    case.eco = True
+    ring = case.setup
+
+    def read(address):
+        ring.read(address)
+        ring.read(address)
+
+    # Reset values, then every pattern in one bank at a time, so that each
+    # bank's bit reads back alone
+    for bank in range(4):
+        read(model.BANK_CTRL + 0x100 * bank)
+    patterns = (0xFFFFFFFF, model.REPLACE_ENABLE, ECO_CTRL, 0xEFFFFFFF,
+                0x0A5C3A97 | model.REPLACE_ENABLE, 0xE0000000)
+    for bank in range(4):
+        address = model.BANK_CTRL + 0x100 * bank
+        for pattern in patterns:
+            ring.write(address, pattern)
+            read(address)
+            for other in range(4):
+                if other != bank:
+                    ring.read(model.BANK_CTRL + 0x100 * other)
+        read(model.BANK_DROPS + 0x100 * bank)
+        ring.write(address, model.BANK_CTRL_RESET)
+
+    # Set in every bank for the traffic, read back after it
+    eco_setup(case)
+    case.add_prev(0, 0, 0, 0, 0, last=True)
+    case.add_cur(0, 0, 0, ((3000, 80), (0, 0)), frame_start=True)
+    bank_ctrl_reads(case)
+
+    eco = simulate(case, traffic_ring(case), True)
+    base = eco_outputs(case, eco=False)
+    assert eco["ring"] != base["ring"], "%s: the base stepping would pass" % case.name
+    return case
+
+
+ECO_BUILDERS = {
+    "eco_replace": case_eco_replace,
+    "eco_equal": case_eco_equal,
+    "eco_lower": case_eco_lower,
+    "eco_sameword": case_eco_sameword,
+    "eco_idle": case_eco_idle,
+    "eco_live": case_eco_live,
+    "eco_ring": case_eco_ring,
+}
+
+
+# ----------------------------------------------------------------------------
 # Figures
 # ----------------------------------------------------------------------------
 
@@ -875,10 +1455,16 @@ def case_frame():
 
 def main():
     parser = argparse.ArgumentParser(description="Write the testbench cases.")
-    parser.add_argument("names", nargs="*", help="cases to write (default: all)")
+    parser.add_argument("names", nargs="*",
+                        help="cases to write (default: every base case, or every ECO case "
+                             "with --eco)")
     parser.add_argument("--frame", metavar="OUTDIR",
                         help="write a full 4,096-column frame case into OUTDIR")
     parser.add_argument("--out", default=CASES, help="case folder root")
+    parser.add_argument("--eco", action="store_true",
+                        help="write the ECO revision's cases, with the replace rule in the model")
+    parser.add_argument("--base-rule", action="store_true",
+                        help="model the ECO cases on the base stepping, for a control run")
     arguments = parser.parse_args()
 
     if arguments.frame:
@@ -891,11 +1477,18 @@ def main():
         print("FIGURE latency_cycles %d" % latency(case, result))
         return
 
-    names = arguments.names or list(CASE_BUILDERS)
+    builders = dict(CASE_BUILDERS, **ECO_BUILDERS)
+    names = arguments.names or list(ECO_BUILDERS if arguments.eco else CASE_BUILDERS)
     for name in names:
-        case = CASE_BUILDERS[name]()
+        case = builders[name]()
+        command = COMMAND
+        if name in ECO_BUILDERS:
+            command = ECO_COMMAND
+            if arguments.base_rule:
+                case.eco = False
+                command += " --base-rule"
         result = evaluate(case)
-        write_case(case, result, os.path.join(arguments.out, name))
+        write_case(case, result, os.path.join(arguments.out, name), command)
         print(summary(case, result))
         if case.flags & FLAG_FIGURE:
             figure, per_column = frame_cycles(case, result)

@@ -79,6 +79,11 @@ TRANSFORM_NAMES = ("yaw", "pitch", "roll", "tx", "ty", "tz")
 
 BANK_CTRL_RESET = 6 | 16 << 4 | 16 << 12 | 32 << 20
 
+# BANK_CTRL bit 28 exists in the ECO revision only
+REPLACE_ENABLE = 1 << 28
+BANK_CTRL_BITS = 0x0FFFFFFF
+BANK_CTRL_BITS_ECO = 0x1FFFFFFF
+
 
 # ----------------------------------------------------------------------------
 # Field helpers
@@ -274,11 +279,20 @@ class Warp:
 class Bank:
     """Slot memory of one tcf_bank, applied one operation at a time."""
 
-    def __init__(self, slots):
+    def __init__(self, slots, eco=False):
         self.slots = slots
+        self.eco = eco
         self.memory = [[None] * slots for _ in range(1024)]
         self.ctrl = BANK_CTRL_RESET
         self.drops = 0
+
+    def write_ctrl(self, data):
+        self.ctrl = data & (BANK_CTRL_BITS_ECO if self.eco else BANK_CTRL_BITS)
+
+    def replaces(self, matches, slot_conf, conf):
+        """Replace rule of the ECO revision, enabled by BANK_CTRL bit 28."""
+        return (self.eco and bool(self.ctrl & REPLACE_ENABLE) and len(matches) == 1
+                and conf > slot_conf)
 
     def window(self, range_value):
         tol_shift = self.ctrl & 0xF
@@ -297,19 +311,22 @@ class Bank:
         low, high = self.window(range_value)
 
         # Merge into the first slot in window
-        for s in range(self.slots):
-            if live[s] and low <= slots[s][1] <= high:
-                merged = []
-                for t in range(self.slots):
-                    if t == s:
-                        _, r, c, hits = slots[t]
-                        merged.append((epoch, r, min(255, c + conf), min(15, hits + 1)))
-                    elif live[t]:
-                        merged.append(slots[t])
-                    else:
-                        merged.append(None)
-                self.memory[pixel] = merged
-                return
+        matches = [s for s in range(self.slots) if live[s] and low <= slots[s][1] <= high]
+        if matches:
+            s = matches[0]
+            merged = []
+            for t in range(self.slots):
+                if t == s:
+                    _, r, c, hits = slots[t]
+                    if self.replaces(matches, c, conf):
+                        r = range_value
+                    merged.append((epoch, r, min(255, c + conf), min(15, hits + 1)))
+                elif live[t]:
+                    merged.append(slots[t])
+                else:
+                    merged.append(None)
+            self.memory[pixel] = merged
+            return
 
         # Sorted insert of live slots
         if all(live):
@@ -388,10 +405,11 @@ def count(counters, name, amount=1):
 class Top:
     """tcf_top at its core_clk ports from T0, a fresh frame in the run state."""
 
-    def __init__(self, slots=2):
+    def __init__(self, slots=2, eco=False):
         self.registers = Registers()
-        self.banks = [Bank(slots) for _ in range(4)]
+        self.banks = [Bank(slots, eco) for _ in range(4)]
         self.slots = slots
+        self.cycle = 0
 
         # Frame state at T0
         self.state = STATE_RUN
@@ -446,7 +464,7 @@ class Top:
         bank = self.banks[level - 2]
         if word == 0:
             if write:
-                bank.ctrl = data & 0x0FFFFFFF
+                bank.write_ctrl(data)
                 return STATUS_OK, 0
             return STATUS_OK, bank.ctrl
         if word == 1 and not write:
@@ -660,6 +678,7 @@ class Top:
         snapshot = None
         cycle = 0
         while True:
+            self.cycle = cycle
             if cycle > limit:
                 raise RuntimeError("no progress by cycle %d (prev %d of %d, cur %d of %d)"
                                    % (cycle, prev_next, len(prev_beats), cur_next,

@@ -113,6 +113,112 @@ class Bank(unittest.TestCase):
         self.assertEqual(bank.vote(37, 20, ((4000, 60), (0, 0)))[1], 1)
 
 
+class Replace(unittest.TestCase):
+
+    def bank(self, eco=True, ctrl=model.BANK_CTRL_RESET | model.REPLACE_ENABLE):
+        bank = model.Bank(2, eco)
+        bank.write_ctrl(ctrl)
+        return bank
+
+    def slots(self, bank, column=3, beam=10):
+        return [slot[1:] if slot else None
+                for slot in bank.memory[model.pixel_index(column, beam)]]
+
+    def test_replace(self):
+        # Window of 10,120 is 9,946 to 10,294
+        bank = self.bank()
+        bank.splat(3, 10, 10000, 20)
+        bank.splat(3, 10, 10120, 60)
+        self.assertEqual(self.slots(bank), [(10120, 80, 2), None])
+        self.assertEqual(bank.vote(3, 10, ((10250, 30), (9870, 30))), (98, 2, 0, 1))
+
+    def test_equal_merges(self):
+        bank = self.bank()
+        bank.splat(3, 10, 10000, 40)
+        bank.splat(3, 10, 10120, 40)
+        self.assertEqual(self.slots(bank), [(10000, 80, 2), None])
+
+    def test_lower_merges(self):
+        bank = self.bank()
+        bank.splat(3, 10, 10000, 60)
+        bank.splat(3, 10, 10120, 59)
+        bank.splat(3, 10, 10120, 100)
+        self.assertEqual(self.slots(bank), [(10000, 219, 3), None])
+
+    def test_stored_confidence(self):
+        # The splat is compared with the stored confidence, not the first one
+        bank = self.bank()
+        bank.splat(3, 10, 10000, 30)
+        bank.splat(3, 10, 10000, 30)
+        bank.splat(3, 10, 10120, 60)
+        self.assertEqual(self.slots(bank), [(10000, 120, 3), None])
+        bank.splat(3, 10, 10130, 120)
+        self.assertEqual(self.slots(bank), [(10000, 240, 4), None])
+        bank.splat(3, 10, 10130, 241)
+        self.assertEqual(self.slots(bank), [(10130, 255, 5), None])
+
+    def test_two_slots_in_window(self):
+        # 10,180 lies outside the window of 10,000, and 10,090 sees both
+        bank = self.bank()
+        bank.splat(3, 10, 10000, 20)
+        bank.splat(3, 10, 10180, 20)
+        bank.splat(3, 10, 10090, 100)
+        self.assertEqual(self.slots(bank), [(10000, 120, 2), (10180, 20, 1)])
+
+    def test_order_kept(self):
+        bank = self.bank()
+        bank.splat(3, 10, 6000, 50)
+        bank.splat(3, 10, 10000, 20)
+        bank.splat(3, 10, 10120, 60)
+        self.assertEqual(self.slots(bank), [(6000, 50, 1), (10120, 80, 2)])
+        bank.splat(3, 10, 6090, 70)
+        self.assertEqual(self.slots(bank), [(6090, 120, 2), (10120, 80, 2)])
+
+    def test_confidence_saturates(self):
+        bank = self.bank()
+        bank.splat(3, 10, 10000, 200)
+        bank.splat(3, 10, 10120, 250)
+        self.assertEqual(self.slots(bank), [(10120, 255, 2), None])
+
+    def test_hits_saturate(self):
+        bank = self.bank()
+        for _ in range(17):
+            bank.splat(3, 10, 10000, 0)
+        self.assertEqual(self.slots(bank), [(10000, 0, 15), None])
+        bank.splat(3, 10, 10120, 3)
+        self.assertEqual(self.slots(bank), [(10120, 3, 15), None])
+        self.assertEqual(bank.vote(3, 10, ((10250, 1), (0, 0))), (34, 2, 0, 0))
+
+    def test_insert_and_drop_unchanged(self):
+        bank = self.bank()
+        bank.splat(3, 10, 6000, 10)
+        bank.splat(3, 10, 10000, 20)
+        bank.splat(3, 10, 14000, 90)
+        self.assertEqual(self.slots(bank), [(6000, 10, 1), (10000, 20, 1)])
+        self.assertEqual(bank.drops, 1)
+
+    def test_bit_clear(self):
+        bank = self.bank(ctrl=model.BANK_CTRL_RESET)
+        bank.splat(3, 10, 10000, 20)
+        bank.splat(3, 10, 10120, 60)
+        self.assertEqual(self.slots(bank), [(10000, 80, 2), None])
+
+    def test_base_ignores_bit(self):
+        bank = self.bank(eco=False)
+        self.assertEqual(bank.ctrl, model.BANK_CTRL_RESET)
+        bank.splat(3, 10, 10000, 20)
+        bank.splat(3, 10, 10120, 60)
+        self.assertEqual(self.slots(bank), [(10000, 80, 2), None])
+
+    def test_read_back(self):
+        for eco, value in ((False, 0x0FFFFFFF), (True, 0x1FFFFFFF)):
+            top = model.Top(eco=eco)
+            self.assertEqual(top.access(0, model.BANK_CTRL + 0x100), (0, model.BANK_CTRL_RESET))
+            top.access(1, model.BANK_CTRL + 0x100, 0xFFFFFFFF)
+            self.assertEqual(top.access(0, model.BANK_CTRL + 0x100), (0, value))
+            self.assertEqual(top.access(0, model.BANK_CTRL), (0, model.BANK_CTRL_RESET))
+
+
 class Top(unittest.TestCase):
 
     def test_single_splat_confirmed(self):
@@ -165,6 +271,28 @@ class Top(unittest.TestCase):
 
     def test_frames_independent_of_landing(self):
         gen_cases.evaluate(gen_cases.case_frames())
+
+    def test_eco_live_independent_of_landing(self):
+        gen_cases.evaluate(gen_cases.case_eco_live())
+
+    def test_eco_replace_through_top(self):
+        # Bank 0 is set over the ring, bank 1 is not
+        top = model.Top(eco=True)
+        for table, words in FULL.items():
+            top.registers.tables[table] = list(words)
+        top.access(1, model.BANK_CTRL, model.BANK_CTRL_RESET | model.REPLACE_ENABLE)
+        case = gen_cases.Case("replace")
+        plan = gen_cases.EcoPlan(case)
+        plan.burst([((2, 12), r, c) for r, c in gen_cases.REPLACE])
+        plan.block((2, 12), gen_cases.REPLACE_RETURNS)
+        plan.close_frame()
+        plan.votes()
+        result = top.run(case.prev, case.cur)
+        for column, beam in gen_cases.block_pixels(2, 12):
+            _, fields = result_of(result["outputs"], column, beam)
+            replaced = model.bank_of(column, beam) == 0
+            self.assertEqual(fields["status0"], 2 if replaced else 1, (column, beam))
+            self.assertEqual(fields["status1"], 1 if replaced else 2, (column, beam))
 
     def test_workload_frame_cycles(self):
         case = gen_cases.case_workload()
