@@ -755,19 +755,19 @@ two 33.6 um register files stack in each of its four columns.
 Die
 ---
 
-The die is derived from the partition outlines, as follows.
+The die is derived from the partition outlines, as follows. The core is two
+banks, two channels and the warp wide, and two banks and a channel high.
 
-=================================================  ==========  ==========
-Quantity                                           Width (um)  Height (um)
-=================================================  ==========  ==========
-Bank die                                           80.5        79.3
-Warp die, lying                                    147.8       114.1
-Channels                                           9.8         9.8
-Core: two banks, two channels and the warp;        328.4       168.4
-two banks and a channel
-Edge ring of 5.13 um on each side                  +10.3       +10.3
-Die                                                about 338.7 about 178.7
-=================================================  ==========  ==========
+=================================================  ============  ============
+Quantity                                           Width (um)    Height (um)
+=================================================  ============  ============
+Bank die                                           80.5          79.3
+Warp die, lying                                    147.8         114.1
+Channels                                           9.8           9.8
+Core                                               328.4         168.4
+Edge ring of 5.13 um on each side                  +10.3         +10.3
+Die                                                about 338.7   about 178.7
+=================================================  ============  ============
 
 The die's aspect is 1.90:1 and its area about 60,500 um2. The warp, a
 channel and the top's logic (about 2,500 um2 at 56% across
