@@ -3,6 +3,7 @@
 # ==============================================================================
 
 import argparse
+import fnmatch
 import glob
 import hashlib
 import os
@@ -21,6 +22,9 @@ FLOW = ["flow/common.mk", "flow/flow.mk", "flow/scripts/*", "flow/tcf_{level}/co
 # The top is built on the partitions' own files, so their content keys it too
 PARTITION_FILES = ["build/tcf_{partition}/views/*", "build/tcf_{partition}/final.gds"]
 
+# The ECO stage runs on a built base level and keys none
+ECO_STAGE = "flow/scripts/eco_*"
+
 TOOLS = [["openroad", "-version"], ["yosys", "-V"]]
 
 
@@ -33,12 +37,14 @@ def main():
 
     patterns = SOURCES[args.level] + [pattern.format(level=args.level) for pattern in FLOW]
     if args.level == "top":
+        patterns.append("flow/tcf_top/*.tcl")
         for partition in ("bank", "warp"):
             patterns += [pattern.format(partition=partition) for pattern in PARTITION_FILES]
 
     digest = hashlib.sha256()
     for pattern in patterns:
-        paths = sorted(path for path in glob.glob(pattern) if os.path.isfile(path))
+        paths = sorted(path for path in glob.glob(pattern)
+                       if os.path.isfile(path) and not fnmatch.fnmatch(path, ECO_STAGE))
         if not paths:
             sys.exit(f"stage_key: nothing matches {pattern}")
         for path in paths:

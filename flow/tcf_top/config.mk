@@ -57,6 +57,9 @@ export PDN_TCL         = $(TCF_SCRIPTS)/pdn_top.tcl
 # Clock tree and timing repair
 # ==============================================================================
 
+# Clock gates split at the partitions ahead of the tree
+export PRE_CTS_TCL = $(TCF_ROOT)/flow/tcf_top/pre_cts.tcl
+
 # Hold repair after the tree stopped at the default cap of buffers (RSZ-0060,
 # 3,633 inserted) with 168 ps of hold TNS left.
 export TCF_REPAIR_ARGS = -max_buffer_percent 60
@@ -94,7 +97,13 @@ export TCF_SCAN_ORDER_BIN_PS    = 20
 # Timing alone is repaired after global routing (post_global_route.tcl)
 export POST_GLOBAL_ROUTE_TCL = $(TCF_SCRIPTS)/post_global_route.tcl
 export TCF_GRT_SETUP_MARGIN  = 20
-export TCF_GRT_HOLD_MARGIN   = 10
+
+# That repair legalizes its hold buffers within the legalizer's default
+# reach, and one on a net across a partition found no site there (DPL-0036,
+# run r21). Hold gets its margin after the tree instead, where the reach is
+# wide, and the repair after routing mends only what is still negative.
+export HOLD_SLACK_MARGIN   = 25
+export TCF_GRT_HOLD_MARGIN = 0
 
 # ==============================================================================
 # Final report
