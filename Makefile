@@ -23,6 +23,7 @@ help:
 	@echo "signoff-quick   signoff lock, design, bench, mutants and coverage at every level"
 	@echo "signoff-early   signoff --early at every level"
 	@echo "signoff         every level to GDS, signoff run whole, own checks"
+	@echo "handoff         hand-off views of every level, base and ECO revision"
 
 # ============================================================================
 # Model and cases
@@ -61,6 +62,7 @@ include scripts/scan.mk
 include scripts/flat.mk
 include scripts/loop.mk
 include scripts/pictures.mk
+include scripts/handoff.mk
 include eco/eco.mk
 include eco/bench.mk
 
