@@ -15,6 +15,23 @@ tcf_bank,setup_slack_ns,0.079392
 tcf_bank,synth_cells,7808
 tcf_bank,timed_endpoints,4924
 tcf_bank,wire_length_um,81565.4
+tcf_bank_eco,bench_frame_cycles,1.18634e+06
+tcf_bank_eco,bench_latency_cycles,8
+tcf_bank_eco,bench_latency_spread_cycles,0
+tcf_bank_eco,bench_total_cycles,15632
+tcf_bank_eco,cell_area_um2,1116.49
+tcf_bank_eco,core_area_um2,6058.84
+tcf_bank_eco,die_area_um2,6383.65
+tcf_bank_eco,eco_cells_added_and_moved,109
+tcf_bank_eco,excepted_endpoints,0
+tcf_bank_eco,exceptions,1
+tcf_bank_eco,hold_slack_ns,0.005931
+tcf_bank_eco,period_ns,1.25
+tcf_bank_eco,power_mw,62.0747
+tcf_bank_eco,setup_slack_ns,0.029305
+tcf_bank_eco,synth_cells,7833
+tcf_bank_eco,timed_endpoints,4928
+tcf_bank_eco,wire_length_um,82891.8
 tcf_top,bench_frame_cycles,1.18634e+06
 tcf_top,bench_latency_cycles,8
 tcf_top,bench_latency_spread_cycles,0
