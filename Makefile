@@ -6,7 +6,7 @@ PYTHON  ?= python3
 LEVELS  := tcf_bank tcf_warp tcf_top
 FRAME_DIR ?= build/frame
 
-.PHONY: help ci cases model-test lint bench frame sizes signoff-quick \
+.PHONY: help ci eco-built cases model-test lint bench frame sizes signoff-quick \
         signoff-early place check-floorplan signoff signoff-build signoff-run own-checks \
         scan-shift-bank scan-shift-warp scan-shift-top loop-density loop-density-bad \
         loop-slack loop-slack-bad
@@ -128,7 +128,7 @@ signoff-run:
 
 OWN_CHECKS := xcheck xcheck-bad targets targets-bad scan-shift-bad loop-slack loop-slack-bad \
               scan-shift-bank scan-shift-warp scan-shift-top flat-timing flat-timing-bad \
-              loop-density loop-density-bad
+              loop-density loop-density-bad eco-bench eco-bench-base eco-checks handoff-bad
 
 scan-shift-bank scan-shift-warp scan-shift-top: scan-shift-%:
 	$(MAKE) --no-print-directory scan-shift LEVEL=$*
@@ -143,27 +143,38 @@ own-checks:
 # which each run empties.
 signoff:
 	mkdir -p build
-	( $(MAKE) --no-print-directory bank-built > build/bank_built.log 2>&1; \
-	  echo $$? > build/bank_built.status ) & \
+	( $(MAKE) --no-print-directory bank-built && $(MAKE) --no-print-directory eco-built; \
+	  echo $$? > build/bank_built.status ) > build/bank_built.log 2>&1 & \
 	$(MAKE) --no-print-directory warp-built; status=$$?; \
 	wait; \
 	tail -n 20 build/bank_built.log; \
 	test $$status = 0 && test "$$(cat build/bank_built.status)" = 0
 	mkdir -p $(SIGNOFF_OUT)
 	status=0; \
-	for level in tcf_bank tcf_warp; do \
+	for level in tcf_bank tcf_warp tcf_bank_eco; do \
 	  ( signoff run signoff/$$level.toml --out $(SIGNOFF_OUT)/$$level > $(SIGNOFF_OUT)/$$level.log 2>&1; \
 	    echo $$? > $(SIGNOFF_OUT)/$$level.status ) & \
 	done; \
 	$(MAKE) --no-print-directory top-built || status=1; \
 	wait; \
-	for level in tcf_bank tcf_warp; do \
+	for level in tcf_bank tcf_warp tcf_bank_eco; do \
 	  tail -n 1 $(SIGNOFF_OUT)/$$level.log; \
 	  test "$$(cat $(SIGNOFF_OUT)/$$level.status)" = 0 || status=1; \
 	done; \
 	signoff run signoff/tcf_top.toml --out $(SIGNOFF_OUT)/tcf_top || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
+
+# The bank's ECO is rebuilt on the built base when the base's key or the
+# ECO's own files change
+ECO_KEY_FILES := eco/rtl.patch eco/eco.mk flow/scripts/eco_bank.tcl
+
+eco-built:
+	key=$$( { cat build/tcf_bank/built.key; sha256sum $(ECO_KEY_FILES); } | sha256sum | cut -d' ' -f1 ); \
+	if [ "$$(cat build/tcf_bank_eco/built.key 2>/dev/null)" = "$$key" ]; then \
+	  echo "tcf_bank_eco: kept, inputs unchanged ($$key)"; exit 0; \
+	fi; \
+	$(MAKE) --no-print-directory bank-eco && echo $$key > build/tcf_bank_eco/built.key
 
 # ============================================================================
 # Bank density for the ECO
