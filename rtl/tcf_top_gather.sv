@@ -116,11 +116,17 @@ module tcf_top_gather (
     // Each bank's result gates stand at that bank's pins, in the channel on
     // its own side of the warp. A shared two-bit select reached all four and
     // was routed over the warp, where no repeater can stand.
+    // Only the bank field of the stage before the last is used here
+    // verilator lint_off UNUSEDSIGNAL
+    tag_t       select_tag;
+    // verilator lint_on UNUSEDSIGNAL
     logic [3:0] last_select;
     logic [3:0] result_select;
 
+    assign select_tag = tag[STAGES-2];
+
     always_ff @(posedge tag_clk[STAGES-1]) begin
-        last_select <= 4'b0001 << tag[STAGES-2].bank;
+        last_select <= 4'b0001 << select_tag.bank;
     end
 
     assign result_select = last_select & res_valid;
