@@ -100,197 +100,193 @@ reason = "asynchronous reset pins, each into two-stage synchronizers of both clo
 # Supply feed points under the bump sites, written by scripts/bump_sources.py
 # from the top's floorplan (make bump-sources); not edited by hand
 [power]
-# VDD: 32 bumps, 96 feed points
+# VDD: 32 bumps, 92 feed points
 sources.VDD = [
-  ["M9", 31.130, 27.345],
-  ["M9", 25.730, 27.345],
-  ["M9", 20.330, 27.345],
-  ["M9", 68.930, 27.345],
-  ["M9", 63.530, 27.345],
-  ["M9", 58.130, 27.345],
-  ["M9", 112.130, 27.345],
-  ["M9", 106.730, 27.345],
-  ["M9", 101.330, 27.345],
-  ["M9", 149.930, 27.345],
-  ["M9", 144.530, 27.345],
-  ["M9", 139.130, 27.345],
-  ["M9", 187.730, 27.345],
-  ["M9", 182.330, 27.345],
-  ["M9", 176.930, 27.345],
-  ["M9", 230.930, 27.345],
-  ["M9", 225.530, 27.345],
-  ["M9", 220.130, 27.345],
-  ["M9", 268.730, 27.345],
-  ["M9", 263.330, 27.345],
-  ["M9", 257.930, 27.345],
-  ["M9", 311.930, 27.345],
-  ["M9", 306.530, 27.345],
-  ["M9", 301.130, 27.345],
-  ["M9", 31.130, 67.345],
-  ["M9", 25.730, 67.345],
-  ["M9", 20.330, 67.345],
-  ["M9", 68.930, 67.345],
-  ["M9", 63.530, 67.345],
-  ["M9", 58.130, 67.345],
-  ["M9", 112.130, 67.345],
-  ["M9", 106.730, 67.345],
-  ["M9", 101.330, 67.345],
-  ["M9", 149.930, 67.345],
-  ["M9", 144.530, 67.345],
-  ["M9", 139.130, 67.345],
-  ["M9", 187.730, 67.345],
-  ["M9", 182.330, 67.345],
-  ["M9", 176.930, 67.345],
-  ["M9", 230.930, 67.345],
-  ["M9", 225.530, 67.345],
-  ["M9", 220.130, 67.345],
-  ["M9", 268.730, 67.345],
-  ["M9", 263.330, 67.345],
-  ["M9", 257.930, 67.345],
-  ["M9", 311.930, 67.345],
-  ["M9", 306.530, 67.345],
-  ["M9", 301.130, 67.345],
-  ["M9", 31.130, 107.345],
-  ["M9", 25.730, 107.345],
-  ["M9", 20.330, 107.345],
-  ["M9", 68.930, 107.345],
-  ["M9", 63.530, 107.345],
-  ["M9", 58.130, 107.345],
-  ["M9", 112.130, 107.345],
-  ["M9", 106.730, 107.345],
-  ["M9", 101.330, 107.345],
-  ["M9", 149.930, 107.345],
-  ["M9", 144.530, 107.345],
-  ["M9", 139.130, 107.345],
-  ["M9", 187.730, 107.345],
-  ["M9", 182.330, 107.345],
-  ["M9", 176.930, 107.345],
-  ["M9", 230.930, 107.345],
-  ["M9", 225.530, 107.345],
-  ["M9", 220.130, 107.345],
-  ["M9", 268.730, 107.345],
-  ["M9", 263.330, 107.345],
-  ["M9", 257.930, 107.345],
-  ["M9", 311.930, 107.345],
-  ["M9", 306.530, 107.345],
-  ["M9", 301.130, 107.345],
-  ["M9", 31.130, 147.345],
-  ["M9", 25.730, 147.345],
-  ["M9", 20.330, 147.345],
-  ["M9", 68.930, 147.345],
-  ["M9", 63.530, 147.345],
-  ["M9", 58.130, 147.345],
-  ["M9", 112.130, 147.345],
-  ["M9", 106.730, 147.345],
-  ["M9", 101.330, 147.345],
-  ["M9", 149.930, 147.345],
-  ["M9", 144.530, 147.345],
-  ["M9", 139.130, 147.345],
-  ["M9", 187.730, 147.345],
-  ["M9", 182.330, 147.345],
-  ["M9", 176.930, 147.345],
-  ["M9", 230.930, 147.345],
-  ["M9", 225.530, 147.345],
-  ["M9", 220.130, 147.345],
-  ["M9", 268.730, 147.345],
-  ["M9", 263.330, 147.345],
-  ["M9", 257.930, 147.345],
-  ["M9", 311.930, 147.345],
-  ["M9", 306.530, 147.345],
-  ["M9", 301.130, 147.345]
+  ["M9", 36.530, 29.370],
+  ["M9", 31.130, 29.370],
+  ["M9", 25.730, 29.370],
+  ["M9", 74.330, 29.370],
+  ["M9", 68.930, 29.370],
+  ["M9", 63.530, 29.370],
+  ["M9", 112.130, 29.370],
+  ["M9", 106.730, 29.370],
+  ["M9", 155.330, 29.370],
+  ["M9", 149.930, 29.370],
+  ["M9", 144.530, 29.370],
+  ["M9", 193.130, 29.370],
+  ["M9", 187.730, 29.370],
+  ["M9", 182.330, 29.370],
+  ["M9", 236.330, 29.370],
+  ["M9", 230.930, 29.370],
+  ["M9", 225.530, 29.370],
+  ["M9", 274.130, 29.370],
+  ["M9", 268.730, 29.370],
+  ["M9", 263.330, 29.370],
+  ["M9", 317.330, 29.370],
+  ["M9", 311.930, 29.370],
+  ["M9", 306.530, 29.370],
+  ["M9", 36.530, 69.370],
+  ["M9", 31.130, 69.370],
+  ["M9", 25.730, 69.370],
+  ["M9", 74.330, 69.370],
+  ["M9", 68.930, 69.370],
+  ["M9", 63.530, 69.370],
+  ["M9", 112.130, 69.370],
+  ["M9", 106.730, 69.370],
+  ["M9", 155.330, 69.370],
+  ["M9", 149.930, 69.370],
+  ["M9", 144.530, 69.370],
+  ["M9", 193.130, 69.370],
+  ["M9", 187.730, 69.370],
+  ["M9", 182.330, 69.370],
+  ["M9", 236.330, 69.370],
+  ["M9", 230.930, 69.370],
+  ["M9", 225.530, 69.370],
+  ["M9", 274.130, 69.370],
+  ["M9", 268.730, 69.370],
+  ["M9", 263.330, 69.370],
+  ["M9", 317.330, 69.370],
+  ["M9", 311.930, 69.370],
+  ["M9", 306.530, 69.370],
+  ["M9", 36.530, 109.370],
+  ["M9", 31.130, 109.370],
+  ["M9", 25.730, 109.370],
+  ["M9", 74.330, 109.370],
+  ["M9", 68.930, 109.370],
+  ["M9", 63.530, 109.370],
+  ["M9", 112.130, 109.370],
+  ["M9", 106.730, 109.370],
+  ["M9", 155.330, 109.370],
+  ["M9", 149.930, 109.370],
+  ["M9", 144.530, 109.370],
+  ["M9", 193.130, 109.370],
+  ["M9", 187.730, 109.370],
+  ["M9", 182.330, 109.370],
+  ["M9", 236.330, 109.370],
+  ["M9", 230.930, 109.370],
+  ["M9", 225.530, 109.370],
+  ["M9", 274.130, 109.370],
+  ["M9", 268.730, 109.370],
+  ["M9", 263.330, 109.370],
+  ["M9", 317.330, 109.370],
+  ["M9", 311.930, 109.370],
+  ["M9", 306.530, 109.370],
+  ["M9", 36.530, 149.370],
+  ["M9", 31.130, 149.370],
+  ["M9", 25.730, 149.370],
+  ["M9", 74.330, 149.370],
+  ["M9", 68.930, 149.370],
+  ["M9", 63.530, 149.370],
+  ["M9", 112.130, 149.370],
+  ["M9", 106.730, 149.370],
+  ["M9", 155.330, 149.370],
+  ["M9", 149.930, 149.370],
+  ["M9", 144.530, 149.370],
+  ["M9", 193.130, 149.370],
+  ["M9", 187.730, 149.370],
+  ["M9", 182.330, 149.370],
+  ["M9", 236.330, 149.370],
+  ["M9", 230.930, 149.370],
+  ["M9", 225.530, 149.370],
+  ["M9", 274.130, 149.370],
+  ["M9", 268.730, 149.370],
+  ["M9", 263.330, 149.370],
+  ["M9", 317.330, 149.370],
+  ["M9", 311.930, 149.370],
+  ["M9", 306.530, 149.370]
 ]
 # VSS: 32 bumps, 92 feed points
 sources.VSS = [
-  ["M9", 12.530, 47.345],
-  ["M9", 7.130, 47.345],
-  ["M9", 50.330, 47.345],
-  ["M9", 44.930, 47.345],
-  ["M9", 39.530, 47.345],
-  ["M9", 88.130, 47.345],
-  ["M9", 82.730, 47.345],
-  ["M9", 77.330, 47.345],
-  ["M9", 131.330, 47.345],
-  ["M9", 125.930, 47.345],
-  ["M9", 120.530, 47.345],
-  ["M9", 169.130, 47.345],
-  ["M9", 163.730, 47.345],
-  ["M9", 158.330, 47.345],
-  ["M9", 212.330, 47.345],
-  ["M9", 206.930, 47.345],
-  ["M9", 201.530, 47.345],
-  ["M9", 250.130, 47.345],
-  ["M9", 244.730, 47.345],
-  ["M9", 239.330, 47.345],
-  ["M9", 287.930, 47.345],
-  ["M9", 282.530, 47.345],
-  ["M9", 277.130, 47.345],
-  ["M9", 12.530, 87.345],
-  ["M9", 7.130, 87.345],
-  ["M9", 50.330, 87.345],
-  ["M9", 44.930, 87.345],
-  ["M9", 39.530, 87.345],
-  ["M9", 88.130, 87.345],
-  ["M9", 82.730, 87.345],
-  ["M9", 77.330, 87.345],
-  ["M9", 131.330, 87.345],
-  ["M9", 125.930, 87.345],
-  ["M9", 120.530, 87.345],
-  ["M9", 169.130, 87.345],
-  ["M9", 163.730, 87.345],
-  ["M9", 158.330, 87.345],
-  ["M9", 212.330, 87.345],
-  ["M9", 206.930, 87.345],
-  ["M9", 201.530, 87.345],
-  ["M9", 250.130, 87.345],
-  ["M9", 244.730, 87.345],
-  ["M9", 239.330, 87.345],
-  ["M9", 287.930, 87.345],
-  ["M9", 282.530, 87.345],
-  ["M9", 277.130, 87.345],
-  ["M9", 12.530, 127.345],
-  ["M9", 7.130, 127.345],
-  ["M9", 50.330, 127.345],
-  ["M9", 44.930, 127.345],
-  ["M9", 39.530, 127.345],
-  ["M9", 88.130, 127.345],
-  ["M9", 82.730, 127.345],
-  ["M9", 77.330, 127.345],
-  ["M9", 131.330, 127.345],
-  ["M9", 125.930, 127.345],
-  ["M9", 120.530, 127.345],
-  ["M9", 169.130, 127.345],
-  ["M9", 163.730, 127.345],
-  ["M9", 158.330, 127.345],
-  ["M9", 212.330, 127.345],
-  ["M9", 206.930, 127.345],
-  ["M9", 201.530, 127.345],
-  ["M9", 250.130, 127.345],
-  ["M9", 244.730, 127.345],
-  ["M9", 239.330, 127.345],
-  ["M9", 287.930, 127.345],
-  ["M9", 282.530, 127.345],
-  ["M9", 277.130, 127.345],
-  ["M9", 12.530, 167.345],
-  ["M9", 7.130, 167.345],
-  ["M9", 50.330, 167.345],
-  ["M9", 44.930, 167.345],
-  ["M9", 39.530, 167.345],
-  ["M9", 88.130, 167.345],
-  ["M9", 82.730, 167.345],
-  ["M9", 77.330, 167.345],
-  ["M9", 131.330, 167.345],
-  ["M9", 125.930, 167.345],
-  ["M9", 120.530, 167.345],
-  ["M9", 169.130, 167.345],
-  ["M9", 163.730, 167.345],
-  ["M9", 158.330, 167.345],
-  ["M9", 212.330, 167.345],
-  ["M9", 206.930, 167.345],
-  ["M9", 201.530, 167.345],
-  ["M9", 250.130, 167.345],
-  ["M9", 244.730, 167.345],
-  ["M9", 239.330, 167.345],
-  ["M9", 287.930, 167.345],
-  ["M9", 282.530, 167.345],
-  ["M9", 277.130, 167.345]
+  ["M9", 12.530, 49.370],
+  ["M9", 7.130, 49.370],
+  ["M9", 55.730, 49.370],
+  ["M9", 50.330, 49.370],
+  ["M9", 44.930, 49.370],
+  ["M9", 93.530, 49.370],
+  ["M9", 88.130, 49.370],
+  ["M9", 82.730, 49.370],
+  ["M9", 136.730, 49.370],
+  ["M9", 131.330, 49.370],
+  ["M9", 125.930, 49.370],
+  ["M9", 174.530, 49.370],
+  ["M9", 169.130, 49.370],
+  ["M9", 163.730, 49.370],
+  ["M9", 212.330, 49.370],
+  ["M9", 206.930, 49.370],
+  ["M9", 201.530, 49.370],
+  ["M9", 255.530, 49.370],
+  ["M9", 250.130, 49.370],
+  ["M9", 244.730, 49.370],
+  ["M9", 293.330, 49.370],
+  ["M9", 287.930, 49.370],
+  ["M9", 282.530, 49.370],
+  ["M9", 12.530, 89.370],
+  ["M9", 7.130, 89.370],
+  ["M9", 55.730, 89.370],
+  ["M9", 50.330, 89.370],
+  ["M9", 44.930, 89.370],
+  ["M9", 93.530, 89.370],
+  ["M9", 88.130, 89.370],
+  ["M9", 82.730, 89.370],
+  ["M9", 136.730, 89.370],
+  ["M9", 131.330, 89.370],
+  ["M9", 125.930, 89.370],
+  ["M9", 174.530, 89.370],
+  ["M9", 169.130, 89.370],
+  ["M9", 163.730, 89.370],
+  ["M9", 212.330, 89.370],
+  ["M9", 206.930, 89.370],
+  ["M9", 201.530, 89.370],
+  ["M9", 255.530, 89.370],
+  ["M9", 250.130, 89.370],
+  ["M9", 244.730, 89.370],
+  ["M9", 293.330, 89.370],
+  ["M9", 287.930, 89.370],
+  ["M9", 282.530, 89.370],
+  ["M9", 12.530, 129.370],
+  ["M9", 7.130, 129.370],
+  ["M9", 55.730, 129.370],
+  ["M9", 50.330, 129.370],
+  ["M9", 44.930, 129.370],
+  ["M9", 93.530, 129.370],
+  ["M9", 88.130, 129.370],
+  ["M9", 82.730, 129.370],
+  ["M9", 136.730, 129.370],
+  ["M9", 131.330, 129.370],
+  ["M9", 125.930, 129.370],
+  ["M9", 174.530, 129.370],
+  ["M9", 169.130, 129.370],
+  ["M9", 163.730, 129.370],
+  ["M9", 212.330, 129.370],
+  ["M9", 206.930, 129.370],
+  ["M9", 201.530, 129.370],
+  ["M9", 255.530, 129.370],
+  ["M9", 250.130, 129.370],
+  ["M9", 244.730, 129.370],
+  ["M9", 293.330, 129.370],
+  ["M9", 287.930, 129.370],
+  ["M9", 282.530, 129.370],
+  ["M9", 12.530, 169.370],
+  ["M9", 7.130, 169.370],
+  ["M9", 55.730, 169.370],
+  ["M9", 50.330, 169.370],
+  ["M9", 44.930, 169.370],
+  ["M9", 93.530, 169.370],
+  ["M9", 88.130, 169.370],
+  ["M9", 82.730, 169.370],
+  ["M9", 136.730, 169.370],
+  ["M9", 131.330, 169.370],
+  ["M9", 125.930, 169.370],
+  ["M9", 174.530, 169.370],
+  ["M9", 169.130, 169.370],
+  ["M9", 163.730, 169.370],
+  ["M9", 212.330, 169.370],
+  ["M9", 206.930, 169.370],
+  ["M9", 201.530, 169.370],
+  ["M9", 255.530, 169.370],
+  ["M9", 250.130, 169.370],
+  ["M9", 244.730, 169.370],
+  ["M9", 293.330, 169.370],
+  ["M9", 287.930, 169.370],
+  ["M9", 282.530, 169.370]
 ]
