@@ -90,8 +90,11 @@ flat-timing:
 	  echo >> $(FLAT_DIR)/summary.txt; \
 	done; done; \
 	cat $(FLAT_DIR)/summary.txt; \
-	if [ $$status -ne 0 ]; then echo "FLAT TIMING FAIL: see $(FLAT_DIR)/*/sta.log"; exit 1; fi
-	@echo "flat-timing: four runs complete, summary in $(FLAT_DIR)/summary.txt"
+	if [ $$status -ne 0 ]; then echo "FLAT TIMING FAIL: see $(FLAT_DIR)/*/sta.log"; exit 1; fi; \
+	if grep -q "^Result .*violated" $(FLAT_DIR)/summary.txt; then \
+	  echo "FLAT TIMING FAIL: negative slack, see $(FLAT_DIR)/summary.txt"; exit 1; \
+	fi
+	@echo "flat-timing: four runs complete and met, summary in $(FLAT_DIR)/summary.txt"
 
 # ============================================================================
 # Planted faults
