@@ -32,4 +32,10 @@ r19    tcf_top     GDS, signoff        -29.0    -1,184.9   -8.7    0         891
 r20    tcf_bank    GDS, signoff        +79.4    0.0        +9.8    0         0      1,103.4 + 2,247.2
 r20    tcf_warp    GDS, signoff        +12.0    0.0        +7.1    0         0      7,695.2 + 1,424.5
 x1     tcf_top     global routing      -21.1    -21.1      -1.8    0         --     --
+r21    tcf_bank    ECO, GDS, signoff   +29.3    0.0        +5.9    0         0      109 cells added
+r22    tcf_bank    GDS, signoff        +79.4    0.0        +9.8    0         0      1,103.4 + 2,247.2
+r22    tcf_warp    GDS, signoff        +13.7    0.0        -1.5    0         0      7,692.2 + 1,424.5
+r22    tcf_top     GDS, signoff        -17.0    -100.2     -13.1   0         0      2,801.8 + partitions
+x2     tcf_top     global routing      +19.8    0.0        +3.8    0         --     --
+x2     tcf_top     global routing      -106.0   -5,986.3   -2.3    0         --     bridges, removed
 =====  ==========  ==================  =======  =========  ======  ========  =====  ================
