@@ -98,7 +98,7 @@ Clock latency, skew at SS      459.9, 188.7 ps
 Port register skew             78.6 ps at SS, 62.8 ps at FF
 Data pins over 320 ps slew     18 at SS, worst 639.9 ps
 DRC, LVS                       0 markers judged, LVS passes
-Static IR drop, VDD            4.58% (4.52% with the frozen die's points)
+Static IR drop, VDD and VSS    4.58%, 3.78% (4.59%, 2.84% with the frozen die's points)
 =============================  =========================================
 
 The slew misses are nets from one side of the warp to the other. Nearly
@@ -119,11 +119,14 @@ out again. The hold and port skew misses share one cause: the prev_* pin
 registers stand far up the side channels on their own gate copies, and
 their clock arrives up to 78.6 ps from the mean.
 
-The IR drop of the top's own run used the feed points of the r19 die, and
-VSS read 3.78%. With points written again from the frozen floorplan
-(``make bump-sources``), VSS reads 0.67% and VDD still 4.52%, at a clock
-buffer just south of the warp (``clkbuf_1_1_0_core_clk (215.352,
-58.32)``). Its cause is not yet found.
+The IR drop of the top's own run used the feed points of the r19 die
+(VDD 4.58%, VSS 3.78%). With points written again from the frozen
+floorplan (``make bump-sources``), the whole run at commit 5ea6143 reads
+VDD 4.59% at a clock buffer just south of the warp
+(``clkbuf_1_1_0_core_clk (215.352, 58.32)``) and VSS 2.84% at u_bank3. A
+run of the ir check alone had read 4.52% and 0.67%, because without the
+partitions' own runs at hand it counts only what their Liberty states. The
+cause of the VDD hot spot is not yet found.
 
 Own checks
 ----------

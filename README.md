@@ -44,7 +44,7 @@ Figures that rest on the typical-only SRAM views are estimates.
 | Macros | 35 | 35 at SLOTS = 2 | r22 (`make targets`) |
 | Flat timing across the levels | slack >= 0 | -21.6 ps setup at SS (the top's current-scan path), -26.7 ps hold in shift at FF (prev_data inputs); every path across a partition boundary meets | r22 (`make flat-timing`) |
 | Scan shift through every chain | every chain | pass: 4 bank, 4 warp and 8 top chains through the partitions, 9,413 flops | r22 (`make scan-shift-*`) |
-| Static IR drop | 0.6% per partition, 2.4% top, 3% total | bank 0.49%, warp 0.28%, top 4.52% on VDD (open) | r22 |
+| Static IR drop | 0.6% per partition, 2.4% top, 3% total | bank 0.49%, warp 0.28%, top 4.59% on VDD and 2.84% on VSS (open) | r22 |
 | Slew at SS | at most 320 ps | partitions meet; top 18 data pins over, worst 639.9 ps (open) | r22 |
 | Sign-off | SIGNOFF PASS at every level | tcf_bank SIGNOFF PASS (r22), tcf_bank_eco SIGNOFF PASS (r21); tcf_warp fails one hold endpoint; tcf_top fails slack, slew, port skew and IR drop, and passes drc and LVS | r22, r21 |
 
@@ -92,7 +92,7 @@ after). The warp fails one hold endpoint by 1.5 ps at FF on a memory
 input. The top now passes drc and LVS on its frozen die and meets the
 outline goal, and fails setup by 17.0 ps at SS, hold by 13.1 ps at FF on
 the prev_data inputs, the port register skew, 18 slew pins on nets that
-the router takes round the warp, and the VDD drop (4.52%). The top on the
+the router takes round the warp, and the IR drop (4.59% on VDD, 2.84% on VSS). The top on the
 ECO banks, the hand-off views of both revisions and the release have not
 been made. **The design is not signed off.** Each miss stands in
 [signoff/pending](signoff/pending) with its figure and cause. Figures rest
