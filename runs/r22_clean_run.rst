@@ -18,7 +18,8 @@ built on the first part's partitions at their clock tree stage.
 A whole run of the top's configuration was made again on run r22's top
 with the supply feed points of the frozen die and with ``--record``
 (commit 5ea6143), because the feed points in the configuration were still
-those of the r19 die.
+those of the r19 die. It ended ``SIGNOFF OPEN tcf_top (not signed off): 23
+passed; open: ir, slack, clocks, electrical, levels``.
 
 Partitions
 ----------

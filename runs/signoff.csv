@@ -36,19 +36,19 @@ tcf_top,bench_frame_cycles,1.18634e+06
 tcf_top,bench_latency_cycles,8
 tcf_top,bench_latency_spread_cycles,0
 tcf_top,bench_total_cycles,15632
-tcf_top,cell_area_um2,2534.19
-tcf_top,core_area_um2,52422.9
-tcf_top,die_area_um2,57486.3
+tcf_top,cell_area_um2,2801.81
+tcf_top,core_area_um2,55333.5
+tcf_top,die_area_um2,60537.1
 tcf_top,excepted_endpoints,376
 tcf_top,exceptions,11
-tcf_top,hold_slack_ns,-0.008656
+tcf_top,hold_slack_ns,-0.013146
 tcf_top,max_delays_ns,2.25
 tcf_top,period_ns,1.25
-tcf_top,power_mw,3.04254
-tcf_top,setup_slack_ns,-0.029031
-tcf_top,synth_cells,14523
-tcf_top,timed_endpoints,11858
-tcf_top,wire_length_um,204242
+tcf_top,power_mw,271.167
+tcf_top,setup_slack_ns,-0.017017
+tcf_top,synth_cells,15067
+tcf_top,timed_endpoints,11894
+tcf_top,wire_length_um,238113
 tcf_warp,bench_frame_cycles,1.18634e+06
 tcf_warp,bench_latency_cycles,8
 tcf_warp,bench_latency_spread_cycles,0
