@@ -1,5 +1,5 @@
 # ============================================================================
-# eco.mk : ECO revision of the bank, RTL copy and layout
+# eco.mk : ECO revision, RTL copy, bank layout, views and top GDS
 # ============================================================================
 
 ECO_SAVED_GOAL := $(.DEFAULT_GOAL)
@@ -29,7 +29,8 @@ eco_orfs = $(MAKE) --no-print-directory -C $(ECO_ROOT) -f $(FLOW_HOME)/Makefile 
              DONT_USE_CELLS='$(FLOW_DONT_USE)' \
              TCF_BANK_RTL='$(ECO_BANK_RTL)'
 
-.PHONY: eco-rtl eco-synth bank-eco eco-signoff-files eco-checks
+.PHONY: eco-rtl eco-synth bank-eco eco-signoff-files eco-checks eco-views eco-lef-check eco-lef-check-bad \
+        top-eco eco-top-gds-bad
 
 # ============================================================================
 # Patched RTL
@@ -74,6 +75,7 @@ bank-eco: eco-synth
 	test -f $(ECO_RESULTS)/6_1_fill.odb
 	$(eco_orfs) do-6_report do-gds
 	$(MAKE) --no-print-directory -C $(ECO_ROOT) -f $(ECO_ROOT)/Makefile eco-signoff-files
+	$(MAKE) --no-print-directory -C $(ECO_ROOT) -f $(ECO_ROOT)/Makefile eco-views
 
 eco-signoff-files:
 	mkdir -p $(ECO_SIGNOFF)
@@ -95,6 +97,99 @@ eco-checks:
 	$(MAKE) --no-print-directory -C $(ECO_ROOT) -f $(ECO_ROOT)/Makefile scan-shift LEVEL=bank \
 	  ODB=$(ECO_SIGNOFF)/final.odb SCAN_DIR=$(ECO_BUILD)/scan
 	$(MAKE) --no-print-directory -C $(ECO_ROOT) -f $(ECO_ROOT)/Makefile loop-density LOOP_ODB=$(ECO_SIGNOFF)/final.odb
+
+# ============================================================================
+# Views of the ECO bank
+# ============================================================================
+
+ECO_VIEWS    := $(ECO_SIGNOFF)/views
+ECO_LEF_BASE ?= $(ECO_ROOT)/build/tcf_bank/views/tcf_bank.lef
+ECO_LEF      ?= $(ECO_VIEWS)/tcf_bank.lef
+
+# As the base views (flow.mk, %-views): one corner a session, on the routed
+# database and its extracted parasitics
+eco-views:
+	test -f $(ECO_RESULTS)/6_final.odb || { echo "eco-views: no routed ECO bank in $(ECO_RESULTS)"; exit 1; }
+	test -f $(ECO_RESULTS)/6_final.spef || { echo "eco-views: no parasitics in $(ECO_RESULTS)"; exit 1; }
+	mkdir -p $(ECO_VIEWS)
+	for corner in slow typical fast; do \
+	  $(eco_orfs) run RUN_SCRIPT=$(ECO_ROOT)/flow/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_$$corner \
+	    TCF_VIEW_CORNER=$$corner TCF_VIEW_SOURCE=6_final.odb TCF_VIEW_SDC=constraints/tcf_bank.func.sdc \
+	    TCF_VIEW_DIR=$(ECO_VIEWS) || exit 1; \
+	done
+	$(MAKE) --no-print-directory -C $(ECO_ROOT) -f $(ECO_ROOT)/Makefile eco-lef-check
+
+# The top reads either revision through one abstract, so the pins must not move
+eco-lef-check:
+	test -s $(ECO_LEF_BASE) && test -s $(ECO_LEF)
+	cmp $(ECO_LEF_BASE) $(ECO_LEF) || { echo "ECO LEF FAIL: $(ECO_LEF) differs from $(ECO_LEF_BASE)"; exit 1; }
+	@echo "ECO LEF PASS: $(ECO_LEF) equals $(ECO_LEF_BASE)"
+
+# A copy with one pin shape moved by one grid step must fail
+eco-lef-check-bad:
+	mkdir -p $(ECO_BUILD)/bad
+	awk '!done && /^ *RECT/ { sub($$2, sprintf("%.3f", $$2 + 0.001)); done = 1 } { print }' $(ECO_LEF) \
+	  > $(ECO_BUILD)/bad/tcf_bank.lef
+	$(MAKE) --no-print-directory -C $(ECO_ROOT) -f $(ECO_ROOT)/Makefile eco-lef-check ECO_LEF=$(ECO_BUILD)/bad/tcf_bank.lef \
+	  > $(ECO_BUILD)/bad/lef_check.log 2>&1; test $$? -ne 0
+	grep "^ECO LEF FAIL" $(ECO_BUILD)/bad/lef_check.log
+
+# ============================================================================
+# Top on the ECO bank
+# ============================================================================
+
+ECO_TOP_WORK     ?= $(ECO_ROOT)/build/flow/tcf_top
+TOP_ECO_BASE     ?= $(ECO_TOP_WORK)/results/asap7/tcf_top/base
+TOP_ECO_VARIANT  ?= eco
+TOP_ECO_RESULTS   = $(ECO_TOP_WORK)/results/asap7/tcf_top/$(TOP_ECO_VARIANT)
+TOP_ECO_BANK_GDS ?= $(ECO_SIGNOFF)/final.gds
+TOP_ECO_DIR      ?= $(ECO_ROOT)/build/tcf_top_eco
+
+# The top's own stream-out step, with the ECO bank's abstract and layout in
+# place of the base bank's. The views go in through TCF_VIEWS and not as a
+# new ADDITIONAL_LEFS, because the platform appends the R and SL cell LEFs
+# to that list, and without them the DEF reader misplaces every flipped cell
+# of those kinds.
+top_eco_orfs = $(MAKE) --no-print-directory -C $(ECO_ROOT) -f $(FLOW_HOME)/Makefile \
+                 DESIGN_CONFIG=$(ECO_ROOT)/flow/tcf_top/config.mk \
+                 WORK_HOME=$(ECO_TOP_WORK) \
+                 FLOW_HOME=$(FLOW_HOME) \
+                 FLOW_VARIANT=$(TOP_ECO_VARIANT) \
+                 NUM_CORES=$(ECO_CORES) \
+                 TCF_VIEWS='$(ECO_VIEWS) $(ECO_ROOT)/build/tcf_warp/views' \
+                 ADDITIONAL_GDS='$(TOP_ECO_BANK_GDS) $(ECO_ROOT)/build/tcf_warp/final.gds'
+
+# The routed top is kept as it is, and only its GDS is merged again. The
+# flow's merge step is rerun on the base top's DEF rather than swapping the
+# bank cell in the base GDS with KLayout, because the merge adds each
+# partition's copy of a library or via cell into the top's cell of that
+# name, which a swap cannot take apart. The result is then what the top's
+# own finish stage writes on the ECO bank, and eco_top_gds.py proves that
+# it differs from the base GDS only under the bank cell.
+top-eco:
+	for kind in odb def spef sdc v gds; do \
+	  test -f $(TOP_ECO_BASE)/6_final.$$kind || { echo "top-eco: no 6_final.$$kind of the routed base top in $(TOP_ECO_BASE)"; exit 1; }; \
+	done
+	test -f $(TOP_ECO_BANK_GDS) || { echo "top-eco: no ECO bank GDS $(TOP_ECO_BANK_GDS)"; exit 1; }
+	test -f $(ECO_VIEWS)/tcf_bank.lef || { echo "top-eco: no ECO bank views in $(ECO_VIEWS)"; exit 1; }
+	test "$(TOP_ECO_VARIANT)" != base
+	rm -rf $(TOP_ECO_RESULTS)
+	mkdir -p $(TOP_ECO_RESULTS) $(ECO_TOP_WORK)/logs/asap7/tcf_top/$(TOP_ECO_VARIANT) $(TOP_ECO_DIR)
+	for kind in odb def spef sdc v; do cp $(TOP_ECO_BASE)/6_final.$$kind $(TOP_ECO_RESULTS)/; done
+	$(top_eco_orfs) do-gds
+	cp $(TOP_ECO_RESULTS)/6_final.odb $(TOP_ECO_DIR)/final.odb
+	cp $(TOP_ECO_RESULTS)/6_final.gds $(TOP_ECO_DIR)/final.gds
+	cd $(ECO_ROOT) && python3 scripts/eco_top_gds.py --gds $(TOP_ECO_DIR)/final.gds \
+	  --base-gds $(TOP_ECO_BASE)/6_final.gds --bank-gds $(TOP_ECO_BANK_GDS)
+
+# The base top's GDS in place of the ECO top's must fail
+eco-top-gds-bad:
+	mkdir -p $(ECO_BUILD)/bad
+	cd $(ECO_ROOT) && python3 scripts/eco_top_gds.py --gds $(TOP_ECO_BASE)/6_final.gds \
+	  --base-gds $(TOP_ECO_BASE)/6_final.gds --bank-gds $(TOP_ECO_BANK_GDS) \
+	  > $(ECO_BUILD)/bad/top_gds.log 2>&1; test $$? -eq 1
+	cat $(ECO_BUILD)/bad/top_gds.log
+	grep "^ECO TOP GDS FAIL" $(ECO_BUILD)/bad/top_gds.log
 
 # Leave the including makefile's default goal alone
 .DEFAULT_GOAL := $(ECO_SAVED_GOAL)

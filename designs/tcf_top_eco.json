@@ -1,0 +1,109 @@
+{
+  "top": "tcf_top",
+  "files": [
+    "build/eco/src/rtl/tcf_sync.sv",
+    "build/eco/src/rtl/tcf_clock_gate.sv",
+    "build/eco/src/rtl/tcf_sram_1r1w_128x64.sv",
+    "build/eco/src/rtl/tcf_sram_sp_128x64.sv",
+    "build/eco/src/rtl/tcf_sram_sp_256x64.sv",
+    "build/eco/src/rtl/tcf_bank_config.sv",
+    "build/eco/src/rtl/tcf_bank_splat.sv",
+    "build/eco/src/rtl/tcf_bank_vote.sv",
+    "build/eco/src/rtl/tcf_bank_window.sv",
+    "build/eco/src/rtl/tcf_bank_compare.sv",
+    "build/eco/src/rtl/tcf_bank_copy.sv",
+    "build/eco/src/rtl/tcf_bank.sv",
+    "build/eco/src/rtl/tcf_warp_config.sv",
+    "build/eco/src/rtl/tcf_warp_cordic.sv",
+    "build/eco/src/rtl/tcf_warp.sv",
+    "build/eco/src/rtl/tcf_reset.sv",
+    "build/eco/src/rtl/tcf_ring_link.sv",
+    "build/eco/src/rtl/tcf_ring_access.sv",
+    "build/eco/src/rtl/tcf_ring_node.sv",
+    "build/eco/src/rtl/tcf_top_check.sv",
+    "build/eco/src/rtl/tcf_top_compare.sv",
+    "build/eco/src/rtl/tcf_top_counter.sv",
+    "build/eco/src/rtl/tcf_top_fanout.sv",
+    "build/eco/src/rtl/tcf_top_gather.sv",
+    "build/eco/src/rtl/tcf_top_queue.sv",
+    "build/eco/src/rtl/tcf_top_regs.sv",
+    "build/eco/src/rtl/tcf_top_select.sv",
+    "build/eco/src/rtl/tcf_top_sequencer.sv",
+    "build/eco/src/rtl/tcf_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "bench": {
+    "top": "tcf_tb",
+    "files": [
+      "tb/tcf_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 8,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=stalls",
+      "+test=window",
+      "+test=sameword",
+      "+test=reset_both +verilator+rand+reset+2 +seed=3",
+      "+test=eco_equal",
+      "+test=eco_idle",
+      "+test=eco_live",
+      "+test=eco_lower",
+      "+test=eco_replace",
+      "+test=eco_ring",
+      "+test=eco_sameword"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/tcf_model.py",
+  "macros": [
+    "tcf_bank",
+    "tcf_warp",
+    "fakeregfile_128x64",
+    "fakeram7_128x64",
+    "fakeram_256x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/tcf_top/config.mk",
+    "sdc": [
+      "constraints/tcf_top.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_frame_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ]
+}

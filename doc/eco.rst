@@ -1,0 +1,102 @@
+=======================================
+Lanarkite-TCF ECO revision: datasheet
+=======================================
+
+.. sectnum::
+
+Revision
+========
+
+The ECO revision adds the replace rule to the bank partition and changes
+nothing else in the block. A splat replaces the range of the one live slot
+that lies in its tolerance window when its confidence is higher than the
+slot's and bit 28 of ``BANK_CTRL`` is 1. Confidence and hit count are then
+updated as on a merge. The rule, its settled points and the register are
+given in specification section 13. With bit 28 at 0, its reset value, the
+revision behaves exactly as the base stepping.
+
+The bank is changed on its routed base database by hand-mapped cells, with
+no start cell moved. The top keeps its routed database and takes the ECO
+bank's views and GDS in place of the base bank's. Its GDS is merged again
+by the flow's own stream-out step (``make top-eco``), and the bank's LEF is
+unchanged (``make eco-lef-check``).
+
+Bank changes
+============
+
+The cells added to the bank are listed in the following table (run r21).
+No cell was moved, removed or resized, and 283 nets were routed again.
+
+=====================================  =====  ==================================
+Group                                  Cells  Cells used
+=====================================  =====  ==================================
+Range selects on the write data        36     AO22x2
+Confidence compares, two slots         52     NOR2, NAND2, AOI21, OAI21
+Replace and keep selects               11     AND2, NAND2, NOR2, OR2, AND3x4,
+                                              OR3x4, NAND3
+``BANK_CTRL`` bit 28 and its read      6      SDFHx1, AND2, AND4, INV, AO31
+Hold buffers on the bit 28 load        2      BUFx2
+Total                                  109
+=====================================  =====  ==================================
+
+The new flop hangs on the leaf of the ``BANK_CTRL`` gated clock and is
+stitched into chain ``scan_in[3]``, which now holds 155 flops and inverts.
+The timing views differ only at ``cfg_wdata[28]``, which gains a setup and
+a hold arc to ``core_clk`` (setup -75.7 ps and hold +103.6 ps at SS, rise),
+and every other arc moves by at most 4.3 ps (run r23,
+``scripts/eco_liberty_diff.py``).
+
+Timing
+======
+
+The bank loop was given 60 ps of setup margin at SS for this change
+(specification section 11). Its worst slack before and after the ECO is
+given in the following table, in ps, from sign-off and ``make loop-slack``
+on each routed bank (run r21).
+
+==================================  ========  ========
+Figure                              Base      ECO
+==================================  ========  ========
+Loop setup, SS, 640 endpoints       +79.4     +29.3
+Setup, func SS                      +79.4     +29.3
+Hold, func FF                       +9.8      +5.9
+Loop density, densest 5 um bin      61.4%     64.8%
+==================================  ========  ========
+
+Slack rests on the typical-only memory views with a 10% derate, so it is
+an estimate.
+
+Sign-off
+========
+
+Each revision of each level is judged by its own ``signoff`` configuration.
+The ECO configurations carry a ``[frozen]`` table whose start is the routed
+base database, and the equivalence check compares the final netlist with
+the synthesized one. Their results are given in the following table.
+
+==========  ========  ==========================================  ==========================  =====
+Level       Revision  Frozen and equivalence                      Verdict                     Run
+==========  ========  ==========================================  ==========================  =====
+tcf_bank    base      --                                          SIGNOFF PASS                r22
+tcf_bank    ECO       frozen pass (1 clock sink allowed), equiv   SIGNOFF PASS                r21
+                      pass on 623 registers
+tcf_top     base      --                                          SIGNOFF OPEN                r22
+tcf_top     ECO       frozen pass (27 items, 0 changes), equiv    SIGNOFF FAIL                r23
+                      pass on 2,608 registers and 148 outputs
+==========  ========  ==========================================  ==========================  =====
+
+The base top is open on its IR drop, slack, port register skew, slew and
+levels (``signoff/pending``). The top on the ECO banks fails the same
+checks on the same figures, since no pending row names it. It also fails
+mutants (25 of 30 caught, because the base case ``ring`` is left out of the
+ECO bench and one mutant of the ring link is no longer reached) and record
+(no row for ``tcf_top_eco``). Neither revision of the top is signed off, so
+no release was made.
+
+Not run
+=======
+
+``make signoff`` builds and signs off the bank's ECO revision, but not the
+top on the ECO banks, which was made by ``make top-eco`` in run r23. The
+flat timing check, the scan shift and the hand-off set were not run on the
+ECO top.
