@@ -926,6 +926,22 @@ set repair_arguments {}
 if { [info exists ::env(TCF_REPAIR_ARGS)] } {
   set repair_arguments $::env(TCF_REPAIR_ARGS)
 }
+
+# The memories' clock pins take a larger hold uncertainty during the repair,
+# because their inputs lost up to 26 ps of hold from these estimates to
+# sign-off, against 4 ps for 95% of the register inputs (run r24).
+set memory_clock_inputs {}
+if { [info exists ::env(TCF_MEMORY_HOLD_UNCERTAINTY_PS)] } {
+  dict for {memory entries} $memory_pins {
+    foreach entry $entries {
+      set iterm [lindex $entry 0]
+      lappend memory_clock_inputs [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    }
+  }
+  set_clock_uncertainty -hold $::env(TCF_MEMORY_HOLD_UNCERTAINTY_PS) $memory_clock_inputs
+  puts "post_cts: [llength $memory_clock_inputs] memory clock pins at $::env(TCF_MEMORY_HOLD_UNCERTAINTY_PS) ps of hold uncertainty"
+}
+
 repair_timing_helper {*}$repair_arguments
 
 detailed_placement {*}$placement_arguments
@@ -934,3 +950,6 @@ estimate_parasitics -placement
 # Constraints as committed for the stages after this one
 unset_path_exceptions -from [get_ports scan_en]
 set_case_analysis 0 [get_ports scan_en]
+if { [llength $memory_clock_inputs] > 0 } {
+  unset_clock_uncertainty -hold $memory_clock_inputs
+}

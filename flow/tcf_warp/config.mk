@@ -47,6 +47,11 @@ export TCF_CLOCK_WIRE_UM = 30
 export TCF_LATE_REGISTER_PS = 40
 export TCF_LATE_PORT_REGISTER_PS = 20
 
+# Hold uncertainty at the memories' clock pins in the repair after the tree,
+# the SDC's 10 ps and 20 ps for what the memory inputs lose to routing. The
+# repair's 15 ps margin left u_sine_table's wd_in[48] at -1.5 ps in run r22.
+export TCF_MEMORY_HOLD_UNCERTAINTY_PS = 30
+
 # ==============================================================================
 # Routing
 # ==============================================================================
