@@ -92,8 +92,15 @@ after). The warp fails one hold endpoint by 1.5 ps at FF on a memory
 input. The top now passes drc and LVS on its frozen die and meets the
 outline goal, and fails setup by 17.0 ps at SS, hold by 13.1 ps at FF on
 the prev_data inputs, the port register skew, 18 slew pins on nets that
-the router takes round the warp, and the IR drop (4.59% on VDD, 2.84% on VSS). The top on the
-ECO banks, the hand-off views of both revisions and the release have not
-been made. **The design is not signed off.** Each miss stands in
+the router takes round the warp, and the IR drop (4.59% on VDD, 2.84% on VSS). The warp's miss comes
+from the memory inputs losing up to 25.6 ps of hold from the flow's
+estimates to sign-off. The repair after the tree now gives them 30 ps of
+hold uncertainty, and a repaired copy of the r22 warp passed sign-off
+(run r24), but the warp has not been rebuilt with it. The top on the ECO
+banks keeps the base top unchanged (run r23: frozen and equivalence pass)
+and fails the base top's open checks. The hand-off views were written for
+the base revision of run r22 (`make handoff-base`, 27 files), not yet for
+the ECO revision, and no release was made. **The design is not signed
+off.** Each miss stands in
 [signoff/pending](signoff/pending) with its figure and cause. Figures rest
 on the typical-only SRAM views with a 10% derate, so they are estimates.
