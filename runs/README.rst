@@ -39,5 +39,5 @@ r22    tcf_top     GDS, signoff        -17.0    -100.2     -13.1   0         0  
 x2     tcf_top     global routing      +19.8    0.0        +3.8    0         --     --
 x2     tcf_top     global routing      -106.0   -5,986.3   -2.3    0         --     bridges, removed
 r23    tcf_top     ECO, GDS, signoff   -17.0    -100.2     -13.1   0         0      0 cells changed
-r24    tcf_warp    hold repair, signoff +13.0   0.0        +14.6   0         0      7,724.6 + 1,424.5
+r24    tcf_warp    hold fix, signoff   +13.0    0.0        +14.6   0         0      7,724.6 + 1,424.5
 =====  ==========  ==================  =======  =========  ======  ========  =====  ================
