@@ -40,10 +40,12 @@ Total                                  109
 =====================================  =====  ==================================
 
 The new flop hangs on the leaf of the ``BANK_CTRL`` gated clock and is
-stitched into chain ``scan_in[3]``, which now holds 155 flops and inverts.
+stitched into chain ``scan_in[3]``, which now holds 155 flops and inverts
+(run r21).
+
 The timing views differ only at ``cfg_wdata[28]``, which gains a setup and
-a hold arc to ``core_clk`` (setup -75.7 ps and hold +103.6 ps at SS, rise),
-and every other arc moves by at most 4.3 ps (run r23,
+a hold arc to ``core_clk`` (setup -75.7 ps and hold +103.6 ps at SS, rise).
+Every other arc moves by at most 4.5 ps (run r23,
 ``scripts/eco_liberty_diff.py``).
 
 Timing
@@ -70,33 +72,37 @@ Sign-off
 ========
 
 Each revision of each level is judged by its own ``signoff`` configuration.
-The ECO configurations carry a ``[frozen]`` table whose start is the routed
-base database, and the equivalence check compares the final netlist with
-the synthesized one. Their results are given in the following table.
+An ECO configuration carries a ``[frozen]`` table whose start is the routed
+base layout, and its equivalence check compares the final netlist with the
+synthesized one. The results are given in the following table.
 
-==========  ========  ==========================================  ==========================  =====
-Level       Revision  Frozen and equivalence                      Verdict                     Run
-==========  ========  ==========================================  ==========================  =====
-tcf_bank    base      --                                          SIGNOFF PASS                r22
-tcf_bank    ECO       frozen pass (1 clock sink allowed), equiv   SIGNOFF PASS                r21
-                      pass on 623 registers
-tcf_top     base      --                                          SIGNOFF OPEN                r22
-tcf_top     ECO       frozen pass (27 items, 0 changes), equiv    SIGNOFF FAIL                r23
-                      pass on 2,608 registers and 148 outputs
-==========  ========  ==========================================  ==========================  =====
+========  ========  =============================================  ===============  =====
+Level     Revision  Frozen and equivalence                         Verdict          Run
+========  ========  =============================================  ===============  =====
+tcf_bank  base      no frozen table, equiv pass                    SIGNOFF PASS     r20
+tcf_bank  ECO       frozen pass (one new clock sink allowed),      SIGNOFF PASS     r21
+                    equiv pass on 623 registers
+tcf_top   base      no frozen table, equiv pass on 2,608           SIGNOFF OPEN     r22
+                    registers
+tcf_top   ECO       frozen pass with 0 changes on every kind and   SIGNOFF FAIL     r23
+                    layer, equiv pass on 2,608 registers
+========  ========  =============================================  ===============  =====
 
-The base top is open on its IR drop, slack, port register skew, slew and
-levels (``signoff/pending``). The top on the ECO banks fails the same
-checks on the same figures, since no pending row names it. It also fails
-mutants (25 of 30 caught, because the base case ``ring`` is left out of the
-ECO bench and one mutant of the ring link is no longer reached) and record
-(no row for ``tcf_top_eco``). Neither revision of the top is signed off, so
-no release was made.
+The top's ECO revision misses slack, electrical and clocks with the base
+top's own figures (setup -17.0 ps at SS, hold -13.1 ps at FF, 18 pins over
+the slew limit, port register skew 78.6 ps), and ir with the same drop
+(4.59% on VDD, 2.84% on VSS, run r23). Its levels check finds the warp's
+run failed and the bank's run older than the present RTL copy, as the base
+top's does. These misses are open for the base top in the pending list,
+which does not cover the ECO revision.
+
+Two checks fail on the ECO revision alone. The mutants reach 25 of 30
+(83.3%), because the base case ``ring`` cannot run on the ECO RTL and a
+mutant of the ring link that only it caught survives. The record holds no
+row for the ECO top yet.
 
 Not run
 =======
 
-``make signoff`` builds and signs off the bank's ECO revision, but not the
-top on the ECO banks, which was made by ``make top-eco`` in run r23. The
-flat timing check, the scan shift and the hand-off set were not run on the
-ECO top.
+The top's ECO revision is not yet part of ``make signoff``. The flat
+timing check, the scan shift and the hand-off set were not run on it.

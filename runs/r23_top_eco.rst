@@ -2,14 +2,14 @@
 Run r23: top ECO revision on the ECO bank
 ==================================================
 
-Run r23 made the ECO revision of the top from the routed base top and the
-ECO bank of run r21, and signed it off. The base top was built by a clean
-``make signoff`` in a clone at commit 3c0c127, whose top sources equal
-those of this checkout, on the same base bank as run r21 (equal
-``built.key``, ``final.odb`` and ``final.gds``). Its ``6_final.*`` results,
-``build/tcf_top``, the warp's ``build/tcf_warp`` and the warp's sign-off
-report were copied in. The base top's own sign-off report of that build is
-the reference below.
+Run r23 made the ECO revision of the top from the routed base top of run
+r22 and the ECO bank of run r21, and signed it off. Run r22's
+``6_final.*`` results of the top, its ``build/tcf_top`` and
+``build/tcf_warp`` folders and the warp's sign-off report were copied in.
+Its bank equals the base bank of run r21 (same ``built.key``,
+``final.odb`` and ``final.gds``). The reference for every check is the
+base top's whole run on run r22's top with the frozen die's feed points
+(commit 5ea6143), which ended ``SIGNOFF OPEN``.
 
 Bank views
 ----------
@@ -54,7 +54,7 @@ the ECO uses (AND3x4, AO22x2, OR3x4) among the differences.
 
 The same target with the base bank's GDS (variant ``eco_control``) printed
 ``ECO TOP GDS PASS`` against the base top and the base bank, and its GDS
-had the size of the base top's GDS to the byte (124,361,460).
+has the size of the base top's GDS to the byte (124,361,460).
 
 A trial on the placed base top found one fault in the target. With the
 views passed as ``ADDITIONAL_LEFS``, the platform's R and SL cell LEFs fell
@@ -66,57 +66,69 @@ Configuration
 -------------
 
 ``signoff/tcf_top_eco.toml`` is the base top's configuration with the ECO
-bank's views and GDS, the bank's sign-off report for ``levels``, the ECO
-RTL copy in ``designs/tcf_top_eco.json``, and a ``[frozen]`` table that
-keeps every kind and layer M1 to M9. The first whole run stopped frozen
-with ``error run: frozen.start is the final layout itself``, because the
-start was the base ``final.odb`` that ``final.odb`` copies. The start is
-now the base top's ``6_final.def``. The bench carries the seven ECO cases
-and five base cases, and the six other base cases but ``ring`` run as an
-``[[extra_bench]]``, as in the bank's ECO configuration.
+bank's views and GDS, the ECO bank's own sign-off report for ``levels``,
+the ECO RTL copy in ``designs/tcf_top_eco.json``, and a ``[frozen]`` table
+that keeps every kind and the layers M1 to M9. The bench carries the seven
+ECO cases and five base cases, and the other base cases but ``ring`` run as
+an ``[[extra_bench]]``, as in the bank's ECO configuration.
+
+Three whole runs were started. The first stopped frozen with ``error run:
+frozen.start is the final layout itself``, because the start was the base
+``final.odb`` that ``final.odb`` copies. The start is now the base top's
+``6_final.def``, written by the same final step. The second ran whole on
+the supply feed points of the r19 die. The third, which is this run's
+result, took the feed points of the frozen die (commit 80befb2) and the
+ECO RTL copy made again by ``make eco-rtl``, which now carries the gather
+of commit 4e2cd5a.
 
 Result
 ------
 
 ``signoff run signoff/tcf_top_eco.toml -j 3 --out build/signoff/tcf_top_eco``
-took 54 min and ended ``SIGNOFF FAIL tcf_top_eco (not signed off): 24
-passed; failed: mutants, ir, slack, clocks, electrical, levels, record``.
-Frozen passed on all 27 items with 0 changes, and equiv proved 2,608
-registers and 148 outputs. The failing checks are compared with the base
-top's run in the following table.
+took 59 min and ended::
 
-===========  =============================================  ====================  ==================
-Check        ECO top (r23)                                  Base top              Same failure
-===========  =============================================  ====================  ==================
-slack        setup -17.0 ps at SS (11 endpoints), hold      open on the same      yes
-             -13.1 ps at FF (15 endpoints)                  figures
-electrical   18 pins over 320 ps at SS, worst 639.9 ps at   open on the same      yes
-             ``wire4512/A``                                 figures
-clocks       port skew 78.6 ps at SS, 62.8 ps at FF         fail, same figures    yes
-ir           VDD 4.584%, VSS 3.785%                         VDD 4.584%, VSS       yes
-                                                            3.784%
-levels       ``tcf_warp`` report says FAIL                  open, same item       yes
-mutants      25 of 30 caught (83.3%)                        pass, 26 of 30        no
-record       no row for ``tcf_top_eco``                     fail, figures moved   no
-                                                            since r19
-===========  =============================================  ====================  ==================
+    SIGNOFF FAIL tcf_top_eco (not signed off): 24 passed; failed: mutants, ir,
+    slack, clocks, electrical, levels, record; not applicable: antenna,
+    rebuilt, faults
 
-Slack, electrical and levels are open in the base run only through its
-pending rows, which name ``tcf_top`` and do not cover ``tcf_top_eco``. The
-base run also failed drc and goals, each only on a pending row that no
-longer matches a failure. In the ECO run drc passed on 123 of the die's
-612 windows, and goals passed with ``eco_cells_added_and_moved`` at 0.
+Frozen passed on all 27 items with 0 changes (``cells_added`` and
+``cells_moved`` 0), equiv proved 2,608 registers and 148 outputs, and drc
+passed on 123 of the die's 612 windows. The failing checks are compared
+with the base top's run in the following table.
+
+===========  ===============================================  =====================  ====
+Check        ECO top (r23)                                    Base top (r22)         Same
+===========  ===============================================  =====================  ====
+slack        setup -17.0 ps at SS on 11 endpoints, hold       open, same figures     yes
+             -13.1 ps at FF on 15
+electrical   18 pins over 320 ps at SS, worst 639.9 ps        open, same figures     yes
+clocks       port skew 78.6 ps at SS, 62.8 ps at FF           open, same figures     yes
+ir           VDD 4.589%, VSS 2.839%                           open, VDD 4.589%,      yes
+                                                              VSS 2.838%
+levels       the bank's run changed since (the gather copy),  open, the same two     yes
+             the warp's run says FAIL                         items
+mutants      25 of 30 caught (83.3%)                          pass, 26 of 30         no
+record       no row for ``tcf_top_eco``                       recorded               no
+===========  ===============================================  =====================  ====
+
+The base run is open on the first five only through the pending rows of
+``tcf_top``, which do not cover ``tcf_top_eco``. In levels, the bank's
+item reads ``build/signoff/tcf_bank_eco/report.json says PASS, but changed
+since: build/eco/src/rtl/tcf_top_gather.sv``, as the base run's reads
+``rtl/tcf_top_gather.sv`` for the base bank. The second run, on the copy of
+the earlier gather, passed that item and measured VDD 4.584% and VSS
+3.785% on the r19 die's feed points.
 
 The mutants differ from the base run's only in the ECO files' line numbers
-and in one drawn mutant. The one catch that is lost is ``tcf_ring_link.sv:63:
+and in one drawn mutant. The catch that is lost is ``tcf_ring_link.sv:63:
 '!pin_kind[1]' stuck at 1``, which the base case ``ring`` caught and which
 no run of the ECO bench reaches, because ``ring`` is left out on the ECO
-RTL.
+RTL. The second run gave the same 25 of 30.
 
 Not checked
 -----------
 
 Run r23 is not one ``make signoff``. The flat timing check, the scan shift,
-``make handoff`` and ``make layout-pictures`` were not run on the ECO top.
-No row of ``runs/signoff.csv`` was written for it. Slack rests on the
+``make handoff`` and ``make layout-pictures`` were not run on the ECO top,
+and no row of ``runs/signoff.csv`` was written for it. Slack rests on the
 typical-only memory views with a 10% derate, so it is an estimate.
