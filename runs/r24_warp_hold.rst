@@ -2,9 +2,9 @@
 Run r24: warp hold at the memory inputs
 =============================================
 
-The warp was built again from the r20 inputs by ``make signoff``
-(``warp-built``, 8 threads) and kept in the build at ``/var/cache/tcf-run2``.
-It passed every sign-off check except hold at FF, on one memory input::
+The warp of run r22 (``make signoff``, ``warp-built`` on 8 threads, kept in
+the build at ``/var/cache/tcf-run2``) passed every sign-off check except
+hold at FF, on one memory input::
 
     fail hold/func/FF: -0.001526 ns (at least 0), u_config.data_high[16]$_DFF_P_/QN
          to u_sine_table/u_macro/wd_in[48]; 1 of 8896 endpoints miss
@@ -74,7 +74,7 @@ The effect holds for the memory inputs as a group. Every endpoint within
 as summarized in the following table (loss in ps).
 
 ===================================  =========  ======  ===============  =====
-Endpoints, from which estimate       Endpoints  Median  5th percentile   Worst
+Group and estimate                   Endpoints  Median  5th percentile   Worst
 ===================================  =========  ======  ===============  =====
 Memory inputs, placement             124        7.2     18.5             25.6
 Register inputs, placement           6,079      -0.1    3.9              19.4
@@ -139,57 +139,90 @@ repair started from -21.5 ps against the raised margin::
     SIGNOFF PASS tcf_warp: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
 
 The repair ran in several passes, so its last line counts only the last
-pass. The 445 new cells are all hold buffers (placed cells 60,897 to
-61,342). The flow's final report of the copy shows no hold miss. Sign-off
-of the base build and of the repaired copy are compared in the following
-table.
-
-================================  ==============  ==============
-Figure (signoff)                  Base build      Repaired copy
-================================  ==============  ==============
-Verdict                           SIGNOFF FAIL    SIGNOFF PASS
-Hold at FF, func and shift, ps    -1.5            +14.6
-Hold at TT, ps                    +18.5           +21.8
-Hold at SS, ps                    +34.5           +35.6
-Setup at SS, func, ps             +13.7           +13.0
-Worst memory input hold at FF     -1.5            +31.3
-Placed cells                      60,897          61,342
-Cell area, um2                    7,692.2         7,724.6
-Utilization, %                    56.29           56.49
-Wire length, um                   220,284         220,855
-Power at TT, mW                   19.38           19.39
-Clock skew, ps                    132.7           133.7
-Port register skew, ps            38.0            38.0
-DRC and router violations         0               0
-================================  ==============  ==============
-
-The worst memory input figures come from the own fast-corner session on
-each database with its flow SPEF, which matched sign-off on the base. In
-the repaired copy the worst hold path is a scan link between registers
-(``s2_beam[3]`` to ``s2_beam[2]``), and ``wd_in[48]`` has 63.0 ps.
+pass. The 445 new cells are all BUFx2 hold buffers, and no start cell was
+resized or removed (``6_final.v`` of both). The flow's final report of the
+copy shows no hold miss.
 
 4. Rebuild from the placed database
 -----------------------------------
 
-A rebuild of the warp from its placed database with the change, through
-the tree and routing, was started in the same clone and had not finished
-its clock tree stage when this record was written, so the change is not
-yet proved on a build of its own.
+The fix before routing was built as well. The r22 ``3_place.odb`` and its
+earlier results were copied into a second work folder of the clone, and
+``do-cts``, ``do-route``, ``do-finish`` and ``do-gds`` ran with 3 threads
+(2 h 12 min, 1 h 26 min of it in detailed routing). The tree and every
+``post_cts`` line before the repair were the same as in r22, so the
+layouts differ by the memory margin and by routing on 3 threads instead of
+8. The memory clock pins got their uncertainty, and ``4_cts.sdc`` holds
+only the SDC's 10 ps::
 
-5. Where the margin belongs
+    post_cts: 3 memory clock pins at 30 ps of hold uncertainty
+    [INFO RSZ-0032] Inserted 5699 hold buffers.
+    [INFO RSZ-0032] Inserted 58 hold buffers.
+    [INFO DRT-0199]   Number of violations = 0.
+
+Sign-off (``--out build/signoff/tcf_warp_rebuild``) passed slack, with
++6.9 ps of hold at FF on the scan link ``g_side[11].value[0]`` to
+``g_side[9].value[17]``, the register endpoint that had 6.9 ps in r22
+too. Its worst memory input had +22.3 ps (``u_sine_table`` ``wd_in[58]``),
+and ``wd_in[48]`` +29.4 ps. The run failed on one routing marker that the
+router had not reported::
+
+    fail rules/Corner_Spacing/M3: 1 in .../routing/violations.txt: net5171 and net9993 at 68.355 36.855 um
+
+``net5171`` is a scan enable net (``load_slew5172`` to eleven SE pins) and
+``net9993`` joins two hold buffers (``hold9994`` to ``hold5537``).
+
+5. Figures
+----------
+
+Sign-off of the r22 warp, the repaired copy and the rebuild are compared
+in the following table. The worst memory input comes from an own
+fast-corner session on each database with its flow SPEF, which matched
+sign-off on r22.
+
+================================  ============  =============  ===============
+Figure                            r22           Repaired copy  Rebuild
+================================  ============  =============  ===============
+Verdict                           FAIL (slack)  PASS           FAIL (routing)
+Hold at FF, func and shift, ps    -1.5          +14.6          +6.9
+Hold at TT, ps                    +18.5         +21.8          +18.5
+Hold at SS, ps                    +34.5         +35.6          +33.5
+Setup at SS, func, ps             +13.7         +13.0          +17.2
+Worst memory input hold at FF     -1.5          +31.3          +22.3
+Placed cells                      60,897        61,342         61,043
+Cell area, um2                    7,692.2       7,724.6        7,702.7
+Utilization, %                    56.29         56.49          56.35
+Wire length, um                   220,284       220,855        220,819
+Power at TT, mW                   19.38         19.39          19.38
+Clock skew, ps                    132.7         133.7          132.6
+Port register skew, ps            38.0          38.0           38.1
+Router violations at sign-off     0             0              1
+================================  ============  =============  ===============
+
+In the repaired copy the worst hold path is a scan link between registers
+(``s2_beam[3]`` to ``s2_beam[2]``), and ``wd_in[48]`` has 63.0 ps. In the
+rebuild the memory inputs lost at most 15.2 ps from the placement estimates
+to the routed extraction, among the 38 that lay within 40 ps.
+
+6. Where the margin belongs
 ---------------------------
 
-The margin belongs before routing, in the repair after the tree, where the
-hold buffers are placed with the rest of the logic and cost no extra
-detailed route. The repair on the routed database took 68 minutes for 38
-buffers in its last pass and is kept only as the script of this proof
-(``flow/scripts/eco_warp_hold.tcl``); it is not a stage of the flow.
+The margin stays in the repair after the tree, and the repair after routing
+does not become a stage of the flow. The rebuild left every memory input
+22.3 ps or more above its hold at FF, with 148 more hold buffers at the
+tree than r22, and setup at SS was not worse. The repair after routing costs about
+an hour of detailed routing and 18 GB on 3 threads for each build, and at
+the same margins it buffered 341 endpoints, most of them register inputs
+that already passed. ``flow/scripts/eco_warp_hold.tcl`` is kept for
+closing a warp that is already routed, such as the warp of r22, without a
+new build. No make target runs it.
 
-6. Not run
+7. Not run
 ----------
 
 No ``make signoff`` and no ``make warp-built`` ran with the change, so the
-warp's content key and its views were not rebuilt. The flat timing, scan
-shift and target checks were not run on the repaired copy. The bank and
+warp's content key, its views and its 8-thread layout were not rebuilt,
+and the routing marker of the rebuild was not chased. The flat timing,
+scan shift and target checks were not run on either layout. The bank and
 the top were not rebuilt, although the change to ``post_cts.tcl`` changes
 their keys. The bank's memory inputs were not studied.
