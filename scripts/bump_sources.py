@@ -12,9 +12,11 @@ import odb
 
 # Each rail has its bumps on a 40 um grid, and the two grids are offset by
 # half a pitch in both directions. A bump feeds every M9 strap of its net
-# that passes under its 16 um pad.
+# that passes under its 16 um pad, over the strap's whole length under the
+# pad: one feed point every 2 um, since signoff draws each point 2 um square.
 BUMP_PITCH_UM = 40.0
 PAD_UM        = 16.0
+POINT_STEP_UM = 2.0
 FEED_LAYER    = "M9"
 
 parser = argparse.ArgumentParser()
@@ -59,10 +61,16 @@ for name, (offset_x, offset_y) in offsets.items():
         bump_y = first_y + offset_y + row * BUMP_PITCH_UM
         for column in range(columns):
             bump_x = first_x + offset_x + column * BUMP_PITCH_UM
-            under = [x for x, low, high in straps if abs(x - bump_x) <= PAD_UM / 2 and low <= bump_y <= high]
+            under = [(x, low, high) for x, low, high in straps
+                     if abs(x - bump_x) <= PAD_UM / 2 and low <= bump_y <= high]
             if under:
                 bumps += 1
-                points.extend(f'["{FEED_LAYER}", {x:.3f}, {bump_y:.3f}]' for x in under)
+            steps = int(PAD_UM / POINT_STEP_UM / 2)
+            for x, low, high in under:
+                for step in range(-steps + 1, steps):
+                    point_y = bump_y + step * POINT_STEP_UM
+                    if low + POINT_STEP_UM / 2 <= point_y <= high - POINT_STEP_UM / 2:
+                        points.append(f'["{FEED_LAYER}", {x:.3f}, {point_y:.3f}]')
     print(f"# {name}: {bumps} bumps, {len(points)} feed points")
     print(f"sources.{name} = [")
     print(",\n".join(f"  {point}" for point in points))

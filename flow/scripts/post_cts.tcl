@@ -754,6 +754,30 @@ if { [info exists ::env(TCF_LATE_REGISTER_PS)] } {
       lappend candidates $net
       lappend candidate_arrivals [get_property [get_pins [$driver getName]/A] arrival_max_rise]
     }
+
+    # A net whose driver stands beyond the reach would cross a partition
+    # (the top's west channel registers on a net south-east of the warp
+    # broke the slew limit in run r22)
+    if { [info exists ::env(TCF_LATE_REACH_UM)] } {
+      set reach [expr {$::env(TCF_LATE_REACH_UM) * [$block getDbUnitsPerMicron]}]
+      set centre_x [expr {$sum_x / [llength $registers]}]
+      set centre_y [expr {$sum_y / [llength $registers]}]
+      set near_candidates {}
+      set near_arrivals {}
+      foreach candidate $candidates arrival $candidate_arrivals {
+        foreach iterm [$candidate getITerms] {
+          if { [$iterm isOutputSignal] } {
+            lassign [[$iterm getInst] getLocation] x y
+            if { abs($x - $centre_x) + abs($y - $centre_y) <= $reach } {
+              lappend near_candidates $candidate
+              lappend near_arrivals $arrival
+            }
+          }
+        }
+      }
+      set candidates $near_candidates
+      set candidate_arrivals $near_arrivals
+    }
     if { [llength $candidates] == 0 } {
       continue
     }
@@ -819,6 +843,14 @@ if { [info exists ::env(TCF_LATE_REGISTER_PS)] } {
   }
   detailed_placement {*}$placement_arguments
   estimate_parasitics -placement
+}
+
+# ==============================================================================
+# Level's own clock steps
+# ==============================================================================
+
+if { [info exists ::env(TCF_CLOCK_TCL)] } {
+  source $::env(TCF_CLOCK_TCL)
 }
 
 # ==============================================================================

@@ -51,7 +51,7 @@ export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(wildcard $(
 export TCF_FLOORPLAN   = top
 export TCF_CHANNEL     = 9.8
 export TCF_EDGE_MARGIN = 5.0
-export PDN_TCL         = $(TCF_SCRIPTS)/pdn_top.tcl
+export PDN_TCL         = $(TCF_ROOT)/flow/tcf_top/pdn.tcl
 
 # ==============================================================================
 # Clock tree and timing repair
@@ -95,7 +95,7 @@ export TCF_LATE_PORT_REGISTER_PS = 20
 export TCF_SCAN_ORDER_BIN_PS    = 20
 
 # Timing alone is repaired after global routing (post_global_route.tcl)
-export POST_GLOBAL_ROUTE_TCL = $(TCF_SCRIPTS)/post_global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(TCF_ROOT)/flow/tcf_top/post_global_route.tcl
 export TCF_GRT_SETUP_MARGIN  = 20
 
 # That repair legalizes its hold buffers within the legalizer's default
@@ -109,7 +109,7 @@ export TCF_GRT_HOLD_MARGIN = 0
 # Final report
 # ==============================================================================
 
-export PRE_FINAL_REPORT_TCL = $(TCF_SCRIPTS)/pre_final_report.tcl
+export PRE_FINAL_REPORT_TCL = $(TCF_ROOT)/flow/tcf_top/pre_final_report.tcl
 
 # ==============================================================================
 # Scan

@@ -1,5 +1,5 @@
 # ==============================================================================
-# pdn_top.tcl : top power grid, rails to M9
+# pdn.tcl : top power grid, rails to M9
 # ==============================================================================
 
 # ==============================================================================
@@ -44,7 +44,10 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 # Partition grid
 # ==============================================================================
 
-# Each partition's M6 supply straps meet the top's M7 straps over it
+# Each partition's M6 supply straps meet the top's M7 straps over it. With a
+# halo of 1 um the M5 straps stopped 1.6 um short of the warp, so the last
+# rail below it had no via over 150 um, and its cells read 4.6% of drop (run
+# r22). At 0.5 um the straps reach that rail.
 define_pdn_grid -name partitions -voltage_domains CORE -macro -cells {tcf_bank tcf_warp} \
-  -orient {R0 R180 MX MY} -halo {1.0 1.0 1.0 1.0}
+  -orient {R0 R180 MX MY} -halo {0.5 0.5 0.5 0.5}
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.34 0.08}
