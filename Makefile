@@ -9,7 +9,7 @@ FRAME_DIR ?= build/frame
 .PHONY: help ci eco-built cases model-test lint bench frame sizes signoff-quick \
         signoff-early place check-floorplan signoff signoff-build signoff-run own-checks \
         scan-shift-bank scan-shift-warp scan-shift-top loop-density loop-density-bad \
-        loop-slack loop-slack-bad
+        loop-slack loop-slack-bad macro-views
 
 help:
 	@echo "ci              what CI runs (.ci/run)"
@@ -74,8 +74,17 @@ check-floorplan: floorplan-check floorplan-check-bad
 # Sign-off
 # ============================================================================
 
+# Memory views for sign-off, written from the kit's (scripts/macro_views.py)
+MACROS        := fakeregfile_128x64 fakeram_256x64 fakeram7_128x64
+
+macro-views:
+	mkdir -p build/macros
+	for macro in $(MACROS); do \
+	  $(PYTHON) scripts/macro_views.py $(FLOW_HOME)/platforms/asap7/lib/NLDM/$$macro.lib build/macros/$$macro.lib || exit 1; \
+	done
+
 # The three levels run side by side, each in its own folder
-signoff-quick:
+signoff-quick: macro-views
 	status=0; \
 	for level in $(LEVELS); do \
 	  mkdir -p build/signoff; \
@@ -92,7 +101,7 @@ signoff-quick:
 
 # The bank is judged placed. The warp and the top are judged as netlists
 # where they have not been placed, as in CI.
-signoff-early: early-inputs
+signoff-early: early-inputs macro-views
 	status=0; for level in $(LEVELS); do \
 	  signoff run signoff/$$level.toml --early $$(cat build/$$level/early_input) || status=1; \
 	done; exit $$status
@@ -121,7 +130,7 @@ SIGNOFF_OUT ?= build/signoff
 signoff-build: top-built
 
 # Every level runs whole, also after an earlier level failed
-signoff-run:
+signoff-run: macro-views
 	status=0; for level in $(LEVELS); do \
 	  signoff run signoff/$$level.toml --out $(SIGNOFF_OUT)/$$level || status=1; \
 	done; exit $$status
@@ -141,7 +150,7 @@ own-checks:
 # The partitions are signed off on exactly the files that the top then
 # reads, while the top is built. Logs of those runs stay beside their folders,
 # which each run empties.
-signoff:
+signoff: macro-views
 	mkdir -p build
 	( $(MAKE) --no-print-directory bank-built && $(MAKE) --no-print-directory eco-built; \
 	  echo $$? > build/bank_built.status ) > build/bank_built.log 2>&1 & \

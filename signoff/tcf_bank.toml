@@ -10,9 +10,12 @@ synth = "build/tcf_bank/synth.v"
 odb   = "build/tcf_bank/final.odb"
 gds   = "build/tcf_bank/final.gds"
 
+# Memory timing views without power groups, so that each memory counts
+# with the limits' figure alone (make macro-views)
 [[macro]]
 name  = "fakeregfile_128x64"
 model = ["tb/models/fakeregfile_128x64.sv"]
+lib   = { typical = "build/macros/fakeregfile_128x64.lib" }
 
 [[mode]]
 name = "func"
@@ -45,10 +48,12 @@ reason = "no bank register has bits 31 to 29; the top drives the whole 32-bit wr
 [[macro]]
 name  = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.sv"]
+lib   = { typical = "build/macros/fakeram_256x64.lib" }
 
 [[macro]]
 name  = "fakeram7_128x64"
 model = ["tb/models/fakeram7_128x64.sv"]
+lib   = { typical = "build/macros/fakeram7_128x64.lib" }
 
 # Partition ports, registered at both ends, 70% of the period outside
 [[timing.port]]

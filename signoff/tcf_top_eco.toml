@@ -52,17 +52,22 @@ gds  = "build/tcf_warp/final.gds"
 lib  = { slow = "build/tcf_warp/views/tcf_warp_slow.lib", typical = "build/tcf_warp/views/tcf_warp_typical.lib", fast = "build/tcf_warp/views/tcf_warp_fast.lib" }
 
 # Memories inside the partitions
+# Memory timing views without power groups, so that each memory counts
+# with the limits' figure alone (make macro-views)
 [[macro]]
 name  = "fakeregfile_128x64"
 model = ["tb/models/fakeregfile_128x64.sv"]
+lib   = { typical = "build/macros/fakeregfile_128x64.lib" }
 
 [[macro]]
 name  = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.sv"]
+lib   = { typical = "build/macros/fakeram_256x64.lib" }
 
 [[macro]]
 name  = "fakeram7_128x64"
 model = ["tb/models/fakeram7_128x64.sv"]
+lib   = { typical = "build/macros/fakeram7_128x64.lib" }
 
 [[mode]]
 name = "func"

@@ -10,13 +10,17 @@ synth = "build/tcf_warp/synth.v"
 odb   = "build/tcf_warp/final.odb"
 gds   = "build/tcf_warp/final.gds"
 
+# Memory timing views without power groups, so that each memory counts
+# with the limits' figure alone (make macro-views)
 [[macro]]
 name  = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.sv"]
+lib   = { typical = "build/macros/fakeram_256x64.lib" }
 
 [[macro]]
 name  = "fakeram7_128x64"
 model = ["tb/models/fakeram7_128x64.sv"]
+lib   = { typical = "build/macros/fakeram7_128x64.lib" }
 
 [[mode]]
 name = "func"
@@ -37,6 +41,7 @@ reason = "scan flops are swapped in and stitched by the flow after synthesis"
 [[macro]]
 name  = "fakeregfile_128x64"
 model = ["tb/models/fakeregfile_128x64.sv"]
+lib   = { typical = "build/macros/fakeregfile_128x64.lib" }
 
 # Partition ports, registered at both ends, 70% of the period outside
 [[timing.port]]
