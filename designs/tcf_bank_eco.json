@@ -47,7 +47,7 @@
       "build/eco/src/rtl/tcf_top_select.sv",
       "build/eco/src/rtl/tcf_top_sequencer.sv",
       "build/eco/src/rtl/tcf_top.sv",
-      "tb/tcf_tb.sv"
+      "build/eco/src/tb/tcf_tb.sv"
     ],
     "inc": [],
     "data": [

@@ -52,7 +52,7 @@
   "bench": {
     "top": "tcf_tb",
     "files": [
-      "tb/tcf_tb.sv"
+      "build/eco/src/tb/tcf_tb.sv"
     ],
     "inc": [],
     "data": [

@@ -7,14 +7,28 @@ ECO_BENCH_SAVED_GOAL := $(.DEFAULT_GOAL)
 ECO_BENCH_DIR    := build/eco_bench
 ECO_BENCH_RTL    := build/eco/src/rtl
 ECO_BENCH_RUNNER := $(ECO_BENCH_DIR)/run_bench.sh
-ECO_BENCH_TB     := $(wildcard tb/models/*.sv) tb/tcf_tb.sv
+ECO_TB           := build/eco/src/tb/tcf_tb.sv
+ECO_TB_PATCH     ?= eco/tb.patch
+ECO_BENCH_TB     := $(wildcard tb/models/*.sv) $(ECO_TB)
 ECO_BENCH_INIT   ?= base ones
 ECO_CASES        ?= $(sort $(notdir $(wildcard tests/cases/eco_*)))
 
 # Runner in $(1) with logs in $(2) on the RTL files $(3)
 eco_bench = BENCH_ROOT=$(CURDIR) OBJ_DIR=$(ECO_BENCH_DIR)/$(1)/obj \
             LOG_DIR=$(ECO_BENCH_DIR)/$(1)/$(2) DESIGN_FILES='$(3) tb/models/*.sv' \
-            $(ECO_BENCH_RUNNER)
+            BENCH_TB=$(ECO_TB) $(ECO_BENCH_RUNNER)
+
+# Copy $(2) of the file $(1) with its own part of the patch. The part is cut
+# out first, because patch applies every part to the one file it is given
+# and copies that file unchanged from an input without a hunk. The copy is
+# written through stdout, because patch will not create a file below a link,
+# and build/ may be one.
+eco_tb_copy = mkdir -p $(dir $(2)) && \
+              awk -v file=a/$(1) '/^--- / { keep = ($$2 == file) } keep { print; found = 1 } END { exit !found }' \
+                $(ECO_TB_PATCH) > $(2).patch || { echo "ECO TB FAIL: no part for $(1) in $(ECO_TB_PATCH)"; exit 1; }; \
+              patch --batch --fuzz=0 --silent --reject-file=- -o - $(1) $(2).patch > $(2).new || { \
+                echo "ECO TB FAIL: $(ECO_TB_PATCH) does not apply to $(1)"; exit 1; }; \
+              chmod --reference=$(1) $(2).new && rm $(2).patch && mv $(2).new $(2)
 
 # First mismatch or error of each case whose log in $(1) does not pass
 eco_bench_failures = for name in $(ECO_CASES); do \
@@ -23,7 +37,7 @@ eco_bench_failures = for name in $(ECO_CASES); do \
                        echo "$$name: $$(grep -m1 -E '^(MISMATCH|ERROR)' $$log 2>/dev/null || echo "no verdict in $$log")"; \
                      done
 
-.PHONY: eco-cases eco-bench eco-bench-run eco-bench-base
+.PHONY: eco-cases eco-tb eco-bench eco-bench-run eco-bench-base
 
 # ============================================================================
 # Cases
@@ -33,18 +47,20 @@ eco-cases:
 	$(PYTHON) model/gen_cases.py --eco
 
 # ============================================================================
-# Runner and builds
+# Runner, testbench and builds
 # ============================================================================
 
-# tb/run_bench.sh with its root and folders taken from the environment, so
-# that the base bench in build/bench is left alone. The copy is written
-# through stdout because patch will not create a file below a link, and
-# build/ may be one.
-$(ECO_BENCH_RUNNER): tb/run_bench.sh eco/tb.patch
-	mkdir -p $(@D)
-	patch --batch --fuzz=0 --silent -o - tb/run_bench.sh eco/tb.patch > $@.new
-	chmod +x $@.new
-	mv $@.new $@
+# tb/run_bench.sh with its root, folders and testbench taken from the
+# environment, so that the base bench in build/bench is left alone
+$(ECO_BENCH_RUNNER): tb/run_bench.sh $(ECO_TB_PATCH)
+	$(call eco_tb_copy,tb/run_bench.sh,$@)
+
+# tb/tcf_tb.sv with eco_ring followed by the directed ring accesses, as ring
+# is in the base. make eco-rtl empties build/eco/src, so this runs after it.
+eco-tb: $(ECO_TB)
+
+$(ECO_TB): tb/tcf_tb.sv $(ECO_TB_PATCH)
+	$(call eco_tb_copy,tb/tcf_tb.sv,$@)
 
 $(ECO_BENCH_DIR)/base/obj/tcf_tb: $(ECO_BENCH_RUNNER) $(wildcard rtl/*.sv) $(ECO_BENCH_TB)
 	BUILD_ONLY=1 $(call eco_bench,base,logs,rtl/*.sv)

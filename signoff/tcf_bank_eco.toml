@@ -49,7 +49,7 @@ files     = [
   "build/eco/src/rtl/tcf_top_select.sv",
   "build/eco/src/rtl/tcf_top_sequencer.sv",
   "build/eco/src/rtl/tcf_top.sv",
-  "tb/tcf_tb.sv"
+  "build/eco/src/tb/tcf_tb.sv"
 ]
 timescale = "1ns/1ps"
 plusargs  = ["+test=frames", "+test=skips", "+test=reset_core", "+test=reset_ring",

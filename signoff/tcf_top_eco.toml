@@ -28,10 +28,13 @@ max    = 300
 # The base stepping's other runs, on the ECO RTL with bit 28 at 0. The
 # design file holds twelve runs at most, and the ECO cases take seven.
 # The base case ring is left out, because it reads BANK_CTRL bit 28 back as
-# 0 after writing 1. eco_ring runs the same accesses with the bit stored.
+# 0 after writing 1. The bench is the copy with eco/tb.patch (make eco-tb),
+# in which eco_ring runs the same register accesses with the bit stored and
+# then the directed ring accesses of ring: back-to-back requests, forwarded
+# packets and a response behind forwarded traffic.
 [[extra_bench]]
 top       = "tcf_tb"
-files     = ["tb/tcf_tb.sv"]
+files     = ["build/eco/src/tb/tcf_tb.sv"]
 timescale = "1ns/1ps"
 plusargs  = ["+test=frames", "+test=skips", "+test=reset_core", "+test=reset_ring",
              "+test=reset_xfer", "+test=warpstress"]
