@@ -137,7 +137,8 @@ signoff-run: macro-views
 
 OWN_CHECKS := xcheck xcheck-bad targets targets-bad scan-shift-bad loop-slack loop-slack-bad \
               scan-shift-bank scan-shift-warp scan-shift-top flat-timing flat-timing-bad \
-              loop-density loop-density-bad eco-bench eco-bench-base eco-checks handoff-bad
+              loop-density loop-density-bad eco-bench eco-bench-base eco-checks eco-lef-check \
+              eco-lef-check-bad eco-top-gds-bad handoff-bad
 
 scan-shift-bank scan-shift-warp scan-shift-top: scan-shift-%:
 	$(MAKE) --no-print-directory scan-shift LEVEL=$*
@@ -148,11 +149,13 @@ own-checks:
 	done; exit $$status
 
 # The partitions are signed off on exactly the files that the top then
-# reads, while the top is built. Logs of those runs stay beside their folders,
-# which each run empties.
+# reads, while the top is built. The top's ECO revision is the routed top
+# with the ECO bank's views and layout, signed off beside the base top.
+# Logs of the runs in the background stay beside their folders, which each
+# run empties.
 signoff: macro-views
 	mkdir -p build
-	( $(MAKE) --no-print-directory bank-built && $(MAKE) --no-print-directory eco-built; \
+	( $(MAKE) --no-print-directory bank-built && $(MAKE) --no-print-directory eco-built && $(MAKE) --no-print-directory eco-tb; \
 	  echo $$? > build/bank_built.status ) > build/bank_built.log 2>&1 & \
 	$(MAKE) --no-print-directory warp-built; status=$$?; \
 	wait; \
@@ -170,7 +173,13 @@ signoff: macro-views
 	  tail -n 1 $(SIGNOFF_OUT)/$$level.log; \
 	  test "$$(cat $(SIGNOFF_OUT)/$$level.status)" = 0 || status=1; \
 	done; \
+	$(MAKE) --no-print-directory top-eco || status=1; \
+	( signoff run signoff/tcf_top_eco.toml --out $(SIGNOFF_OUT)/tcf_top_eco > $(SIGNOFF_OUT)/tcf_top_eco.log 2>&1; \
+	  echo $$? > $(SIGNOFF_OUT)/tcf_top_eco.status ) & \
 	signoff run signoff/tcf_top.toml --out $(SIGNOFF_OUT)/tcf_top || status=1; \
+	wait; \
+	tail -n 1 $(SIGNOFF_OUT)/tcf_top_eco.log; \
+	test "$$(cat $(SIGNOFF_OUT)/tcf_top_eco.status)" = 0 || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 

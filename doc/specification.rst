@@ -775,6 +775,38 @@ the warp, 30 um) fit within the height of two banks and a channel. With
 the warp upright the die would be about 1.5:1, with 30 um between the
 bank rows, against the 10 um channel rule.
 
+Power grid
+----------
+
+The static drop is at most 3% of the supply on each rail, shared as 0.6%
+inside each partition and 2.4% in the top's grid. Each partition owns its
+grid from M1 to M6, with its supply pins on M6. The top joins them with M7
+straps across the partitions, and carries the supply down from M8 and M9,
+as listed below. The top's own straps stop 0.5 um short of each partition,
+so that the last row beside it still reaches an M5 strap.
+
+=====  ===========  ==========  =====================================
+Layer  Width (um)   Pitch (um)  Use
+=====  ===========  ==========  =====================================
+M1/M2  0.018        0.54        rails of the top's rows
+M5     0.12         5.4         top's rows, north to south
+M6     0.288        5.4         top's rows, west to east
+M7     0.544        5.4         over the whole die, to partition M6
+M8     2.0          5.4         from M9 to M7
+M9     2.0          5.4         feed layer under the bumps
+=====  ===========  ==========  =====================================
+
+Each rail has bumps on a 40 um grid, the two grids offset by half a pitch.
+A bump feeds every M9 strap of its rail under its 16 um pad, along the
+strap's whole length under the pad.
+
+The drop is computed at the power of the workload run, with each memory at
+the analysis figure of the block's requirements: 3 mW for a 1R1W register
+file and 2 mW for a single-port memory. The kit's memory views charge a
+fixed energy of their own on every clock edge, so sign-off reads copies
+without those power groups (``make macro-views``), and each memory counts
+once.
+
 Size parameter
 --------------
 
