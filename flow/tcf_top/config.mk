@@ -91,12 +91,22 @@ export TCF_GATE_BALANCE_PS      = 0
 export TCF_LATE_REGISTER_PS     = 40
 export TCF_LATE_PORT_REGISTER_PS = 20
 
+# A late register's buffer takes no net driven from across a partition
+export TCF_LATE_REACH_UM        = 100
+
+# Leaves of the register tree delayed to the mean (clock.tcl)
+export TCF_CLOCK_TCL            = $(TCF_ROOT)/flow/tcf_top/clock.tcl
+export TCF_EARLY_LEAF_PS        = 30
+
 # Scan links from late to early clock leaves (post_cts.tcl)
 export TCF_SCAN_ORDER_BIN_PS    = 20
 
-# Timing alone is repaired after global routing (post_global_route.tcl)
+# Timing alone is repaired after global routing (post_global_route.tcl),
+# then nets routed round the warp get buffers along their detour
 export POST_GLOBAL_ROUTE_TCL = $(TCF_ROOT)/flow/tcf_top/post_global_route.tcl
 export TCF_GRT_SETUP_MARGIN  = 20
+export TCF_DETOUR_SLEW_PS    = 220
+export TCF_DETOUR_STEP_UM    = 80
 
 # That repair legalizes its hold buffers within the legalizer's default
 # reach, and one on a net across a partition found no site there (DPL-0036,
