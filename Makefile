@@ -126,6 +126,10 @@ ci: model-test xcheck xcheck-bad
 
 SIGNOFF_OUT ?= build/signoff
 
+# A whole sign-off run writes its figures into runs/signoff.csv, which is
+# then committed with the run's record
+SIGNOFF_RECORD ?= --record
+
 # Every level to GDS and its sign-off files, each level once
 signoff-build: top-built
 
@@ -164,7 +168,7 @@ signoff: macro-views
 	mkdir -p $(SIGNOFF_OUT)
 	status=0; \
 	for level in tcf_bank tcf_warp tcf_bank_eco; do \
-	  ( signoff run signoff/$$level.toml --out $(SIGNOFF_OUT)/$$level > $(SIGNOFF_OUT)/$$level.log 2>&1; \
+	  ( signoff run signoff/$$level.toml --out $(SIGNOFF_OUT)/$$level $(SIGNOFF_RECORD) > $(SIGNOFF_OUT)/$$level.log 2>&1; \
 	    echo $$? > $(SIGNOFF_OUT)/$$level.status ) & \
 	done; \
 	$(MAKE) --no-print-directory top-built || status=1; \
@@ -174,9 +178,9 @@ signoff: macro-views
 	  test "$$(cat $(SIGNOFF_OUT)/$$level.status)" = 0 || status=1; \
 	done; \
 	$(MAKE) --no-print-directory top-eco || status=1; \
-	( signoff run signoff/tcf_top_eco.toml --out $(SIGNOFF_OUT)/tcf_top_eco > $(SIGNOFF_OUT)/tcf_top_eco.log 2>&1; \
+	( signoff run signoff/tcf_top_eco.toml --out $(SIGNOFF_OUT)/tcf_top_eco $(SIGNOFF_RECORD) > $(SIGNOFF_OUT)/tcf_top_eco.log 2>&1; \
 	  echo $$? > $(SIGNOFF_OUT)/tcf_top_eco.status ) & \
-	signoff run signoff/tcf_top.toml --out $(SIGNOFF_OUT)/tcf_top || status=1; \
+	signoff run signoff/tcf_top.toml --out $(SIGNOFF_OUT)/tcf_top $(SIGNOFF_RECORD) || status=1; \
 	wait; \
 	tail -n 1 $(SIGNOFF_OUT)/tcf_top_eco.log; \
 	test "$$(cat $(SIGNOFF_OUT)/tcf_top_eco.status)" = 0 || status=1; \
