@@ -24,7 +24,8 @@ unchanged (``make eco-lef-check``).
 Bank changes
 ============
 
-The cells added to the bank are listed in the following table (run r21).
+The cells added to the bank are listed in the following table (run r21,
+the same 109 cells in run r25).
 No cell was moved, removed or resized, and 283 nets were routed again.
 
 =====================================  =====  ==================================
@@ -54,7 +55,7 @@ Timing
 The bank loop was given 60 ps of setup margin at SS for this change
 (specification section 11). Its worst slack before and after the ECO is
 given in the following table, in ps, from sign-off and ``make loop-slack``
-on each routed bank (run r21).
+on each routed bank (run r21, the same figures in run r25).
 
 ==================================  ========  ========
 Figure                              Base      ECO
@@ -79,30 +80,28 @@ synthesized one. The results are given in the following table.
 ========  ========  =============================================  ===============  =====
 Level     Revision  Frozen and equivalence                         Verdict          Run
 ========  ========  =============================================  ===============  =====
-tcf_bank  base      no frozen table, equiv pass                    SIGNOFF PASS     r20
-tcf_bank  ECO       frozen pass (one new clock sink allowed),      SIGNOFF PASS     r21
+tcf_bank  base      no frozen table, equiv pass                    SIGNOFF PASS     r25
+tcf_bank  ECO       frozen pass (one new clock sink allowed),      SIGNOFF PASS     r25
                     equiv pass on 623 registers
-tcf_top   base      no frozen table, equiv pass on 2,608           SIGNOFF OPEN     r22
+tcf_top   base      no frozen table, equiv pass on 2,608           SIGNOFF FAIL     r25
                     registers
-tcf_top   ECO       frozen pass with 0 changes on every kind and   SIGNOFF FAIL     r23
+tcf_top   ECO       frozen pass with 0 changes on every kind and   SIGNOFF FAIL     r25
                     layer, equiv pass on 2,608 registers
 ========  ========  =============================================  ===============  =====
 
-The top's ECO revision misses slack, electrical and clocks with the base
-top's own figures (setup -17.0 ps at SS, hold -13.1 ps at FF, 18 pins over
-the slew limit, port register skew 78.6 ps), and ir with the same drop
-(4.59% on VDD, 2.84% on VSS, run r23). Its levels check finds the warp's
-run failed and the bank's run older than the present RTL copy, as the base
-top's does. These misses are open for the base top in the pending list,
-which does not cover the ECO revision.
-
-Two checks fail on the ECO revision alone. The mutants reach 25 of 30
-(83.3%), because the base case ``ring`` cannot run on the ECO RTL and a
-mutant of the ring link that only it caught survives. The record holds no
-row for the ECO top yet.
+Both tops of run r25 fail with the same figures, because the ECO top is
+the base top with the ECO bank's views and layout. Each misses crossings
+(scan chain 3 ends on a synchronizer's first stage), slack (setup -9.4 ps
+at SS, hold -19.6 ps at FF), electrical (26 pins over the slew limit, up
+to 342.2 ps) and clocks (port register skew 82.6 ps), and its levels check
+finds the warp's run failed on one routing marker. Both pass IR drop
+(1.04%), drc and LVS. The ECO bench's ``eco_ring`` now runs the directed
+ring accesses of the base case ``ring`` as well, so the ECO top's mutants
+reach 26 of 30, as the base top's do.
 
 Not run
 =======
 
-The top's ECO revision is not yet part of ``make signoff``. The flat
-timing check, the scan shift and the hand-off set were not run on it.
+The flat timing check, the scan shift and the hand-off set were not run on
+the top's ECO revision. ``make signoff`` builds and signs it off since run
+r25.

@@ -40,4 +40,9 @@ x2     tcf_top     global routing      +19.8    0.0        +3.8    0         -- 
 x2     tcf_top     global routing      -106.0   -5,986.3   -2.3    0         --     bridges, removed
 r23    tcf_top     ECO, GDS, signoff   -17.0    -100.2     -13.1   0         0      0 cells changed
 r24    tcf_warp    hold fix, signoff   +13.0    0.0        +14.6   0         0      7,724.6 + 1,424.5
+x3     tcf_top     global routing      +7.4     0.0        +3.6    0         --     detours, leaf delays
+r25    tcf_bank    GDS, signoff        +79.4    0.0        +9.8    0         0      1,103.4 + 2,247.2
+r25    tcf_warp    GDS, signoff        +17.2    0.0        +6.9    0         1      7,702.7 + 1,424.5
+r25    tcf_top     GDS, signoff        -9.4     -17.5      -19.6   0         0      2,798.8 + partitions
+r25    tcf_bank    ECO, GDS, signoff   +29.3    0.0        +5.9    0         0      109 cells added
 =====  ==========  ==================  =======  =========  ======  ========  =====  ================
