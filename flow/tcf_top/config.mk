@@ -66,9 +66,12 @@ export TCF_REPAIR_ARGS = -max_buffer_percent 60
 
 # With the repair after global routing skipped, the repair after the tree
 # keeps margins for routing: setup slack and slew (run r16 ended at -85.2 ps
-# and with 136 data pins over the slew limit).
+# and with 136 data pins over the slew limit). A high-fanout net south of
+# the warp still read 263 ps on the global routes and 339 ps once routed,
+# against the limit of 320 ps (run r25), so the slew repair aims at 60% of
+# the limit.
 export SETUP_SLACK_MARGIN = 40
-export TCF_DESIGN_ARGS    = -slew_margin 30 -cap_margin 20
+export TCF_DESIGN_ARGS    = -slew_margin 40 -cap_margin 20
 
 # The hold buffers crowd the channels beside the partitions' pins, and 42 of
 # them found no site within the default search (DPL-0036). ORFS clears its
@@ -102,10 +105,12 @@ export TCF_EARLY_LEAF_PS        = 30
 export TCF_SCAN_ORDER_BIN_PS    = 20
 
 # Timing alone is repaired after global routing (post_global_route.tcl),
-# then nets routed round the warp get buffers along their detour
+# then nets routed round the warp get buffers along their detour. Two of
+# bank 0's result nets read 199 and 202 ps there and 342 ps once routed (run
+# r25), so the threshold lies below them.
 export POST_GLOBAL_ROUTE_TCL = $(TCF_ROOT)/flow/tcf_top/post_global_route.tcl
 export TCF_GRT_SETUP_MARGIN  = 20
-export TCF_DETOUR_SLEW_PS    = 220
+export TCF_DETOUR_SLEW_PS    = 150
 export TCF_DETOUR_STEP_UM    = 80
 
 # That repair legalizes its hold buffers within the legalizer's default
@@ -127,6 +132,9 @@ export PRE_FINAL_REPORT_TCL = $(TCF_ROOT)/flow/tcf_top/pre_final_report.tcl
 
 # Chain 7 passes no partition, so the ring node's flops have it alone
 export TCF_SCAN_CHAINS = core_clk:0-6 ring_clk:7
+
+# No chain ends on a synchronizer's first stage
+export POST_GLOBAL_PLACE_TCL = $(TCF_ROOT)/flow/tcf_top/post_global_place.tcl
 
 # ==============================================================================
 # Routing
