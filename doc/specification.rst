@@ -832,9 +832,12 @@ Scan and clock gating
 
 Every flop is a scan flop. The partitions have four chains each, and the top
 has eight chains on ``scan_in[7:0]`` and ``scan_out[7:0]``, each passing
-through partition chains and then through its own flops. Clock gates sit
-behind one wrapper around the kit's integrated clock gate, one gate per
-pipeline stage or register group, with the test enable on ``scan_en``.
+through partition chains and then through its own flops. Chains never mix
+clocks, and no chain ends on a synchronizer's first stage, a flop whose D
+comes from a port or from a flop of the other clock through buffers and
+inverters only. Clock gates sit behind one wrapper around the kit's
+integrated clock gate, one gate per pipeline stage or register group, with
+the test enable on ``scan_en``.
 
 Clock trees
 ===========
@@ -872,6 +875,14 @@ measured at SS on the placed tree.
    the leaf's chain, within its clock gate, that brings them nearest the
    mean. The port registers must lie within 62.5 ps (5% of the period) of
    the mean.
+6. At the top, no clock net runs from one channel beside the warp to the
+   other, because such a net is routed round the warp's south edge. A sink
+   fed across the warp moves to the ungated tree buffer on its own side
+   whose arrival is nearest that of its old driver. A leaf still more than
+   20 ps after the mean takes its input from the nearby ungated tree buffer
+   that brings it nearest the mean.
+7. At the top, each leaf whose registers arrive on average more than 20 ps
+   before the mean gets delay buffers ahead of its buffer.
 
 The bank's repair after the tree aims at 60 ps of setup slack rather than
 zero. That is the margin held in the loop for the replace mux of the planned

@@ -97,9 +97,11 @@ export TCF_LATE_PORT_REGISTER_PS = 20
 # A late register's buffer takes no net driven from across a partition
 export TCF_LATE_REACH_UM        = 100
 
-# Leaves of the register tree delayed to the mean (clock.tcl)
+# Leaves of the register tree delayed to the mean (clock.tcl). At 30 ps
+# the retire_column leaf stayed 41 ps early and global routing read -19.2 ps
+# setup (exploration x4); at 20 ps it read -8.7 ps (exploration x5).
 export TCF_CLOCK_TCL            = $(TCF_ROOT)/flow/tcf_top/clock.tcl
-export TCF_EARLY_LEAF_PS        = 30
+export TCF_EARLY_LEAF_PS        = 20
 
 # Scan links from late to early clock leaves (post_cts.tcl)
 export TCF_SCAN_ORDER_BIN_PS    = 20
