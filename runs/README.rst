@@ -45,4 +45,10 @@ r25    tcf_bank    GDS, signoff        +79.4    0.0        +9.8    0         0  
 r25    tcf_warp    GDS, signoff        +17.2    0.0        +6.9    0         1      7,702.7 + 1,424.5
 r25    tcf_top     GDS, signoff        -9.4     -17.5      -19.6   0         0      2,798.8 + partitions
 r25    tcf_bank    ECO, GDS, signoff   +29.3    0.0        +5.9    0         0      109 cells added
+x4     tcf_top     global routing      -19.2    -145.4     +9.0    --        --     early leaves at 30 ps
+x5     tcf_top     global routing      -8.7     -37.9      +4.3    --        --     early leaves at 20 ps
+r26    tcf_bank    GDS, signoff        +79.4    0.0        +9.8    0         0      1,103.4 + 2,247.2
+r26    tcf_warp    GDS, signoff        +17.2    0.0        +6.9    0         1      7,702.7 + 1,424.5
+r26    tcf_top     GDS, signoff        -5.3     -5.3       -6.2    0         0      2,816.2 + partitions
+r26    tcf_bank    ECO, GDS, signoff   +29.3    0.0        +5.9    0         0      109 cells added
 =====  ==========  ==================  =======  =========  ======  ========  =====  ================

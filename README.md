@@ -11,9 +11,9 @@ and floorplan are specified in [doc/specification.rst](doc/specification.rst),
 the ports and registers in [doc/interface.rst](doc/interface.rst), and the
 review of the plan in [doc/design_review.rst](doc/design_review.rst).
 
-![tcf_top routed (run r25)](doc/images/tcf_top_gds.png)
+![tcf_top routed (run r26)](doc/images/tcf_top_gds.png)
 
-*tcf_top routed on the frozen outline, run r25, drawn from its GDS with
+*tcf_top routed on the frozen outline, run r26, drawn from its GDS with
 KLayout: the four banks at the corners with their register files, the warp
 lying in the centre column at the north, the top's M7 signals in orange,
 the M8 and M9 grid faint.*
@@ -29,24 +29,24 @@ Figures that rest on the typical-only SRAM views are estimates.
 | Frame time, two previous returns per pixel | at most 1,250,000 cycles | 1,186,344 (strip method); 1,175,207 for a full frame | bench `workload`; `make frame` |
 | Current-scan pixel to filtered output | at most 10 cycles | 8 | every bench run |
 | Latency spread | 0 | 0 | every bench run |
-| core_clk 800 MHz at SS, tcf_bank | slack >= 0 | +79.4 ps setup at SS, +9.8 ps hold at FF (ECO revision +29.3 ps, +5.9 ps) | r25 |
-| core_clk 800 MHz at SS, tcf_warp | slack >= 0 | +17.2 ps setup at SS, +6.9 ps hold at FF | r25 |
-| core_clk 800 MHz at SS, tcf_top | slack >= 0 | -9.4 ps setup at SS on 4 endpoints, -19.6 ps hold at FF on 15 prev_data inputs (open) | r25 |
-| Bank loop margin for the ECO | 60 ps at SS after hold repair | +79.4 ps on 640 loop endpoints | r25 (`make loop-slack`) |
-| Bank loop, ECO revision | one cycle at 800 MHz at SS | +29.3 ps on 640 loop endpoints | r25 (`make eco-checks`) |
-| Placement density around the bank loop | below 65% | 61.4% (base), 64.8% (ECO) in the densest 5 um bin | r25 (`make loop-density`) |
-| ECO cells added or moved | at most 300 per partition | 109 added, 0 moved in the bank; 0 in the top | r25 |
-| Partition outline | 56% of routed cell and macro area, die within 2% of the specification | bank die 80.5 x 79.3 um (6,383.6 um2, 56.1% used); warp die 147.8 x 114.1 um (16,864.0 um2, 56.4% used) | r25 |
-| Partition aspect | at most 1.5:1 | bank 1.02, warp 1.30 | r25 |
-| Die aspect, channels | about 2:1, at most 10 um | 1.90:1 (338.7 x 178.7 um, 60,537 um2), channels 9.8 um | r25 |
-| SLVT share | at most 25% per level | bank 22.1%, warp 16.5%, top 10.7% | r25 (`make targets`) |
-| Placed cells, all levels | about 113,000 | 119,193 (+5.5%, taps and fill left out) | r25 (`make targets`) |
-| Macros | 35 | 35 at SLOTS = 2 | r25 (`make targets`) |
-| Flat timing across the levels | slack >= 0 | -9.4 ps setup at SS (three top paths), -18.6 ps hold in shift at FF (prev_data inputs); every path across a partition boundary meets | r25 (`make flat-timing`) |
-| Scan shift through every chain | every chain | pass: 4 bank, 4 warp and 8 top chains through the partitions, 9,413 flops | r25 (`make scan-shift-*`) |
-| Static IR drop | 0.6% per partition, 2.4% top, 3% total | bank 0.49%, warp 0.22%, top 1.04%, worst sum 1.53% | r25 (`make targets`) |
-| Slew at SS | at most 320 ps | partitions meet; top 26 data pins over, worst 342.2 ps (open) | r25 |
-| Sign-off | SIGNOFF PASS at every level | tcf_bank and tcf_bank_eco SIGNOFF PASS; tcf_warp fails one M3 corner-spacing marker; tcf_top and tcf_top_eco fail a scan chain ending on a synchronizer, slack, slew and port skew, and pass IR drop, drc and LVS | r25 |
+| core_clk 800 MHz at SS, tcf_bank | slack >= 0 | +79.4 ps setup at SS, +9.8 ps hold at FF (ECO revision +29.3 ps, +5.9 ps) | r26 |
+| core_clk 800 MHz at SS, tcf_warp | slack >= 0 | +17.2 ps setup at SS, +6.9 ps hold at FF | r26 |
+| core_clk 800 MHz at SS, tcf_top | slack >= 0 | -5.3 ps setup at SS on 1 endpoint, -6.2 ps hold at FF on 2 endpoints (open) | r26 |
+| Bank loop margin for the ECO | 60 ps at SS after hold repair | +79.4 ps on 640 loop endpoints | r26 (`make loop-slack`) |
+| Bank loop, ECO revision | one cycle at 800 MHz at SS | +29.3 ps on 640 loop endpoints | r26 (`make eco-checks`) |
+| Placement density around the bank loop | below 65% | 61.4% (base), 64.8% (ECO) in the densest 5 um bin | r26 (`make loop-density`) |
+| ECO cells added or moved | at most 300 per partition | 109 added, 0 moved in the bank; 0 in the top | r26 |
+| Partition outline | 56% of routed cell and macro area, die within 2% of the specification | bank die 80.5 x 79.3 um (6,383.6 um2, 56.1% used); warp die 147.8 x 114.1 um (16,864.0 um2, 56.4% used) | r26 |
+| Partition aspect | at most 1.5:1 | bank 1.02, warp 1.30 | r26 |
+| Die aspect, channels | about 2:1, at most 10 um | 1.90:1 (338.7 x 178.7 um, 60,537 um2), channels 9.8 um | r26 |
+| SLVT share | at most 25% per level | bank 22.1%, warp 16.5%, top 10.9% | r26 (`make targets`) |
+| Placed cells, all levels | about 113,000 | 119,231 (+5.5%, taps and fill left out) | r26 (`make targets`) |
+| Macros | 35 | 35 at SLOTS = 2 | r26 (`make targets`) |
+| Flat timing across the levels | slack >= 0 | -5.3 ps setup at SS (one top path), -6.2 ps hold at FF in both modes (two top paths); every path across a partition boundary meets | r26 (`make flat-timing`) |
+| Scan shift through every chain | every chain | pass: 4 bank, 4 warp and 8 top chains through the partitions, 9,413 flops | r26 (`make scan-shift-*`) |
+| Static IR drop | 0.6% per partition, 2.4% top, 3% total | bank 0.49%, warp 0.22%, top 1.04%, worst sum 1.53% | r26 (`make targets`) |
+| Slew at SS | at most 320 ps | partitions meet; top 6 data pins over on one net, worst 325.3 ps (open) | r26 |
+| Sign-off | SIGNOFF PASS at every level | tcf_bank and tcf_bank_eco SIGNOFF PASS; tcf_warp SIGNOFF OPEN on one M3 corner-spacing marker; tcf_top and tcf_top_eco fail slack and slew, and pass crossings, clocks, IR drop, drc and LVS | r26 |
 
 ## Building and testing
 
@@ -58,7 +58,7 @@ is the project's sign-off: only its `SIGNOFF PASS` counts as signed off.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command of CI (`.ci/run`): model self-checks, the four-state reset check and its bad input, `signoff` lock, design, bench, mutants and coverage at every level, the bank through global placement with its checks, `signoff --early` at every level, and the floorplan check with its bad input |
-| `make signoff` | every level from a clean checkout to GDS: bank and warp side by side, each with its views and sign-off files, the bank's ECO on the built bank, then the `signoff` runs of the bank, the warp and the bank's ECO beside the top's build, the top on the ECO banks (`make top-eco`), the runs of both tops, and the project's own checks. Each whole run writes its figures into `runs/signoff.csv` (`--record`). Each level is built once at a fixed thread count and kept while the content key of its inputs (`scripts/stage_key.py`) is unchanged, so an interrupted run resumes at the first level not built. In run r25 the warp took 88 minutes with its views and the top 82, and the two tops' sign-off runs about 45 |
+| `make signoff` | every level from a clean checkout to GDS: bank and warp side by side, each with its views and sign-off files, the bank's ECO on the built bank, then the `signoff` runs of the bank, the warp and the bank's ECO beside the top's build, the top on the ECO banks (`make top-eco`), the runs of both tops, and the project's own checks. Each whole run writes its figures into `runs/signoff.csv` (`--record`). Each level is built once at a fixed thread count and kept while the content key of its inputs (`scripts/stage_key.py`) is unchanged, so an interrupted run resumes at the first level not built. In run r26 the whole command took 4 hours: the warp 91 minutes with its views, the top 88, and the two tops' sign-off runs about 37 |
 | `make eco-rtl`, `make bank-eco` | the ECO revision's RTL (a copy of `rtl/` with `eco/rtl.patch`) and its layout, made by script on the routed base bank |
 | `make eco-bench`, `make eco-bench-base` | the ECO cases on the ECO revision, and the same cases on the base RTL, each of which must fail there |
 | `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC by mode for every level and revision, with a checksum list (`handoff-bad` shows it fails on a missing input) |
@@ -82,22 +82,23 @@ committed files.
 ## Status
 
 The RTL is frozen (specification, section 12): a later change needs a
-reason from a report, a review or a failing test. Run r25 was the second
-`make signoff` from a clean checkout, in two parts joined by the levels'
-content keys (record in [runs/r25_clean_run.rst](runs/r25_clean_run.rst)).
+reason from a report, a review or a failing test. Run r26 was the third
+`make signoff` from a clean checkout, as one command on a new machine
+(record in [runs/r26_clean_run.rst](runs/r26_clean_run.rst)). The bank,
+its ECO revision and the warp rebuilt with the keys and figures of run r25.
 The bank and its ECO revision are signed off (SIGNOFF PASS: the replace
 rule of specification section 13, 109 cells added on the routed base,
 equivalence and the frozen checks pass, loop slack +79.4 ps before and
-+29.3 ps after). The warp now meets timing and fails one M3
-corner-spacing marker that the router's own pass did not report. The top
-and the top on the ECO banks now meet their IR drop (1.04%), and fail a
-scan chain that ends on a synchronizer's first stage, setup by 9.4 ps,
-hold by 19.6 ps at FF on the prev_data inputs, the port register skew and
-26 slew pins up to 342.2 ps. The hand-off views were written for the base
-revision of run r22 (`make handoff-base`), not yet for run r25 or the ECO
-revision, and no release was made. **The design is not signed off.** Each
-miss stands in [signoff/pending](signoff/pending) with its figure and
-cause. Figures rest on the typical-only SRAM views with a 10% derate, so
-they are estimates. The memories count in power and IR drop with the
-requirements' analysis figures alone (3 mW for a 1R1W and 2 mW for a
-single-port memory, `make macro-views`).
++29.3 ps after). The warp meets timing and is OPEN on one M3
+corner-spacing marker that the router's own pass did not report, which
+three attempts have not closed. The top and the top on the ECO banks now
+pass the scan crossings, the port register skew and the clock slew, and
+still miss setup by 5.3 ps on one endpoint, hold by 6.2 ps at FF on two,
+and slew on one net (6 pins up to 325.3 ps). The hand-off views were
+written for the base revision of run r22 (`make handoff-base`), not yet
+for a later run or the ECO revision, and no release was made. **The design
+is not signed off.** Each miss stands in [signoff/pending](signoff/pending)
+with its figure and cause. Figures rest on the typical-only SRAM views
+with a 10% derate, so they are estimates. The memories count in power and
+IR drop with the requirements' analysis figures alone (3 mW for a 1R1W and
+2 mW for a single-port memory, `make macro-views`).
