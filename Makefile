@@ -24,6 +24,7 @@ help:
 	@echo "signoff-early   signoff --early at every level"
 	@echo "signoff         every level to GDS, signoff run whole, own checks"
 	@echo "handoff         hand-off views of every level, base and ECO revision"
+	@echo "top-timing-eco  last timing and slew repair of the routed top (exploration, not in signoff)"
 
 # ============================================================================
 # Model and cases
@@ -63,6 +64,7 @@ include scripts/flat.mk
 include scripts/loop.mk
 include scripts/pictures.mk
 include scripts/handoff.mk
+include scripts/top_timing.mk
 include eco/eco.mk
 include eco/bench.mk
 
