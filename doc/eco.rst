@@ -25,7 +25,7 @@ Bank changes
 ============
 
 The cells added to the bank are listed in the following table (run r21,
-the same 109 cells in run r25).
+the same 109 cells in runs r25 and r26).
 No cell was moved, removed or resized, and 283 nets were routed again.
 
 =====================================  =====  ==================================
@@ -55,7 +55,7 @@ Timing
 The bank loop was given 60 ps of setup margin at SS for this change
 (specification section 11). Its worst slack before and after the ECO is
 given in the following table, in ps, from sign-off and ``make loop-slack``
-on each routed bank (run r21, the same figures in run r25).
+on each routed bank (run r21, the same figures in runs r25 and r26).
 
 ==================================  ========  ========
 Figure                              Base      ECO
@@ -80,24 +80,27 @@ synthesized one. The results are given in the following table.
 ========  ========  =============================================  ===============  =====
 Level     Revision  Frozen and equivalence                         Verdict          Run
 ========  ========  =============================================  ===============  =====
-tcf_bank  base      no frozen table, equiv pass                    SIGNOFF PASS     r25
-tcf_bank  ECO       frozen pass (one new clock sink allowed),      SIGNOFF PASS     r25
+tcf_bank  base      no frozen table, equiv pass                    SIGNOFF PASS     r26
+tcf_bank  ECO       frozen pass (one new clock sink allowed),      SIGNOFF PASS     r26
                     equiv pass on 623 registers
-tcf_top   base      no frozen table, equiv pass on 2,608           SIGNOFF FAIL     r25
+tcf_top   base      no frozen table, equiv pass on 2,608           SIGNOFF FAIL     r26
                     registers
-tcf_top   ECO       frozen pass with 0 changes on every kind and   SIGNOFF FAIL     r25
+tcf_top   ECO       frozen pass with 0 changes on every kind and   SIGNOFF FAIL     r26
                     layer, equiv pass on 2,608 registers
 ========  ========  =============================================  ===============  =====
 
-Both tops of run r25 fail with the same figures, because the ECO top is
-the base top with the ECO bank's views and layout. Each misses crossings
-(scan chain 3 ends on a synchronizer's first stage), slack (setup -9.4 ps
-at SS, hold -19.6 ps at FF), electrical (26 pins over the slew limit, up
-to 342.2 ps) and clocks (port register skew 82.6 ps), and its levels check
-finds the warp's run failed on one routing marker. Both pass IR drop
-(1.04%), drc and LVS. The ECO bench's ``eco_ring`` now runs the directed
-ring accesses of the base case ``ring`` as well, so the ECO top's mutants
-reach 26 of 30, as the base top's do.
+Both tops of run r26 fail with the same figures, because the ECO top is
+the base top with the ECO bank's views and layout. Each misses slack
+(setup -5.3 ps at SS on one endpoint, hold -6.2 ps at FF on two) and
+electrical (6 pins over the slew limit on one net, up to 325.3 ps), and its
+levels check finds the warp's run OPEN on one routing marker. The clocks
+check failed only on a pending row left from run r25, since the port
+register skew (44.3 ps) and the clock slew now pass; with that row removed
+it passes (``signoff run --only clocks,slack,electrical,levels`` on the
+same top). Both pass crossings, IR drop (1.04%), drc and LVS. The ECO
+bench's ``eco_ring`` runs the directed ring accesses of the base case
+``ring`` as well, so the ECO top's mutants reach 26 of 30, as the base
+top's do.
 
 Not run
 =======

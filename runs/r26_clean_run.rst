@@ -142,6 +142,22 @@ The top on the ECO banks gave the same figures (frozen and equivalence
 pass, 0 cells changed): ``SIGNOFF FAIL tcf_top_eco (not signed off): 25
 passed; failed: clocks; open: slack, electrical, levels``.
 
+After the run, the top's checks that the pending rows touch were run
+again on the same top with the rows of commit ab47d3e (``signoff run
+signoff/tcf_top.toml --only clocks,slack,electrical,levels``): clocks
+passed (16 of 16), and slack, electrical and levels were open on their
+rows (``SIGNOFF PARTIAL``).
+
+Both tops' mutant runs passed (26 of 30 caught, 86.7% against 85%) with
+four survivors that no bench catches yet, and each needs a better test:
+bit 2 of the vote's carry term stuck at 0 (``tcf_bank_vote.sv`` line 37,
+in ``u_bank2``), bit 14 of the same term stuck at 1 (in ``u_bank1``), the
+compare's ``equal & above`` term stuck at 0 (``tcf_bank_compare.sv`` line
+23, in ``u_bank0``), and an inverted clock at one tag gate
+(``tcf_clock_gate.sv`` line 13). For the ECO top, the tool notes that the
+design's own bench alone catches 80.0%, and that figure is what a release
+is judged on.
+
 Own checks
 ----------
 
@@ -154,8 +170,18 @@ Flat timing gave setup -5.3 ps at SS on the same top endpoint and hold
 -6.2 ps at FF in both modes on the same 2 endpoints; every path across a
 partition boundary meets.
 
+Hand-off views
+--------------
+
+``make handoff`` ran after the sign-off on the same build (2 threads,
+about 10 minutes) and wrote 27 files for each revision, with their
+checksums: for tcf_bank, tcf_warp and tcf_top, the GDS, LEF, Liberty at
+SS, TT and FF, netlist, SPEF and the func and shift SDC. The ECO set's top
+GDS is the chip on the ECO banks. Neither top is signed off, so the sets
+are for trial integration only.
+
 Not run
 -------
 
-The hand-off views and release 1.0 were not made, because no top passes.
+Release 1.0 was not made, because no top passes.
 DRC of each top ran on 123 of the die's 612 windows (36 minutes).

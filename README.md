@@ -62,6 +62,7 @@ is the project's sign-off: only its `SIGNOFF PASS` counts as signed off.
 | `make eco-rtl`, `make bank-eco` | the ECO revision's RTL (a copy of `rtl/` with `eco/rtl.patch`) and its layout, made by script on the routed base bank |
 | `make eco-bench`, `make eco-bench-base` | the ECO cases on the ECO revision, and the same cases on the base RTL, each of which must fail there |
 | `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC by mode for every level and revision, with a checksum list (`handoff-bad` shows it fails on a missing input) |
+| `make top-timing-eco` | the last setup, hold and slew repair of the routed top on its own extraction, in the flow variant `timing` (exploration; not part of `make signoff`, and no later step reads its result) |
 | `make bench` | every testbench run on the RTL, from the usual and from all-ones starts |
 | `make xcheck` | four-state Icarus run: no control output unknown after reset (`xcheck-bad` shows it fails on a bad input) |
 | `make scan-shift LEVEL=bank` | shifts a pattern through every chain of a level's final netlist in Icarus (`scan-shift-bad`) |
@@ -94,9 +95,11 @@ corner-spacing marker that the router's own pass did not report, which
 three attempts have not closed. The top and the top on the ECO banks now
 pass the scan crossings, the port register skew and the clock slew, and
 still miss setup by 5.3 ps on one endpoint, hold by 6.2 ps at FF on two,
-and slew on one net (6 pins up to 325.3 ps). The hand-off views were
-written for the base revision of run r22 (`make handoff-base`), not yet
-for a later run or the ECO revision, and no release was made. **The design
+and slew on one net (6 pins up to 325.3 ps). The hand-off views of
+both revisions were written from run r26's layouts (`make handoff`, 27
+files each: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and an SDC
+for each mode for every level, with checksums), although no top is signed
+off, and no release was made. **The design
 is not signed off.** Each miss stands in [signoff/pending](signoff/pending)
 with its figure and cause. Figures rest on the typical-only SRAM views
 with a 10% derate, so they are estimates. The memories count in power and
