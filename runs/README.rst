@@ -51,4 +51,5 @@ r26    tcf_bank    GDS, signoff        +79.4    0.0        +9.8    0         0  
 r26    tcf_warp    GDS, signoff        +17.2    0.0        +6.9    0         1      7,702.7 + 1,424.5
 r26    tcf_top     GDS, signoff        -5.3     -5.3       -6.2    0         0      2,816.2 + partitions
 r26    tcf_bank    ECO, GDS, signoff   +29.3    0.0        +5.9    0         0      109 cells added
+e2     tcf_top     ECO, route, slack   -6.8     -11.2      +8.6    0         --     13 cells changed
 =====  ==========  ==================  =======  =========  ======  ========  =====  ================

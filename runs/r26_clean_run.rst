@@ -170,6 +170,36 @@ Flat timing gave setup -5.3 ps at SS on the same top endpoint and hold
 -6.2 ps at FF in both modes on the same 2 endpoints; every path across a
 partition boundary meets.
 
+Explorations e1 and e2: a last repair of the routed top
+-------------------------------------------------------
+
+``flow/scripts/eco_top_timing.tcl`` (``make top-timing-eco``, not part of
+``make signoff``) was tried on a copy of run r26's routed top at 8 threads.
+It reads ``6_final.odb`` with the flow's SPEF at both corners and the
+func SDC, with ``scan_en`` free, and read the same misses as sign-off
+(setup -5.3 ps, hold -6.2 ps, the same 6 slew pins). It sized
+``place4240`` from BUFx5 to BUFx6f for the slew, and the repairs resized 3
+cells, swapped one pin pair and added 8 hold buffers: 13 cells, with
+setup +6.5 ps and hold +10.2 ps on estimates for the changed nets.
+
+- e1 destroyed and rerouted only the 26 touched nets. The detailed router
+  read 567 and then 304 violations in the reloaded top and stopped on
+  ``[ERROR DRT-1231] Pin u_regs.u_drop_outside.count[9]$_SDFF_PP0_/SE
+  does not have access point``, a pin on the scan enable net.
+- e2 destroyed every signal and clock wire (22,011 nets) and rerouted them
+  on the kept global routes: 11,095, 2,409, 2,027, 104, 6, 1 and 0
+  violations in 65 minutes. ``signoff run --only clocks,slack,electrical``
+  on the result: clocks pass, hold at FF passes (+8.6 ps), setup -6.8 ps at SS on 4
+  endpoints (``u_queue.g_read[3].popped`` to the enable of
+  ``u_sequencer.g_op[3].u_op_gate.u_icg``) and 35 pins over the slew limit
+  up to 348.8 ps (``place4001/A``). The new routes moved the parasitics
+  that the repair had been made on, so the repair hid nothing and fixed
+  only hold.
+
+Neither closes the top. A repair on the routed top needs an incremental
+route that converges on the reloaded database; the cause of the router's
+violations there, also seen on the warp, is not found.
+
 Hand-off views
 --------------
 

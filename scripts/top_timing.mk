@@ -3,9 +3,11 @@
 # ============================================================================
 
 # Not part of make signoff: the stage was tried on run r26's routed top
-# (explorations e1 and e2, runs/r26_clean_run.rst) and has not yet given a
-# routed top. Its result lies in the flow's variant "timing" beside the
-# base top and is not read by any later step.
+# (explorations e1 and e2, runs/r26_clean_run.rst). Rerouting the touched
+# nets stopped on DRT-1231; rerouting every wire routed clean, passed hold,
+# and left setup -6.8 ps and 35 slew pins on the new routes. Its result lies
+# in the flow's variant "timing" beside the base top and is not read by any
+# later step.
 
 TOP_TIMING_SAVED_GOAL := $(.DEFAULT_GOAL)
 

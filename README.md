@@ -95,7 +95,9 @@ corner-spacing marker that the router's own pass did not report, which
 three attempts have not closed. The top and the top on the ECO banks now
 pass the scan crossings, the port register skew and the clock slew, and
 still miss setup by 5.3 ps on one endpoint, hold by 6.2 ps at FF on two,
-and slew on one net (6 pins up to 325.3 ps). The hand-off views of
+and slew on one net (6 pins up to 325.3 ps). A last repair of the routed
+top (`make top-timing-eco`, exploration e2) fixed hold, but its full
+reroute left setup -6.8 ps and 35 slew pins up to 348.8 ps. The hand-off views of
 both revisions were written from run r26's layouts (`make handoff`, 27
 files each: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and an SDC
 for each mode for every level, with checksums), although no top is signed
