@@ -32,7 +32,7 @@
          exit 1
 --- a/tb/tcf_tb.sv
 +++ b/tb/tcf_tb.sv
-@@ -1126,8 +1126,8 @@
+@@ -1138,8 +1138,8 @@
              "reset_ring": run_reset_ring();
              "reset_both": run_reset_both();
              "reset_xfer": run_reset_xfer();

@@ -542,6 +542,72 @@ def block_votes(case, warp, blocks):
         case.add_cur(0, beam, column, pixels[column, beam], frame_start=index == 0)
 
 
+# Blocks of the edges case in macro group 3: the block's first column and row,
+# the previous-frame range and confidence of each slot in splat order, the two
+# returns voted on every pixel of the block, and the edge checks. An edge check
+# (return, slot, bit) places the slot one unit outside that return's window,
+# with bit the highest bit in which the slot and the window's edge differ, so
+# that the window compares decide on that bit through every level above it.
+# Returns without a check lie far from both slots and come out new.
+EDGE_BLOCKS = (
+    # Return 0's window ends one below the lower slot, and return 1's starts
+    # one above the upper slot, whose range differs from that edge in bit 0
+    ((24, 8), ((30014, 40), (36000, 90)), ((29540, 10), (36592, 60)), ((0, 0, 1), (1, 1, 0))),
+    # Return 0's window starts one above the upper slot
+    ((24, 16), ((50000, 40), (56021, 90)), ((56925, 10), (90000, 60)), ((0, 1, 2),)),
+    # Return 1's window ends one below the lower slot
+    ((26, 8), ((70004, 40), (76000, 90)), ((20000, 10), (68915, 60)), ((1, 0, 3),)),
+    # Both windows between the slots, one above the lower and one below the upper
+    ((26, 16), ((100019, 40), (110243, 90)), ((101619, 10), (108528, 60)), ((0, 0, 4), (1, 1, 5))),
+    # Return 1's window starts one above the lower slot
+    ((28, 8), ((130236, 40), (140000, 90)), ((60000, 10), (132323, 60)), ((1, 0, 6),)),
+    # Return 0's window ends one below the upper slot
+    ((28, 16), ((150000, 40), (160134, 90)), ((157648, 10), (200000, 60)), ((0, 1, 7),)),
+)
+
+
+def edge_votes(case, warp, blocks):
+    """Append the beats of the edge blocks and the votes on them. Every
+    return meets no slot, and a slot one unit further would meet it."""
+    bank = model.Bank(1)
+    beats = []
+    pixels = {}
+    for (column, row), slots, returns, checks in blocks:
+        ranges = []
+        for range_value, conf in slots:
+            az, _, range_out, landing = warp.point(range_value, row, column)
+            assert (az >> 4, landing >> 8) == (column, row), (
+                "%s: point of range %d misses its block" % (case.name, range_value))
+            beats.append(dict(range=range_value, conf=conf, beam=row, column=column, last=0))
+            ranges.append(range_out)
+        assert ranges == sorted(ranges), "%s: slots of block %s out of order" % (
+            case.name, (column, row))
+        low, high = bank.window(ranges[-1])
+        assert not low <= ranges[0] <= high, (
+            "%s: slot %d merges into slot %d" % (case.name, ranges[-1], ranges[0]))
+
+        windows = [bank.window(return_range) for return_range, _ in returns]
+        for low, high in windows:
+            assert not any(low <= slot <= high for slot in ranges), (
+                "%s: a return of block %s meets a slot" % (case.name, (column, row)))
+        for return_index, slot_index, bit in checks:
+            low, high = windows[return_index]
+            slot = ranges[slot_index]
+            edge = low if slot < low else high
+            assert abs(slot - edge) == 1 and (slot ^ edge).bit_length() - 1 == bit, (
+                "%s: slot %d is not next to the window %s in bit %d" % (
+                    case.name, slot, (low, high), bit))
+        for pixel in block_pixels(column, row):
+            pixels[pixel] = returns
+
+    beats.sort(key=lambda fields: (fields["column"], fields["beam"]))
+    for fields in beats:
+        case.prev.append((0, fields))
+    case.prev[-1][1]["last"] = 1
+    for index, (column, beam) in enumerate(sorted(pixels)):
+        case.add_cur(0, beam, column, pixels[column, beam], frame_start=index == 0)
+
+
 def case_frames():
     case = Case("frames")
     generator = random.Random(5)
@@ -809,6 +875,34 @@ def case_warpstress():
     return case
 
 
+def case_edges():
+    case = Case("edges")
+    generator = random.Random(11)
+    sparse = range(0, 128, 8)
+
+    # Frame 1 loses its tail when the previous stream falls from column 5 to
+    # column 4, which differ in bit 0 alone
+    beats = dense_prev(case, range(6), 1, generator, beams=sparse)
+    dense_cur(case, range(2), warped_points(case, beats), generator)
+
+    # Frame 2 starts with that beat and loses its tail on a fall from column 8
+    # to column 7, which differ first in bit 3
+    beats = dense_prev(case, range(4, 9), 1, generator, frame=1, beams=sparse)
+    dense_cur(case, range(2), warped_points(case, beats), generator)
+
+    # Frame 3 starts with that beat, then votes on the edge blocks
+    third = len(case.prev)
+    dense_prev(case, [7], 1, generator, frame=2, beams=sparse)
+    edge_votes(case, model.Warp(FULL_TABLES, case.transform), EDGE_BLOCKS)
+
+    # A commit after the first beat of frame 3 waits for the next boundary,
+    # which never comes, so XFORM_COMMIT reads 1 until the end
+    trial = simulate(case, traffic_ring(case), True)
+    case.live.live(trial["prev_acc"][third] + 1,
+                   [(1, model.XFORM_COMMIT, 1), (0, model.XFORM_COMMIT, 0)])
+    return case
+
+
 CASE_BUILDERS = {
     "workload": case_workload,
     "stalls": case_stalls,
@@ -819,6 +913,7 @@ CASE_BUILDERS = {
     "ring": case_ring,
     "reset": case_reset,
     "warpstress": case_warpstress,
+    "edges": case_edges,
 }
 
 

@@ -775,6 +775,14 @@ module tcf_tb;
         drain_and_read();
     endtask
 
+    // Another case after a core reset at minimum length, from the idle ring
+    task automatic run_case_after_reset(string name);
+        $display("core reset before case %s for %0d cycles", name, core_reset_cycles);
+        core_reset_pulse();
+        top_ctrl_shadow = 4'd14;
+        run_case(name);
+    endtask
+
     // Read TOP_CTRL, sampled at the given ring edge
     task automatic first_access(string label, int tag, longint sample_edge);
         ring_check_access({label, ": first access after release"}, 0, ADDR_TOP_CTRL, 32'd0, tag,
@@ -1122,6 +1130,10 @@ module tcf_tb;
         end
 
         case (test_name)
+            "sameword": begin
+                run_case("sameword");
+                run_case_after_reset("edges");
+            end
             "reset_core": run_reset_core();
             "reset_ring": run_reset_ring();
             "reset_both": run_reset_both();
