@@ -24,7 +24,7 @@ help:
 	@echo "signoff-early   signoff --early at every level"
 	@echo "signoff         every level to GDS, signoff run whole, own checks"
 	@echo "handoff         hand-off views of every level, base and ECO revision"
-	@echo "top-timing-eco  last timing and slew repair of the routed top (exploration, not in signoff)"
+	@echo "top-timing-eco  last timing and slew repair of the routed top (a stage of signoff)"
 
 # ============================================================================
 # Model and cases
@@ -55,6 +55,13 @@ sizes:
 # ============================================================================
 # Physical flow
 # ============================================================================
+
+# Final layout of each level. The top's last timing repair on its routed
+# database is a flow variant of its own (scripts/top_timing.mk).
+FINAL_VARIANT_bank := base
+FINAL_VARIANT_warp := base
+FINAL_VARIANT_top  := timing
+final_variant       = $(FINAL_VARIANT_$(1))
 
 include flow/flow.mk
 include scripts/xcheck.mk
@@ -134,6 +141,7 @@ SIGNOFF_RECORD ?= --record
 
 # Every level to GDS and its sign-off files, each level once
 signoff-build: top-built
+	$(MAKE) --no-print-directory top-timing-built
 
 # Every level runs whole, also after an earlier level failed
 signoff-run: macro-views
@@ -173,7 +181,7 @@ signoff: macro-views
 	  ( signoff run signoff/$$level.toml --out $(SIGNOFF_OUT)/$$level $(SIGNOFF_RECORD) > $(SIGNOFF_OUT)/$$level.log 2>&1; \
 	    echo $$? > $(SIGNOFF_OUT)/$$level.status ) & \
 	done; \
-	$(MAKE) --no-print-directory top-built || status=1; \
+	{ $(MAKE) --no-print-directory top-built && $(MAKE) --no-print-directory top-timing-built; } || status=1; \
 	wait; \
 	for level in tcf_bank tcf_warp tcf_bank_eco; do \
 	  tail -n 1 $(SIGNOFF_OUT)/$$level.log; \

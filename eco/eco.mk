@@ -139,7 +139,7 @@ eco-lef-check-bad:
 # ============================================================================
 
 ECO_TOP_WORK     ?= $(ECO_ROOT)/build/flow/tcf_top
-TOP_ECO_BASE     ?= $(ECO_TOP_WORK)/results/asap7/tcf_top/base
+TOP_ECO_BASE     ?= $(ECO_TOP_WORK)/results/asap7/tcf_top/$(call final_variant,top)
 TOP_ECO_VARIANT  ?= eco
 TOP_ECO_RESULTS   = $(ECO_TOP_WORK)/results/asap7/tcf_top/$(TOP_ECO_VARIANT)
 TOP_ECO_BANK_GDS ?= $(ECO_SIGNOFF)/final.gds

@@ -11,7 +11,7 @@ FLAT_THREADS ?= 4
 
 flat_output = $(abspath $(FLAT_DIR))
 
-flat_results = $(FLAT_ROOT)/build/flow/tcf_$(1)/results/asap7/tcf_$(1)/base
+flat_results = $(FLAT_ROOT)/build/flow/tcf_$(1)/results/asap7/tcf_$(1)/$(call final_variant,$(1))
 
 # ============================================================================
 # Inputs

@@ -19,11 +19,11 @@ handoff_results = $(HANDOFF_BUILD)/flow/tcf_$(1)/results/asap7/tcf_$(1)/$(2)
 # Inputs of each revision
 # ============================================================================
 
-BASE_BANK_RESULTS ?= $(call handoff_results,bank,base)
+BASE_BANK_RESULTS ?= $(call handoff_results,bank,$(call final_variant,bank))
 BASE_BANK_VIEWS   ?= $(HANDOFF_BUILD)/tcf_bank/views
-BASE_WARP_RESULTS ?= $(call handoff_results,warp,base)
+BASE_WARP_RESULTS ?= $(call handoff_results,warp,$(call final_variant,warp))
 BASE_WARP_VIEWS   ?= $(HANDOFF_BUILD)/tcf_warp/views
-BASE_TOP_RESULTS  ?= $(call handoff_results,top,base)
+BASE_TOP_RESULTS  ?= $(call handoff_results,top,$(call final_variant,top))
 
 # The ECO changes the bank alone. Its top is the base top on the ECO bank's
 # views and GDS, and its warp files link to the base set.

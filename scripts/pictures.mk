@@ -10,7 +10,7 @@ PICTURES_BUILD  ?= $(PICTURES_ROOT)/build
 PICTURES_DIR    ?= $(PICTURES_ROOT)/doc/images
 PICTURES_LEVELS ?= bank warp top
 
-pictures_gds = $(PICTURES_BUILD)/flow/tcf_$(1)/results/asap7/tcf_$(1)/base/6_final.gds
+pictures_gds = $(PICTURES_BUILD)/flow/tcf_$(1)/results/asap7/tcf_$(1)/$(call final_variant,$(1))/6_final.gds
 
 .PHONY: layout-pictures
 

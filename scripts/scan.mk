@@ -7,7 +7,7 @@ SCAN_SAVED_GOAL := $(.DEFAULT_GOAL)
 PYTHON      ?= python3
 LEVEL       ?= bank
 SCAN_DIR    ?= build/scan
-SCAN_RESULT  = build/flow/tcf_$(1)/results/asap7/tcf_$(1)/base
+SCAN_RESULT  = build/flow/tcf_$(1)/results/asap7/tcf_$(1)/$(call final_variant,$(1))
 SCAN_STAGES := 6_final.odb 5_route.odb 4_cts.odb 3_place.odb 3_3_place_gp.odb
 
 # Newest stage first, so a database left over from an earlier run never wins

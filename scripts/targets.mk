@@ -9,7 +9,7 @@ TARGETS_DIR   := $(TARGETS_ROOT)/build/targets
 TARGETS_CORES ?= 2
 FLOW_HOME     ?= /opt/orfs/flow
 
-targets_results = $(TARGETS_ROOT)/build/flow/tcf_$(1)/results/asap7/tcf_$(1)/base
+targets_results = $(TARGETS_ROOT)/build/flow/tcf_$(1)/results/asap7/tcf_$(1)/$(call final_variant,$(1))
 
 # Newest stage first, so a stage left over from an earlier run never wins
 targets_latest = $(firstword $(shell cd $(call targets_results,$(1)) 2>/dev/null && \

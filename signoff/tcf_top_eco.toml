@@ -12,11 +12,12 @@ synth = "build/tcf_top/synth.v"
 odb   = "build/tcf_top_eco/final.odb"
 gds   = "build/tcf_top_eco/final.gds"
 
-# The routed base top, kept whole. The start is the DEF that the base top's
-# final step wrote with its database, because final.odb is a copy of that
-# database and sign-off refuses a start that is the final layout itself.
+# The routed base top after its last timing repair, kept whole. The start is
+# the DEF that the repair's final step wrote with its database, because
+# final.odb is a copy of that database and sign-off refuses a start that is
+# the final layout itself.
 [frozen]
-start  = "build/flow/tcf_top/results/asap7/tcf_top/base/6_final.def"
+start  = "build/flow/tcf_top/results/asap7/tcf_top/timing/6_final.def"
 keep   = ["ports", "netlist", "logic", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
 layers = ["M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9"]
 

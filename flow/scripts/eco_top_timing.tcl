@@ -1,12 +1,13 @@
 # ==============================================================================
-# eco_top_timing.tcl : last timing and slew repair of the routed top on its extraction
+# eco_top_timing.tcl : threshold-voltage swaps on the routed top
 # ==============================================================================
 
 # Run on the routed top (TCF_ECO_START) with the flow's SPEF (TCF_ECO_SPEF).
-# It resizes the drivers of pins over the slew limit, repairs setup and hold
-# on the extracted parasitics with small margins, legalizes only the changed
-# cells, destroys and reroutes only the nets they touch, and fills again.
-# The clock tree, the partitions and every other cell stay where they are.
+# Every change is a swap between the R, L and SL flavours of one cell, whose
+# layouts differ only in the implant layers, so every wire and parasitic
+# stays as it is and no net is routed again. Rerouting the reloaded top met
+# hundreds of router violations in untouched wiring and stopped on DRT-1231
+# (explorations e1 and e3).
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -47,18 +48,72 @@ proc report_state { label } {
 }
 report_state "before"
 
-# ==============================================================================
-# Slew: drivers sized up
-# ==============================================================================
-
-# Buffering on the routed top would put repeaters over the partitions (run
-# r19), so each net with a pin over the limit gets a stronger driver of the
-# same kind and threshold voltage: the next larger drive of its name
-# (AND2x2 to AND2x4, BUFx3 to BUFx4), if the flow may use it.
 set start_masters [dict create]
 foreach inst [$block getInsts] {
-  dict set start_masters [$inst getName] [[$inst getMaster] getName]
+  dict set start_masters [$inst getName] [$inst getMaster]
 }
+
+# ==============================================================================
+# Flavours
+# ==============================================================================
+
+set flavours {R L SL}
+set barred [get_lib_cells -quiet $::env(DONT_USE_CELLS)]
+set barred_names [lmap cell $barred {get_name $cell}]
+
+# The flavour one step faster (+1) or slower (-1) than the cell's own, if
+# the flow may use it
+proc flavour_step { master_name step } {
+  if { ![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $master_name -> stem flavour] } {
+    return ""
+  }
+  set index [expr {[lsearch $::flavours $flavour] + $step}]
+  if { $index < 0 || $index >= [llength $::flavours] } {
+    return ""
+  }
+  set target $stem[lindex $::flavours $index]
+  if { $target in $::barred_names || [[ord::get_db] findMaster $target] == "NULL" } {
+    return ""
+  }
+  return $target
+}
+
+proc pin_shapes { master } {
+  set shapes {}
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend shapes [list [$mterm getName] [[$box getTechLayer] getName] \
+                          [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  return [lsort $shapes]
+}
+
+# A swap that would move a pin or change the cell's size needs new routing
+proc check_same_layout { inst old_master } {
+  set new_master [$inst getMaster]
+  if { [$new_master getWidth] != [$old_master getWidth]
+       || [$new_master getHeight] != [$old_master getHeight]
+       || [pin_shapes $new_master] ne [pin_shapes $old_master] } {
+    utl::error FLW 958 "eco: [$inst getName] changed from [$old_master getName] to\
+      [$new_master getName], whose layout differs"
+  }
+}
+
+proc swap_flavour { inst step } {
+  set target [flavour_step [[$inst getMaster] getName] $step]
+  if { $target eq "" } {
+    return 0
+  }
+  replace_cell [$inst getName] $target
+  return 1
+}
+
+# ==============================================================================
+# Slew: faster drivers
+# ==============================================================================
 
 proc slew_violators { } {
   sta::redirect_string_begin
@@ -77,150 +132,241 @@ proc slew_violators { } {
   return $pins
 }
 
-set barred [get_lib_cells -quiet $::env(DONT_USE_CELLS)]
-proc stronger { master } {
-  if { ![regexp {^(.*x)([0-9]+)(f?)_ASAP7_75t_([A-Z]+)$} $master -> stem drive fast vt] } {
-    return ""
-  }
-  set best ""
-  set best_drive 1000
-  foreach cell [get_lib_cells -quiet "*/${stem}*_ASAP7_75t_${vt}"] {
-    set name [get_name $cell]
-    if { ![regexp "^[string map {. \\.} $stem](\[0-9\]+)f?_ASAP7_75t_${vt}\$" $name -> other] } { continue }
-    if { $other <= $drive || $other >= $best_drive } { continue }
-    set usable 1
-    foreach cell_barred $::barred {
-      if { [get_name $cell_barred] eq $name } { set usable 0 }
-    }
-    if { $usable } {
-      set best $name
-      set best_drive $other
-    }
-  }
-  return $best
-}
-
-set sized 0
 set seen [dict create]
 foreach {pin_name slew} [slew_violators] {
-  set pin [get_pins $pin_name]
-  set net [get_nets -of_objects $pin]
+  set net [get_nets -of_objects [get_pins $pin_name]]
   set driver [lindex [get_pins -quiet -of_objects $net -filter "direction == output"] 0]
   if { $driver eq "" } {
     puts "eco: $pin_name ($slew ps) has no driving cell"
     continue
   }
   set name [get_full_name [get_cells -of_objects $driver]]
-  if { [dict exists $seen $name] } { continue }
-  dict set seen $name 1
-  set inst [$block findInst $name]
-  set master [[$inst getMaster] getName]
-  set target [stronger $master]
-  if { $target eq "" } {
-    puts "eco: no stronger cell for $name ($master) driving $pin_name ($slew ps)"
+  if { [dict exists $seen $name] } {
     continue
   }
-  puts "eco: $name $master to $target for $pin_name ($slew ps)"
-  replace_cell $name $target
-  incr sized
+  dict set seen $name 1
+  set inst [$block findInst $name]
+  set old [[$inst getMaster] getName]
+  while { [swap_flavour $inst 1] } {}
+  puts "eco: $name $old to [[$inst getMaster] getName] for $pin_name ($slew ps)"
 }
-puts "eco: $sized drivers sized up for slew"
-report_state "after the sizing, on the extraction of the old drivers"
+report_state "after the slew swaps"
 
 # ==============================================================================
-# Setup, then hold
+# Setup: faster flavours on the failing paths
 # ==============================================================================
 
-# Buffer removal crashed a repair of the routed top (run r18), so it is
-# left out, as after global routing.
-remove_fillers
-global_route -start_incremental
-set_dont_use $::env(DONT_USE_CELLS)
-repair_timing -setup -setup_margin $::env(TCF_ECO_SETUP_MARGIN) -skip_buffer_removal \
-  -max_buffer_percent 1 -verbose
-repair_timing -hold -hold_margin $::env(TCF_ECO_HOLD_MARGIN) -max_buffer_percent 1 -verbose
+set setup_margin $::env(TCF_ECO_SETUP_MARGIN)
+set hold_margin $::env(TCF_ECO_HOLD_MARGIN)
 
-set changed {}
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if { ![dict exists $start_masters $name] || [dict get $start_masters $name] ne [[$inst getMaster] getName] } {
-    lappend changed $inst
-  } elseif { [$inst getPlacementStatus] eq "PLACED" } {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+# Pins and cells of each failing path, all read before any other timing
+# query, because a query or a swap leaves the path objects stale (a crash
+# in Path::vertex). Clock network pins carry their clocks and are left out,
+# so the tree is never touched.
+proc failing_plans { kind margin } {
+  set raw {}
+  foreach path_end [failing_ends $kind $margin] {
+    lappend raw [$path_end pin] [[$path_end path] pins]
   }
-}
-puts "eco: [llength $changed] cells added or resized"
-report_state "after the repair, on estimated parasitics for the changed nets"
-if { [llength $changed] > $::env(TCF_ECO_MAX_CELLS) } {
-  utl::error FLW 950 "eco: [llength $changed] cells changed, more than $::env(TCF_ECO_MAX_CELLS)"
+  set plans {}
+  foreach {endpoint pins} $raw {
+    set insts {}
+    foreach pin $pins {
+      set inst [$pin instance]
+      if { [$inst parent] eq "NULL" || $inst in $insts || $inst eq [$endpoint instance] } {
+        continue
+      }
+      if { [get_property $pin clocks] ne "" } {
+        continue
+      }
+      lappend insts $inst
+    }
+    lappend plans [list $endpoint $insts]
+  }
+  return $plans
 }
 
-# Only the new and resized cells move
-set_placement_padding -global \
-  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
-  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
+proc failing_ends { kind margin } {
+  if { $kind eq "max" } {
+    return [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+              -slack_max [expr {$margin - 0.001}]]
+  }
+  return [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
+            -slack_max [expr {$margin - 0.001}]]
 }
-check_placement
 
-# ==============================================================================
-# Routing of the touched nets
-# ==============================================================================
-
-set touched [dict create]
-foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if { $net != "NULL" && [$net getSigType] in {SIGNAL CLOCK} } {
-      dict set touched [$net getName] $net
+# A swap is kept only while every pin of the cell keeps the other check's
+# margin
+proc other_check_holds { inst kind margin } {
+  set property [expr {$kind eq "max" ? "slack_min" : "slack_max"}]
+  foreach pin [get_pins -of_objects $inst] {
+    set slack [get_property $pin $property]
+    if { $slack ne "INF" && $slack ne "" && $slack < $margin } {
+      return 0
     }
   }
+  return 1
 }
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if { $wire != "NULL" } {
-    odb::dbWire_destroy $wire
-  }
-}
-puts "eco: [dict size $touched] nets to route"
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_timing.rpt
 
-# On the reloaded routed top, rerouting the touched nets alone met about
-# 300 to 570 router violations in untouched wiring and stopped on DRT-1231
-# (a scan enable pin without access point, exploration e1). With
-# TCF_ECO_REROUTE = all, every signal and clock wire is destroyed, and the
-# detailed router routes them again on the kept global routes.
-if { $::env(TCF_ECO_REROUTE) eq "all" } {
-  set destroyed 0
-  foreach net [$block getNets] {
-    if { [$net getSigType] in {SIGNAL CLOCK} && ![$net isSpecial] } {
-      set wire [$net getWire]
-      if { $wire != "NULL" } {
-        odb::dbWire_destroy $wire
-        incr destroyed
+# Cells on each failing path move one flavour in the given direction, one at
+# a time from the endpoint back, until the path meets its margin
+proc repair_paths { kind margin other_margin step } {
+  set swaps 0
+  for { set round 0 } { $round < $::env(TCF_ECO_ROUNDS) } { incr round } {
+    set plans [failing_plans $kind $margin]
+    if { $plans eq {} } {
+      break
+    }
+    set progress 0
+    foreach plan $plans {
+      lassign $plan endpoint insts
+      set property [expr {$kind eq "max" ? "slack_max" : "slack_min"}]
+      if { [get_property $endpoint $property] >= $margin } {
+        continue
+      }
+      foreach sta_inst [lreverse $insts] {
+        set inst [sta::sta_to_db_inst $sta_inst]
+        if { [[$inst getMaster] isBlock] || [[$inst getMaster] isSequential] && $kind eq "max" } {
+          continue
+        }
+        set old [$inst getMaster]
+        if { ![swap_flavour $inst $step] } {
+          continue
+        }
+        if { ![other_check_holds $sta_inst $kind $other_margin] } {
+          replace_cell [$inst getName] [$old getName]
+          continue
+        }
+        puts "eco: $kind [get_full_name $endpoint]: [$inst getName] [$old getName] to [[$inst getMaster] getName]"
+        incr swaps
+        incr progress
+        if { [get_property $endpoint $property] >= $margin } {
+          break
+        }
+      }
+    }
+    if { !$progress } {
+      break
+    }
+  }
+  return $swaps
+}
+
+set setup_swaps [repair_paths max $setup_margin $hold_margin 1]
+report_state "after $setup_swaps setup swaps"
+
+# ==============================================================================
+# Hold: slower flavours on the failing paths
+# ==============================================================================
+
+set hold_swaps [repair_paths min $hold_margin $setup_margin -1]
+report_state "after $hold_swaps hold swaps"
+
+# After a swap in the clock tree the timer's incremental state can read
+# false setup slack (-1406.8 ps in exploration e4, where a new session and
+# sign-off read +6.5 ps), and sta::network_changed left every path
+# unconstrained (exploration e5). The stage's result is therefore judged by
+# the final report's new session and by sign-off, not by this session.
+
+# A capture register that hangs late on its leaf can be short of hold where
+# every slower flavour on the data path would break setup (run r26: the
+# frame counter behind a long clock wire). The buffers of its clock path,
+# from the leaf up to the first clock gate, then take a faster flavour one
+# at a time, each only if every register and partition that it clocks keeps
+# the setup margin at its inputs and the hold margin at its outputs.
+proc clock_sinks { driver } {
+  set sinks {}
+  set front [list $driver]
+  while { $front ne {} && [llength $sinks] <= $::env(TCF_ECO_MAX_CLOCK_SINKS) } {
+    set next {}
+    foreach pin $front {
+      foreach load [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"] {
+        set inst [$load instance]
+        set master [[sta::sta_to_db_inst $inst] getMaster]
+        if { [$master isBlock] || ([$master isSequential] && ![string match ICG* [$master getName]]) } {
+          lappend sinks $inst
+        } else {
+          lappend next {*}[get_pins -of_objects $inst -filter "direction == output"]
+        }
+      }
+    }
+    set front $next
+  }
+  return $sinks
+}
+
+proc clock_fanout_keeps_margins { driver } {
+  set sinks [clock_sinks $driver]
+  if { [llength $sinks] > $::env(TCF_ECO_MAX_CLOCK_SINKS) } {
+    return 0
+  }
+  foreach sink $sinks {
+    foreach pin [get_pins -of_objects $sink] {
+      set direction [get_property $pin direction]
+      set property [expr {$direction eq "output" ? "slack_min" : "slack_max"}]
+      set margin [expr {$direction eq "output" ? $::hold_margin : $::setup_margin}]
+      set slack [get_property $pin $property]
+      if { $slack ne "INF" && $slack ne "" && $slack < $margin } {
+        return 0
       }
     }
   }
-  puts "eco: wires of $destroyed nets destroyed, every net routed again"
-} elseif { $::env(TCF_ECO_REROUTE) ne "touched" } {
-  utl::error FLW 953 "eco: TCF_ECO_REROUTE is $::env(TCF_ECO_REROUTE), not all or touched"
+  return 1
 }
 
-detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_timing_drc.rpt -verbose 1 \
-  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
-if { ![design_is_routed] } {
-  utl::error FLW 951 "eco: nets are left unrouted"
+set leaf_swaps 0
+foreach plan [failing_plans min $hold_margin] {
+  set endpoint [lindex $plan 0]
+  set capture [$endpoint instance]
+  if { [$capture parent] eq "NULL" } {
+    continue
+  }
+  set pin [get_pins -of_objects $capture -filter "is_register_clock"]
+  while { $pin ne "" && [get_property $endpoint slack_min] < $hold_margin } {
+    set driver [lindex [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] 0]
+    if { $driver eq "" } {
+      break
+    }
+    set buffer [sta::sta_to_db_inst [$driver instance]]
+    if { $buffer == "NULL" || [[$buffer getMaster] isSequential] || [[$buffer getMaster] isBlock] } {
+      break
+    }
+    set before [get_property $endpoint slack_min]
+    set old [$buffer getMaster]
+    if { [swap_flavour $buffer 1] } {
+      if { [get_property $endpoint slack_min] <= $before || ![clock_fanout_keeps_margins $driver] } {
+        replace_cell [$buffer getName] [$old getName]
+      } else {
+        puts "eco: min [get_full_name $endpoint]: clock [$buffer getName] [$old getName] to [[$buffer getMaster] getName]"
+        incr leaf_swaps
+        continue
+      }
+    }
+    set pin [lindex [get_pins -of_objects [$driver instance] -filter "direction == input"] 0]
+  }
+}
+report_state "after $leaf_swaps clock swaps"
+
+# ==============================================================================
+# Changed cells
+# ==============================================================================
+
+set changed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { ![dict exists $start_masters $name] } {
+    utl::error FLW 959 "eco: new cell $name"
+  }
+  set old_master [dict get $start_masters $name]
+  if { $old_master ne [$inst getMaster] } {
+    check_same_layout $inst $old_master
+    puts "eco: changed $name [$old_master getName] to [[$inst getMaster] getName]"
+    incr changed
+  }
+}
+puts "eco: $changed cells swapped"
+if { $changed > $::env(TCF_ECO_MAX_CELLS) } {
+  utl::error FLW 950 "eco: $changed cells changed, more than $::env(TCF_ECO_MAX_CELLS)"
 }
 
-# ==============================================================================
-# Fill and supplies
-# ==============================================================================
-
-filler_placement $::env(FILL_CELLS)
-check_placement
-global_connect
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
