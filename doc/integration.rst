@@ -75,8 +75,9 @@ into the chip.
 
 Each level folder holds the views in the following table. ``6_final.*``
 are the flow's results of the level, in
-``build/flow/tcf_<level>/results/asap7/tcf_<level>/base`` (or ``eco`` for
-the ECO bank and top).
+``build/flow/tcf_<level>/results/asap7/tcf_<level>/base`` for the bank
+and the warp, ``timing`` for the base top (the routed top after its
+threshold-voltage swaps) and ``eco`` for the ECO bank and top.
 
 =================  =========================  ==============================================  =================
 View               File                       Source                                          Corner

@@ -888,6 +888,16 @@ The bank's repair after the tree aims at 60 ps of setup slack rather than
 zero. That is the margin held in the loop for the replace mux of the planned
 ECO, which is enabled by the reserved bit 28 of ``BANK_CTRL`` (section 13).
 
+The routed top gets one last repair on its own extraction, before sign-off.
+Every change there is a swap between the R, L and SL flavours of one cell,
+which share a layout, so no wire moves. Drivers of pins over the slew limit
+take the fastest flavour. Data-path cells of setup paths within 5 ps of the
+limit take a faster flavour, and those of hold paths a slower one, each
+only if the cell's pins keep the other check's 5 ps margin. A capture
+register that is still short of hold takes a faster flavour on the buffers
+of its own clock path, up to the first clock gate, if every register and
+partition that such a buffer clocks keeps both margins.
+
 RTL freeze
 ==========
 

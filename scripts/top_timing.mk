@@ -47,6 +47,7 @@ top-timing-eco:
 	  TCF_ECO_SETUP_MARGIN=$(TOP_TIMING_SETUP_MARGIN) TCF_ECO_HOLD_MARGIN=$(TOP_TIMING_HOLD_MARGIN) \
 	  TCF_ECO_ROUNDS=$(TOP_TIMING_ROUNDS) TCF_ECO_MAX_CLOCK_SINKS=$(TOP_TIMING_CLOCK_SINKS) TCF_ECO_MAX_CELLS=$(TOP_TIMING_MAX_CELLS)
 	$(top_timing_orfs) do-6_report do-gds
+	cp $(TOP_TIMING_BASE)/6_final.sdc $(TOP_TIMING_RESULTS)/6_final.sdc
 
 # ============================================================================
 # Stage of make signoff
