@@ -56,13 +56,7 @@ sizes:
 # Physical flow
 # ============================================================================
 
-# Final layout of each level. The top's last timing repair on its routed
-# database is a flow variant of its own (scripts/top_timing.mk).
-FINAL_VARIANT_bank := base
-FINAL_VARIANT_warp := base
-FINAL_VARIANT_top  := timing
-final_variant       = $(FINAL_VARIANT_$(1))
-
+include scripts/final_variant.mk
 include flow/flow.mk
 include scripts/xcheck.mk
 include scripts/targets.mk

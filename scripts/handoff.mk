@@ -5,6 +5,7 @@
 HANDOFF_SAVED_GOAL := $(.DEFAULT_GOAL)
 
 HANDOFF_ROOT    := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+include $(HANDOFF_ROOT)/scripts/final_variant.mk
 FLOW_HOME       ?= /opt/orfs/flow
 HANDOFF_PYTHON  ?= python3
 HANDOFF_THREADS ?= 2
@@ -94,7 +95,10 @@ handoff_bad_settings = HANDOFF_BUILD=$(HANDOFF_BAD)/build HANDOFF_OUT=$(HANDOFF_
 handoff-bad:
 	rm -rf $(HANDOFF_BAD)
 	for level in bank warp top; do \
-	  results=$(HANDOFF_BAD)/build/flow/tcf_$$level/results/asap7/tcf_$$level/base; \
+	  variant=$(FINAL_VARIANT_bank); \
+	  if [ $$level = warp ]; then variant=$(FINAL_VARIANT_warp); fi; \
+	  if [ $$level = top ]; then variant=$(FINAL_VARIANT_top); fi; \
+	  results=$(HANDOFF_BAD)/build/flow/tcf_$$level/results/asap7/tcf_$$level/$$variant; \
 	  mkdir -p $$results $(HANDOFF_BAD)/build/tcf_$$level/views; \
 	  for kind in odb gds spef; do echo planted > $$results/6_final.$$kind; done; \
 	  echo planted > $(HANDOFF_BAD)/build/tcf_$$level/views/tcf_$$level.lef; \

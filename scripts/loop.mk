@@ -55,7 +55,8 @@ loop-slack:
 # ============================================================================
 
 # The write data nets of the loop at a thousand times their capacitance must
-# fail on the slack itself, and an absent SPEF on the missing file.
+# fail on the slack itself, and an absent SPEF on the missing file. The
+# script names that file with links resolved, since build/ may be a link.
 loop-slack-bad:
 	rm -rf $(loop_dir)/bad
 	mkdir -p $(loop_dir)/bad
@@ -67,7 +68,7 @@ loop-slack-bad:
 	( $(call loop_slack_run,$(loop_dir)/bad/absent,LOOP_SLACK_SPEF=$(loop_dir)/bad/absent.spef) ); \
 	  status=$$?; tail -n 1 $(loop_dir)/bad/absent/loop_slack.log; test $$status -ne 0
 	tail -n 1 $(loop_dir)/bad/absent/loop_slack.log | \
-	  grep -qx 'LOOP SLACK FAIL missing input: $(loop_dir)/bad/absent.spef'
+	  grep -qxF "LOOP SLACK FAIL missing input: $$(cd $(loop_dir)/bad && pwd -P)/absent.spef"
 	@echo "loop-slack-bad: both planted faults were caught"
 
 # Leave the including makefile's default goal alone

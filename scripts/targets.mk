@@ -5,6 +5,7 @@
 TARGETS_SAVED_GOAL := $(.DEFAULT_GOAL)
 
 TARGETS_ROOT  := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+include $(TARGETS_ROOT)/scripts/final_variant.mk
 TARGETS_DIR   := $(TARGETS_ROOT)/build/targets
 TARGETS_CORES ?= 2
 FLOW_HOME     ?= /opt/orfs/flow

@@ -58,11 +58,11 @@ is the project's sign-off: only its `SIGNOFF PASS` counts as signed off.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command of CI (`.ci/run`): model self-checks, the four-state reset check and its bad input, `signoff` lock, design, bench, mutants and coverage at every level, the bank through global placement with its checks, `signoff --early` at every level, and the floorplan check with its bad input |
-| `make signoff` | every level from a clean checkout to GDS: bank and warp side by side, each with its views and sign-off files, the bank's ECO on the built bank, then the `signoff` runs of the bank, the warp and the bank's ECO beside the top's build, the top on the ECO banks (`make top-eco`), the runs of both tops, and the project's own checks. Each whole run writes its figures into `runs/signoff.csv` (`--record`). Each level is built once at a fixed thread count and kept while the content key of its inputs (`scripts/stage_key.py`) is unchanged, so an interrupted run resumes at the first level not built. In run r26 the whole command took 4 hours: the warp 91 minutes with its views, the top 88, and the two tops' sign-off runs about 37 |
+| `make signoff` | every level from a clean checkout to GDS: bank and warp side by side, each with its views and sign-off files, the bank's ECO on the built bank, then the `signoff` runs of the bank, the warp and the bank's ECO beside the top's build and its last repair on the routed database (`make top-timing-eco`), the top on the ECO banks (`make top-eco`), the runs of both tops, and the project's own checks. Each whole run writes its figures into `runs/signoff.csv` (`--record`). Each level is built once at a fixed thread count and kept while the content key of its inputs (`scripts/stage_key.py`) is unchanged, so an interrupted run resumes at the first level not built. In run r26 the whole command took 4 hours: the warp 91 minutes with its views, the top 88, and the two tops' sign-off runs about 37 |
 | `make eco-rtl`, `make bank-eco` | the ECO revision's RTL (a copy of `rtl/` with `eco/rtl.patch`) and its layout, made by script on the routed base bank |
 | `make eco-bench`, `make eco-bench-base` | the ECO cases on the ECO revision, and the same cases on the base RTL, each of which must fail there |
 | `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC by mode for every level and revision, with a checksum list (`handoff-bad` shows it fails on a missing input) |
-| `make top-timing-eco` | the last setup, hold and slew repair of the routed top on its own extraction, in the flow variant `timing` (exploration; not part of `make signoff`, and no later step reads its result) |
+| `make top-timing-eco` | the last repair of the routed top on its own extraction, in the flow variant `timing`: swaps between the R, L and SL flavours of a cell only, so no wire moves. `make signoff` runs it as `top-timing-built` after the top, and its layout is the one signed off |
 | `make bench` | every testbench run on the RTL, from the usual and from all-ones starts |
 | `make xcheck` | four-state Icarus run: no control output unknown after reset (`xcheck-bad` shows it fails on a bad input) |
 | `make scan-shift LEVEL=bank` | shifts a pattern through every chain of a level's final netlist in Icarus (`scan-shift-bad`) |
