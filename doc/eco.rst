@@ -25,7 +25,7 @@ Bank changes
 ============
 
 The cells added to the bank are listed in the following table (run r21,
-the same 109 cells in runs r25 and r26).
+the same 109 cells in runs r25 to r27).
 No cell was moved, removed or resized, and 283 nets were routed again.
 
 =====================================  =====  ==================================
@@ -55,7 +55,7 @@ Timing
 The bank loop was given 60 ps of setup margin at SS for this change
 (specification section 11). Its worst slack before and after the ECO is
 given in the following table, in ps, from sign-off and ``make loop-slack``
-on each routed bank (run r21, the same figures in runs r25 and r26).
+on each routed bank (run r21, the same figures in runs r25 to r27).
 
 ==================================  ========  ========
 Figure                              Base      ECO
@@ -80,31 +80,28 @@ synthesized one. The results are given in the following table.
 ========  ========  =============================================  ===============  =====
 Level     Revision  Frozen and equivalence                         Verdict          Run
 ========  ========  =============================================  ===============  =====
-tcf_bank  base      no frozen table, equiv pass                    SIGNOFF PASS     r26
-tcf_bank  ECO       frozen pass (one new clock sink allowed),      SIGNOFF PASS     r26
+tcf_bank  base      no frozen table, equiv pass                    SIGNOFF PASS     r27
+tcf_bank  ECO       frozen pass (one new clock sink allowed),      SIGNOFF PASS     r27
                     equiv pass on 623 registers
-tcf_top   base      no frozen table, equiv pass on 2,608           SIGNOFF FAIL     r26
+tcf_top   base      no frozen table, equiv pass on 2,608           SIGNOFF OPEN     r27
                     registers
-tcf_top   ECO       frozen pass with 0 changes on every kind and   SIGNOFF FAIL     r26
+tcf_top   ECO       frozen pass with 0 changes on every kind and   SIGNOFF OPEN     r27
                     layer, equiv pass on 2,608 registers
 ========  ========  =============================================  ===============  =====
 
-Both tops of run r26 fail with the same figures, because the ECO top is
-the base top with the ECO bank's views and layout. Each misses slack
-(setup -5.3 ps at SS on one endpoint, hold -6.2 ps at FF on two) and
-electrical (6 pins over the slew limit on one net, up to 325.3 ps), and its
-levels check finds the warp's run OPEN on one routing marker. The clocks
-check failed only on a pending row left from run r25, since the port
-register skew (44.3 ps) and the clock slew now pass; with that row removed
-it passes (``signoff run --only clocks,slack,electrical,levels`` on the
-same top). Both pass crossings, IR drop (1.04%), drc and LVS. The ECO
-bench's ``eco_ring`` runs the directed ring accesses of the base case
-``ring`` as well, so the ECO top's mutants reach 26 of 30, as the base
-top's do.
+Both tops of run r27 give the same figures, because the ECO top is the
+repaired base top with the ECO bank's views and layout. Each passes every
+check but levels (setup +6.5 ps at SS, hold +3.0 ps at FF, no pin over the
+slew limit, crossings, clocks, IR drop, drc and LVS), and levels is open
+only because the warp's run is OPEN on one routing marker. The base top's
+last repair, 13 swaps between threshold-voltage flavours on the routed
+top, comes before the ECO top is made, so the ECO top's frozen start is
+the repaired top. Both tops catch 27 of 30 mutants, and the ECO top 90.0%
+by its own bench, which is what a release is judged on.
 
 Not run
 =======
 
-The flat timing check, the scan shift and the hand-off set were not run on
-the top's ECO revision. ``make signoff`` builds and signs it off since run
+The flat timing check and the scan shift were not run on the top's ECO
+revision. ``make signoff`` builds and signs it off since run
 r25.

@@ -52,4 +52,12 @@ r26    tcf_warp    GDS, signoff        +17.2    0.0        +6.9    0         1  
 r26    tcf_top     GDS, signoff        -5.3     -5.3       -6.2    0         0      2,816.2 + partitions
 r26    tcf_bank    ECO, GDS, signoff   +29.3    0.0        +5.9    0         0      109 cells added
 e2     tcf_top     ECO, route, slack   -6.8     -11.2      +8.6    0         --     13 cells changed
+e3     tcf_top     ECO, route          --       --         --      0         --     27 cells, DRT-1231
+e4     tcf_top     ECO, slack          +6.5     0.0        +3.0    0         --     13 flavour swaps
+w1     tcf_warp    ECO, route          --       --         --      --        --     2 nets, DRT-1231
+w2     tcf_warp    ECO, route          --       --         --      --        --     every wire, stopped
+r27    tcf_bank    signoff             +79.4    0.0        +9.8    0         0      1,103.4 + 2,247.2
+r27    tcf_warp    signoff             +17.2    0.0        +6.9    0         1      7,702.7 + 1,424.5
+r27    tcf_top     ECO, GDS, signoff   +6.5     0.0        +3.0    0         0      13 flavour swaps
+r27    tcf_bank    ECO, signoff        +29.3    0.0        +5.9    0         0      109 cells added
 =====  ==========  ==================  =======  =========  ======  ========  =====  ================

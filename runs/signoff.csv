@@ -41,11 +41,11 @@ tcf_top,core_area_um2,55333.5
 tcf_top,die_area_um2,60537.1
 tcf_top,excepted_endpoints,376
 tcf_top,exceptions,11
-tcf_top,hold_slack_ns,-0.006232
+tcf_top,hold_slack_ns,0.003028
 tcf_top,max_delays_ns,2.25
 tcf_top,period_ns,1.25
-tcf_top,power_mw,122.381
-tcf_top,setup_slack_ns,-0.005302
+tcf_top,power_mw,122.382
+tcf_top,setup_slack_ns,0.00647
 tcf_top,synth_cells,15067
 tcf_top,timed_endpoints,11900
 tcf_top,wire_length_um,243423
@@ -59,11 +59,11 @@ tcf_top_eco,die_area_um2,60537.1
 tcf_top_eco,eco_cells_added_and_moved,0
 tcf_top_eco,excepted_endpoints,376
 tcf_top_eco,exceptions,11
-tcf_top_eco,hold_slack_ns,-0.006232
+tcf_top_eco,hold_slack_ns,0.003028
 tcf_top_eco,max_delays_ns,2.25
 tcf_top_eco,period_ns,1.25
-tcf_top_eco,power_mw,122.468
-tcf_top_eco,setup_slack_ns,-0.005302
+tcf_top_eco,power_mw,122.469
+tcf_top_eco,setup_slack_ns,0.00647
 tcf_top_eco,synth_cells,15067
 tcf_top_eco,timed_endpoints,11908
 tcf_top_eco,wire_length_um,243423

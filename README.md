@@ -31,7 +31,7 @@ Figures that rest on the typical-only SRAM views are estimates.
 | Latency spread | 0 | 0 | every bench run |
 | core_clk 800 MHz at SS, tcf_bank | slack >= 0 | +79.4 ps setup at SS, +9.8 ps hold at FF (ECO revision +29.3 ps, +5.9 ps) | r26 |
 | core_clk 800 MHz at SS, tcf_warp | slack >= 0 | +17.2 ps setup at SS, +6.9 ps hold at FF | r26 |
-| core_clk 800 MHz at SS, tcf_top | slack >= 0 | -5.3 ps setup at SS on 1 endpoint, -6.2 ps hold at FF on 2 endpoints (open) | r26 |
+| core_clk 800 MHz at SS, tcf_top | slack >= 0 | +6.5 ps setup at SS, +3.0 ps hold at FF in both modes (ECO revision the same) | r27 |
 | Bank loop margin for the ECO | 60 ps at SS after hold repair | +79.4 ps on 640 loop endpoints | r26 (`make loop-slack`) |
 | Bank loop, ECO revision | one cycle at 800 MHz at SS | +29.3 ps on 640 loop endpoints | r26 (`make eco-checks`) |
 | Placement density around the bank loop | below 65% | 61.4% (base), 64.8% (ECO) in the densest 5 um bin | r26 (`make loop-density`) |
@@ -42,11 +42,11 @@ Figures that rest on the typical-only SRAM views are estimates.
 | SLVT share | at most 25% per level | bank 22.1%, warp 16.5%, top 10.9% | r26 (`make targets`) |
 | Placed cells, all levels | about 113,000 | 119,231 (+5.5%, taps and fill left out) | r26 (`make targets`) |
 | Macros | 35 | 35 at SLOTS = 2 | r26 (`make targets`) |
-| Flat timing across the levels | slack >= 0 | -5.3 ps setup at SS (one top path), -6.2 ps hold at FF in both modes (two top paths); every path across a partition boundary meets | r26 (`make flat-timing`) |
+| Flat timing across the levels | slack >= 0 | +6.5 ps setup at SS, +3.0 ps hold at FF in func, +768.2 ps and +3.0 ps in shift; the worst paths are top paths | r27 (`make flat-timing`) |
 | Scan shift through every chain | every chain | pass: 4 bank, 4 warp and 8 top chains through the partitions, 9,413 flops | r26 (`make scan-shift-*`) |
 | Static IR drop | 0.6% per partition, 2.4% top, 3% total | bank 0.49%, warp 0.22%, top 1.04%, worst sum 1.53% | r26 (`make targets`) |
-| Slew at SS | at most 320 ps | partitions meet; top 6 data pins over on one net, worst 325.3 ps (open) | r26 |
-| Sign-off | SIGNOFF PASS at every level | tcf_bank and tcf_bank_eco SIGNOFF PASS; tcf_warp SIGNOFF OPEN on one M3 corner-spacing marker; tcf_top and tcf_top_eco fail slack and slew, and pass crossings, clocks, IR drop, drc and LVS | r26 |
+| Slew at SS | at most 320 ps | every level meets | r27 |
+| Sign-off | SIGNOFF PASS at every level | tcf_bank and tcf_bank_eco SIGNOFF PASS; tcf_warp SIGNOFF OPEN on one M3 corner-spacing marker; tcf_top and tcf_top_eco SIGNOFF OPEN on levels alone, because of the warp | r27 |
 
 ## Building and testing
 
@@ -85,24 +85,26 @@ committed files.
 The RTL is frozen (specification, section 12): a later change needs a
 reason from a report, a review or a failing test. Run r26 was the third
 `make signoff` from a clean checkout, as one command on a new machine
-(record in [runs/r26_clean_run.rst](runs/r26_clean_run.rst)). The bank,
-its ECO revision and the warp rebuilt with the keys and figures of run r25.
-The bank and its ECO revision are signed off (SIGNOFF PASS: the replace
-rule of specification section 13, 109 cells added on the routed base,
-equivalence and the frozen checks pass, loop slack +79.4 ps before and
-+29.3 ps after). The warp meets timing and is OPEN on one M3
+(record in [runs/r26_clean_run.rst](runs/r26_clean_run.rst)). Run r27 was
+`make signoff` on run r26's build: every level kept its content key, and
+the new last repair of the routed top ran on it (record in
+[runs/r27_top_repair.rst](runs/r27_top_repair.rst)). That repair only
+swaps cells between the R, L and SL flavours, which share a layout, so no
+wire moves. It swapped 13 cells, and the top's setup went from -5.3 to
++6.5 ps, hold at FF from -6.2 to +3.0 ps, and no pin is now over the slew
+limit. The bank and its ECO revision are signed off (SIGNOFF PASS: the
+replace rule of specification section 13, 109 cells added on the routed
+base, equivalence and the frozen checks pass, loop slack +79.4 ps before
+and +29.3 ps after). The warp meets timing and is OPEN on one M3
 corner-spacing marker that the router's own pass did not report, which
-three attempts have not closed. The top and the top on the ECO banks now
-pass the scan crossings, the port register skew and the clock slew, and
-still miss setup by 5.3 ps on one endpoint, hold by 6.2 ps at FF on two,
-and slew on one net (6 pins up to 325.3 ps). A last repair of the routed
-top (`make top-timing-eco`, exploration e2) fixed hold, but its full
-reroute left setup -6.8 ps and 35 slew pins up to 348.8 ps. The hand-off views of
-both revisions were written from run r26's layouts (`make handoff`, 27
-files each: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and an SDC
-for each mode for every level, with checksums), although no top is signed
-off, and no release was made. **The design
-is not signed off.** Each miss stands in [signoff/pending](signoff/pending)
+every attempt so far has left in place. Both tops pass every check but
+levels, which is open only because of the warp, and they catch 27 of 30
+mutants (the ECO top 90.0% by its own bench). The hand-off views of both
+revisions were written from run r27's layouts (`make handoff`, 27 files
+each: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and an SDC for
+each mode for every level, with checksums). No release was made.
+**The design is not signed off.** Each miss stands in
+[signoff/pending](signoff/pending)
 with its figure and cause. Figures rest on the typical-only SRAM views
 with a 10% derate, so they are estimates. The memories count in power and
 IR drop with the requirements' analysis figures alone (3 mW for a 1R1W and
