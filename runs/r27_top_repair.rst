@@ -110,6 +110,14 @@ flops), and so did the four-state reset, loop slack, loop density, the
 targets (119,231 cells, 35 macros) and the ECO checks. Loop slack read
 +79.4 ps on the base bank and +29.3 ps on the ECO bank (640 endpoints).
 
+Hand-off views
+--------------
+
+``make handoff`` ran after the run on the same build and wrote 27 files for
+each revision with their checksums. The base top's files come from the
+repair's flow variant. Neither top is signed off, so the sets are for
+trial integration only.
+
 Explorations e3 to e5: repair of the routed top
 -----------------------------------------------
 
