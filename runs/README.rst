@@ -56,6 +56,7 @@ e3     tcf_top     ECO, route          --       --         --      0         -- 
 e4     tcf_top     ECO, slack          +6.5     0.0        +3.0    0         --     13 flavour swaps
 w1     tcf_warp    ECO, route          --       --         --      --        --     2 nets, DRT-1231
 w2     tcf_warp    ECO, route          --       --         --      --        --     every wire, stopped
+w4     tcf_warp    ECO, route, drc     --       --         --      --        1      2 nets, marker moved
 r27    tcf_bank    signoff             +79.4    0.0        +9.8    0         0      1,103.4 + 2,247.2
 r27    tcf_warp    signoff             +17.2    0.0        +6.9    0         1      7,702.7 + 1,424.5
 r27    tcf_top     ECO, GDS, signoff   +6.5     0.0        +3.0    0         0      13 flavour swaps

@@ -156,29 +156,39 @@ All three ran ``make top-timing-eco`` on a copy of run r26's routed top at
   unconstrained and stopped the repair after one swap; the stage keeps e4's
   form and is judged by the final report's new session and by sign-off.
 
-Explorations w1 to w3: the warp's routing marker
+Explorations w1 to w4: the warp's routing marker
 ------------------------------------------------
 
-All three ran on a copy of run r26's routed warp.
+All four ran on a copy of run r26's routed warp.
 
 - w1 (4 threads) destroyed the wires of ``net5171`` and ``net9993`` and
   rerouted. The router read 454 and 446 violations in the reloaded warp
-  (185 M1 and 260 M2 metal spacing in the first pass)
-  and stopped on ``DRT-1231`` at
-  ``u_cordic_elevation/g_stage[0].x_register[22]$_DFF_P_/D`` in the third
-  pass, as in run r26's third attempt.
+  (185 M1 and 260 M2 metal spacing in the first pass) and stopped on
+  ``DRT-1231`` at ``u_cordic_elevation/g_stage[0].x_register[22]$_DFF_P_/D``
+  in the third pass, as in run r26's third attempt.
 - w2 (6 threads) destroyed every wire and rerouted on the kept global
   routes. It read 13,800 and 1,332 violations, the building route's own
   first two figures, so it was retracing that route and was stopped.
-- w3 (6 threads) rerouted the two nets for two passes only, to stop before
-  the pass that meets ``DRT-1231``. It read 454 violations in its first
-  pass and was then killed by the kernel for memory, beside the sign-off
-  runs of run r27.
+- w3 (8 threads) rerouted the two nets with ``-droute_end_iter 2``: 454 and
+  446 violations, then the same ``DRT-1231`` in the third pass. A first
+  start at 6 threads was killed by the kernel for memory beside the first
+  start of run r27.
+- w4 (8 threads) stopped after two passes (``-droute_end_iter 1``), wrote
+  the layout with the router's 446 violations left in it, and took 25
+  minutes with its GDS. ``signoff run --only routing,drc`` on it: drc
+  passes, and the corner-spacing marker is gone, but the rerouted
+  ``net5171`` now breaks M3 spacing to a VSS shape::
 
-The marker stays open. Rerouting anything on a reloaded routed database
-meets several hundred spacing violations in wiring that the router did not
-touch and that sign-off does not report, and a full reroute repeats the
-build.
+      fail rules/Metal_Spacing/M3: 1 in build/so_w4/routing/violations.txt:
+        VSS and net5171 at 66.079 36.720 um
+
+The marker moved and stays open. Rerouting anything on a reloaded routed
+database meets several hundred spacing violations in wiring that the router
+did not touch and that sign-off's routing check does not report, and a
+full reroute repeats the build. w4's layout is a lead for a next attempt,
+for example a routing blockage over that VSS shape while the two nets are
+rerouted. A changed warp also rebuilds the top, because the top's key
+holds the warp's views and GDS.
 
 Not run
 -------
