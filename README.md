@@ -96,8 +96,8 @@ limit. The bank and its ECO revision are signed off (SIGNOFF PASS: the
 replace rule of specification section 13, 109 cells added on the routed
 base, equivalence and the frozen checks pass, loop slack +79.4 ps before
 and +29.3 ps after). The warp meets timing and is OPEN on one M3
-corner-spacing marker that the router's own pass did not report, which
-every attempt so far has left in place. Both tops pass every check but
+corner-spacing marker that the router's own pass did not report. No
+attempt has closed it without a new marker in its place. Both tops pass every check but
 levels, which is open only because of the warp, and they catch 27 of 30
 mutants (the ECO top 90.0% by its own bench). The hand-off views of both
 revisions were written from run r27's layouts (`make handoff`, 27 files
