@@ -24,6 +24,7 @@ help:
 	@echo "signoff-early   signoff --early at every level"
 	@echo "signoff         every level to GDS, signoff run whole, own checks"
 	@echo "handoff         hand-off views of every level, base and ECO revision"
+	@echo "warp-route-eco  wire repair of the routed warp's routing marker (a stage of signoff)"
 	@echo "top-timing-eco  last timing and slew repair of the routed top (a stage of signoff)"
 
 # ============================================================================
@@ -65,6 +66,7 @@ include scripts/flat.mk
 include scripts/loop.mk
 include scripts/pictures.mk
 include scripts/handoff.mk
+include scripts/warp_route.mk
 include scripts/top_timing.mk
 include eco/eco.mk
 include eco/bench.mk
@@ -134,7 +136,11 @@ SIGNOFF_OUT ?= build/signoff
 SIGNOFF_RECORD ?= --record
 
 # Every level to GDS and its sign-off files, each level once
-signoff-build: top-built
+signoff-build:
+	$(MAKE) --no-print-directory bank-built
+	$(MAKE) --no-print-directory warp-built
+	$(MAKE) --no-print-directory warp-route-built
+	$(MAKE) --no-print-directory top-built
 	$(MAKE) --no-print-directory top-timing-built
 
 # Every level runs whole, also after an earlier level failed
@@ -146,7 +152,7 @@ signoff-run: macro-views
 OWN_CHECKS := xcheck xcheck-bad targets targets-bad scan-shift-bad loop-slack loop-slack-bad \
               scan-shift-bank scan-shift-warp scan-shift-top flat-timing flat-timing-bad \
               loop-density loop-density-bad eco-bench eco-bench-base eco-checks eco-lef-check \
-              eco-lef-check-bad eco-top-gds-bad handoff-bad
+              eco-lef-check-bad eco-top-gds-bad handoff-bad warp-route-bad
 
 scan-shift-bank scan-shift-warp scan-shift-top: scan-shift-%:
 	$(MAKE) --no-print-directory scan-shift LEVEL=$*
@@ -165,7 +171,7 @@ signoff: macro-views
 	mkdir -p build
 	( $(MAKE) --no-print-directory bank-built && $(MAKE) --no-print-directory eco-built && $(MAKE) --no-print-directory eco-tb; \
 	  echo $$? > build/bank_built.status ) > build/bank_built.log 2>&1 & \
-	$(MAKE) --no-print-directory warp-built; status=$$?; \
+	{ $(MAKE) --no-print-directory warp-built && $(MAKE) --no-print-directory warp-route-built; }; status=$$?; \
 	wait; \
 	tail -n 20 build/bank_built.log; \
 	test $$status = 0 && test "$$(cat build/bank_built.status)" = 0
