@@ -128,11 +128,11 @@ flat-timing-bad:
 # ============================================================================
 
 # The databases are copied first, because the flow may rewrite them while
-# they are read. Taps are left out, as the final netlists leave them out.
+# they are read. Placement lies in the base flow variant of every level. Taps are left out, as the final netlists leave them out.
 flat-placed-netlists:
 	mkdir -p $(FLAT_DIR)/placed
 	for level in bank warp top; do \
-	  cp $(call flat_results,$$level)/3_3_place_gp.odb $(FLAT_DIR)/placed/tcf_$$level.odb || exit 1; \
+	  cp $(FLAT_ROOT)/build/flow/tcf_$$level/results/asap7/tcf_$$level/base/3_3_place_gp.odb $(FLAT_DIR)/placed/tcf_$$level.odb || exit 1; \
 	  rm -f $(FLAT_DIR)/placed/tcf_$$level.v; \
 	  printf 'read_db %s\nwrite_verilog -remove_cells {TAPCELL_ASAP7_75t_L} %s\n' \
 	    $(FLAT_DIR)/placed/tcf_$$level.odb $(FLAT_DIR)/placed/tcf_$$level.v \

@@ -18,14 +18,15 @@ pictures_gds = $(PICTURES_BUILD)/flow/tcf_$(1)/results/asap7/tcf_$(1)/$(call fin
 # One PNG per level from its final GDS
 # ============================================================================
 
-# Every level is drawn, also after an earlier one failed
+# Every level is drawn, also after an earlier one failed. The levels are
+# expanded by make, because each has its own final flow variant.
 layout-pictures:
 	mkdir -p $(PICTURES_DIR)
-	status=0; for level in $(PICTURES_LEVELS); do \
-	  $(PICTURES_PYTHON) $(PICTURES_ROOT)/scripts/gds_png.py \
-	      --gds $(call pictures_gds,$$level) --top tcf_$$level \
-	      --out $(PICTURES_DIR)/tcf_$${level}_gds.png || status=1; \
-	done; exit $$status
+	status=0; \
+	$(foreach level,$(PICTURES_LEVELS),$(PICTURES_PYTHON) $(PICTURES_ROOT)/scripts/gds_png.py \
+	      --gds $(call pictures_gds,$(level)) --top tcf_$(level) \
+	      --out $(PICTURES_DIR)/tcf_$(level)_gds.png || status=1; ) \
+	exit $$status
 
 # Leave the including makefile's default goal alone
 .DEFAULT_GOAL := $(PICTURES_SAVED_GOAL)
