@@ -75,9 +75,11 @@ into the chip.
 
 Each level folder holds the views in the following table. ``6_final.*``
 are the flow's results of the level, in
-``build/flow/tcf_<level>/results/asap7/tcf_<level>/base`` for the bank
-and the warp, ``timing`` for the base top (the routed top after its
-threshold-voltage swaps) and ``eco`` for the ECO bank and top.
+``build/flow/tcf_<level>/results/asap7/tcf_<level>/base`` for the bank,
+``route`` for the warp (the routed warp after its one wire repair, with
+its views written again from it), ``timing`` for the base top (the routed
+top after its threshold-voltage swaps) and ``eco`` for the ECO bank and
+top.
 
 =================  =========================  ==============================================  =================
 View               File                       Source                                          Corner

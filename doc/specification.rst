@@ -898,6 +898,17 @@ register that is still short of hold takes a faster flavour on the buffers
 of its own clock path, up to the first clock gate, if every register and
 partition that such a buffer clocks keeps both margins.
 
+The routed warp gets one repair of its wiring before its views are
+written. The build of record left one M3 corner-spacing marker that the
+router's own checks do not report: ``net5171`` stepped over M4 to a short
+M3 jog whose lower corner stood 18 nm across and 21 nm above the M3 end of
+``net9993`` on the next track. The jog moves one track east, to a free M3
+track, and its two M4 stubs grow by 36 nm; no cell moves and no other net
+changes. Rerouting the two nets with the router on the reloaded database
+stopped on a pin without access point or left a new marker. The move names the wire by its coordinates, so it holds
+for that build alone, and the stage stops on any other build until that
+build's markers have been read.
+
 RTL freeze
 ==========
 
