@@ -25,7 +25,7 @@ Bank changes
 ============
 
 The cells added to the bank are listed in the following table (run r21,
-the same 109 cells in runs r25 to r27).
+the same 109 cells in runs r25 to r29).
 No cell was moved, removed or resized, and 283 nets were routed again.
 
 =====================================  =====  ==================================
@@ -55,7 +55,7 @@ Timing
 The bank loop was given 60 ps of setup margin at SS for this change
 (specification section 11). Its worst slack before and after the ECO is
 given in the following table, in ps, from sign-off and ``make loop-slack``
-on each routed bank (run r21, the same figures in runs r25 to r27).
+on each routed bank (run r21, the same figures in runs r25 to r29).
 
 ==================================  ========  ========
 Figure                              Base      ECO
@@ -80,24 +80,24 @@ synthesized one. The results are given in the following table.
 ========  ========  =============================================  ===============  =====
 Level     Revision  Frozen and equivalence                         Verdict          Run
 ========  ========  =============================================  ===============  =====
-tcf_bank  base      no frozen table, equiv pass                    SIGNOFF PASS     r27
-tcf_bank  ECO       frozen pass (one new clock sink allowed),      SIGNOFF PASS     r27
-                    equiv pass on 623 registers
-tcf_top   base      no frozen table, equiv pass on 2,608           SIGNOFF OPEN     r27
-                    registers
-tcf_top   ECO       frozen pass with 0 changes on every kind and   SIGNOFF OPEN     r27
-                    layer, equiv pass on 2,608 registers
+tcf_bank  base      no frozen table, equiv pass                    SIGNOFF PASS     r29
+tcf_bank  ECO       frozen pass (one new clock sink allowed),      SIGNOFF PASS     r29
+                    equiv pass
+tcf_top   base      no frozen table, equiv pass                    SIGNOFF PASS     r29
+tcf_top   ECO       frozen pass, 27 of 27 items, with 0 cells      SIGNOFF PASS     r29
+                    added or moved; equiv pass
 ========  ========  =============================================  ===============  =====
 
-Both tops of run r27 give the same figures, because the ECO top is the
-repaired base top with the ECO bank's views and layout. Each passes every
-check but levels (setup +6.5 ps at SS, hold +3.0 ps at FF, no pin over the
-slew limit, crossings, clocks, IR drop, drc and LVS), and levels is open
-only because the warp's run is OPEN on one routing marker. The base top's
-last repair, 13 swaps between threshold-voltage flavours on the routed
-top, comes before the ECO top is made, so the ECO top's frozen start is
-the repaired top. Both tops catch 27 of 30 mutants, and the ECO top 90.0%
-by its own bench, which is what a release is judged on.
+Each configuration also passed ``signoff run --release`` on run r29's
+build, which makes release 1.0 of both revisions. Both tops of run r29
+give the same figures, because the ECO top is the repaired base top with
+the ECO bank's views and layout: setup +6.5 ps at SS, hold +3.0 ps at FF,
+no pin over the slew limit, and crossings, clocks, IR drop, drc, LVS and
+levels pass. The base top's last repair, 13 swaps between
+threshold-voltage flavours on the routed top, comes before the ECO top is
+made, so the ECO top's frozen start is the repaired top. Both tops catch
+27 of 30 mutants, and the ECO top 90.0% by its own bench, which is what a
+release is judged on. The warp is the same in both revisions.
 
 Not run
 =======

@@ -61,4 +61,11 @@ r27    tcf_bank    signoff             +79.4    0.0        +9.8    0         0  
 r27    tcf_warp    signoff             +17.2    0.0        +6.9    0         1      7,702.7 + 1,424.5
 r27    tcf_top     ECO, GDS, signoff   +6.5     0.0        +3.0    0         0      13 flavour swaps
 r27    tcf_bank    ECO, signoff        +29.3    0.0        +5.9    0         0      109 cells added
+w5     tcf_warp    wire move, routing  --       --         --      --        0      net5171 jog moved
+r28    tcf_warp    wire move, signoff  +17.2    0.0        +6.9    0         0      7,702.7 + 1,424.5
+r28    tcf_top     GDS, signoff        +6.5     0.0        +3.0    0         0      2,816.2 + partitions
+r29    tcf_bank    GDS, release        +79.4    0.0        +9.8    0         0      1,103.4 + 2,247.2
+r29    tcf_warp    GDS, release        +17.2    0.0        +6.9    0         0      7,702.7 + 1,424.5
+r29    tcf_top     GDS, release        +6.5     0.0        +3.0    0         0      2,816.2 + partitions
+r29    tcf_bank    ECO, release        +29.3    0.0        +5.9    0         0      109 cells added
 =====  ==========  ==================  =======  =========  ======  ========  =====  ================

@@ -1,5 +1,35 @@
 # Lanarkite-TCF temporal consistency filter
 
+## Release 1.0
+
+Release 1.0 holds both revisions of the block, and every level of each is
+signed off. The base stepping is `tcf_top` with one `tcf_warp` and four
+`tcf_bank`. The ECO revision adds the replace rule to every bank, enabled by
+`BANK_CTRL` bit 28 (specification, section 13). Both were built and signed
+off by run r29: one `make signoff` from a clean checkout at commit 72810ad
+with `build/` empty. Then `signoff run --release` passed on each of the
+five configurations. The record is in
+[runs/r29_release.rst](runs/r29_release.rst), and the revisions, their
+views and the listed misses are in
+[doc/release_notes.rst](doc/release_notes.rst).
+
+| Configuration | Revision | `make signoff` (run r29) | `signoff run --release` | Setup at SS (func) | Hold at FF | Die |
+|---|---|---|---|---|---|---|
+| tcf_bank | base | SIGNOFF PASS | PASS | +79.4 ps | +9.8 ps | 80.5 x 79.3 um |
+| tcf_warp | both | SIGNOFF PASS | PASS | +17.2 ps | +6.9 ps | 147.8 x 114.1 um |
+| tcf_top | base | SIGNOFF PASS | PASS | +6.5 ps | +3.0 ps | 338.7 x 178.7 um |
+| tcf_bank_eco | ECO | SIGNOFF PASS | PASS | +29.3 ps | +5.9 ps | as the bank |
+| tcf_top_eco | ECO | SIGNOFF PASS | PASS | +6.5 ps | +3.0 ps | as the top |
+
+Closed: every level of both revisions passes every sign-off check on the
+outlines frozen with the RTL, with the locked limits unchanged and nothing
+pending. Open: no sign-off item. The listed misses of the release are in
+the release notes: the SRAMs have typical-only timing views, so every
+figure that rests on them is an estimate; three mutants survive at the
+tops and are argued unreachable; the top's hold margin is 3.0 ps at FF;
+and the flat timing check and the scan shift were not run on the ECO
+revision's top.
+
 Lanarkite-TCF confirms or demotes each return of a lidar scan by comparing
 it with the previous frame, warped into the current sensor pose. It filters
 one head's 128 x 4,096 range image per frame on the central perception
@@ -11,9 +41,9 @@ and floorplan are specified in [doc/specification.rst](doc/specification.rst),
 the ports and registers in [doc/interface.rst](doc/interface.rst), and the
 review of the plan in [doc/design_review.rst](doc/design_review.rst).
 
-![tcf_top routed (run r26)](doc/images/tcf_top_gds.png)
+![tcf_top routed (run r29)](doc/images/tcf_top_gds.png)
 
-*tcf_top routed on the frozen outline, run r26, drawn from its GDS with
+*tcf_top routed on the frozen outline, run r29, drawn from its GDS with
 KLayout: the four banks at the corners with their register files, the warp
 lying in the centre column at the north, the top's M7 signals in orange,
 the M8 and M9 grid faint.*
@@ -29,24 +59,24 @@ Figures that rest on the typical-only SRAM views are estimates.
 | Frame time, two previous returns per pixel | at most 1,250,000 cycles | 1,186,344 (strip method); 1,175,207 for a full frame | bench `workload`; `make frame` |
 | Current-scan pixel to filtered output | at most 10 cycles | 8 | every bench run |
 | Latency spread | 0 | 0 | every bench run |
-| core_clk 800 MHz at SS, tcf_bank | slack >= 0 | +79.4 ps setup at SS, +9.8 ps hold at FF (ECO revision +29.3 ps, +5.9 ps) | r26 |
-| core_clk 800 MHz at SS, tcf_warp | slack >= 0 | +17.2 ps setup at SS, +6.9 ps hold at FF | r26 |
-| core_clk 800 MHz at SS, tcf_top | slack >= 0 | +6.5 ps setup at SS, +3.0 ps hold at FF in both modes (ECO revision the same) | r27 |
-| Bank loop margin for the ECO | 60 ps at SS after hold repair | +79.4 ps on 640 loop endpoints | r26 (`make loop-slack`) |
-| Bank loop, ECO revision | one cycle at 800 MHz at SS | +29.3 ps on 640 loop endpoints | r26 (`make eco-checks`) |
-| Placement density around the bank loop | below 65% | 61.4% (base), 64.8% (ECO) in the densest 5 um bin | r26 (`make loop-density`) |
-| ECO cells added or moved | at most 300 per partition | 109 added, 0 moved in the bank; 0 in the top | r26 |
-| Partition outline | 56% of routed cell and macro area, die within 2% of the specification | bank die 80.5 x 79.3 um (6,383.6 um2, 56.1% used); warp die 147.8 x 114.1 um (16,864.0 um2, 56.4% used) | r26 |
-| Partition aspect | at most 1.5:1 | bank 1.02, warp 1.30 | r26 |
-| Die aspect, channels | about 2:1, at most 10 um | 1.90:1 (338.7 x 178.7 um, 60,537 um2), channels 9.8 um | r26 |
-| SLVT share | at most 25% per level | bank 22.1%, warp 16.5%, top 10.9% | r26 (`make targets`) |
-| Placed cells, all levels | about 113,000 | 119,231 (+5.5%, taps and fill left out) | r26 (`make targets`) |
-| Macros | 35 | 35 at SLOTS = 2 | r26 (`make targets`) |
-| Flat timing across the levels | slack >= 0 | +6.5 ps setup at SS, +3.0 ps hold at FF in func, +768.2 ps and +3.0 ps in shift; the worst paths are top paths | r27 (`make flat-timing`) |
-| Scan shift through every chain | every chain | pass: 4 bank, 4 warp and 8 top chains through the partitions, 9,413 flops | r26 (`make scan-shift-*`) |
-| Static IR drop | 0.6% per partition, 2.4% top, 3% total | bank 0.49%, warp 0.22%, top 1.04%, worst sum 1.53% | r26 (`make targets`) |
-| Slew at SS | at most 320 ps | every level meets | r27 |
-| Sign-off | SIGNOFF PASS at every level | tcf_bank and tcf_bank_eco SIGNOFF PASS; tcf_warp SIGNOFF OPEN on one M3 corner-spacing marker; tcf_top and tcf_top_eco SIGNOFF OPEN on levels alone, because of the warp | r27 |
+| core_clk 800 MHz at SS, tcf_bank | slack >= 0 | +79.4 ps setup at SS, +9.8 ps hold at FF (ECO revision +29.3 ps, +5.9 ps) | r29 |
+| core_clk 800 MHz at SS, tcf_warp | slack >= 0 | +17.2 ps setup at SS, +6.9 ps hold at FF | r29 |
+| core_clk 800 MHz at SS, tcf_top | slack >= 0 | +6.5 ps setup at SS, +3.0 ps hold at FF in both modes (ECO revision the same) | r29 |
+| Bank loop margin for the ECO | 60 ps at SS after hold repair | +79.4 ps on 640 loop endpoints | r29 (`make loop-slack`) |
+| Bank loop, ECO revision | one cycle at 800 MHz at SS | +29.3 ps on 640 loop endpoints | r29 (`make eco-checks`) |
+| Placement density around the bank loop | below 65% | 61.4% (base), 64.8% (ECO) in the densest 5 um bin | r29 (`make loop-density`) |
+| ECO cells added or moved | at most 300 per partition | 109 added, 0 moved in the bank; 0 in the top | r29 |
+| Partition outline | 56% of routed cell and macro area, die within 2% of the specification | bank die 80.5 x 79.3 um (6,383.6 um2, 56.1% used); warp die 147.8 x 114.1 um (16,864.0 um2, 56.4% used) | r29 |
+| Partition aspect | at most 1.5:1 | bank 1.02, warp 1.30 | r29 |
+| Die aspect, channels | about 2:1, at most 10 um | 1.90:1 (338.7 x 178.7 um, 60,537 um2), channels 9.8 um | r29 |
+| SLVT share | at most 25% per level | bank 22.1%, warp 16.5%, top 10.9% | r29 (`make targets`) |
+| Placed cells, all levels | about 113,000 | 119,231 (+5.5%, taps and fill left out) | r29 (`make targets`) |
+| Macros | 35 | 35 at SLOTS = 2 | r29 (`make targets`) |
+| Flat timing across the levels | slack >= 0 | +6.5 ps setup at SS, +3.0 ps hold at FF in func, +768.2 ps and +3.0 ps in shift; the worst paths are top paths | r29 (`make flat-timing`) |
+| Scan shift through every chain | every chain | pass: 4 bank, 4 warp and 8 top chains through the partitions, 9,413 flops | r29 (`make scan-shift-*`) |
+| Static IR drop | 0.6% per partition, 2.4% top, 3% total | bank 0.49%, warp 0.22%, top 1.04%, worst sum 1.53% | r29 (`make targets`) |
+| Slew at SS | at most 320 ps | every level meets | r29 |
+| Sign-off | SIGNOFF PASS at every level | SIGNOFF PASS at tcf_bank, tcf_warp, tcf_top, tcf_bank_eco and tcf_top_eco, each also with `--release` | r29 |
 
 ## Building and testing
 
@@ -58,10 +88,11 @@ is the project's sign-off: only its `SIGNOFF PASS` counts as signed off.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command of CI (`.ci/run`): model self-checks, the four-state reset check and its bad input, `signoff` lock, design, bench, mutants and coverage at every level, the bank through global placement with its checks, `signoff --early` at every level, and the floorplan check with its bad input |
-| `make signoff` | every level from a clean checkout to GDS: bank and warp side by side, each with its views and sign-off files, the bank's ECO on the built bank, then the `signoff` runs of the bank, the warp and the bank's ECO beside the top's build and its last repair on the routed database (`make top-timing-eco`), the top on the ECO banks (`make top-eco`), the runs of both tops, and the project's own checks. Each whole run writes its figures into `runs/signoff.csv` (`--record`). Each level is built once at a fixed thread count and kept while the content key of its inputs (`scripts/stage_key.py`) is unchanged, so an interrupted run resumes at the first level not built. In run r26 the whole command took 4 hours: the warp 91 minutes with its views, the top 88, and the two tops' sign-off runs about 37 |
+| `make signoff` | every level from a clean checkout to GDS: bank and warp side by side, each with its views and sign-off files, the bank's ECO on the built bank, the warp's wire repair (`make warp-route-eco`), then the `signoff` runs of the bank, the warp and the bank's ECO beside the top's build and its last repair on the routed database (`make top-timing-eco`), the top on the ECO banks (`make top-eco`), the runs of both tops, and the project's own checks. Each whole run writes its figures into `runs/signoff.csv` (`--record`). Each level is built once at a fixed thread count and kept while the content key of its inputs (`scripts/stage_key.py`) is unchanged, so an interrupted run resumes at the first level not built. In run r29 the whole command took 4 hours 10 minutes from an empty `build/`: the warp 92 minutes with its views, the top 93, and the two tops' sign-off runs 42 |
 | `make eco-rtl`, `make bank-eco` | the ECO revision's RTL (a copy of `rtl/` with `eco/rtl.patch`) and its layout, made by script on the routed base bank |
 | `make eco-bench`, `make eco-bench-base` | the ECO cases on the ECO revision, and the same cases on the base RTL, each of which must fail there |
 | `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC by mode for every level and revision, with a checksum list (`handoff-bad` shows it fails on a missing input) |
+| `make warp-route-eco` | the repair of the routed warp's one routing marker, in the flow variant `route`: the six points of `net5171` at x = 68.373 um move one M3 track east, then the final report, GDS and views are written again. The move holds for the warp's build of record (content key `940b786c...`), and `make signoff` stops at `warp-route-built` on another build (`warp-route-bad` shows the move refuses a database it was not written for) |
 | `make top-timing-eco` | the last repair of the routed top on its own extraction, in the flow variant `timing`: swaps between the R, L and SL flavours of a cell only, so no wire moves. `make signoff` runs it as `top-timing-built` after the top, and its layout is the one signed off |
 | `make bench` | every testbench run on the RTL, from the usual and from all-ones starts |
 | `make xcheck` | four-state Icarus run: no control output unknown after reset (`xcheck-bad` shows it fails on a bad input) |
@@ -82,30 +113,25 @@ committed files.
 
 ## Status
 
-The RTL is frozen (specification, section 12): a later change needs a
-reason from a report, a review or a failing test. Run r26 was the third
-`make signoff` from a clean checkout, as one command on a new machine
-(record in [runs/r26_clean_run.rst](runs/r26_clean_run.rst)). Run r27 was
-`make signoff` on run r26's build: every level kept its content key, and
-the new last repair of the routed top ran on it (record in
-[runs/r27_top_repair.rst](runs/r27_top_repair.rst)). That repair only
-swaps cells between the R, L and SL flavours, which share a layout, so no
-wire moves. It swapped 13 cells, and the top's setup went from -5.3 to
-+6.5 ps, hold at FF from -6.2 to +3.0 ps, and no pin is now over the slew
-limit. The bank and its ECO revision are signed off (SIGNOFF PASS: the
-replace rule of specification section 13, 109 cells added on the routed
-base, equivalence and the frozen checks pass, loop slack +79.4 ps before
-and +29.3 ps after). The warp meets timing and is OPEN on one M3
-corner-spacing marker that the router's own pass did not report. No
-attempt has closed it without a new marker in its place. Both tops pass every check but
-levels, which is open only because of the warp, and they catch 27 of 30
-mutants (the ECO top 90.0% by its own bench). The hand-off views of both
-revisions were written from run r27's layouts (`make handoff`, 27 files
-each: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and an SDC for
-each mode for every level, with checksums). No release was made.
-**The design is not signed off.** Each miss stands in
-[signoff/pending](signoff/pending)
-with its figure and cause. Figures rest on the typical-only SRAM views
-with a 10% derate, so they are estimates. The memories count in power and
-IR drop with the requirements' analysis figures alone (3 mW for a 1R1W and
-2 mW for a single-port memory, `make macro-views`).
+Release 1.0 (above). The RTL is frozen (specification, section 12): a
+later change needs a reason from a report, a review or a failing test.
+Run r29 was the fourth `make signoff` from a clean checkout with `build/`
+empty, and the first in which every configuration is signed off (record
+in [runs/r29_release.rst](runs/r29_release.rst)). The warp's last routing
+marker, an M3 corner too close to a neighbouring net's wire end, is
+repaired by moving one wire of `net5171` one track, in the stage
+`warp-route-built` (record in [runs/r28_warp_wire.rst](runs/r28_warp_wire.rst)).
+The routed top's last repair swaps 13 cells between the R, L and SL
+flavours, which share a layout, so no wire moves (record in
+[runs/r27_top_repair.rst](runs/r27_top_repair.rst)). The bank's ECO
+revision adds the replace rule of specification section 13: 109 cells
+added on the routed base, equivalence and the frozen checks pass, and the
+loop slack is +79.4 ps before and +29.3 ps after.
+The hand-off sets of both revisions were written from run r29 (`make
+handoff`, 27 files each: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF
+and an SDC for each mode for every level, with checksums).
+[signoff/pending](signoff/pending) is empty. Figures rest on the
+typical-only SRAM views with a 10% derate, so they are estimates. The
+memories count in power and IR drop with the requirements' analysis
+figures alone (3 mW for a 1R1W and 2 mW for a single-port memory, `make
+macro-views`).
