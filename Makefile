@@ -9,7 +9,7 @@ FRAME_DIR ?= build/frame
 .PHONY: help ci eco-built cases model-test lint bench frame sizes signoff-quick \
         signoff-early place check-floorplan signoff signoff-build signoff-run own-checks \
         scan-shift-bank scan-shift-warp scan-shift-top loop-density loop-density-bad \
-        loop-slack loop-slack-bad macro-views
+        loop-slack loop-slack-bad macro-views top-key-gds
 
 help:
 	@echo "ci              what CI runs (.ci/run)"
@@ -67,6 +67,7 @@ include scripts/loop.mk
 include scripts/pictures.mk
 include scripts/handoff.mk
 include scripts/warp_route.mk
+include scripts/spare.mk
 include scripts/top_timing.mk
 include eco/eco.mk
 include eco/bench.mk
@@ -138,10 +139,13 @@ SIGNOFF_RECORD ?= --record
 # Every level to GDS and its sign-off files, each level once
 signoff-build:
 	$(MAKE) --no-print-directory bank-built
+	$(MAKE) --no-print-directory bank-spare-built
 	$(MAKE) --no-print-directory warp-built
 	$(MAKE) --no-print-directory warp-route-built
+	$(MAKE) --no-print-directory warp-spare-built
 	$(MAKE) --no-print-directory top-built
 	$(MAKE) --no-print-directory top-timing-built
+	$(MAKE) --no-print-directory top-spare-built
 
 # Every level runs whole, also after an earlier level failed
 signoff-run: macro-views
@@ -149,10 +153,11 @@ signoff-run: macro-views
 	  signoff run signoff/$$level.toml --out $(SIGNOFF_OUT)/$$level || status=1; \
 	done; exit $$status
 
-OWN_CHECKS := xcheck xcheck-bad targets targets-bad scan-shift-bad loop-slack loop-slack-bad \
-              scan-shift-bank scan-shift-warp scan-shift-top flat-timing flat-timing-bad \
-              loop-density loop-density-bad eco-bench eco-bench-base eco-checks eco-lef-check \
-              eco-lef-check-bad eco-top-gds-bad handoff-bad warp-route-bad
+OWN_CHECKS := xcheck xcheck-bad targets targets-bad scan-shift-bad scan-shift-spare-bad loop-slack loop-slack-bad \
+              scan-shift-bank scan-shift-warp scan-shift-top scan-shift-top-eco flat-timing flat-timing-eco \
+              flat-timing-bad loop-density loop-density-bad eco-bench eco-bench-base eco-checks eco-lef-check \
+              eco-lef-check-bad eco-top-gds-bad handoff-bad warp-route-bad spare-report spare-report-bad \
+              spare-views-check spare-views-bad top-key-gds bench-assert-bad
 
 scan-shift-bank scan-shift-warp scan-shift-top: scan-shift-%:
 	$(MAKE) --no-print-directory scan-shift LEVEL=$*
@@ -162,16 +167,19 @@ own-checks:
 	  $(MAKE) --no-print-directory $$check || { echo "own check $$check failed"; status=1; }; \
 	done; exit $$status
 
-# The partitions are signed off on exactly the files that the top then
-# reads, while the top is built. The top's ECO revision is the routed top
-# with the ECO bank's views and layout, signed off beside the base top.
-# Logs of the runs in the background stay beside their folders, which each
-# run empties.
+# The partitions with their spares are signed off on exactly the files that
+# the top then merges, while the top is built. The top is built on the
+# partitions' release 1.0 views and layouts, so their spares never rebuild
+# it. The top's ECO revision is the routed top with its spares and the ECO
+# bank's views and layout, signed off beside the base top. Logs of the runs
+# in the background stay beside their folders, which each run empties.
 signoff: macro-views
 	mkdir -p build
-	( $(MAKE) --no-print-directory bank-built && $(MAKE) --no-print-directory eco-built && $(MAKE) --no-print-directory eco-tb; \
+	( $(MAKE) --no-print-directory bank-built && $(MAKE) --no-print-directory bank-spare-built && \
+	  $(MAKE) --no-print-directory eco-built && $(MAKE) --no-print-directory eco-tb; \
 	  echo $$? > build/bank_built.status ) > build/bank_built.log 2>&1 & \
-	{ $(MAKE) --no-print-directory warp-built && $(MAKE) --no-print-directory warp-route-built; }; status=$$?; \
+	{ $(MAKE) --no-print-directory warp-built && $(MAKE) --no-print-directory warp-route-built && \
+	  $(MAKE) --no-print-directory warp-spare-built; }; status=$$?; \
 	wait; \
 	tail -n 20 build/bank_built.log; \
 	test $$status = 0 && test "$$(cat build/bank_built.status)" = 0
@@ -181,7 +189,8 @@ signoff: macro-views
 	  ( signoff run signoff/$$level.toml --out $(SIGNOFF_OUT)/$$level $(SIGNOFF_RECORD) > $(SIGNOFF_OUT)/$$level.log 2>&1; \
 	    echo $$? > $(SIGNOFF_OUT)/$$level.status ) & \
 	done; \
-	{ $(MAKE) --no-print-directory top-built && $(MAKE) --no-print-directory top-timing-built; } || status=1; \
+	{ $(MAKE) --no-print-directory top-built && $(MAKE) --no-print-directory top-timing-built && \
+	  $(MAKE) --no-print-directory top-spare-built; } || status=1; \
 	wait; \
 	for level in tcf_bank tcf_warp tcf_bank_eco; do \
 	  tail -n 1 $(SIGNOFF_OUT)/$$level.log; \
@@ -202,11 +211,32 @@ signoff: macro-views
 ECO_KEY_FILES := eco/rtl.patch eco/eco.mk flow/scripts/eco_bank.tcl
 
 eco-built:
-	key=$$( { cat build/tcf_bank/built.key; sha256sum $(ECO_KEY_FILES); } | sha256sum | cut -d' ' -f1 ); \
+	key=$$( { cat build/tcf_bank/spare.key; sha256sum $(ECO_KEY_FILES); } | sha256sum | cut -d' ' -f1 ); \
 	if [ "$$(cat build/tcf_bank_eco/built.key 2>/dev/null)" = "$$key" ]; then \
 	  echo "tcf_bank_eco: kept, inputs unchanged ($$key)"; exit 0; \
 	fi; \
 	$(MAKE) --no-print-directory bank-eco && echo $$key > build/tcf_bank_eco/built.key
+
+# ============================================================================
+# Top key and partition layouts
+# ============================================================================
+
+# The top's key must stay the same for a partition GDS written again with
+# other dates, and must change when the layout moves by one unit.
+KEY_CHECK_DIR := build/key_check
+
+top-key-gds:
+	mkdir -p $(KEY_CHECK_DIR)
+	$(PYTHON) scripts/gds_restamp.py build/tcf_warp/final.gds $(KEY_CHECK_DIR)/dates.gds --year 2001
+	$(PYTHON) scripts/gds_restamp.py build/tcf_warp/final.gds $(KEY_CHECK_DIR)/moved.gds --year 2001 --move
+	key=$$($(PYTHON) scripts/stage_key.py top --cores $(BUILT_CORES_top)) && \
+	dates=$$($(PYTHON) scripts/stage_key.py top --cores $(BUILT_CORES_top) \
+	         --instead build/tcf_warp/final.gds=$(KEY_CHECK_DIR)/dates.gds) && \
+	moved=$$($(PYTHON) scripts/stage_key.py top --cores $(BUILT_CORES_top) \
+	         --instead build/tcf_warp/final.gds=$(KEY_CHECK_DIR)/moved.gds) && \
+	echo "top key $$key, warp GDS with other dates $$dates, warp GDS moved $$moved" && \
+	test "$$key" = "$$dates" && test "$$key" != "$$moved"
+	@echo "top-key-gds: other dates keep the top's key, a moved point changes it"
 
 # ============================================================================
 # Bank density for the ECO

@@ -91,3 +91,60 @@ held for the plan and is fixed in the specification.
     exist, so the four columns at odd multiples of 45 degrees              sine and cosine (specification 4.1), and each entry's angle
     are placed 512 columns away and dropped.                               is stated (specification 4.3).
 ==  ===========================================================  ========  ==============================================================  =====================================
+
+Findings on the spare cell plan
+===============================
+
+The plan for release 1.1 (specification section on spare cells) was read
+against the landed design: the makefiles, the sign-off configurations and
+the own check scripts. Each finding below failed on the plan as first
+written and is fixed in the specification.
+
+==  ===========================================================  ========  ==============================================================  =====================================
+#   Failing case                                                 Severity  Fix                                                             Covered by
+==  ===========================================================  ========  ==============================================================  =====================================
+20  The scan shift check takes every SDF and DFF cell for a      serious   A dont_touch flop named as a spare whose clock is a spare       ``make scan-shift`` at every level,
+    flop and fails on one on no chain, so spare flops fail it              tie-low net is counted apart and listed. Every other flop on    ``scan-shift-top-eco``, the ECO
+    at every level.                                                        no chain still fails, and the chain counts do not change.       bank's in ``eco-checks``;
+                                                                                                                                           ``scan-shift-bad``,
+                                                                                                                                           ``scan-shift-spare-bad``
+21  ``make signoff`` builds the ECO bank from the base variant   serious   The bank's spares go on right after it is built, in the final   ``make spare-report`` on
+    right after the bank is built, keyed on the bank alone, so             variant ``spare``. The ECO bank starts from it, and its key     ``tcf_bank_eco``; sign-off of
+    the ECO revision ships without spares.                                 holds the spare stage's.                                        ``tcf_bank_eco`` ([frozen] start)
+22  The top's key holds the partitions' views and GDS, so        serious   The top is built and keyed on the partitions' release 1.0       a resumed ``make signoff`` after the
+    spares in a partition re-place and re-route the top and                views and layouts, which keep their paths; the layouts with     spare stages keeps every top stage;
+    throw away the routed release 1.0 top.                                 spares go under ``spare/`` and are merged into both tops.       ``make top-key-gds``
+23  A detailed route of a routed level moves neighbours and      serious   Only the tie nets are routed, in a scratch copy where every     [frozen] layers M3 and up in each
+    clock trunks, which breaks the top's 3.0 ps of hold or the             other net is special wiring; [frozen] keeps M3 and up.          base configuration; setup and hold
+    warp's hand repaired wire.                                                                                                             against run r29
+24  The ECO top's frozen table starts at the release 1.0 top,    serious   The ECO top starts at the top with spares, so it again adds     sign-off of ``tcf_top_eco``
+    and 16 islands of 19 cells exceed its 300 cells.                       and moves no cell.                                              ([frozen], 0 cells added or moved)
+25  Two islands a logic column fall in the bank's loop bins,     serious   No spare in a loop bin, and every bin below 65% in both         ``make loop-density`` on the bank and
+    and one island takes the ECO bank's 64.8% bin over 65%.                revisions.                                                      in ``eco-checks``
+26  Kept out of channels and pin rows, the top's islands lie     minor     Islands stand where the level's cells stand, channels           ``make spare-report`` (largest
+    about 90 um from the stream pin registers.                             included, and every cell lies within 40 um of one.              distance per level)
+==  ===========================================================  ========  ==============================================================  =====================================
+
+Findings on release 1.0
+=======================
+
+A reading of release 1.0 gave the findings below.
+
+==  ===========================================================  ========  ==============================================================  =====================================
+#   Failing case                                                 Severity  Fix                                                             Covered by
+==  ===========================================================  ========  ==============================================================  =====================================
+a   The ECO revision's top never had flat timing or scan shift.  serious   Both run on the ECO top with the ECO bank inside ``make         ``make flat-timing-eco``, ``make
+                                                                           signoff``.                                                      scan-shift-top-eco``
+b   The top's key follows the dates in the warp's GDS, so a      minor     GDS files are keyed on their content without the library's and  ``make top-key-gds``
+    warp written again unchanged rebuilds the top.                         structures' dates.
+c   Three top mutants survive (0 and 31 in the vote, 15 at the   minor     Bench assertions ``slot_order`` (live slots in range order      ``make bench``; ``make
+    tag gate), argued unreachable in text alone.                           after every write) and ``vote_twice`` (the tag gate's enable    bench-assert-bad``; the three stay
+                                                                           never high two cycles running). The three still survive and     listed (release notes)
+                                                                           are listed with the assertion that covers each.
+d   The size section quotes run r19's cell count, and the level  minor     The level table gives run r29's placed cells beside the first   specification sections 1 and 9.4
+    table gives only the first estimates.                                  plan, and says why the warp is above and the bank below.
+e   Sign-off reads 132.6 ps of skew in the warp and 127.7 ps at  minor     The ends of each tree are given and explained. The warp's and   specification section 11.1; fix left
+    the top, a tenth of the period, without a reason.                      the top's late ends come from faults of tree steps 5 and 7,     to a later stepping
+                                                                           which release 1.1 keeps because it moves no cell.
+==  ===========================================================  ========  ==============================================================  =====================================
+

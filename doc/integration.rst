@@ -63,9 +63,11 @@ Hand-off views
 
 The block is handed off in two revisions, the base and the ECO. The ECO
 revision changes the bank alone (the replace rule under ``BANK_CTRL`` bit
-28). Its bank is laid out by the ECO script on the routed base bank (flow
-variant ``eco``), and its top is the base top on the ECO bank's views and
-GDS. ``make handoff`` writes each revision into one folder,
+28). Its bank is laid out by the ECO script on the routed base bank with its
+spares (flow variant ``eco``), and its top is the base top on the ECO bank's
+views and GDS. From release 1.1 every level of both revisions holds spare
+islands (specification, section on spare cells), which a later fix in metal
+alone can wire up. ``make handoff`` writes each revision into one folder,
 ``build/handoff/base`` and ``build/handoff/eco``, with a subfolder per level
 (``tcf_bank``, ``tcf_warp`` and ``tcf_top``) and the file ``SHA256SUMS``,
 which lists every file of the revision with its SHA-256 sum and is checked
@@ -75,11 +77,10 @@ into the chip.
 
 Each level folder holds the views in the following table. ``6_final.*``
 are the flow's results of the level, in
-``build/flow/tcf_<level>/results/asap7/tcf_<level>/base`` for the bank,
-``route`` for the warp (the routed warp after its one wire repair, with
-its views written again from it), ``timing`` for the base top (the routed
-top after its threshold-voltage swaps) and ``eco`` for the ECO bank and
-top.
+``build/flow/tcf_<level>/results/asap7/tcf_<level>/spare`` for the base
+levels (the routed level with its spare islands, on the bank as built, on
+the warp after its one wire repair and on the top after its
+threshold-voltage swaps) and ``eco`` for the ECO bank and top.
 
 =================  =========================  ==============================================  =================
 View               File                       Source                                          Corner
@@ -102,8 +103,10 @@ Constraints        ``<level>.shift.sdc``      as above, from                    
 =================  =========================  ==============================================  =================
 
 The partitions' LEF and Liberty are the files that ``make signoff`` writes
-into ``build/tcf_<level>/views`` with ``flow/scripts/write_views.tcl``, on
-which the top was built and signed off. The ECO bank's views are read from
+into ``build/tcf_<level>/spare/views`` with ``flow/scripts/write_views.tcl``
+from the level with its spares. The top was built on the release 1.0 views
+in ``build/tcf_<level>/views``, whose LEF is the same file byte for byte,
+and is signed off on the views with spares. The ECO bank's views are read from
 ``build/tcf_bank_eco/views``. The top's LEF and Liberty are written the same
 way by ``scripts/handoff_model.tcl``, one corner per OpenROAD session,
 because with several corners loaded the fast view takes the slow corner's

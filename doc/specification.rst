@@ -21,15 +21,18 @@ in each of four bank partitions (``tcf_bank``, instances ``u_bank0`` to
 bank that holds it, and the results leave on the filtered output a fixed eight
 cycles after the pixel was accepted.
 
-The levels are listed in the following table.
+The levels are listed in the following table. The planned cell counts are
+the placed cells of run r29, and the first estimates stand beside them
+(section 9.4).
 
-=========  =========  ===================  =========================================
-Level      Instances  Cells (plan)         Macros
-=========  =========  ===================  =========================================
-tcf_top    1          10,000 of its own    none of its own
-tcf_warp   u_warp     23,000               fakeram_256x64, 2 x fakeram7_128x64
-tcf_bank   u_bank0-3  20,000 each          4 x SLOTS fakeregfile_128x64 (1R1W)
-=========  =========  ===================  =========================================
+=========  =========  ===================  ===================  =========================================
+Level      Instances  Cells (first plan)   Cells (plan, r29)    Macros
+=========  =========  ===================  ===================  =========================================
+tcf_top    1          10,000 of its own    21,732 of its own    none of its own
+tcf_warp   u_warp     23,000               61,043               fakeram_256x64, 2 x fakeram7_128x64
+tcf_bank   u_bank0-3  20,000 each          9,114 each           4 x SLOTS fakeregfile_128x64 (1R1W)
+total                 113,000              119,231
+=========  =========  ===================  ===================  =========================================
 
 ``SLOTS`` is a parameter of ``tcf_bank`` (1 to 3, default 2). Throughput does
 not depend on it. With ``SLOTS`` = 2 the design holds 35 macros.
@@ -748,7 +751,7 @@ tcf_warp    7,723.7     1,424.5     16,336           145.8 x 112.1     147.8 x 1
 
 The warp lies on its side (wider than tall), with its tables and the
 ``prev_*`` pins on its north edge, so that the die comes to about 2:1. The
-bank is far smaller than the plan's 110 x 80 um because its logic maps to
+bank is far smaller than the first plan's 110 x 80 um because its logic maps to
 about 9,100 placed cells, not 20,000. Its core is nearly square, so that
 two 33.6 um register files stack in each of its four columns.
 
@@ -824,8 +827,39 @@ SLOTS  Cells   Flops  Macros  Total macros with the warp
 ``SLOTS`` was set from these counts and the first placements, when the
 design was estimated at about 96,000 placed cells at ``SLOTS`` = 2 and
 106,000 at 3. The value 3 misses the planned 35 macros by 46%, while 2
-meets them exactly. ``SLOTS`` is therefore 2. The first full pass placed
-116,624 cells in all (run r19), 3.2% above the planned 113,000.
+meets them exactly. ``SLOTS`` is therefore 2.
+
+Run r29 placed 119,231 cells in all, 5.5% above the first plan's 113,000.
+The counts per level in section 1 are the placed cells of the sign-off
+reports of run r29 (``placed_cells``), standard cells with ties but without
+fill, decap and taps. ``make targets`` counts the same on the final layouts.
+
+The warp came out at 2.7 times its first estimate, mainly because of its
+arithmetic. Its cells of run r29 are divided as listed below. Each logic
+cell is counted with the nearest register group that it feeds in the final
+netlist.
+
+=============================================================  ==========
+Part of the warp                                               Cells
+=============================================================  ==========
+Multipliers of stages 5, 7 and 9 (20 partial products)         20,380
+CORDIC 1 and CORDIC 2 logic (16 iterations each)               19,935
+Gain, range, rotation and row products and sums                6,088
+Flops of the 36 stages                                         4,317
+Hold buffers                                                   5,757
+Clock gates, tree buffers and clock repeaters                  1,056
+Other logic and ties                                           3,510
+Total                                                          61,043
+=============================================================  ==========
+
+The two CORDICs hold three adders of up to 24 bits per iteration. Of the
+flops, 1,156 only carry the empty flag, source column, confidence, azimuth
+and height along the pipeline, and 4,221 of the hold buffers sit on scan
+inputs. The bank came out at less than half its estimate, because its slots
+live in the eight register files and its logic is a single pipeline of 622
+flops. The merge and insert of B2 with the forwarding registers take about
+2,400 cells, the vote about 2,400, the tolerance windows of B1 about 940 and
+the register group about 880, next to 955 hold buffers.
 
 Scan and clock gating
 =====================
@@ -908,6 +942,110 @@ changes. Rerouting the two nets with the router on the reloaded database
 stopped on a pin without access point or left a new marker. The move names the wire by its coordinates, so it holds
 for that build alone, and the stage stops on any other build until that
 build's markers have been read.
+
+Skew
+----
+
+Sign-off reads a clock skew of 77.5 ps in the bank, 132.6 ps in the warp
+and 127.7 ps at the top in run r29, the spread of the register clock
+arrivals at SS. The sinks at the two ends of each tree are listed below,
+with the register mean and the memory and partition pins for comparison.
+They were read with OpenSTA (``sta -threads 4``) from each level's final
+netlist and SPEF of run r29, with the flow's SS libraries
+(``WC_NLDM_LIB_FILES``), the memory views, the partitions' slow views at the
+top, the level's ``func`` constraints and propagated clocks. An arrival is
+the mean of the early and the late arrival of the rising edge, as sign-off
+takes it, in ps.
+
+==========  ===========  ================================================  ==============================  ===========
+Level       Sinks        Registers or pins                                 Clock path                      Arrival
+==========  ===========  ================================================  ==============================  ===========
+tcf_bank    earliest     B0 registers (``b0_range``, ``b0_conf``)          ``u_gate_b0``                   211.5
+tcf_bank    mean         622 registers                                                                     234.3
+tcf_bank    latest       ``g_half_select[0]`` and ``[1]`` (copies)         ``u_gate_b2``, three repeaters  288.9
+tcf_bank    memories     8 clock pins                                      memory buffers                  244.5-291.6
+tcf_warp    earliest     ``g_side[29]``, ``g_azimuth_carry[29]``, [30]     ``g_gate[29]``, ``g_gate[30]``  262.1
+tcf_warp    mean         4,317 registers                                                                   303.1
+tcf_warp    latest       ``s11_x``, ``s11_y`` (stage 11)                   ``g_gate[11]``, loaded          394.7
+tcf_warp    memories     3 clock pins                                      memory buffers                  283.0-310.8
+tcf_top     earliest     ``u_sequencer.last_column[2:1]``, ``prev_ready``  ``late_clock_buffer_4``         415.4
+tcf_top     mean         2,417 ``core_clk`` registers                                                      456.8
+tcf_top     latest       ``u_regs.u_frame_count.count[3:0]``               ``late_clock_buffer_1``         543.1
+tcf_top     partitions   5 pins, each with its view's latency              buffer chains from the root     457.0-484.2
+==========  ===========  ================================================  ==============================  ===========
+
+In the bank the spread follows from placement. The half-select copies of
+memories 0 and 1 sit beside their memories and are reached over three
+repeaters, and the B0 registers, which take the operation from the top,
+form the earliest branch. The memory clock pins arrive 10 to 57 ps after
+the register mean, although step 2 aims them at it.
+
+The spread of the warp is not intended. Its late end is every register
+behind the clock gates of stages 11, 16, 17 and 20 (up to 394.7 ps), whose
+outputs drive one to eight of the BUFx8 buffers of step 5
+(``late_clock_buffer_*``) besides their own tree. Step 5 hangs each buffer
+on the net up the leaf's chain that brings its registers nearest the mean,
+and for these leaves that net is the gate output itself. So loaded, an
+ICGx2 takes 45 to 87 ps with a slew of up to 149 ps, against 24 to 28 ps on
+the 41 gates that drive only their tree, and every register behind it comes
+late, those left on the tree as well. Step 5 judges each buffer by the
+registers that it takes over and not by the rest of the gate. The early end
+is the shortest gated branch, stages 29 and 30 of CORDIC 2, whose gates take
+the clock about 90 ps before the gate of stage 11. The warp leaves it as
+built, because only the top delays early leaves (step 7).
+
+At the top neither end is intended. The latest registers are bits 0 to 3 of
+``FRAME_COUNT``, which are placed beside the counter's ``pending`` register,
+about 120 um east of their leaf, and are reached over two repeaters. Step 5
+gave them ``late_clock_buffer_1`` on the far repeater's net. Step 7 then
+delayed their leaf by two buffers (45 ps) because the two registers that the
+leaf drives directly were early, and the four bits behind the repeaters were
+delayed with them. The earliest registers belong to the previous-frame port,
+and step 5 moved them from a far leaf to ``late_clock_buffer_4``. They
+arrive 41.4 ps before the mean, inside the 62.5 ps allowed for port
+registers. The partitions meet the top's registers, since each pin's
+arrival plus its view's register latency lies 0.2 to 27.4 ps after the
+top's register mean.
+
+The worst paths that start or end at these sinks are listed below, setup at
+SS and hold at FF. The FF figures come from the same sessions with the
+flow's FF libraries and the partitions' fast views. In the warp the early end
+counts every register behind ``g_gate[29]`` and ``g_gate[30]``, and the late
+end every register behind the gates of stages 11, 16, 17 and 20.
+
+==========  ========  ==================  ==================
+Level       End       Setup, SS (ps)      Hold, FF (ps)
+==========  ========  ==================  ==================
+tcf_bank    earliest  +153.1              +14.5
+tcf_bank    latest    +124.1              +17.5
+tcf_warp    earliest  +39.0               +13.9
+tcf_warp    latest    +48.3               +6.9
+tcf_top     earliest  +98.0               +36.2
+tcf_top     latest    +28.5               +3.0
+==========  ========  ==================  ==================
+
+The late end of the top costs slack. It holds the design's worst hold path,
++3.0 ps at FF from ``u_regs.u_frame_count.pending[0]`` to ``count[1]``,
+whose capture clock arrives 109 ps after its launch clock, and the hold
+repair covered that with two buffers. The counter's carry from ``count[0]``
+to ``count[25]`` is launched 74 ps after its capture at SS and keeps
++31.5 ps of setup. In the warp and the bank the ends keep at least
++39.0 ps of setup at SS and +6.9 ps of hold at FF. The worst setup paths of the warp (+17.2 ps, stage 8 to
+stage 9) and of the top (+6.5 ps, into ``u_sequencer.acc_limit``) lie away
+from the ends. The worst hold path of the warp (+6.9 ps at FF) starts
+behind the gate of stage 11, on a register that a step 5 buffer takes
+straight from the gate, and ends at a scan input of stage 9 whose clock
+arrives 15 ps after the launch clock, so the late gate does not limit it.
+Paths into the registers behind the late gates of the warp took hold
+buffers instead, and the worst of them keeps +8.7 ps at FF.
+
+The late ends of the warp and of the top come from two faults of the tree
+steps. Step 5 should judge a buffer on a gate output by every register
+behind that gate, and step 7 should delay a leaf only when every register
+downstream of it, behind repeaters too, arrives early. Release 1.1 keeps the
+trees as they are, because its spares may move no release 1.0 cell or wire
+and every path keeps positive slack. The fix needs a new tree and therefore
+a new layout of the warp and the top, and is left to a later stepping.
 
 RTL freeze
 ==========
@@ -1001,3 +1139,98 @@ bit 28 at 0 the ECO revision behaves exactly as the base stepping. The
 ``eco_*`` cases of the top testbench cover the rule (``make eco-bench`` on
 the ECO revision), and each of them fails on the base stepping
 (``make eco-bench-base``).
+
+Spare cells
+===========
+
+Release 1.1 adds spare cells to the routed release 1.0 layout of every
+level of both revisions, so that a later logic fix can be made in metal
+alone. No cell or wire of release 1.0 moves, so its timing closure holds.
+
+Islands
+-------
+
+Spares stand in islands of 19 cells, listed in the following table. Every
+input is tied by the island's own tie cells, and every output is left open.
+The flops are of the chains' type and sit on no chain, with clock, data,
+scan input and scan enable tied low. Every spare is ``dont_touch``.
+
+==================  =====  ==============
+Cell                Count  Inputs tied to
+==================  =====  ==============
+INVx2               2      low
+BUFx2               2      low
+NAND2xp5            2      high
+NOR2xp33            2      low
+AND2x2              1      high
+OR2x2               1      low
+AOI22xp5            1      low
+OAI22xp5            1      high
+XOR2xp5             1      low
+XNOR2xp5            1      low
+SDFHx1 (LVT)        2      low
+ICGx1               1      low
+TIELOx1             1      drives ``tie0``
+TIEHIx1             1      drives ``tie1``
+==================  =====  ==============
+
+All cells but the flops are RVT. Island ``N`` holds cells ``spare_N_0`` to
+``spare_N_18`` and the nets ``spare_N_tie0`` and ``spare_N_tie1``.
+
+Placement
+---------
+
+Islands stand where the level's standard cells stand. Their places start
+from a k-means grouping of the standard cells, at about one island for every
+1,000 placed cells: 9 in each bank, 48 in the warp and 16 at the top. Each
+island's cells then take free sites within 3 um of a place that lies at most
+30 um from its starting point, or within 4.5 or 6 um where no place has room
+enough. While a standard cell lies more than 38 um
+from every island, one more island is placed at that cell. A spare takes
+only sites that fill held, keeps twice the detailed placement padding of its
+level (the placement check adds the padding of both neighbours), stays off
+the rows within 3 um of the die edge, and stays clear by 0.05 um of every
+signal wire on M1, V1 and M2, so that its pins can be reached from M2
+without a short or an end-of-line keep-out. In the bank no spare stands in a
+5 um bin that the loop density check reads. Every standard cell of a level
+must lie within 40 um of an island's centre.
+
+Stage
+-----
+
+The spares are added by ``make <level>-spare-built``, in the flow variant
+``spare``, which is the final variant of every level: on the bank as built,
+on the warp after its wire repair and on the top after its last repair. The
+stage takes out the fill under the new cells, places the islands, fills the
+rest of those sites again and routes only the tie nets, on M2 to M4. It
+routes them in a scratch copy of the level in which every other net is
+special wiring with its routed shapes, and copies the tie nets' wires into
+the level. In the copy the other nets' shapes on M2 to M4 are drawn 18 nm
+wider on every side, except within 0.1 um of a spare. Tie wires then keep at
+least twice the minimum spacing from them, so that no tie wire corner meets
+the corner spacing rule, which the router's own check misses, and the
+coupling of the tie wires leaves the partitions' timing views within the
+tolerance of a rebuilt view. Every release 1.0 cell other than fill is ``LOCKED``. The report,
+GDS and, for the partitions, the timing views are then written again. The
+abstracts must equal release 1.0's byte for byte.
+
+The ECO bank starts from the bank with spares, and its key contains the
+spare stage's key. The top is built and keyed on the partitions' release 1.0
+views and layouts, which keep their paths, and its GDS dates do not count
+in the key. Spares in a partition therefore never rebuild the top. Both tops
+merge the partitions' layouts with spares, the ECO top with the ECO bank's.
+
+Checks
+------
+
+Each base configuration of sign-off has a ``[frozen]`` table that starts at
+the level's release 1.0 database and keeps ports, pins, pin order, outline,
+placement, clock tree and every layer from M3 up, with the spares, their
+fill and their tie nets excepted. The ECO bank's table starts at the bank
+with spares, and the ECO top's at the top with spares, with no cell added or
+moved. ``make spare-report`` lists each island of each level and revision
+with its place, cells and tied pins, and the largest distance from a
+standard cell to its nearest island. The scan shift check counts the spare
+flops apart and lists them. The loop density check fails on a spare in a
+loop bin. ``make targets`` counts placed cells with and without spares, and
+judges the plan's size without them.

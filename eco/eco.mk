@@ -17,6 +17,7 @@ ECO_BANK_RTL := $(patsubst $(ECO_ROOT)/rtl/%,$(ECO_RTL_DIR)/%,$(sort $(wildcard 
 
 ECO_WORK    := $(ECO_ROOT)/build/flow/tcf_bank
 ECO_BASE    := $(ECO_WORK)/results/asap7/tcf_bank/base
+ECO_START   := $(ECO_WORK)/results/asap7/tcf_bank/$(call final_variant,bank)
 ECO_RESULTS := $(ECO_WORK)/results/asap7/tcf_bank/eco
 
 # The bank's own ORFS settings in the variant eco, on the patched sources
@@ -59,15 +60,16 @@ eco-synth: eco-rtl
 # Layout on the routed base
 # ============================================================================
 
-# The base database and its constraints are copied to fixed paths first:
-# start.odb is the frozen reference of sign-off, and 6_1_fill.sdc is the
-# constraint file that the flow's report step reads in the variant.
+# The base bank with its spares and its constraints are copied to fixed
+# paths first: start.odb is the frozen reference of sign-off, and
+# 6_1_fill.sdc is the constraint file that the flow's report step reads in
+# the variant. The base netlist is the synthesis of the base RTL.
 bank-eco: eco-synth
-	test -f $(ECO_BASE)/6_final.odb || { echo "bank-eco: no routed base bank in $(ECO_BASE)"; exit 1; }
+	test -f $(ECO_START)/6_final.odb || { echo "bank-eco: no routed base bank in $(ECO_START)"; exit 1; }
 	rm -f $(ECO_RESULTS)/6_*
 	mkdir -p $(ECO_SIGNOFF) $(ECO_RESULTS)
-	cp $(ECO_BASE)/6_final.odb $(ECO_SIGNOFF)/start.odb
-	cp $(ECO_BASE)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	cp $(ECO_START)/6_final.odb $(ECO_SIGNOFF)/start.odb
+	cp $(ECO_START)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
 	$(eco_orfs) run RUN_SCRIPT=$(ECO_ROOT)/flow/scripts/eco_bank.tcl RUN_LOG_NAME_STEM=6_0_eco \
 	  TCF_ECO_START=$(ECO_SIGNOFF)/start.odb \
 	  TCF_ECO_SDC=$(ECO_RESULTS)/6_1_fill.sdc \
@@ -156,8 +158,8 @@ top_eco_orfs = $(MAKE) --no-print-directory -C $(ECO_ROOT) -f $(FLOW_HOME)/Makef
                  FLOW_HOME=$(FLOW_HOME) \
                  FLOW_VARIANT=$(TOP_ECO_VARIANT) \
                  NUM_CORES=$(ECO_CORES) \
-                 TCF_VIEWS='$(ECO_VIEWS) $(ECO_ROOT)/build/tcf_warp/views' \
-                 ADDITIONAL_GDS='$(TOP_ECO_BANK_GDS) $(ECO_ROOT)/build/tcf_warp/final.gds'
+                 TCF_VIEWS='$(ECO_VIEWS) $(ECO_ROOT)/build/tcf_warp/spare/views' \
+                 ADDITIONAL_GDS='$(TOP_ECO_BANK_GDS) $(ECO_ROOT)/build/tcf_warp/spare/final.gds'
 
 # The routed top is kept as it is, and only its GDS is merged again. The
 # flow's merge step is rerun on the base top's DEF rather than swapping the

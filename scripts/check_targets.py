@@ -54,6 +54,8 @@ EXCLUDED_TYPES = {"CORE_SPACER": "fill and decap", "CORE_WELLTAP": "taps",
 
 SLVT_SUFFIX = "_SL"
 
+SPARE = re.compile(r"spare_\d+_\d+")
+
 
 def latest_stage(level):
     folder = f"build/flow/tcf_{level}/results/asap7/tcf_{level}/base"
@@ -69,6 +71,7 @@ class Level:
         self.path     = path
         self.design   = LEVELS[key]["design"]
         self.cells    = 0
+        self.spares   = 0
         self.slvt     = 0
         self.unplaced = 0
         self.excluded = {}
@@ -94,6 +97,8 @@ class Level:
                 self.excluded[label] = self.excluded.get(label, 0) + 1
             elif kind.startswith("CORE"):
                 self.cells += 1
+                if SPARE.fullmatch(inst.getName()):
+                    self.spares += 1
                 if master.getName().endswith(SLVT_SUFFIX):
                     self.slvt += 1
                 if not inst.isPlaced():
@@ -150,14 +155,23 @@ class Check:
             if level.unplaced:
                 raise RuntimeError(f"{level.unplaced} cells of {level.design} are not placed in {level.path}")
         total = levels["top"].cells + sum(counts[key] * levels[key].cells for key in PARTITIONS)
+        spares = levels["top"].spares + sum(counts[key] * levels[key].spares for key in PARTITIONS)
         for key, level in levels.items():
             copies = 1 if key == "top" else counts[key]
             self.figure(f"cells_{key}", f"{copies} x {level.cells:,}")
-        deviation = 100.0 * (total - PLANNED_CELLS) / PLANNED_CELLS
-        self.figure("cells_total", f"{total:,}", f"about {PLANNED_CELLS:,}")
+            self.figure(f"spare_cells_{key}", f"{copies} x {level.spares:,}")
+
+        # The plan's size is that of the function, so spares are counted apart
+        functional = total - spares
+        deviation = 100.0 * (functional - PLANNED_CELLS) / PLANNED_CELLS
+        self.figure("cells_total", f"{total:,}")
+        self.figure("spare_cells_total", f"{spares:,}")
+        self.figure("spare_cells_pct", f"{100.0 * spares / total:.2f}")
+        self.figure("cells_total_without_spares", f"{functional:,}", f"about {PLANNED_CELLS:,}")
         self.figure("cells_deviation_pct", f"{deviation:+.1f}", f"+/- {CELL_TOLERANCE_PCT:.0f}")
         if abs(deviation) > CELL_TOLERANCE_PCT:
-            self.misses.append(f"placed cells {total:,} against about {PLANNED_CELLS:,} ({deviation:+.1f}%)")
+            self.misses.append(f"placed cells without spares {functional:,} against about {PLANNED_CELLS:,} "
+                               f"({deviation:+.1f}%)")
 
     def macros(self, levels, counts):
         total = len(levels["top"].macros) + sum(counts[key] * len(levels[key].macros) for key in PARTITIONS)
@@ -320,7 +334,7 @@ def main():
     print()
     for key, level in levels.items():
         excluded = ", ".join(f"{count} {label}" for label, count in sorted(level.excluded.items())) or "nothing"
-        print(f"{level.design}: {level.cells} standard cells counted, tie cells included; "
+        print(f"{level.design}: {level.cells} standard cells counted, tie cells and {level.spares} spares included; "
               f"left out {excluded}; {len(level.macros)} macros, {len(level.blocks)} partition instances")
     print()
 

@@ -9,6 +9,8 @@ import sys
 parser = argparse.ArgumentParser()
 parser.add_argument("base", help="Liberty of the base revision")
 parser.add_argument("eco", help="Liberty of the ECO revision")
+parser.add_argument("--max-ps", type=float, help="fail on a value that moves by more than this and --max-pct")
+parser.add_argument("--max-pct", type=float, default=1.0)
 args = parser.parse_args()
 
 PIN = re.compile(r'^\s*pin\("?([^")]+)"?\)\s*\{')
@@ -62,9 +64,11 @@ eco = read(args.eco)
 # Differences
 # ==============================================================================
 
+faults = 0
 if set(base) != set(eco):
     print(f"pins only in the base: {sorted(set(base) - set(eco))}")
     print(f"pins only in the ECO:  {sorted(set(eco) - set(base))}")
+    faults += 1
 
 largest_arc = (0.0, None)
 largest_capacitance = (0.0, None)
@@ -73,14 +77,20 @@ for name in sorted(set(base) & set(eco)):
     after = eco[name]
     for key in sorted(set(after["arcs"]) - set(before["arcs"]), key=str):
         print(f"{name}: arc added, {key[1]} to {key[0]}, values {after['arcs'][key]}")
+        faults += 1
     for key in sorted(set(before["arcs"]) - set(after["arcs"]), key=str):
         print(f"{name}: arc removed, {key[1]} to {key[0]}")
+        faults += 1
     for key in set(before["arcs"]) & set(after["arcs"]):
         old, new = before["arcs"][key], after["arcs"][key]
         if len(old) != len(new):
             print(f"{name}: {key[1]} to {key[0]} has {len(new)} values, {len(old)} before")
+            faults += 1
             continue
         for first, second in zip(old, new):
+            if args.max_ps is not None and abs(second - first) > max(args.max_ps, abs(first) * args.max_pct / 100):
+                print(f"{name}: {key[1]} to {key[0]} moves from {first} to {second}")
+                faults += 1
             if abs(second - first) > abs(largest_arc[0]):
                 largest_arc = (second - first, f"{name} {key[1]} to {key[0]}")
     if set(after["arcs"]) != set(before["arcs"]):
@@ -92,3 +102,9 @@ for name in sorted(set(base) & set(eco)):
 
 print(f"largest change of a common arc: {largest_arc[0]:+.2f} ps, {largest_arc[1]}")
 print(f"largest change of a pin capacitance, pins with new arcs aside: {largest_capacitance[0]:+.4f} fF, {largest_capacitance[1]}")
+
+if args.max_ps is not None:
+    if faults:
+        print(f"LIBERTY FAIL  {args.eco}: {faults} differences beyond {args.max_ps:g} ps and {args.max_pct:g}%")
+        sys.exit(1)
+    print(f"LIBERTY PASS  {args.eco}: within {args.max_ps:g} ps or {args.max_pct:g}% of {args.base}")

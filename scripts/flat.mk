@@ -11,7 +11,18 @@ FLAT_THREADS ?= 4
 
 flat_output = $(abspath $(FLAT_DIR))
 
-flat_results = $(FLAT_ROOT)/build/flow/tcf_$(1)/results/asap7/tcf_$(1)/$(call final_variant,$(1))
+# Flow variant of each level in the revision timed. The ECO revision has a
+# bank and a top of its own and keeps the base warp.
+FLAT_REVISION ?= base
+
+FLAT_ECO_VARIANT_bank = eco
+FLAT_ECO_VARIANT_warp = $(call final_variant,warp)
+FLAT_ECO_VARIANT_top  = $(TOP_ECO_VARIANT)
+
+flat_variant_base = $(call final_variant,$(1))
+flat_variant_eco  = $(FLAT_ECO_VARIANT_$(1))
+
+flat_results = $(FLAT_ROOT)/build/flow/tcf_$(1)/results/asap7/tcf_$(1)/$(call flat_variant_$(FLAT_REVISION),$(1))
 
 # ============================================================================
 # Inputs
@@ -64,14 +75,20 @@ flat_run = cd $(FLAT_ROOT) && rm -rf $(3) && mkdir -p $(3) && \
            sta -no_init -no_splash -threads $(FLAT_THREADS) -exit scripts/flat_timing.tcl \
              > $(3)/sta.log 2>&1
 
-.PHONY: flat-timing flat-timing-bad flat-placed-netlists
+.PHONY: flat-timing flat-timing-eco flat-timing-bad flat-placed-netlists
 
 # ============================================================================
 # Whole chip, both modes at SS and FF
 # ============================================================================
 
-# Every run is made, and the target fails afterwards if any of them failed
-flat-timing:
+flat-timing-eco: override FLAT_REVISION = eco
+flat-timing-eco: FLAT_DIR = build/flat_eco
+
+# Every run is made, and the target fails afterwards if any of them failed.
+# The placed netlists exist for the base revision alone.
+flat-timing flat-timing-eco:
+	case "$(FLAT_REVISION):$(FLAT_INPUT)" in base:*|eco:final) ;; \
+	  *) echo "FLAT TIMING FAIL: revision $(FLAT_REVISION) with FLAT_INPUT=$(FLAT_INPUT)"; exit 1 ;; esac
 	mkdir -p $(FLAT_DIR)
 	rm -f $(FLAT_DIR)/summary.txt
 	status=0; \
@@ -94,7 +111,7 @@ flat-timing:
 	if grep -q "^Result .*violated" $(FLAT_DIR)/summary.txt; then \
 	  echo "FLAT TIMING FAIL: negative slack, see $(FLAT_DIR)/summary.txt"; exit 1; \
 	fi
-	@echo "flat-timing: four runs complete and met, summary in $(FLAT_DIR)/summary.txt"
+	@echo "$@: four runs complete and met, summary in $(FLAT_DIR)/summary.txt"
 
 # ============================================================================
 # Planted faults

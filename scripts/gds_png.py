@@ -3,7 +3,7 @@
 # ============================================================================
 #
 # $PYTHON_EXE scripts/gds_png.py --gds FILE.gds --out FILE.png [--width N]
-#                                [--top CELL] [--lef FILE ...]
+#                                [--top CELL] [--lef FILE ...] [--islands FILE]
 
 import argparse
 import os
@@ -155,7 +155,11 @@ STYLES = {
     "macro edge": ("#000000", "#6b5a00", 1,      1),
     "partition":  ("#000000", "#202020", 1,      2),
     "label":      ("#101010", "#101010", 0,      1),
+    "island":     ("#00a000", "#007000", 0,      2),
 }
+
+# Spare islands are marked by squares of this size, centred on each island
+ISLAND_MARK_UM = 4.0
 
 
 def boxes(layout, shapes):
@@ -194,6 +198,7 @@ def main():
     parser.add_argument("--width", type=int, default=0)
     parser.add_argument("--top")
     parser.add_argument("--lef", nargs="+", default=[])
+    parser.add_argument("--islands", help="spare island places, 'x y' in um a line (scripts/spare_report.py)")
     arguments = parser.parse_args()
 
     layers = read_layer_map(TECHNOLOGY)
@@ -243,6 +248,19 @@ def main():
         index = layout.layer(db.LayerInfo(name))
         top.shapes(index).insert(region)
         indexes.append((name, index))
+
+    if arguments.islands:
+        if not os.path.isfile(arguments.islands):
+            fail(f"island list {arguments.islands} not found")
+        with open(arguments.islands) as handle:
+            places = [tuple(float(value) for value in line.split()) for line in handle if line.strip()]
+        if not places:
+            fail(f"{arguments.islands} lists no island")
+        half = max(ISLAND_MARK_UM, die.width() / 80) / 2
+        marks = boxes(layout, [db.DBox(x - half, y - half, x + half, y + half) for x, y in places])
+        index = layout.layer(db.LayerInfo("island"))
+        top.shapes(index).insert(marks)
+        indexes.append(("island", index))
 
     label = layout.layer(db.LayerInfo("label"))
     for name, _, box in blocks:

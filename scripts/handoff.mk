@@ -17,13 +17,13 @@ HANDOFF_OUT   ?= $(HANDOFF_ROOT)/build/handoff
 handoff_results = $(HANDOFF_BUILD)/flow/tcf_$(1)/results/asap7/tcf_$(1)/$(2)
 
 # ============================================================================
-# Inputs of each revision
+# Inputs of each revision, with the spares of release 1.1
 # ============================================================================
 
 BASE_BANK_RESULTS ?= $(call handoff_results,bank,$(call final_variant,bank))
-BASE_BANK_VIEWS   ?= $(HANDOFF_BUILD)/tcf_bank/views
+BASE_BANK_VIEWS   ?= $(HANDOFF_BUILD)/tcf_bank/spare/views
 BASE_WARP_RESULTS ?= $(call handoff_results,warp,$(call final_variant,warp))
-BASE_WARP_VIEWS   ?= $(HANDOFF_BUILD)/tcf_warp/views
+BASE_WARP_VIEWS   ?= $(HANDOFF_BUILD)/tcf_warp/spare/views
 BASE_TOP_RESULTS  ?= $(call handoff_results,top,$(call final_variant,top))
 
 # The ECO changes the bank alone. Its top is the base top on the ECO bank's

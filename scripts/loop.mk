@@ -10,7 +10,7 @@ PYTHON    ?= python3
 
 # The routed bank and its sign-off extraction at SS. A netlist (.v) given as
 # LOOP_SLACK_ODB is timed in sta, a database in openroad.
-LOOP_SLACK_ODB       ?= $(LOOP_ROOT)/build/flow/tcf_bank/results/asap7/tcf_bank/base/6_final.odb
+LOOP_SLACK_ODB       ?= $(LOOP_ROOT)/build/flow/tcf_bank/results/asap7/tcf_bank/$(call final_variant,bank)/6_final.odb
 LOOP_SLACK_SPEF      ?= $(LOOP_ROOT)/build/signoff/tcf_bank/parasitics/SS.spef
 LOOP_SLACK_SDC       ?= $(LOOP_ROOT)/constraints/tcf_bank.func.sdc
 LOOP_SLACK_THRESHOLD ?= 0

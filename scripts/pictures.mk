@@ -19,12 +19,14 @@ pictures_gds = $(PICTURES_BUILD)/flow/tcf_$(1)/results/asap7/tcf_$(1)/$(call fin
 # ============================================================================
 
 # Every level is drawn, also after an earlier one failed. The levels are
-# expanded by make, because each has its own final flow variant.
+# expanded by make, because each has its own final flow variant. The spare
+# islands are marked where the spare report found them (make spare-report).
 layout-pictures:
 	mkdir -p $(PICTURES_DIR)
 	status=0; \
 	$(foreach level,$(PICTURES_LEVELS),$(PICTURES_PYTHON) $(PICTURES_ROOT)/scripts/gds_png.py \
 	      --gds $(call pictures_gds,$(level)) --top tcf_$(level) \
+	      --islands $(PICTURES_BUILD)/spares/tcf_$(level).places \
 	      --out $(PICTURES_DIR)/tcf_$(level)_gds.png || status=1; ) \
 	exit $$status
 

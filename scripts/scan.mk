@@ -7,8 +7,20 @@ SCAN_SAVED_GOAL := $(.DEFAULT_GOAL)
 PYTHON      ?= python3
 LEVEL       ?= bank
 SCAN_DIR    ?= build/scan
-SCAN_RESULT  = build/flow/tcf_$(1)/results/asap7/tcf_$(1)/$(call final_variant,$(1))
 SCAN_STAGES := 6_final.odb 5_route.odb 4_cts.odb 3_place.odb 3_3_place_gp.odb
+
+# Flow variant of each level in the revision traced. The ECO revision has a
+# bank and a top of its own and keeps the base warp.
+SCAN_REVISION ?= base
+
+SCAN_ECO_VARIANT_bank = eco
+SCAN_ECO_VARIANT_warp = $(call final_variant,warp)
+SCAN_ECO_VARIANT_top  = $(TOP_ECO_VARIANT)
+
+scan_variant_base = $(call final_variant,$(1))
+scan_variant_eco  = $(SCAN_ECO_VARIANT_$(1))
+
+SCAN_RESULT = build/flow/tcf_$(1)/results/asap7/tcf_$(1)/$(call scan_variant_$(SCAN_REVISION),$(1))
 
 # Newest stage first, so a database left over from an earlier run never wins
 scan_newest = $(shell cd $(call SCAN_RESULT,$(1)) 2>/dev/null && ls -t $(SCAN_STAGES) 2>/dev/null | head -1)
@@ -21,14 +33,18 @@ BAD_ODB  ?= $(call scan_odb,bank)
 
 SCAN_BAD_LOG := $(SCAN_DIR)/bad/scan_shift.log
 
-.PHONY: scan-shift scan-shift-bad
+.PHONY: scan-shift scan-shift-top-eco scan-shift-bad scan-shift-spare-bad
 
 # ============================================================================
 # Shift through every chain of one level
 # ============================================================================
 
+scan-shift-top-eco: override LEVEL = top
+scan-shift-top-eco: override SCAN_REVISION = eco
+scan-shift-top-eco: SCAN_DIR = build/scan_eco
+
 # The top needs the partition databases, so its chains run through them.
-scan-shift:
+scan-shift scan-shift-top-eco:
 	test -n "$(ODB)" || { echo "SCAN-SHIFT FAIL  no database for tcf_$(LEVEL)"; exit 1; }
 	mkdir -p $(SCAN_DIR)
 	$(PYTHON) scripts/scan_shift.py --level $(LEVEL) --odb $(ODB) --work $(SCAN_DIR)/$(LEVEL) \
@@ -57,6 +73,39 @@ scan-shift-bad:
 	grep -q '^SCAN-SHIFT FAIL  tcf_bank: 3 of 4 chains failed' $(SCAN_BAD_LOG) \
 	  || { echo "SCAN-SHIFT-BAD FAIL  verdict line missing"; exit 1; }
 	@echo "SCAN-SHIFT-BAD PASS  the cut and the crossed link were caught"
+
+# ============================================================================
+# Bank with a spare flop and a misclocked one
+# ============================================================================
+
+SPARE_BAD_DIR := build/scan_spare_bad
+SPARE_BAD_LOG := $(SPARE_BAD_DIR)/scan_shift.log
+
+# spare_90_1 must be listed as a spare. spare_90_0 is clocked by the bank's
+# clock, so it is a functional flop on no chain and must fail the check.
+scan-shift-spare-bad:
+	test -n "$(BAD_ODB)" || { echo "SCAN-SHIFT-SPARE-BAD FAIL  no bank database"; exit 1; }
+	rm -rf $(SPARE_BAD_DIR)
+	mkdir -p $(SPARE_BAD_DIR)
+	cp $(BAD_ODB) $(SPARE_BAD_DIR)/tcf_bank.odb
+	BAD_INPUT=$(SPARE_BAD_DIR)/tcf_bank.odb BAD_OUTPUT=$(SPARE_BAD_DIR)/tcf_bank_spare.odb \
+	  openroad -exit -no_init -no_splash -threads 1 tests/cases/scan_spare_bank.tcl \
+	  > $(SPARE_BAD_DIR)/plant.log 2>&1 || { cat $(SPARE_BAD_DIR)/plant.log; exit 1; }
+	$(PYTHON) scripts/scan_shift.py --level bank --odb $(SPARE_BAD_DIR)/tcf_bank_spare.odb \
+	    --work $(SPARE_BAD_DIR)/run > $(SPARE_BAD_LOG) 2>&1; \
+	  status=$$?; cat $(SPARE_BAD_LOG); test $$status -eq 1
+	grep -qx 'spare  *spare_90_1' $(SPARE_BAD_LOG) \
+	  || { echo "SCAN-SHIFT-SPARE-BAD FAIL  spare_90_1 not listed as a spare"; exit 1; }
+	$(PYTHON) -c 'import json, sys; sys.exit("spare_90_1" not in json.load(open(sys.argv[1]))["spares"])' \
+	    $(SPARE_BAD_DIR)/run/tcf_bank.json \
+	  || { echo "SCAN-SHIFT-SPARE-BAD FAIL  spare_90_1 not in the chain record"; exit 1; }
+	! grep -q '^spare  *spare_90_0$$' $(SPARE_BAD_LOG) \
+	  || { echo "SCAN-SHIFT-SPARE-BAD FAIL  spare_90_0 taken for a spare"; exit 1; }
+	grep -q '^error .* spare_90_0 is named as a spare flop but is clocked by ' $(SPARE_BAD_LOG) \
+	  || { echo "SCAN-SHIFT-SPARE-BAD FAIL  spare_90_0 not caught"; exit 1; }
+	grep -q '^SCAN-SHIFT FAIL  tcf_bank: 0 of 4 chains failed, ' $(SPARE_BAD_LOG) \
+	  || { echo "SCAN-SHIFT-SPARE-BAD FAIL  verdict line missing"; exit 1; }
+	@echo "SCAN-SHIFT-SPARE-BAD PASS  the spare was listed and the misclocked flop was caught"
 
 # Leave the including makefile's default goal alone
 .DEFAULT_GOAL := $(SCAN_SAVED_GOAL)

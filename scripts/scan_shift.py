@@ -32,6 +32,11 @@ SCAN_FLOP = re.compile(r"^SDF")
 ANY_FLOP  = re.compile(r"^(SDF|DFF)")
 REPEATER  = re.compile(r"^(BUF|INV|HB)\w*_ASAP7")
 
+# Spare cells
+SPARE_NAME = re.compile(r"spare_\d+_\d+")
+SPARE_TIE  = re.compile(r"spare_\d+_tie0")
+TIE_LOW    = re.compile(r"^TIELO\w*_ASAP7")
+
 
 class ScanError(Exception):
     pass
@@ -80,6 +85,28 @@ def bit_of(name):
     return int(re.search(r"\[(\d+)\]$", name).group(1))
 
 
+# Why a flop named as a spare is not one, or None when it is a spare. A
+# spare is dont_touch and clocked by a spare tie-low net, so it never
+# captures and needs no chain.
+def spare_fault(inst):
+    if not inst.isDoNotTouch():
+        return "is not dont_touch"
+    clock = inst.findITerm("CLK")
+    net = clock.getNet() if clock else None
+    if net is None:
+        return "has no clock net"
+    if not SPARE_TIE.fullmatch(net.getName()):
+        return f"is clocked by {net.getName()}, not by a spare tie-low net"
+    drivers = [term.getInst().getMaster().getName() for term in net.getITerms() if term.isOutputSignal()]
+    if len(drivers) != 1 or not TIE_LOW.match(drivers[0]):
+        return f"is clocked by {net.getName()}, which is driven by {', '.join(drivers) or 'nothing'}"
+    return None
+
+
+def is_spare(inst):
+    return SPARE_NAME.fullmatch(inst.getName()) is not None and spare_fault(inst) is None
+
+
 def trace_chains(block):
     errors = []
     chains = []
@@ -121,11 +148,18 @@ def trace_chains(block):
             chain["flops"] += 1
             net = inst.findITerm("QN").getNet()
 
-    flops = [inst.getName() for inst in block.getInsts() if ANY_FLOP.match(inst.getMaster().getName())]
-    off_chain = [name for name in flops if name not in on_chain]
+    # Spares apart, every flop is on a chain
+    flops = [inst for inst in block.getInsts() if ANY_FLOP.match(inst.getMaster().getName())]
+    spares = sorted(inst.getName() for inst in flops if is_spare(inst))
+    functional = [inst for inst in flops if not is_spare(inst)]
+    off_chain = [inst for inst in functional if inst.getName() not in on_chain]
     if off_chain:
-        errors.append(f"{len(off_chain)} of {len(flops)} flops on no chain, first {off_chain[0]}")
-    return chains, len(flops), errors
+        errors.append(f"{len(off_chain)} of {len(functional)} flops on no chain, first {off_chain[0].getName()}")
+    for inst in off_chain:
+        if SPARE_NAME.fullmatch(inst.getName()):
+            errors.append(f"{inst.getName()} is named as a spare flop but {spare_fault(inst)}")
+    errors += [f"spare flop {name} is on a chain" for name in spares if name in on_chain]
+    return chains, len(functional), spares, errors
 
 
 # evalTclString hands back an error as its result, so each command is caught
@@ -151,7 +185,7 @@ def extract(args):
     design.readDb(args.odb)
     block = design.getBlock()
 
-    chains, flop_count, errors = trace_chains(block)
+    chains, flop_count, spares, errors = trace_chains(block)
 
     # The fault goes in after the trace, so the expectation stays that of
     # the clean database.
@@ -164,7 +198,7 @@ def extract(args):
     ports = [{"name": term.getName(), "direction": term.getIoType()} for term in block.getBTerms()]
     blocks = {inst.getName(): inst.getMaster().getName() for inst in block.getInsts()
               if inst.getMaster().isBlock() and inst.getMaster().findMTerm("scan_in[0]")}
-    record = {"design": block.getName(), "odb": args.odb, "flops": flop_count, "chains": chains,
+    record = {"design": block.getName(), "odb": args.odb, "flops": flop_count, "spares": spares, "chains": chains,
               "blocks": blocks, "ports": ports, "removed": removed, "fault": args.fault, "errors": errors, "complete": True}
     Path(args.json).write_text(json.dumps(record, indent=1))
 
@@ -209,15 +243,17 @@ def expected_chains(top, partitions):
 
     # Every flop, in the partitions too, is on some chain exactly once
     total = top["flops"]
+    spares = list(top["spares"])
     for instance, master in top["blocks"].items():
         if master not in partitions:
             errors.append(f"no database given for {instance} ({master})")
             continue
         total += partitions[master]["flops"]
+        spares += [f"{instance}/{name}" for name in partitions[master]["spares"]]
     chained = sum(item["length"] for item in expected if not item["fault"])
     if chained != total:
         errors.append(f"chains hold {chained} flops, the netlists {total}")
-    return expected, total, errors
+    return expected, total, spares, errors
 
 
 # ==============================================================================
@@ -423,7 +459,7 @@ def main():
         extracted = {name: future.result() for name, future in futures.items()}
     top, _ = extracted[f"tcf_{args.level}"]
     partitions = {record["design"]: record for name, (record, _) in extracted.items() if name != f"tcf_{args.level}"}
-    expected, flop_total, errors = expected_chains(top, partitions)
+    expected, flop_total, spares, errors = expected_chains(top, partitions)
     if all(chain["fault"] for chain in expected):
         raise ScanError("no chain could be traced: " + "; ".join(chain["fault"] for chain in expected))
     extract_seconds = time.time() - started
@@ -463,6 +499,9 @@ def main():
     if args.fault:
         print(f"fault       {args.fault}")
     print(f"flops       {flop_total} on {chains} chains")
+    print(f"spares      {len(spares)} spare flop{'' if len(spares) == 1 else 's'} on no chain")
+    for name in spares:
+        print(f"spare       {name}")
     print(f"mapped      {', '.join(f'{count} {flavour}' for flavour, count in sorted(mapped.items())) or 'no'} "
           f"netlist instances to the R cell models")
     print(f"shift       {SHIFT_PERIOD_NS} ns period, {cycles} cycles, seed {SEED}")

@@ -27,13 +27,53 @@ ECO_STAGE = "flow/scripts/eco_*"
 
 TOOLS = [["openroad", "-version"], ["yosys", "-V"]]
 
+# GDS records whose data are the dates of the library and of each structure
+GDS_BGNLIB = 0x01
+GDS_BGNSTR = 0x05
+GDS_ENDLIB = 0x04
+
+
+# A GDS file is keyed on its content without the dates that the writer puts
+# in, so a layout written again unchanged keys the same
+def gds_digest(path):
+    with open(path, "rb") as source:
+        data = source.read()
+    digest = hashlib.sha256()
+    kept = 0
+    position = 0
+    while position < len(data):
+        length = int.from_bytes(data[position:position + 2], "big")
+        kind = data[position + 2] if position + 2 < len(data) else None
+        if length < 4 or kind is None:
+            sys.exit(f"stage_key: {path} holds no GDS record at byte {position}")
+        if kind in (GDS_BGNLIB, GDS_BGNSTR):
+            digest.update(data[kept:position + 4])
+            kept = position + length
+        position += length
+        if kind == GDS_ENDLIB:
+            break
+    else:
+        sys.exit(f"stage_key: {path} ends without ENDLIB")
+    digest.update(data[kept:])
+    return digest.digest()
+
+
+def file_digest(path):
+    if path.endswith(".gds"):
+        return gds_digest(path)
+    with open(path, "rb") as source:
+        return hashlib.sha256(source.read()).digest()
+
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("level", choices=sorted(SOURCES))
     parser.add_argument("--cores", type=int, required=True, help="thread count of the build")
     parser.add_argument("--list", action="store_true", help="print the files keyed")
+    parser.add_argument("--instead", action="append", default=[], metavar="PATH=COPY",
+                        help="key the file COPY under the name PATH")
     args = parser.parse_args()
+    instead = dict(item.split("=", 1) for item in args.instead)
 
     patterns = SOURCES[args.level] + [pattern.format(level=args.level) for pattern in FLOW]
     if args.level == "top":
@@ -48,10 +88,12 @@ def main():
         if not paths:
             sys.exit(f"stage_key: nothing matches {pattern}")
         for path in paths:
-            with open(path, "rb") as source:
-                digest.update(path.encode() + b"\0" + hashlib.sha256(source.read()).digest())
+            digest.update(path.encode() + b"\0" + file_digest(instead.pop(path, path)))
             if args.list:
                 print(path)
+
+    if instead:
+        sys.exit(f"stage_key: {', '.join(instead)} is not keyed")
 
     # The placer and router give other results at another thread count
     digest.update(f"cores {args.cores}".encode())

@@ -7,8 +7,17 @@ design  = "designs/tcf_bank.json"
 
 [files]
 synth = "build/tcf_bank/synth.v"
-odb   = "build/tcf_bank/final.odb"
-gds   = "build/tcf_bank/final.gds"
+odb   = "build/tcf_bank/spare/final.odb"
+gds   = "build/tcf_bank/spare/final.gds"
+
+# Spare islands on the routed release 1.0 bank: fill made way for them and
+# only their tie nets were routed, on M2 to M4
+[frozen]
+start  = "build/flow/tcf_bank/results/asap7/tcf_bank/base/6_final.odb"
+keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+layers = ["M3", "V3", "M4", "V4", "M5", "V5", "M6"]
+except = ["spare_*"]
+reason = "spare cells, the fill around them and their tie nets are new; every release 1.0 cell and wire from M3 up stays"
 
 # Memory timing views without power groups, so that each memory counts
 # with the limits' figure alone (make macro-views)

@@ -10,7 +10,7 @@ synth = "build/tcf_bank_eco/synth.v"
 odb   = "build/tcf_bank_eco/final.odb"
 gds   = "build/tcf_bank_eco/final.gds"
 
-# ECO on the routed base bank
+# ECO on the routed base bank with its spares
 [frozen]
 start  = "build/tcf_bank_eco/start.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]

@@ -8,21 +8,31 @@ patience = 4
 
 [files]
 synth = "build/tcf_top/synth.v"
-odb   = "build/tcf_top/final.odb"
-gds   = "build/tcf_top/final.gds"
+odb   = "build/tcf_top/spare/final.odb"
+gds   = "build/tcf_top/spare/final.gds"
 
-# Hardened partitions
+# Spare islands on the routed release 1.0 top, after its last repair: fill made way for them and
+# only their tie nets were routed, on M2 to M4
+[frozen]
+start  = "build/flow/tcf_top/results/asap7/tcf_top/timing/6_final.odb"
+keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+layers = ["M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
+except = ["spare_*"]
+reason = "spare cells, the fill around them and their tie nets are new; every release 1.0 cell and wire from M3 up stays"
+
+# Hardened partitions with their spares. Their abstracts equal release
+# 1.0's, on which the top was built (scripts/spare.mk).
 [[macro]]
 name = "tcf_bank"
-lef  = "build/tcf_bank/views/tcf_bank.lef"
-gds  = "build/tcf_bank/final.gds"
-lib  = { slow = "build/tcf_bank/views/tcf_bank_slow.lib", typical = "build/tcf_bank/views/tcf_bank_typical.lib", fast = "build/tcf_bank/views/tcf_bank_fast.lib" }
+lef  = "build/tcf_bank/spare/views/tcf_bank.lef"
+gds  = "build/tcf_bank/spare/final.gds"
+lib  = { slow = "build/tcf_bank/spare/views/tcf_bank_slow.lib", typical = "build/tcf_bank/spare/views/tcf_bank_typical.lib", fast = "build/tcf_bank/spare/views/tcf_bank_fast.lib" }
 
 [[macro]]
 name = "tcf_warp"
-lef  = "build/tcf_warp/views/tcf_warp.lef"
-gds  = "build/tcf_warp/final.gds"
-lib  = { slow = "build/tcf_warp/views/tcf_warp_slow.lib", typical = "build/tcf_warp/views/tcf_warp_typical.lib", fast = "build/tcf_warp/views/tcf_warp_fast.lib" }
+lef  = "build/tcf_warp/spare/views/tcf_warp.lef"
+gds  = "build/tcf_warp/spare/final.gds"
+lib  = { slow = "build/tcf_warp/spare/views/tcf_warp_slow.lib", typical = "build/tcf_warp/spare/views/tcf_warp_typical.lib", fast = "build/tcf_warp/spare/views/tcf_warp_fast.lib" }
 
 # Memories inside the partitions
 # Memory timing views without power groups, so that each memory counts

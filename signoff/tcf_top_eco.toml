@@ -12,12 +12,12 @@ synth = "build/tcf_top/synth.v"
 odb   = "build/tcf_top_eco/final.odb"
 gds   = "build/tcf_top_eco/final.gds"
 
-# The routed base top after its last timing repair, kept whole. The start is
-# the DEF that the repair's final step wrote with its database, because
-# final.odb is a copy of that database and sign-off refuses a start that is
-# the final layout itself.
+# The routed base top with its spares, kept whole. The start is the DEF that
+# the spare stage's final step wrote with its database, because final.odb
+# is a copy of that database and sign-off refuses a start that is the final
+# layout itself.
 [frozen]
-start  = "build/flow/tcf_top/results/asap7/tcf_top/timing/6_final.def"
+start  = "build/flow/tcf_top/results/asap7/tcf_top/spare/6_final.def"
 keep   = ["ports", "netlist", "logic", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
 layers = ["M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9"]
 
@@ -51,9 +51,9 @@ report = "build/signoff/tcf_bank_eco/report.json"
 
 [[macro]]
 name = "tcf_warp"
-lef  = "build/tcf_warp/views/tcf_warp.lef"
-gds  = "build/tcf_warp/final.gds"
-lib  = { slow = "build/tcf_warp/views/tcf_warp_slow.lib", typical = "build/tcf_warp/views/tcf_warp_typical.lib", fast = "build/tcf_warp/views/tcf_warp_fast.lib" }
+lef  = "build/tcf_warp/spare/views/tcf_warp.lef"
+gds  = "build/tcf_warp/spare/final.gds"
+lib  = { slow = "build/tcf_warp/spare/views/tcf_warp_slow.lib", typical = "build/tcf_warp/spare/views/tcf_warp_typical.lib", fast = "build/tcf_warp/spare/views/tcf_warp_fast.lib" }
 
 # Memories inside the partitions
 # Memory timing views without power groups, so that each memory counts

@@ -6,8 +6,8 @@
 set -u
 cd "$(dirname "$0")/.."
 
-OBJ_DIR=build/bench/obj
-LOG_DIR=build/bench/logs
+OBJ_DIR=${OBJ_DIR:-build/bench/obj}
+LOG_DIR=${LOG_DIR:-build/bench/logs}
 PERIOD_NS=${PERIOD_NS:-1.25}
 JOBS=${JOBS:-2}
 DESIGN_FILES=${DESIGN_FILES:-"rtl/*.sv tb/models/*.sv"}
@@ -69,8 +69,9 @@ done
 
 if [ -z "${NO_BUILD:-}" ]; then
     start=$(date +%s.%N)
+    # BENCH_PROBES builds the assertions that reach into dut
     # shellcheck disable=SC2086
-    verilator --binary --timing -j "$JOBS" --threads 1 -Wno-fatal -Wno-lint -Wno-style \
+    verilator --binary --timing -j "$JOBS" --threads 1 -Wno-fatal -Wno-lint -Wno-style -DBENCH_PROBES \
         --top-module tcf_tb --Mdir "$OBJ_DIR" -o tcf_tb \
         $DESIGN_FILES tb/tcf_tb.sv > "$LOG_DIR/build.log" 2>&1 || {
         tail -40 "$LOG_DIR/build.log"

@@ -147,6 +147,12 @@ module tcf_tb;
         finish_run();
     endfunction
 
+    function automatic void assertion_failed(string name, string text);
+        errors++;
+        $display("ERROR assertion %s [%s] at %.3f ns: %s", name, case_name, $realtime, text);
+        finish_run();
+    endfunction
+
     function automatic string status_name(int status);
         case (status)
             STATUS_OK:    return "OK";
@@ -1094,6 +1100,125 @@ module tcf_tb;
             end
         end
     endtask
+
+    // ========================================================================
+    // Design assertions
+    // ========================================================================
+
+    // These reach into dut, so they are built only where tb/run_bench.sh
+    // defines BENCH_PROBES. Sign-off runs the bench on flattened netlists,
+    // which lose these names, and its bench rules allow no reference into
+    // the design.
+`ifdef BENCH_PROBES
+
+    localparam int BANKS       = 4;
+    localparam int BANK_SLOTS  = 2;
+    localparam int BANK_MACROS = 4 * BANK_SLOTS;
+    localparam int BANK_WORDS  = 128;
+
+    logic [BANKS-1:0][BANK_MACROS-1:0]       slot_write;
+    logic [BANKS-1:0][BANK_MACROS-1:0][6:0]  slot_word;
+    logic [BANKS-1:0][BANK_MACROS-1:0][63:0] slot_data;
+    logic [BANKS-1:0][BANK_MACROS-1:0][63:0] slot_mask;
+    logic                                    vote_enable;
+
+    // Write ports of the slot memory wrappers
+    for (genvar macro = 0; macro < BANK_MACROS; macro++) begin : g_slot_port
+        assign slot_write[0][macro] = dut.u_bank0.g_macro[macro].u_sram.wr_en;
+        assign slot_write[1][macro] = dut.u_bank1.g_macro[macro].u_sram.wr_en;
+        assign slot_write[2][macro] = dut.u_bank2.g_macro[macro].u_sram.wr_en;
+        assign slot_write[3][macro] = dut.u_bank3.g_macro[macro].u_sram.wr_en;
+
+        assign slot_word[0][macro]  = dut.u_bank0.g_macro[macro].u_sram.wr_addr;
+        assign slot_word[1][macro]  = dut.u_bank1.g_macro[macro].u_sram.wr_addr;
+        assign slot_word[2][macro]  = dut.u_bank2.g_macro[macro].u_sram.wr_addr;
+        assign slot_word[3][macro]  = dut.u_bank3.g_macro[macro].u_sram.wr_addr;
+
+        assign slot_data[0][macro]  = dut.u_bank0.g_macro[macro].u_sram.wr_data;
+        assign slot_data[1][macro]  = dut.u_bank1.g_macro[macro].u_sram.wr_data;
+        assign slot_data[2][macro]  = dut.u_bank2.g_macro[macro].u_sram.wr_data;
+        assign slot_data[3][macro]  = dut.u_bank3.g_macro[macro].u_sram.wr_data;
+
+        assign slot_mask[0][macro]  = dut.u_bank0.g_macro[macro].u_sram.wr_mask;
+        assign slot_mask[1][macro]  = dut.u_bank1.g_macro[macro].u_sram.wr_mask;
+        assign slot_mask[2][macro]  = dut.u_bank2.g_macro[macro].u_sram.wr_mask;
+        assign slot_mask[3][macro]  = dut.u_bank3.g_macro[macro].u_sram.wr_mask;
+    end
+
+    // Enable of the first tag stage
+    assign vote_enable = dut.u_gather.u_tag_gate0.enable;
+
+    clocking probe_cb @(posedge core_clk);
+        input #1step slot_write, slot_word, slot_data, slot_mask, vote_enable;
+    endclocking
+
+    // Image of every slot memory, written through the same masks
+    logic [63:0] slot_image [BANKS][BANK_MACROS][BANK_WORDS];
+    bit          vote_before = 1'b0;
+
+    initial begin
+        foreach (slot_image[bank, macro, word]) slot_image[bank][macro][word] = '0;
+        @(core_sampled);
+        if (dut.u_bank0.SLOTS != BANK_SLOTS) begin
+            fatal($sformatf("the bench checks %0d slots a pixel, the banks hold %0d", BANK_SLOTS, dut.u_bank0.SLOTS));
+        end
+    end
+
+    // Pixel {group, word, half}: slot s in macro 4s + group, the half
+    // selected by beam bit 1. Slots of one epoch must not fall in range.
+    function automatic void check_slot_order(int bank, int group, int word, int half);
+        logic [BANK_SLOTS-1:0][31:0] slot;
+        for (int s = 0; s < BANK_SLOTS; s++) begin
+            slot[s] = slot_image[bank][4 * s + group][word][32 * half +: 32];
+        end
+        for (int s = 0; s < BANK_SLOTS; s++) begin
+            for (int t = s + 1; t < BANK_SLOTS; t++) begin
+                if (slot[s][31] && slot[t][31] && slot[s][30] == slot[t][30] && slot[t][29:12] < slot[s][29:12]) begin
+                    assertion_failed("slot_order",
+                                     $sformatf("bank %0d pixel %0d (group %0d, word %0d, half %0d), epoch %0d: slot %0d range %0d after slot %0d range %0d",
+                                               bank, 256 * group + 2 * word + half, group, word, half, slot[s][30],
+                                               t, slot[t][29:12], s, slot[s][29:12]));
+                    return;
+                end
+            end
+        end
+    endfunction
+
+    always @(probe_cb) begin
+        // Writes of this edge
+        for (int bank = 0; bank < BANKS; bank++) begin
+            for (int macro = 0; macro < BANK_MACROS; macro++) begin
+                if (probe_cb.slot_write[bank][macro]) begin
+                    automatic int          word = int'(probe_cb.slot_word[bank][macro]);
+                    automatic logic [63:0] mask = probe_cb.slot_mask[bank][macro];
+                    slot_image[bank][macro][word] = (slot_image[bank][macro][word] & ~mask)
+                                                  | (probe_cb.slot_data[bank][macro] & mask);
+                end
+            end
+        end
+
+        // Both checks start once reset has acted
+        if (out_check) begin
+            for (int bank = 0; bank < BANKS; bank++) begin
+                for (int macro = 0; macro < BANK_MACROS; macro++) begin
+                    if (probe_cb.slot_write[bank][macro]) begin
+                        for (int half = 0; half < 2; half++) begin
+                            if (probe_cb.slot_mask[bank][macro][32 * half +: 32] != '0) begin
+                                check_slot_order(bank, macro % 4, int'(probe_cb.slot_word[bank][macro]), half);
+                            end
+                        end
+                    end
+                end
+            end
+
+            if (probe_cb.vote_enable && vote_before) begin
+                assertion_failed("vote_twice", "u_gather.u_tag_gate0 enable (vote_valid) high in two consecutive cycles");
+            end
+        end
+        vote_before = probe_cb.vote_enable;
+    end
+
+`endif
 
     // ========================================================================
     // Main sequence
