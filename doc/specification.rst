@@ -1192,7 +1192,9 @@ level (the placement check adds the padding of both neighbours), stays off
 the rows within 3 um of the die edge, and stays clear by 0.05 um of every
 signal wire on M1, V1 and M2, so that its pins can be reached from M2
 without a short or an end-of-line keep-out. In the bank no spare stands in a
-5 um bin that the loop density check reads. Every standard cell of a level
+5 um bin that the loop density check reads, nor in a bin next to one,
+because the ECO's cells go in beside the loop and turn such bins into loop
+bins. Every standard cell of a level
 must lie within 40 um of an island's centre.
 
 Stage

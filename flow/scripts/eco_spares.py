@@ -149,6 +149,7 @@ class Run:
         self.fills = fills
         self.y = fills[0].getLocation()[1]
         self.orient = fills[0].getOrient()
+        self.avoid = []
         self.origin = fills[0].getBBox().xMin()
         self.free = [(self.origin, fills[-1].getBBox().xMax())]
         self.update()
@@ -224,13 +225,38 @@ def keep_out_boxes(block, edge, loop):
         (die.xMin(), die.yMin(), die.xMax(), die.yMin() + edge),
         (die.xMin(), die.yMax() - edge, die.xMax(), die.yMax()),
     ]
+    preferred = []
     if loop:
         for x0, y0, size in loop_density.loop_bin_boxes(block):
             boxes.append((x0, y0, x0 + size, y0 + size))
-    return boxes
+            preferred.append((x0 - size, y0 - size, x0 + 2 * size, y0 + 2 * size))
+    return boxes, preferred
 
 
-def place_cell(rows, centre, width, site, radius):
+# The ECO's cells go in beside the loop and make loop bins of their
+# neighbours, so islands keep out of the bins next to a loop bin unless the
+# reach needs one there
+def mark_avoided(runs, preferred):
+    for run in runs:
+        height = run.fills[0].getBBox().yMax() - run.y
+        run.avoid = sorted((x0, x1) for x0, y0, x1, y1 in preferred if y0 < run.y + height and y1 > run.y)
+
+
+def segments(a, b, avoid):
+    """Parts of the interval (a, b) outside the intervals to avoid."""
+    parts = []
+    for x0, x1 in avoid:
+        if x1 <= a or x0 >= b:
+            continue
+        if x0 > a:
+            parts.append((a, x0))
+        a = max(a, x1)
+    if b > a:
+        parts.append((a, b))
+    return parts
+
+
+def place_cell(rows, centre, width, site, radius, strict):
     """Nearest free interval of the runs to the centre that takes the width."""
     best = None
     cx, cy = centre
@@ -239,15 +265,16 @@ def place_cell(rows, centre, width, site, radius):
     for run in (run for y in near for run in rows.runs[y] if run.longest >= width):
         dy = abs(run.y - cy)
         for index, (a, b) in enumerate(run.free):
-            low = run.origin + -(-(a - run.origin) // site) * site
-            high = run.origin + ((b - width - run.origin) // site) * site
-            if high < low:
-                continue
-            x = run.origin + ((cx - width // 2 - run.origin) // site) * site
-            x = min(max(x, low), high)
-            cost = abs(x + width // 2 - cx) + dy
-            if best is None or cost < best[0]:
-                best = (cost, run, index, x)
+            for part_a, part_b in (segments(a, b, run.avoid) if strict else [(a, b)]):
+                low = run.origin + -(-(part_a - run.origin) // site) * site
+                high = run.origin + ((part_b - width - run.origin) // site) * site
+                if high < low:
+                    continue
+                x = run.origin + ((cx - width // 2 - run.origin) // site) * site
+                x = min(max(x, low), high)
+                cost = abs(x + width // 2 - cx) + dy
+                if best is None or cost < best[0]:
+                    best = (cost, run, index, x)
     if best is None or best[0] > reach:
         return None
     _, run, index, x = best
@@ -279,7 +306,9 @@ def connect(inst, pin, net):
     iterm.connect(net)
 
 
-def build_islands(block, centres, runs, flop, first=0):
+# An island that asks for a place takes one outside the avoided bins or is
+# left out. One that the reach needs may take the avoided bins as well.
+def build_islands(block, centres, runs, flop, first=0, needed=False):
     rows = Rows(runs)
     db = block.getDataBase()
     site = block.getRows()[0].getSite().getWidth()
@@ -292,12 +321,15 @@ def build_islands(block, centres, runs, flop, first=0):
         masters += [(name if name != "FLOP" else flop, tie)] * count
     masters.sort(key=lambda item: -db.findMaster(item[0]).getWidth())
     islands = []
-    for number, centre in enumerate(centres, first):
-        for radius, place in ((radius, place) for radius in ISLAND_UM for place in candidates(centre)):
+    for centre in centres:
+        number = first + len(islands)
+        modes = (True, False) if needed else (True,)
+        for strict, radius, place in ((strict, radius, place) for strict in modes
+                                      for radius in ISLAND_UM for place in candidates(centre)):
             placed = []
             for name, tie in masters:
                 master = db.findMaster(name)
-                where = place_cell(rows, place, master.getWidth() + 2 * pad, site, radius)
+                where = place_cell(rows, place, master.getWidth() + 2 * pad, site, radius, strict)
                 if where is None:
                     break
                 run, x, undo = where
@@ -308,6 +340,9 @@ def build_islands(block, centres, runs, flop, first=0):
                 run.free = free
                 run.update()
         else:
+            if not needed:
+                print(f"eco_spares: no room for an island near ({centre[0] / 1000:.1f}, {centre[1] / 1000:.1f}) um")
+                continue
             fail(f"island {number} finds no free sites within {SEARCH_UM:g} um of "
                  f"({centre[0] / 1000:.1f}, {centre[1] / 1000:.1f}) um")
         islands.append((number, place, [(master, tie, (run, x)) for master, tie, (run, x, _) in placed]))
@@ -583,10 +618,11 @@ def main():
         if not is_fill(inst):
             inst.setPlacementStatus("LOCKED")
 
-    blocked = keep_out_boxes(block, edge, loop)
+    blocked, preferred = keep_out_boxes(block, edge, loop)
     points = cell_points(block)
     centres = island_centres(points, count)
     runs = fill_runs(block, blocked)
+    mark_avoided(runs, preferred)
     height = block.getRows()[0].getSite().getHeight()
     shapes = signal_shapes(block)
     clear_wired(runs, wired_rows(shapes, PIN_LAYERS, height), height)
@@ -598,7 +634,7 @@ def main():
         print(f"eco_spares: {len(islands)} islands, farthest standard cell {distance / 1000:.1f} um away")
         if distance <= REACH_UM * 1000:
             break
-        islands += build_islands(block, [point], runs, flop, len(islands))
+        islands += build_islands(block, [point], runs, flop, len(islands), needed=True)
     removed, added = refill(block, runs, islands)
     tie_nets, created = commit_islands(block, islands)
     design.evalTclString("global_connect")
