@@ -120,7 +120,9 @@ written and is fixed in the specification.
 24  The ECO top's frozen table starts at the release 1.0 top,    serious   The ECO top starts at the top with spares, so it again adds     sign-off of ``tcf_top_eco``
     and 16 islands of 19 cells exceed its 300 cells.                       and moves no cell.                                              ([frozen], 0 cells added or moved)
 25  Two islands a logic column fall in the bank's loop bins,     serious   No spare in a loop bin, and every bin below 65% in both         ``make loop-density`` on the bank and
-    and one island takes the ECO bank's 64.8% bin over 65%.                revisions.                                                      in ``eco-checks``
+    and one island takes the ECO bank's 64.8% bin over 65%.                revisions. The ECO's cells turn bins next to the loop into      in ``eco-checks``
+                                                                           loop bins, so the bank's islands also keep out of those unless
+                                                                           the reach needs one there.
 26  Kept out of channels and pin rows, the top's islands lie     minor     Islands stand where the level's cells stand, channels           ``make spare-report`` (largest
     about 90 um from the stream pin registers.                             included, and every cell lies within 40 um of one.              distance per level)
 ==  ===========================================================  ========  ==============================================================  =====================================

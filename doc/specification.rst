@@ -1182,7 +1182,8 @@ Placement
 
 Islands stand where the level's standard cells stand. Their places start
 from a k-means grouping of the standard cells, at about one island for every
-1,000 placed cells: 9 in each bank, 48 in the warp and 16 at the top. Each
+1,000 placed cells: 9 asked for in each bank, 48 in the warp and 16 at the
+top. Each
 island's cells then take free sites within 3 um of a place that lies at most
 30 um from its starting point, or within 4.5 or 6 um where no place has room
 enough. While a standard cell lies more than 38 um
@@ -1192,9 +1193,10 @@ level (the placement check adds the padding of both neighbours), stays off
 the rows within 3 um of the die edge, and stays clear by 0.05 um of every
 signal wire on M1, V1 and M2, so that its pins can be reached from M2
 without a short or an end-of-line keep-out. In the bank no spare stands in a
-5 um bin that the loop density check reads, nor in a bin next to one,
-because the ECO's cells go in beside the loop and turn such bins into loop
-bins. Every standard cell of a level
+5 um bin that the loop density check reads. The ECO's cells go in beside
+the loop and turn the bins next to it into loop bins, so an island that
+asks for a place also keeps out of those bins, or is left out where it
+finds no room. An island that the reach needs may stand in them. Every standard cell of a level
 must lie within 40 um of an island's centre.
 
 Stage
@@ -1208,7 +1210,7 @@ rest of those sites again and routes only the tie nets, on M2 to M4. It
 routes them in a scratch copy of the level in which every other net is
 special wiring with its routed shapes, and copies the tie nets' wires into
 the level. In the copy the other nets' shapes on M2 to M4 are drawn 18 nm
-wider on every side, except within 0.1 um of a spare. Tie wires then keep at
+wider on every side, except on M2 within 0.1 um of a spare. Tie wires then keep at
 least twice the minimum spacing from them, so that no tie wire corner meets
 the corner spacing rule, which the router's own check misses, and the
 coupling of the tie wires leaves the partitions' timing views within the

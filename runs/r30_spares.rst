@@ -5,7 +5,7 @@ Run r30: spare islands on the routed release 1.0 levels
 Run r30 is the development of the spare stage (``scripts/spare.mk``,
 ``flow/scripts/eco_spares.py``) on a copy of run r29's build, level by
 level, with ``signoff run`` on each result. It ended in the stage as
-committed at 5d50ca5. Each attempt below changed one thing, for the cause
+committed at a507f16. Each attempt below changed one thing, for the cause
 that the attempt before it showed.
 
 Routing the tie nets alone
@@ -97,6 +97,29 @@ With 16 islands the top's farthest standard cell stood 41.6 um from an
 island (``wire1317``). The stage now adds an island at the farthest cell
 while one stands more than 38 um away. The top took 17 islands (34.9 um).
 The warp (48 islands, 35.0 um) and the bank (9 islands) needed none.
+
+The bank's loop bins in the ECO revision
+----------------------------------------
+
+A first ``make signoff`` with the stage (stopped) built the ECO bank on the
+bank with 9 islands, and the loop density check of the ECO bank then
+failed:
+
+::
+
+  loop density: 1925 loop cells in 84 bins of 5 um, densest 64.8% at (56.0, 36.1)
+  loop density: 171 spare cells, 20 of them in a loop bin
+  LOOP DENSITY FAIL  spare cells in loop bins: spare_2_1, spare_2_11, ...
+
+The ECO's cells had made three more bins loop bins, at rows and columns
+(2, 13), (4, 14) and (5, 14), and islands 2 and 4 stood in them. Each of
+the three lies next to three or four loop bins of the base. An island that
+asks for a place now keeps out of the loop bins' neighbours as well, and is
+left out where it finds no room there. Islands that the reach needs may
+stand in them. Of the bank's 9 places, one found room so. Three islands
+were then added for the reach, two of them in the logic column at x = 12 um
+between the first two memory columns, and the bank holds 4 islands with its
+farthest cell 37.5 um away.
 
 Figures of the attempts
 -----------------------

@@ -62,8 +62,8 @@ REACH_UM = 38.0
 # Held wires on the tie nets' layers are drawn wider by TIE_CLEARANCE on
 # every side in the scratch copy, so that tie wires keep clear of them: no
 # corner of a tie wire then comes within the corner spacing of another net,
-# which the router's own check misses. Within PIN_ZONE of a spare the wires
-# keep their size, or some spare pins could not be reached.
+# which the router's own check misses. Within PIN_ZONE of a spare the M2
+# wires keep their size, or some spare pins could not be reached.
 TIE_CLEARANCE = 18
 PIN_ZONE      = 100
 
@@ -547,7 +547,8 @@ def hold_as_special(block, keep, all_shapes, wide_layers, zones):
             swire = odb.dbSWire_create(net, "ROUTED")
             for layer, x0, y0, x1, y1 in shapes:
                 grow = 0
-                if layer.getName() in wide_layers and not near_spare(zones, x0, y0, x1, y1):
+                if layer.getName() in wide_layers and (layer.getName() != PIN_LAYERS[-1]
+                                                       or not near_spare(zones, x0, y0, x1, y1)):
                     grow = TIE_CLEARANCE
                 odb.dbSBox_create(swire, layer, x0 - grow, y0 - grow, x1 + grow, y1 + grow, "NONE")
             odb.dbWire_destroy(wire)

@@ -48,6 +48,29 @@ KLayout: the four banks at the corners with their register files, the warp
 lying in the centre column at the north, the top's M7 signals in orange,
 the M8 and M9 grid faint.*
 
+## Release 1.1, in preparation
+
+Release 1.1 adds spare cells to every level of both revisions, on the
+routed release 1.0 layouts, so that a later logic fix can be made in metal
+alone (specification, section on spare cells). No release 1.0 cell or wire
+moves. The spare stages, the sign-off configurations with their
+`[frozen]` tables and the own checks are in place. Run r31 (`make signoff`
+at commit a507f16 on a copy of run r29's build) gave the results below.
+Release 1.1 is not signed off and not tagged: the warp and both tops still
+failed on corner spacing markers at tie wires, whose fix is committed and
+passed the routing check on the warp and the top, and the release run from
+a clean checkout is still to be made. The records are
+[runs/r30_spares.rst](runs/r30_spares.rst) and
+[runs/r31_spares_signoff.rst](runs/r31_spares_signoff.rst).
+
+| Configuration | Run r31 verdict | Setup at SS | Hold at FF | Islands, spare cells | Added, moved, nets rerouted |
+|---|---|---|---|---|---|
+| tcf_bank | SIGNOFF PASS | +79.4 ps | +9.8 ps | 4, 76 | 76, 0, 8 |
+| tcf_warp | FAIL, routing (2 markers) | +17.2 ps | +6.9 ps | 48, 912 | 912, 0, 96 |
+| tcf_top | FAIL, routing and drc (1 marker), levels | +6.5 ps | +3.0 ps | 17, 323 | 323, 0, 34 |
+| tcf_bank_eco | SIGNOFF PASS | +28.4 ps | +5.9 ps | 4, 76 | 109, 0, 280 |
+| tcf_top_eco | FAIL, routing and drc (1 marker), levels | +6.5 ps | +3.0 ps | 17, 323 | 0, 0, 0 |
+
 ## Targets and results
 
 The targets are the block's requirements, held in `signoff/*.limits.toml`.
@@ -88,16 +111,20 @@ is the project's sign-off: only its `SIGNOFF PASS` counts as signed off.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command of CI (`.ci/run`): model self-checks, the four-state reset check and its bad input, `signoff` lock, design, bench, mutants and coverage at every level, the bank through global placement with its checks, `signoff --early` at every level, and the floorplan check with its bad input |
-| `make signoff` | every level from a clean checkout to GDS: bank and warp side by side, each with its views and sign-off files, the bank's ECO on the built bank, the warp's wire repair (`make warp-route-eco`), then the `signoff` runs of the bank, the warp and the bank's ECO beside the top's build and its last repair on the routed database (`make top-timing-eco`), the top on the ECO banks (`make top-eco`), the runs of both tops, and the project's own checks. Each whole run writes its figures into `runs/signoff.csv` (`--record`). Each level is built once at a fixed thread count and kept while the content key of its inputs (`scripts/stage_key.py`) is unchanged, so an interrupted run resumes at the first level not built. In run r29 the whole command took 4 hours 10 minutes from an empty `build/`: the warp 92 minutes with its views, the top 93, and the two tops' sign-off runs 42 |
+| `make signoff` | every level from a clean checkout to GDS: bank and warp side by side, each with its views and sign-off files, the bank's spares and its ECO on the bank with spares, the warp's wire repair (`make warp-route-eco`) and its spares, then the `signoff` runs of the bank, the warp and the bank's ECO beside the top's build, its last repair on the routed database (`make top-timing-eco`) and its spares, the top on the ECO banks (`make top-eco`), the runs of both tops, and the project's own checks. The top is built on the partitions' release 1.0 views and layouts, so their spares never rebuild it. Each whole run writes its figures into `runs/signoff.csv` (`--record`). Each level is built once at a fixed thread count and kept while the content key of its inputs (`scripts/stage_key.py`) is unchanged, so an interrupted run resumes at the first level not built. In run r29 the whole command took 4 hours 10 minutes from an empty `build/`: the warp 92 minutes with its views, the top 93, and the two tops' sign-off runs 42 |
 | `make eco-rtl`, `make bank-eco` | the ECO revision's RTL (a copy of `rtl/` with `eco/rtl.patch`) and its layout, made by script on the routed base bank |
 | `make eco-bench`, `make eco-bench-base` | the ECO cases on the ECO revision, and the same cases on the base RTL, each of which must fail there |
 | `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC by mode for every level and revision, with a checksum list (`handoff-bad` shows it fails on a missing input) |
 | `make warp-route-eco` | the repair of the routed warp's one routing marker, in the flow variant `route`: the six points of `net5171` at x = 68.373 um move one M3 track east, then the final report, GDS and views are written again. The move holds for the warp's build of record (content key `940b786c...`), and `make signoff` stops at `warp-route-built` on another build (`warp-route-bad` shows the move refuses a database it was not written for) |
+| `make bank-spare-eco`, `warp-spare-eco`, `top-spare-eco` | spare islands on a routed level, in the flow variant `spare`, which is every level's final variant: fill gives way to the islands, and only their tie nets are routed, with every other wire held. `make signoff` runs them as `<level>-spare-built` |
+| `make spare-report` | every island of every level and revision with its place, cells and tied pins, and the farthest standard cell from an island (`spare-report-bad`); `make spare-views-check` holds the partitions' views with spares to release 1.0's (`spare-views-bad`) |
+| `make top-key-gds` | shows that a partition GDS written again with other dates keeps the top's content key, and that a moved point changes it |
 | `make top-timing-eco` | the last repair of the routed top on its own extraction, in the flow variant `timing`: swaps between the R, L and SL flavours of a cell only, so no wire moves. `make signoff` runs it as `top-timing-built` after the top, and its layout is the one signed off |
 | `make bench` | every testbench run on the RTL, from the usual and from all-ones starts |
 | `make xcheck` | four-state Icarus run: no control output unknown after reset (`xcheck-bad` shows it fails on a bad input) |
-| `make scan-shift LEVEL=bank` | shifts a pattern through every chain of a level's final netlist in Icarus (`scan-shift-bad`) |
-| `make flat-timing` | setup and hold across all levels in OpenSTA, SS and FF, both modes (`flat-timing-bad`) |
+| `make bench-assert-bad` | the bench's two assertions, each on its planted RTL fault |
+| `make scan-shift LEVEL=bank` | shifts a pattern through every chain of a level's final netlist in Icarus, spare flops counted apart (`scan-shift-bad`, `scan-shift-spare-bad`); `make scan-shift-top-eco` on the ECO revision |
+| `make flat-timing` | setup and hold across all levels in OpenSTA, SS and FF, both modes (`flat-timing-bad`); `make flat-timing-eco` on the ECO revision |
 | `make targets` | SLVT share, placed cells, macros and the IR split (`targets-bad`) |
 | `make clock-report LEVEL=top` | insertion delay and skew of a level's tree |
 | `make loop-density` | placement density beside the bank loop, for the ECO (`loop-density-bad`) |
