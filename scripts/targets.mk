@@ -57,7 +57,8 @@ targets:
 # ============================================================================
 
 TARGETS_BAD_DIR    := $(TARGETS_DIR)/bad
-TARGETS_PLACED_ODB ?= $(call targets_latest,bank,3_3_place_gp.odb)
+# Placement lies in the base flow variant of every level
+TARGETS_PLACED_ODB ?= $(TARGETS_ROOT)/build/flow/tcf_bank/results/asap7/tcf_bank/base/3_3_place_gp.odb
 
 # Each planted fault must give its own message, or this target fails
 targets-bad:

@@ -24,7 +24,7 @@ odb.read_db(database, args.bank)
 swapped = 0
 for inst in database.getChip().getBlock().getInsts():
     name = inst.getMaster().getName()
-    if not name.endswith("_R") or inst.getMaster().getType() != "CORE":
+    if not name.endswith("_R") or inst.getMaster().getType() != "CORE" or inst.isDoNotTouch():
         continue
     faster = database.findMaster(name[:-2] + "_SL")
     if faster is not None and inst.swapMaster(faster):
