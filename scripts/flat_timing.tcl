@@ -364,8 +364,28 @@ foreach pin $reset_first_stages {
   lappend reset_stage_names [get_full_name $pin]
 }
 
+# Spare flops have their clock tied low by their island's tie cell, so they
+# are listed as unclocked. They pass when the clock pin's net is driven by a
+# TIELO cell.
+proc tied_low_spare_clock { name } {
+  if { ![regexp {(^|/)spare_\d+_\d+/CLK$} $name] } {
+    return 0
+  }
+  set pin [get_pins -quiet $name]
+  if { [llength $pin] != 1 } {
+    return 0
+  }
+  foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"] {
+    if { [string match "TIELO*" [get_property [get_cells -of_objects $driver] ref_name]] } {
+      return 1
+    }
+  }
+  return 0
+}
+
 set unexplained 0
 set explained 0
+set spare_clocks 0
 foreach line [split $setup_messages "\n"] {
   set name [string trim $line]
   if { [regexp {^Warning: There (?:is|are) (\d+) } $line -> count] } {
@@ -382,13 +402,15 @@ foreach line [split $setup_messages "\n"] {
     }
     if { $reset_only } {
       incr explained
+    } elseif { [tied_low_spare_clock $name] } {
+      incr spare_clocks
     } else {
       note "  $name"
     }
   }
 }
-set unexplained [expr { $unexplained - $explained }]
-note [format "%-14s %s" "Coverage" "$explained reset synchronizer stages bounded from the reset pins, $unexplained other findings"]
+set unexplained [expr { $unexplained - $explained - $spare_clocks }]
+note [format "%-14s %s" "Coverage" "$explained reset synchronizer stages bounded from the reset pins, $spare_clocks spare flops with their clock tied low, $unexplained other findings"]
 if { $unexplained > 0 } {
   stop "$unexplained unconstrained endpoints, unclocked registers or loops that the constraints do not explain"
 }
