@@ -99,31 +99,31 @@ handoff-bad:
 	  if [ $$level = warp ]; then variant=$(FINAL_VARIANT_warp); fi; \
 	  if [ $$level = top ]; then variant=$(FINAL_VARIANT_top); fi; \
 	  results=$(HANDOFF_BAD)/build/flow/tcf_$$level/results/asap7/tcf_$$level/$$variant; \
-	  mkdir -p $$results $(HANDOFF_BAD)/build/tcf_$$level/views; \
+	  mkdir -p $$results $(HANDOFF_BAD)/build/tcf_$$level/spare/views; \
 	  for kind in odb gds spef; do echo planted > $$results/6_final.$$kind; done; \
-	  echo planted > $(HANDOFF_BAD)/build/tcf_$$level/views/tcf_$$level.lef; \
+	  echo planted > $(HANDOFF_BAD)/build/tcf_$$level/spare/views/tcf_$$level.lef; \
 	  for corner in slow typical fast; do \
-	    echo planted > $(HANDOFF_BAD)/build/tcf_$$level/views/tcf_$${level}_$$corner.lib; \
+	    echo planted > $(HANDOFF_BAD)/build/tcf_$$level/spare/views/tcf_$${level}_$$corner.lib; \
 	  done; \
 	done
-	rm $(HANDOFF_BAD)/build/flow/tcf_bank/results/asap7/tcf_bank/base/6_final.spef
-	: > $(HANDOFF_BAD)/build/tcf_warp/views/tcf_warp.lef
+	rm $(HANDOFF_BAD)/build/flow/tcf_bank/results/asap7/tcf_bank/$(FINAL_VARIANT_bank)/6_final.spef
+	: > $(HANDOFF_BAD)/build/tcf_warp/spare/views/tcf_warp.lef
 	$(MAKE) --no-print-directory -C $(HANDOFF_ROOT) -f scripts/handoff.mk handoff-base $(handoff_bad_settings) \
 	  > $(HANDOFF_BAD)/base.log 2>&1; test $$? -ne 0
 	cat $(HANDOFF_BAD)/base.log
-	grep -qx "handoff base: missing input $(HANDOFF_BAD)/build/flow/tcf_bank/results/asap7/tcf_bank/base/6_final.spef" \
+	grep -qx "handoff base: missing input $(HANDOFF_BAD)/build/flow/tcf_bank/results/asap7/tcf_bank/$(FINAL_VARIANT_bank)/6_final.spef" \
 	  $(HANDOFF_BAD)/base.log
-	grep -qx "handoff base: empty input $(HANDOFF_BAD)/build/tcf_warp/views/tcf_warp.lef" $(HANDOFF_BAD)/base.log
+	grep -qx "handoff base: empty input $(HANDOFF_BAD)/build/tcf_warp/spare/views/tcf_warp.lef" $(HANDOFF_BAD)/base.log
 	test ! -e $(HANDOFF_BAD)/out/base
 	$(MAKE) --no-print-directory -C $(HANDOFF_ROOT) -f scripts/handoff.mk handoff-eco $(handoff_bad_settings) \
-	  ECO_BANK_RESULTS=$(HANDOFF_BAD)/build/flow/tcf_bank/results/asap7/tcf_bank/base \
-	  ECO_BANK_VIEWS=$(HANDOFF_BAD)/build/tcf_bank/views \
+	  ECO_BANK_RESULTS=$(HANDOFF_BAD)/build/flow/tcf_bank/results/asap7/tcf_bank/$(FINAL_VARIANT_bank) \
+	  ECO_BANK_VIEWS=$(HANDOFF_BAD)/build/tcf_bank/spare/views \
 	  > $(HANDOFF_BAD)/eco.log 2>&1; test $$? -ne 0
 	cat $(HANDOFF_BAD)/eco.log
 	grep -qx "handoff eco: missing input $(HANDOFF_BAD)/out/base/tcf_warp/tcf_warp.gds" $(HANDOFF_BAD)/eco.log
 	test ! -e $(HANDOFF_BAD)/out/eco
-	echo planted > $(HANDOFF_BAD)/build/flow/tcf_bank/results/asap7/tcf_bank/base/6_final.spef
-	echo planted > $(HANDOFF_BAD)/build/tcf_warp/views/tcf_warp.lef
+	echo planted > $(HANDOFF_BAD)/build/flow/tcf_bank/results/asap7/tcf_bank/$(FINAL_VARIANT_bank)/6_final.spef
+	echo planted > $(HANDOFF_BAD)/build/tcf_warp/spare/views/tcf_warp.lef
 	$(MAKE) --no-print-directory -C $(HANDOFF_ROOT) -f scripts/handoff.mk handoff-base $(handoff_bad_settings) \
 	  > $(HANDOFF_BAD)/session.log 2>&1; test $$? -ne 0
 	cat $(HANDOFF_BAD)/session.log
