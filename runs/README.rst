@@ -68,4 +68,11 @@ r29    tcf_bank    GDS, release        +79.4    0.0        +9.8    0         0  
 r29    tcf_warp    GDS, release        +17.2    0.0        +6.9    0         0      7,702.7 + 1,424.5
 r29    tcf_top     GDS, release        +6.5     0.0        +3.0    0         0      2,816.2 + partitions
 r29    tcf_bank    ECO, release        +29.3    0.0        +5.9    0         0      109 cells added
+r30    tcf_bank    spares, signoff     +79.4    0.0        +9.8    0         0      171 spares added
+r30    tcf_warp    spares, signoff     +16.9    0.0        +6.9    0         2      912 spares added
+r30    tcf_top     spares, signoff     +6.3     0.0        +3.0    0         5      304 spares added
+r31    tcf_bank    spares, signoff     +79.4    0.0        +9.8    0         0      76 spares added
+r31    tcf_warp    spares, signoff     +17.2    0.0        +6.9    0         2      912 spares added
+r31    tcf_top     spares, signoff     +6.5     0.0        +3.0    0         1      323 spares added
+r31    tcf_bank    ECO, signoff        +28.4    0.0        +5.9    0         0      109 cells added
 =====  ==========  ==================  =======  =========  ======  ========  =====  ================

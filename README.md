@@ -53,23 +53,27 @@ the M8 and M9 grid faint.*
 Release 1.1 adds spare cells to every level of both revisions, on the
 routed release 1.0 layouts, so that a later logic fix can be made in metal
 alone (specification, section on spare cells). No release 1.0 cell or wire
-moves. The spare stages, the sign-off configurations with their
-`[frozen]` tables and the own checks are in place. Run r31 (`make signoff`
-at commit a507f16 on a copy of run r29's build) gave the results below.
-Release 1.1 is not signed off and not tagged: the warp and both tops still
-failed on corner spacing markers at tie wires, whose fix is committed and
-passed the routing check on the warp and the top, and the release run from
-a clean checkout is still to be made. The records are
-[runs/r30_spares.rst](runs/r30_spares.rst) and
-[runs/r31_spares_signoff.rst](runs/r31_spares_signoff.rst).
+moves. The spare stages, the sign-off configurations with their `[frozen]`
+tables against release 1.0, and the own checks are in place. Run r32
+(`make signoff` on a copy of release 1.0's build, with the spare stages of
+commit df60e85) signed off all five configurations, as listed below.
+Release 1.1 is not yet released or tagged: its release run, one `make
+signoff` from a clean checkout with `build/` empty followed by `signoff run
+--release`, has not been made. The records are
+[runs/r30_spares.rst](runs/r30_spares.rst),
+[runs/r31_spares_signoff.rst](runs/r31_spares_signoff.rst) and
+[runs/r32_spares_signoff.rst](runs/r32_spares_signoff.rst).
 
-| Configuration | Run r31 verdict | Setup at SS | Hold at FF | Islands, spare cells | Added, moved, nets rerouted |
+| Configuration | Run r32 verdict | Setup at SS | Hold at FF | Islands, spare cells | Added, moved, nets rerouted |
 |---|---|---|---|---|---|
 | tcf_bank | SIGNOFF PASS | +79.4 ps | +9.8 ps | 4, 76 | 76, 0, 8 |
-| tcf_warp | FAIL, routing (2 markers) | +17.2 ps | +6.9 ps | 48, 912 | 912, 0, 96 |
-| tcf_top | FAIL, routing and drc (1 marker), levels | +6.5 ps | +3.0 ps | 17, 323 | 323, 0, 34 |
-| tcf_bank_eco | SIGNOFF PASS | +28.4 ps | +5.9 ps | 4, 76 | 109, 0, 280 |
-| tcf_top_eco | FAIL, routing and drc (1 marker), levels | +6.5 ps | +3.0 ps | 17, 323 | 0, 0, 0 |
+| tcf_warp | SIGNOFF PASS | +17.2 ps | +6.9 ps | 48, 912 | 912, 0, 96 |
+| tcf_top | SIGNOFF PASS | +6.5 ps | +3.0 ps | 17, 323 | 323, 0, 34 |
+| tcf_bank_eco | SIGNOFF PASS | +28.3 ps | +6.8 ps | 4, 76 | 109, 0, 276 |
+| tcf_top_eco | SIGNOFF PASS | +6.5 ps | +3.0 ps | 17, 323 | 0, 0, 0 |
+
+The spares are 1,539 of 120,770 placed cells (1.27%), and every standard
+cell lies within 37.5 um of an island.
 
 ## Targets and results
 
