@@ -75,4 +75,8 @@ r31    tcf_bank    spares, signoff     +79.4    0.0        +9.8    0         0  
 r31    tcf_warp    spares, signoff     +17.2    0.0        +6.9    0         2      912 spares added
 r31    tcf_top     spares, signoff     +6.5     0.0        +3.0    0         1      323 spares added
 r31    tcf_bank    ECO, signoff        +28.4    0.0        +5.9    0         0      109 cells added
+r32    tcf_bank    spares, signoff     +79.4    0.0        +9.8    0         0      76 spares added
+r32    tcf_warp    spares, signoff     +17.2    0.0        +6.9    0         0      912 spares added
+r32    tcf_top     spares, signoff     +6.5     0.0        +3.0    0         0      323 spares added
+r32    tcf_bank    ECO, signoff        +28.3    0.0        +6.8    0         0      109 cells added
 =====  ==========  ==================  =======  =========  ======  ========  =====  ================

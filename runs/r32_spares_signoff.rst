@@ -11,6 +11,7 @@ timing with spare flops, ``handoff-bad``). The bank, the warp, its wire
 repair, the top and the top's last repair kept their keys, as in run r31.
 The spare stages of all three levels, the ECO bank, both tops' merges, the
 five sign-off runs and the own checks ran. The command started at 16:14.
+In the sign-off runs of both tops, ``drc`` alone took about 30 minutes.
 
 Verdicts
 --------
@@ -37,6 +38,36 @@ and its hold +6.8 against +5.9 ps. The partitions' abstracts equal release
 release 1.0's at SS, TT and FF. The spare cells total 1,539 of 120,770
 placed cells (1.27%). Clock skew at sign-off is unchanged: 77.5 ps in the
 bank, 132.6 ps in the warp and 127.7 ps at the top.
+
+Own checks
+----------
+
+The command ended at 17:52 with status 0, and every own check passed. Their
+figures are listed below.
+
+==============================  ==============================================================
+Check                           Result
+==============================  ==============================================================
+flat timing, base revision      met: +6.5 ps setup at SS and +3.0 ps hold at FF in func,
+                                +768.2 ps and +3.0 ps in shift; 162 spare flops with their
+                                clock tied low, no other finding
+flat timing, ECO revision       met in all four runs
+scan shift                      bank 4 chains, 622 flops; warp 4, 4,317; top 8, 9,413 through
+                                the partitions; ECO top 9,417; ECO bank 623; spares listed
+                                apart
+loop slack                      +79.4 ps base, +28.3 ps ECO, 640 endpoints
+loop density                    61.4% base, 64.8% ECO, no spare in a loop bin in either
+spare report                    pass at all five; farthest cell 37.5 um (bank), 35.0 um
+                                (warp), 34.9 um (top)
+spare views                     LEF equal, Liberty within 0.5 ps or 1% at SS, TT and FF
+targets                         120,770 placed cells, 1,539 spares (1.27%), 119,231 without
+top key                         unchanged by a warp GDS with other dates, changed by a moved
+                                point
+planted faults                  every ``-bad`` target and ``bench-assert-bad`` caught its fault
+==============================  ==============================================================
+
+The layout pictures in ``doc/images`` were drawn from this build, with the
+top's own islands marked.
 
 What was not run
 ----------------

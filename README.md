@@ -41,12 +41,13 @@ and floorplan are specified in [doc/specification.rst](doc/specification.rst),
 the ports and registers in [doc/interface.rst](doc/interface.rst), and the
 review of the plan in [doc/design_review.rst](doc/design_review.rst).
 
-![tcf_top routed (run r29)](doc/images/tcf_top_gds.png)
+![tcf_top routed with its spares (run r32)](doc/images/tcf_top_gds.png)
 
-*tcf_top routed on the frozen outline, run r29, drawn from its GDS with
-KLayout: the four banks at the corners with their register files, the warp
-lying in the centre column at the north, the top's M7 signals in orange,
-the M8 and M9 grid faint.*
+*tcf_top routed on the frozen outline with its spare islands, run r32,
+drawn from its GDS with KLayout: the four banks at the corners with their
+register files, the warp lying in the centre column at the north, the top's
+M7 signals in orange, the M8 and M9 grid faint, and the top's own 17 spare
+islands as green squares.*
 
 ## Release 1.1, in preparation
 
@@ -73,7 +74,8 @@ signoff` from a clean checkout with `build/` empty followed by `signoff run
 | tcf_top_eco | SIGNOFF PASS | +6.5 ps | +3.0 ps | 17, 323 | 0, 0, 0 |
 
 The spares are 1,539 of 120,770 placed cells (1.27%), and every standard
-cell lies within 37.5 um of an island.
+cell lies within 37.5 um of an island. Every own check of the run passed,
+flat timing and scan shift of both revisions included.
 
 ## Targets and results
 
