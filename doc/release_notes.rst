@@ -18,8 +18,8 @@ base      the base stepping: ``tcf_top`` with one ``tcf_warp`` and four   ``tcf_
           ``tcf_bank``                                                    ``tcf_top``
 ECO       the base with the replace rule in every bank, enabled by        ``tcf_bank_eco``, ``tcf_top_eco``
           ``BANK_CTRL`` bit 28 (specification, section 13); laid out by
-          script on the routed base bank, 109 cells added and none moved;
-          the warp is the base warp
+          script on the routed base bank, 109 cells added and none
+          moved; the warp is the base warp
 ========  ==============================================================  =====================================
 
 With bit 28 at 0 the ECO revision behaves as the base. The base ignores
