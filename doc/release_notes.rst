@@ -1,15 +1,112 @@
-==========================
-Lanarkite-TCF release 1.0
-==========================
+===========================
+Lanarkite-TCF release notes
+===========================
+
+Release 1.1
+===========
+
+Release 1.1 adds spare cells to every level of both revisions, on the
+routed layouts of release 1.0, so that a later logic fix can be made in
+metal alone (specification, section on spare cells). No release 1.0 cell
+or wire moves. Both revisions were built and signed off by run r33: one
+``make signoff`` from a clean checkout at commit 41347d3 with ``build/``
+empty, followed by ``signoff run --release`` on each of the five
+configurations (the run r33 record). Every figure in this section is from
+that run.
+
+Verdicts
+--------
+
+==============  ========  =============  ============  ==========  =========  =======  ======  ====================
+Configuration   Revision  make signoff   --release     Setup, SS   Hold, FF   Islands  Spares  Added, moved, nets
+                                                                                               rerouted
+==============  ========  =============  ============  ==========  =========  =======  ======  ====================
+tcf_bank        base      SIGNOFF PASS   SIGNOFF PASS  +79.4 ps    +9.8 ps    4        76      76, 0, 8
+tcf_warp        both      SIGNOFF PASS   SIGNOFF PASS  +17.2 ps    +6.9 ps    48       912     912, 0, 96
+tcf_top         base      SIGNOFF PASS   SIGNOFF PASS  +6.5 ps     +3.0 ps    17       323     323, 0, 34
+tcf_bank_eco    ECO       SIGNOFF PASS   SIGNOFF PASS  +28.3 ps    +6.8 ps    4        76      109, 0, 276
+tcf_top_eco     ECO       SIGNOFF PASS   SIGNOFF PASS  +6.5 ps     +3.0 ps    17       323     0, 0, 0
+==============  ========  =============  ============  ==========  =========  =======  ======  ====================
+
+Setup is in mode ``func`` at SS, and hold the worse of both modes at FF.
+The last column gives sign-off's frozen figures: cells added, cells moved
+and nets rerouted. The base configurations are judged against release
+1.0's databases, keeping ports, pins, pin order, outline, placement, clock
+tree and every layer from M3 up, with only the spares, their fill and their
+tie nets excepted. The ECO bank is judged against the bank with spares
+(the ECO's 109 cells), and the ECO top against the top with spares, with
+no cell added or moved. Every slack is within 2 ps of release 1.0's.
+
+Spares
+------
+
+Each island holds 19 cells: two inverters, two buffers, two NAND2, two
+NOR2, one each of AND2, OR2, AOI22, OAI22, XOR2 and XNOR2, two scan flops
+of the chains' type, one clock gate, and a TIELO and a TIEHI that tie every
+input. Outputs are open, the flops are on no chain, and every spare is
+``dont_touch``. Island ``N`` holds cells ``spare_N_0`` to ``spare_N_18``
+with the tie nets ``spare_N_tie0`` and ``spare_N_tie1``;
+``make spare-report`` lists each island's place. The spares are 1,539 of
+120,770 placed cells (1.27%), and 119,231 without them. Every standard cell lies within
+37.5 um of an island in the bank, 35.0 um in the warp and 34.9 um at the top.
+The densest 5 um bin beside the bank loop is 61.4% in the base and 64.8%
+in the ECO bank, with no spare in a loop bin, and the loop's worst setup
+slack at SS is +79.4 ps and +28.3 ps.
+
+Views
+-----
+
+``make handoff`` writes each revision into ``build/handoff/base`` and
+``build/handoff/eco`` as for release 1.0, now from the levels with their
+spares: 27 files a revision, with a ``SHA256SUMS`` list. The partitions'
+abstracts equal release 1.0's byte for byte, and their Liberty views lie
+within 0.5 ps or 1% of release 1.0's at SS, TT and FF, so chip integration
+that planned on release 1.0 keeps its floorplan and budgets.
+
+Findings on release 1.0, closed
+-------------------------------
+
+- Flat timing and scan shift now run on the ECO revision's top too, inside
+  ``make signoff``: flat timing met in all four runs (+6.5 ps setup at SS
+  and +3.0 ps hold at FF in ``func``), and 8 chains shifted 9,417 flops.
+- GDS files are keyed on their content without their dates, so a partition
+  GDS written again leaves the top's key unchanged (``make top-key-gds``).
+- The bench asserts that a pixel's live slots stay in range order after
+  every write (``slot_order``) and that the tag gate's vote is never valid
+  in two cycles running (``vote_twice``), each seen to fail on a planted
+  fault (``make bench-assert-bad``).
+- The specification gives the measured cells of each level beside the
+  plan, and says which sinks set each clock tree's early and late ends.
+
+Listed misses and limits
+------------------------
+
+- The bank holds 4 islands, not the 9 that one per 1,000 cells asks for.
+  The ECO's cells turn the bins next to the loop into loop bins, so asked
+  for islands keep out of those too, and only one found room; three more
+  stand where the 40 um reach needs them.
+- The three mutants of release 1.0 still survive at both tops (27 of 30
+  caught). The assertions ``slot_order`` (mutants 0 and 31) and
+  ``vote_twice`` (mutant 15) cover them in ``make bench``. They do not run
+  inside sign-off's own bench builds, whose netlists lose the hierarchy.
+- The warp's and the top's late tree ends come from faults of tree steps 5
+  and 7 (specification, section 11.1). Release 1.1 moves no cell, so they
+  stay, with 132.6 ps of skew in the warp and 127.7 ps at the top.
+- The limits of release 1.0 below still hold: typical-only SRAM views,
+  sampled drc windows, and lvs without device extraction.
+
+Release 1.0
+===========
 
 Release 1.0 holds both revisions of the block, built and signed off by run
 r29: one ``make signoff`` from a clean checkout at commit 72810ad with
 ``build/`` empty, followed by ``signoff run --release`` on each of the
 five configurations (the run r29 record). Every figure
-below is from that run.
+in this section is from that run.
 
 Revisions
-=========
+---------
+
 
 ========  ==============================================================  =====================================
 Revision  Content                                                         Configurations
@@ -26,7 +123,7 @@ With bit 28 at 0 the ECO revision behaves as the base. The base ignores
 the bit and reads it back as 0.
 
 Verdicts
-========
+--------
 
 ==============  ========  =============  ==============  ===========  ===========  ====================
 Configuration   Revision  make signoff   --release       Setup, SS    Hold, FF     Cells
@@ -46,7 +143,7 @@ The ECO netlists are proved equivalent to the changed RTL, and the frozen
 checks pass against the base layouts. ``signoff/pending`` is empty.
 
 Views
-=====
+-----
 
 ``make handoff`` writes each revision into ``build/handoff/base`` and
 ``build/handoff/eco``, with a folder per level and a ``SHA256SUMS`` list,
@@ -59,7 +156,7 @@ the base's. The integration guide says where each
 view comes from and how chip integration uses it.
 
 Listed misses and limits
-========================
+------------------------
 
 - The SRAM macros have typical-only timing views, used at every corner
   with a 10% derate. Timing, power and IR figures of paths and supplies

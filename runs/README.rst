@@ -79,4 +79,8 @@ r32    tcf_bank    spares, signoff     +79.4    0.0        +9.8    0         0  
 r32    tcf_warp    spares, signoff     +17.2    0.0        +6.9    0         0      912 spares added
 r32    tcf_top     spares, signoff     +6.5     0.0        +3.0    0         0      323 spares added
 r32    tcf_bank    ECO, signoff        +28.3    0.0        +6.8    0         0      109 cells added
+r33    tcf_bank    spares, release     +79.4    0.0        +9.8    0         0      1,112.2 + 2,247.2
+r33    tcf_warp    spares, release     +17.2    0.0        +6.9    0         0      7,807.7 + 1,424.5
+r33    tcf_top     spares, release     +6.5     0.0        +3.0    0         0      2,853.4 + partitions
+r33    tcf_bank    ECO, release        +28.3    0.0        +6.8    0         0      109 cells added
 =====  ==========  ==================  =======  =========  ======  ========  =====  ================

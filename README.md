@@ -1,6 +1,43 @@
 # Lanarkite-TCF temporal consistency filter
 
-## Release 1.0
+## Release 1.1
+
+Release 1.1 holds both revisions of the block with spare cells in every
+level, added on the routed release 1.0 layouts so that a later logic fix
+can be made in metal alone (specification, section on spare cells). No
+release 1.0 cell or wire moves: sign-off's frozen check holds every base
+level to its release 1.0 database. Both revisions were built and signed off
+by run r33: one `make signoff` from a clean checkout at commit 41347d3 with
+`build/` empty. Then `signoff run --release` passed on each of the five
+configurations. The record is in [runs/r33_release.rst](runs/r33_release.rst),
+and the revisions, their views and the listed misses are in
+[doc/release_notes.rst](doc/release_notes.rst).
+
+| Configuration | Revision | `make signoff` (run r33) | `signoff run --release` | Setup at SS (func) | Hold at FF | Islands, spare cells | Added, moved, nets rerouted |
+|---|---|---|---|---|---|---|---|
+| tcf_bank | base | SIGNOFF PASS | PASS | +79.4 ps | +9.8 ps | 4, 76 | 76, 0, 8 |
+| tcf_warp | both | SIGNOFF PASS | PASS | +17.2 ps | +6.9 ps | 48, 912 | 912, 0, 96 |
+| tcf_top | base | SIGNOFF PASS | PASS | +6.5 ps | +3.0 ps | 17, 323 | 323, 0, 34 |
+| tcf_bank_eco | ECO | SIGNOFF PASS | PASS | +28.3 ps | +6.8 ps | 4, 76 | 109, 0, 276 |
+| tcf_top_eco | ECO | SIGNOFF PASS | PASS | +6.5 ps | +3.0 ps | 17, 323 | 0, 0, 0 |
+
+The added, moved and rerouted figures are sign-off's frozen check: the base
+levels against release 1.0, the ECO bank against the bank with spares (its
+109 ECO cells), the ECO top against the top with spares. The spares are
+1,539 of 120,770 placed cells (1.27%), and every standard cell lies within 37.5 um
+of an island. Every own check of the run passed, flat timing and scan shift
+of both revisions included.
+
+Closed: every level of both revisions passes every sign-off check with its
+spares, with the locked limits unchanged and nothing pending. Open: no
+sign-off item. The listed misses are in the release notes: the SRAMs have
+typical-only timing views, so every figure that rests on them is an
+estimate; three mutants survive at the tops, each covered by a bench
+assertion; the top's hold margin is 3.0 ps at FF; the bank holds 4 islands
+rather than about 9; and the clock skew of the warp and the top (tree
+steps 5 and 7) is left to a later stepping.
+
+### Release 1.0
 
 Release 1.0 holds both revisions of the block, and every level of each is
 signed off. The base stepping is `tcf_top` with one `tcf_warp` and four
@@ -21,14 +58,8 @@ views and the listed misses are in
 | tcf_bank_eco | ECO | SIGNOFF PASS | PASS | +29.3 ps | +5.9 ps | as the bank |
 | tcf_top_eco | ECO | SIGNOFF PASS | PASS | +6.5 ps | +3.0 ps | as the top |
 
-Closed: every level of both revisions passes every sign-off check on the
-outlines frozen with the RTL, with the locked limits unchanged and nothing
-pending. Open: no sign-off item. The listed misses of the release are in
-the release notes: the SRAMs have typical-only timing views, so every
-figure that rests on them is an estimate; three mutants survive at the
-tops and are argued unreachable; the top's hold margin is 3.0 ps at FF;
-and the flat timing check and the scan shift were not run on the ECO
-revision's top.
+Release 1.0 has no spare cells. It stays buildable from its tag,
+`release-1.0`.
 
 Lanarkite-TCF confirms or demotes each return of a lidar scan by comparing
 it with the previous frame, warped into the current sensor pose. It filters
@@ -41,41 +72,13 @@ and floorplan are specified in [doc/specification.rst](doc/specification.rst),
 the ports and registers in [doc/interface.rst](doc/interface.rst), and the
 review of the plan in [doc/design_review.rst](doc/design_review.rst).
 
-![tcf_top routed with its spares (run r32)](doc/images/tcf_top_gds.png)
+![tcf_top routed with its spares (run r33)](doc/images/tcf_top_gds.png)
 
-*tcf_top routed on the frozen outline with its spare islands, run r32,
+*tcf_top routed on the frozen outline with its spare islands, run r33,
 drawn from its GDS with KLayout: the four banks at the corners with their
 register files, the warp lying in the centre column at the north, the top's
 M7 signals in orange, the M8 and M9 grid faint, and the top's own 17 spare
 islands as green squares.*
-
-## Release 1.1, in preparation
-
-Release 1.1 adds spare cells to every level of both revisions, on the
-routed release 1.0 layouts, so that a later logic fix can be made in metal
-alone (specification, section on spare cells). No release 1.0 cell or wire
-moves. The spare stages, the sign-off configurations with their `[frozen]`
-tables against release 1.0, and the own checks are in place. Run r32
-(`make signoff` on a copy of release 1.0's build, with the spare stages of
-commit df60e85) signed off all five configurations, as listed below.
-Release 1.1 is not yet released or tagged: its release run, one `make
-signoff` from a clean checkout with `build/` empty followed by `signoff run
---release`, has not been made. The records are
-[runs/r30_spares.rst](runs/r30_spares.rst),
-[runs/r31_spares_signoff.rst](runs/r31_spares_signoff.rst) and
-[runs/r32_spares_signoff.rst](runs/r32_spares_signoff.rst).
-
-| Configuration | Run r32 verdict | Setup at SS | Hold at FF | Islands, spare cells | Added, moved, nets rerouted |
-|---|---|---|---|---|---|
-| tcf_bank | SIGNOFF PASS | +79.4 ps | +9.8 ps | 4, 76 | 76, 0, 8 |
-| tcf_warp | SIGNOFF PASS | +17.2 ps | +6.9 ps | 48, 912 | 912, 0, 96 |
-| tcf_top | SIGNOFF PASS | +6.5 ps | +3.0 ps | 17, 323 | 323, 0, 34 |
-| tcf_bank_eco | SIGNOFF PASS | +28.3 ps | +6.8 ps | 4, 76 | 109, 0, 276 |
-| tcf_top_eco | SIGNOFF PASS | +6.5 ps | +3.0 ps | 17, 323 | 0, 0, 0 |
-
-The spares are 1,539 of 120,770 placed cells (1.27%), and every standard
-cell lies within 37.5 um of an island. Every own check of the run passed,
-flat timing and scan shift of both revisions included.
 
 ## Targets and results
 
@@ -88,24 +91,24 @@ Figures that rest on the typical-only SRAM views are estimates.
 | Frame time, two previous returns per pixel | at most 1,250,000 cycles | 1,186,344 (strip method); 1,175,207 for a full frame | bench `workload`; `make frame` |
 | Current-scan pixel to filtered output | at most 10 cycles | 8 | every bench run |
 | Latency spread | 0 | 0 | every bench run |
-| core_clk 800 MHz at SS, tcf_bank | slack >= 0 | +79.4 ps setup at SS, +9.8 ps hold at FF (ECO revision +29.3 ps, +5.9 ps) | r29 |
-| core_clk 800 MHz at SS, tcf_warp | slack >= 0 | +17.2 ps setup at SS, +6.9 ps hold at FF | r29 |
-| core_clk 800 MHz at SS, tcf_top | slack >= 0 | +6.5 ps setup at SS, +3.0 ps hold at FF in both modes (ECO revision the same) | r29 |
-| Bank loop margin for the ECO | 60 ps at SS after hold repair | +79.4 ps on 640 loop endpoints | r29 (`make loop-slack`) |
-| Bank loop, ECO revision | one cycle at 800 MHz at SS | +29.3 ps on 640 loop endpoints | r29 (`make eco-checks`) |
-| Placement density around the bank loop | below 65% | 61.4% (base), 64.8% (ECO) in the densest 5 um bin | r29 (`make loop-density`) |
-| ECO cells added or moved | at most 300 per partition | 109 added, 0 moved in the bank; 0 in the top | r29 |
-| Partition outline | 56% of routed cell and macro area, die within 2% of the specification | bank die 80.5 x 79.3 um (6,383.6 um2, 56.1% used); warp die 147.8 x 114.1 um (16,864.0 um2, 56.4% used) | r29 |
+| core_clk 800 MHz at SS, tcf_bank | slack >= 0 | +79.4 ps setup at SS, +9.8 ps hold at FF (ECO revision +28.3 ps, +6.8 ps) | r33 |
+| core_clk 800 MHz at SS, tcf_warp | slack >= 0 | +17.2 ps setup at SS, +6.9 ps hold at FF | r33 |
+| core_clk 800 MHz at SS, tcf_top | slack >= 0 | +6.5 ps setup at SS, +3.0 ps hold at FF in both modes (ECO revision the same) | r33 |
+| Bank loop margin for the ECO | 60 ps at SS after hold repair | +79.4 ps on 640 loop endpoints | r33 (`make loop-slack`) |
+| Bank loop, ECO revision | one cycle at 800 MHz at SS | +28.3 ps on 640 loop endpoints | r33 (`make eco-checks`) |
+| Placement density around the bank loop | below 65% | 61.4% (base), 64.8% (ECO) in the densest 5 um bin, no spare in a loop bin | r33 (`make loop-density`) |
+| ECO cells added or moved | at most 300 per partition | 109 added, 0 moved in the bank; 0 in the top | r33 |
+| Partition outline | 56% of routed cell and macro area, die within 2% of the specification | bank die 80.5 x 79.3 um (6,383.6 um2, 56.1% used in r29, 56.3% with spares in r33); warp die 147.8 x 114.1 um (16,864.0 um2, 56.4% in r29, 57.0% with spares in r33) | r29, r33 |
 | Partition aspect | at most 1.5:1 | bank 1.02, warp 1.30 | r29 |
 | Die aspect, channels | about 2:1, at most 10 um | 1.90:1 (338.7 x 178.7 um, 60,537 um2), channels 9.8 um | r29 |
-| SLVT share | at most 25% per level | bank 22.1%, warp 16.5%, top 10.9% | r29 (`make targets`) |
-| Placed cells, all levels | about 113,000 | 119,231 (+5.5%, taps and fill left out) | r29 (`make targets`) |
-| Macros | 35 | 35 at SLOTS = 2 | r29 (`make targets`) |
-| Flat timing across the levels | slack >= 0 | +6.5 ps setup at SS, +3.0 ps hold at FF in func, +768.2 ps and +3.0 ps in shift; the worst paths are top paths | r29 (`make flat-timing`) |
-| Scan shift through every chain | every chain | pass: 4 bank, 4 warp and 8 top chains through the partitions, 9,413 flops | r29 (`make scan-shift-*`) |
-| Static IR drop | 0.6% per partition, 2.4% top, 3% total | bank 0.49%, warp 0.22%, top 1.04%, worst sum 1.53% | r29 (`make targets`) |
-| Slew at SS | at most 320 ps | every level meets | r29 |
-| Sign-off | SIGNOFF PASS at every level | SIGNOFF PASS at tcf_bank, tcf_warp, tcf_top, tcf_bank_eco and tcf_top_eco, each also with `--release` | r29 |
+| SLVT share | at most 25% per level | bank 21.9%, warp 16.3%, top 10.8%, spares counted | r33 (`make targets`) |
+| Placed cells, all levels | about 113,000 | 119,231 without spares (+5.5%, taps and fill left out); 120,770 with the 1,539 spares | r33 (`make targets`) |
+| Macros | 35 | 35 at SLOTS = 2 | r33 (`make targets`) |
+| Flat timing across the levels | slack >= 0 | +6.5 ps setup at SS, +3.0 ps hold at FF in func, +768.2 ps and +3.0 ps in shift; the worst paths are top paths; the ECO revision the same | r33 (`make flat-timing`, `make flat-timing-eco`) |
+| Scan shift through every chain | every chain | pass: 4 bank, 4 warp and 8 top chains through the partitions, 9,413 flops (ECO revision 9,417); spare flops on no chain, listed apart | r33 (`make scan-shift-*`) |
+| Static IR drop | 0.6% per partition, 2.4% top, 3% total | bank 0.49%, warp 0.22%, top 1.04%, worst sum 1.53% | r33 (`make targets`) |
+| Slew at SS | at most 320 ps | every level meets | r33 |
+| Sign-off | SIGNOFF PASS at every level | SIGNOFF PASS at tcf_bank, tcf_warp, tcf_top, tcf_bank_eco and tcf_top_eco, each also with `--release` | r33 |
 
 ## Building and testing
 
@@ -117,7 +120,7 @@ is the project's sign-off: only its `SIGNOFF PASS` counts as signed off.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command of CI (`.ci/run`): model self-checks, the four-state reset check and its bad input, `signoff` lock, design, bench, mutants and coverage at every level, the bank through global placement with its checks, `signoff --early` at every level, and the floorplan check with its bad input |
-| `make signoff` | every level from a clean checkout to GDS: bank and warp side by side, each with its views and sign-off files, the bank's spares and its ECO on the bank with spares, the warp's wire repair (`make warp-route-eco`) and its spares, then the `signoff` runs of the bank, the warp and the bank's ECO beside the top's build, its last repair on the routed database (`make top-timing-eco`) and its spares, the top on the ECO banks (`make top-eco`), the runs of both tops, and the project's own checks. The top is built on the partitions' release 1.0 views and layouts, so their spares never rebuild it. Each whole run writes its figures into `runs/signoff.csv` (`--record`). Each level is built once at a fixed thread count and kept while the content key of its inputs (`scripts/stage_key.py`) is unchanged, so an interrupted run resumes at the first level not built. In run r29 the whole command took 4 hours 10 minutes from an empty `build/`: the warp 92 minutes with its views, the top 93, and the two tops' sign-off runs 42 |
+| `make signoff` | every level from a clean checkout to GDS: bank and warp side by side, each with its views and sign-off files, the bank's spares and its ECO on the bank with spares, the warp's wire repair (`make warp-route-eco`) and its spares, then the `signoff` runs of the bank, the warp and the bank's ECO beside the top's build, its last repair on the routed database (`make top-timing-eco`) and its spares, the top on the ECO banks (`make top-eco`), the runs of both tops, and the project's own checks. The top is built on the partitions' release 1.0 views and layouts, so their spares never rebuild it. Each whole run writes its figures into `runs/signoff.csv` (`--record`). Each level is built once at a fixed thread count and kept while the content key of its inputs (`scripts/stage_key.py`) is unchanged, so an interrupted run resumes at the first level not built. In run r33 the whole command took 3 hours 57 minutes from an empty `build/`: the warp 76 minutes with its views, the top 77, the spare stages 2, 12 and 5, the two tops' sign-off runs 26 and the own checks 33 |
 | `make eco-rtl`, `make bank-eco` | the ECO revision's RTL (a copy of `rtl/` with `eco/rtl.patch`) and its layout, made by script on the routed base bank |
 | `make eco-bench`, `make eco-bench-base` | the ECO cases on the ECO revision, and the same cases on the base RTL, each of which must fail there |
 | `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC by mode for every level and revision, with a checksum list (`handoff-bad` shows it fails on a missing input) |
@@ -146,23 +149,30 @@ committed files.
 
 ## Status
 
-Release 1.0 (above). The RTL is frozen (specification, section 12): a
+Release 1.1 (above). The RTL is frozen (specification, section 12): a
 later change needs a reason from a report, a review or a failing test.
-Run r29 was the fourth `make signoff` from a clean checkout with `build/`
-empty, and the first in which every configuration is signed off (record
-in [runs/r29_release.rst](runs/r29_release.rst)). The warp's last routing
-marker, an M3 corner too close to a neighbouring net's wire end, is
-repaired by moving one wire of `net5171` one track, in the stage
-`warp-route-built` (record in [runs/r28_warp_wire.rst](runs/r28_warp_wire.rst)).
-The routed top's last repair swaps 13 cells between the R, L and SL
-flavours, which share a layout, so no wire moves (record in
+Run r33 was a `make signoff` from a clean checkout with `build/` empty,
+the first such run with spares (record in
+[runs/r33_release.rst](runs/r33_release.rst)). The content keys of the
+release 1.0 stages equal run r29's, and those of the spare stages equal
+run r32's, so release 1.1 carries release 1.0's layouts unchanged under
+its spares. The spare stages add 4 islands to each
+bank, 48 to the warp and 17 to the top, of 19 cells each, and route only
+their tie nets (records of the stage's development in
+[runs/r30_spares.rst](runs/r30_spares.rst) to
+[runs/r32_spares_signoff.rst](runs/r32_spares_signoff.rst)). The warp's
+last routing marker of release 1.0 is repaired by moving one wire of
+`net5171` one track, in the stage `warp-route-built` (record in
+[runs/r28_warp_wire.rst](runs/r28_warp_wire.rst)). The routed top's last
+repair swaps 13 cells between the R, L and SL flavours, which share a
+layout, so no wire moves (record in
 [runs/r27_top_repair.rst](runs/r27_top_repair.rst)). The bank's ECO
 revision adds the replace rule of specification section 13: 109 cells
-added on the routed base, equivalence and the frozen checks pass, and the
-loop slack is +79.4 ps before and +29.3 ps after.
-The hand-off sets of both revisions were written from run r29 (`make
-handoff`, 27 files each: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF
-and an SDC for each mode for every level, with checksums).
+added on the routed bank with spares, equivalence and the frozen checks
+pass, and the loop slack is +79.4 ps before and +28.3 ps after. The
+hand-off sets of both revisions were written from run r33 (`make handoff`,
+27 files each: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and an
+SDC for each mode for every level, with checksums).
 [signoff/pending](signoff/pending) is empty. Figures rest on the
 typical-only SRAM views with a 10% derate, so they are estimates. The
 memories count in power and IR drop with the requirements' analysis
