@@ -142,7 +142,8 @@ b   The top's key follows the dates in the warp's GDS, so a      minor     GDS f
 c   Three top mutants survive (0 and 31 in the vote, 15 at the   minor     Bench assertions ``slot_order`` (live slots in range order      ``make bench``; ``make
     tag gate), argued unreachable in text alone.                           after every write) and ``vote_twice`` (the tag gate's enable    bench-assert-bad``; the three stay
                                                                            never high two cycles running). The three still survive and     listed (release notes)
-                                                                           are listed with the assertion that covers each.
+                                                                           are listed with the assertion that checks the state each
+                                                                           needs to be seen.
 d   The size section quotes run r19's cell count, and the level  minor     The level table gives run r29's placed cells beside the first   specification sections 1 and 9.4
     table gives only the first estimates.                                  plan, and says why the warp is above and the bank below.
 e   Sign-off reads 132.6 ps of skew in the warp and 127.7 ps at  minor     The ends of each tree are given and explained. The warp's and   specification section 11.1; fix left

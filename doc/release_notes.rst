@@ -87,8 +87,10 @@ Listed misses and limits
   stand where the 40 um reach needs them.
 - The three mutants of release 1.0 still survive at both tops (27 of 30
   caught). The assertions ``slot_order`` (mutants 0 and 31) and
-  ``vote_twice`` (mutant 15) cover them in ``make bench``. They do not run
-  inside sign-off's own bench builds, whose netlists lose the hierarchy.
+  ``vote_twice`` (mutant 15) check in ``make bench`` the state that each
+  survivor needs in order to be seen, and no bench run has reached it. They
+  were not run on the mutants themselves, and they do not run inside
+  sign-off's own bench builds, whose netlists lose the hierarchy.
 - The warp's and the top's late tree ends come from faults of tree steps 5
   and 7 (specification, section 11.1). Release 1.1 moves no cell, so they
   stay, with 132.6 ps of skew in the warp and 127.7 ps at the top.

@@ -32,8 +32,8 @@ Closed: every level of both revisions passes every sign-off check with its
 spares, with the locked limits unchanged and nothing pending. Open: no
 sign-off item. The listed misses are in the release notes: the SRAMs have
 typical-only timing views, so every figure that rests on them is an
-estimate; three mutants survive at the tops, each covered by a bench
-assertion; the top's hold margin is 3.0 ps at FF; the bank holds 4 islands
+estimate; three mutants survive at the tops, and bench assertions check
+in `make bench` the state that each would need, without having seen it; the top's hold margin is 3.0 ps at FF; the bank holds 4 islands
 rather than about 9; and the clock skew of the warp and the top (tree
 steps 5 and 7) is left to a later stepping.
 
