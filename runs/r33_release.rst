@@ -92,9 +92,10 @@ not traced. The runs ended::
     SIGNOFF PASS tcf_top: 30 passed; not applicable: antenna, rebuilt, faults, record
     SIGNOFF PASS tcf_top_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
 
-Each [frozen] table kept ports, pins, pin order, outline, placement, clock
-tree and every layer from M3 up with 0 changes outside the names under
-``except``. Sign-off's drc ran the deck on 36 of 72 windows at the bank,
+Every [frozen] item passed with 0 changes outside the names under
+``except``: ports, pins, pin order, outline, placement and clock tree at
+all five, and every layer from M3 up at the three base configurations and
+the ECO top. Sign-off's drc ran the deck on 36 of 72 windows at the bank,
 36 of 180 at the warp and 123 of 612 at the top. The tops' mutants check
 passed with 27 of 30 caught; the survivors are 0 and 31 in the bank's vote
 and 15 at ``u_gather.u_tag_gate0``, as in release 1.0. ``--record``
