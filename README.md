@@ -9,7 +9,9 @@ release 1.0 cell or wire moves: sign-off's frozen check holds every base
 level to its release 1.0 database. Both revisions were built and signed off
 by run r33: one `make signoff` from a clean checkout at commit 41347d3 with
 `build/` empty. Then `signoff run --release` passed on each of the five
-configurations. The record is in [runs/r33_release.rst](runs/r33_release.rst),
+configurations. The release is tagged `release-1.1`; its build inputs
+are those of commit 41347d3, and the commits after it change docs and
+records only. The record is in [runs/r33_release.rst](runs/r33_release.rst),
 and the revisions, their views and the listed misses are in
 [doc/release_notes.rst](doc/release_notes.rst).
 
@@ -59,7 +61,7 @@ views and the listed misses are in
 | tcf_top_eco | ECO | SIGNOFF PASS | PASS | +6.5 ps | +3.0 ps | as the top |
 
 Release 1.0 has no spare cells. It stays buildable from its tag,
-`release-1.0`.
+`release-1.0` (commit ffe8f33).
 
 Lanarkite-TCF confirms or demotes each return of a lidar scan by comparing
 it with the previous frame, warped into the current sensor pose. It filters
