@@ -27,6 +27,7 @@ module tcf_tb;
     localparam int  STATUS_BAD   = 3;
 
     localparam logic [11:0] ADDR_TOP_CTRL    = 12'h000;
+    localparam logic [11:0] ADDR_TOP_STATUS  = 12'h001;
     localparam logic [11:0] ADDR_FRAME_COUNT = 12'h002;
 
     real    core_period = 1.25;
@@ -107,12 +108,13 @@ module tcf_tb;
     // Run state and reporting
     // ========================================================================
 
-    string  test_name       = "workload";
-    string  case_root       = "tests/cases";
-    string  case_name       = "";
-    string  case_folder     = "";
-    int     seed            = 1;
-    longint watchdog_cycles = 0;
+    string  test_name         = "workload";
+    string  case_root         = "tests/cases";
+    string  case_name         = "";
+    string  case_folder       = "";
+    int     seed              = 1;
+    longint watchdog_cycles   = 0;
+    bit     first_read_status = 1'b0;
 
     int     mismatches      = 0;
     int     errors          = 0;
@@ -795,6 +797,37 @@ module tcf_tb;
                           STATUS_OK, {28'd0, top_ctrl_shadow}, sample_edge);
     endtask
 
+    // With +first_read_status the first access after a core reset reads
+    // TOP_STATUS, whose late-drop bit must be clear. Bits 3:0 follow the
+    // streams and are masked. TOP_CTRL is read next, because reset_xfer has
+    // no other check that a write did not land after the release.
+    task automatic first_access_core(string label, int tag, longint sample_edge);
+        bit          found;
+        logic [63:0] packet;
+        logic [63:0] expected;
+        longint      request_edge;
+        longint      response_edge;
+
+        if (!first_read_status) begin
+            first_access(label, tag, sample_edge);
+            return;
+        end
+
+        ring_access(0, ADDR_TOP_STATUS, 32'd0, tag, found, packet, request_edge, response_edge, sample_edge);
+        expected = ring_packet(2, NODE, tag, ADDR_TOP_STATUS, 32'd0, STATUS_OK);
+        packet[3:0] = 4'd0;
+        if (!found) begin
+            mismatch($sformatf("%s: first access after release, TOP_STATUS: no response within %0d ring cycles",
+                               label, RING_TIMEOUT));
+        end else if (packet != expected) begin
+            mismatch($sformatf("%s: first access after release, TOP_STATUS: field expected/got:%s", label,
+                               ring_fields(expected, packet)));
+        end
+
+        ring_check_access({label, ": TOP_CTRL after release"}, 0, ADDR_TOP_CTRL, 32'd0, tag,
+                          STATUS_OK, {28'd0, top_ctrl_shadow});
+    endtask
+
     // Back-to-back requests, forwarding and responses behind forwarded traffic
     task automatic ring_directed();
         bit          found;
@@ -963,7 +996,7 @@ module tcf_tb;
 
         // The ring side sees the release within three ring edges
         top_ctrl_shadow = 4'd14;
-        first_access("core reset", 11, core_release_edge + 4);
+        first_access_core("core reset", 11, core_release_edge + 4);
 
         ring_hold = 1'b0;
         load_case("reset");
@@ -1034,7 +1067,7 @@ module tcf_tb;
             begin
                 repeat (2) @(ring_sampled);
                 ring_check = 1'b1;
-                first_access("both resets", 15, ring_release_edge + 4);
+                first_access_core("both resets", 15, ring_release_edge + 4);
             end
         join
         configure();
@@ -1090,7 +1123,7 @@ module tcf_tb;
                 end
 
                 top_ctrl_shadow = 4'd14;
-                first_access(label, (tag + 1) & 15, core_release_edge + 6);
+                first_access_core(label, (tag + 1) & 15, core_release_edge + 6);
                 ring_check_access("set TOP_CTRL", 1, ADDR_TOP_CTRL, 32'd9, (tag + 2) & 15, STATUS_OK, 32'd0);
             end
             $display("reset_xfer: %0s sweep, %0d answered OK and %0d answered RESET",
@@ -1229,6 +1262,7 @@ module tcf_tb;
         void'($value$plusargs("cases=%s", case_root));
         void'($value$plusargs("case=%s", case_folder));
         void'($value$plusargs("watchdog_cycles=%d", watchdog_cycles));
+        first_read_status = $test$plusargs("first_read_status");
         if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
         case_name = test_name;
         #0;
