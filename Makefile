@@ -6,7 +6,7 @@ PYTHON  ?= python3
 LEVELS  := tcf_bank tcf_warp tcf_top
 FRAME_DIR ?= build/frame
 
-.PHONY: help ci eco-built cases model-test lint bench frame sizes signoff-quick \
+.PHONY: help ci ci-metal eco-built cases model-test lint bench frame sizes signoff-quick \
         signoff-early place check-floorplan signoff signoff-build signoff-run own-checks \
         scan-shift-bank scan-shift-warp scan-shift-top loop-density loop-density-bad \
         loop-slack loop-slack-bad macro-views top-key-gds
@@ -26,6 +26,9 @@ help:
 	@echo "handoff         hand-off views of every level, base and ECO revision"
 	@echo "warp-route-eco  wire repair of the routed warp's routing marker (a stage of signoff)"
 	@echo "top-timing-eco  last timing and slew repair of the routed top (a stage of signoff)"
+	@echo "top-metal-built release 1.2 late-drop flag on the top's spares (a stage of signoff)"
+	@echo "top-eco-metal   release 1.2 metal top with the ECO banks (a stage of signoff)"
+	@echo "metal-bench     release 1.2 cases on both release 1.2 RTL copies"
 
 # ============================================================================
 # Model and cases
@@ -71,6 +74,9 @@ include scripts/spare.mk
 include scripts/top_timing.mk
 include eco/eco.mk
 include eco/bench.mk
+include eco/metal.mk
+include eco/metal_bench.mk
+include tb/regs_bench.mk
 
 place: bank-place warp-place top-place
 
@@ -125,6 +131,17 @@ ci: model-test xcheck xcheck-bad
 	test "$$(cat build/ci_bank_place.status)" = 0 || status=1; \
 	exit $$status
 	$(MAKE) --no-print-directory signoff-early check-floorplan
+	$(MAKE) --no-print-directory ci-metal
+
+# Release 1.2: its model, the register block's testbench with its planted
+# fault, and the base metal top's bench on its own cases. Its mutants and
+# coverage run in make signoff.
+ci-metal: macro-views
+	$(MAKE) --no-print-directory metal-model-test
+	$(MAKE) --no-print-directory regs-bench
+	$(MAKE) --no-print-directory regs-bench-bad
+	mkdir -p build/signoff
+	signoff run signoff/tcf_top_metal.toml --only lock,design,bench --out build/signoff/tcf_top_metal_ci
 
 # ============================================================================
 # Whole sign-off
@@ -146,6 +163,7 @@ signoff-build:
 	$(MAKE) --no-print-directory top-built
 	$(MAKE) --no-print-directory top-timing-built
 	$(MAKE) --no-print-directory top-spare-built
+	$(MAKE) --no-print-directory top-metal-built
 
 # Every level runs whole, also after an earlier level failed
 signoff-run: macro-views
@@ -157,7 +175,11 @@ OWN_CHECKS := xcheck xcheck-bad targets targets-bad scan-shift-bad scan-shift-sp
               scan-shift-bank scan-shift-warp scan-shift-top scan-shift-top-eco flat-timing flat-timing-eco \
               flat-timing-bad loop-density loop-density-bad eco-bench eco-bench-base eco-checks eco-lef-check \
               eco-lef-check-bad eco-top-gds-bad handoff-bad warp-route-bad spare-report spare-report-bad \
-              spare-views-check spare-views-bad top-key-gds bench-assert-bad
+              spare-views-check spare-views-bad top-key-gds bench-assert-bad \
+              regs-bench regs-bench-bad metal-model-test metal-bench metal-bench-base metal-table metal-table-bad \
+              targets-metal flat-timing-metal flat-timing-eco-metal flat-timing-metal-bad scan-shift-top-metal \
+              scan-shift-top-eco-metal scan-chains-metal-bad spare-report-metal-bad handoff-metal-bad \
+              layout-picture-metal-bad
 
 scan-shift-bank scan-shift-warp scan-shift-top: scan-shift-%:
 	$(MAKE) --no-print-directory scan-shift LEVEL=$*
@@ -171,8 +193,9 @@ own-checks:
 # the top then merges, while the top is built. The top is built on the
 # partitions' release 1.0 views and layouts, so their spares never rebuild
 # it. The top's ECO revision is the routed top with its spares and the ECO
-# bank's views and layout, signed off beside the base top. Logs of the runs
-# in the background stay beside their folders, which each run empties.
+# bank's views and layout, signed off beside the base top. The release 1.2
+# metal tops follow the top's spares and are signed off as a second pair.
+# Logs of the runs stay beside their folders, which each run empties.
 signoff: macro-views
 	mkdir -p build
 	( $(MAKE) --no-print-directory bank-built && $(MAKE) --no-print-directory bank-spare-built && \
@@ -190,19 +213,25 @@ signoff: macro-views
 	    echo $$? > $(SIGNOFF_OUT)/$$level.status ) & \
 	done; \
 	{ $(MAKE) --no-print-directory top-built && $(MAKE) --no-print-directory top-timing-built && \
-	  $(MAKE) --no-print-directory top-spare-built; } || status=1; \
+	  $(MAKE) --no-print-directory top-spare-built && $(MAKE) --no-print-directory top-metal-built; } || status=1; \
 	wait; \
 	for level in tcf_bank tcf_warp tcf_bank_eco; do \
 	  tail -n 1 $(SIGNOFF_OUT)/$$level.log; \
 	  test "$$(cat $(SIGNOFF_OUT)/$$level.status)" = 0 || status=1; \
 	done; \
 	$(MAKE) --no-print-directory top-eco || status=1; \
-	( signoff run signoff/tcf_top_eco.toml --out $(SIGNOFF_OUT)/tcf_top_eco $(SIGNOFF_RECORD) > $(SIGNOFF_OUT)/tcf_top_eco.log 2>&1; \
-	  echo $$? > $(SIGNOFF_OUT)/tcf_top_eco.status ) & \
-	signoff run signoff/tcf_top.toml --out $(SIGNOFF_OUT)/tcf_top $(SIGNOFF_RECORD) || status=1; \
-	wait; \
-	tail -n 1 $(SIGNOFF_OUT)/tcf_top_eco.log; \
-	test "$$(cat $(SIGNOFF_OUT)/tcf_top_eco.status)" = 0 || status=1; \
+	$(MAKE) --no-print-directory top-eco-metal || status=1; \
+	for pair in "tcf_top tcf_top_eco" "tcf_top_metal tcf_top_eco_metal"; do \
+	  for level in $$pair; do \
+	    ( signoff run signoff/$$level.toml --out $(SIGNOFF_OUT)/$$level $(SIGNOFF_RECORD) > $(SIGNOFF_OUT)/$$level.log 2>&1; \
+	      echo $$? > $(SIGNOFF_OUT)/$$level.status ) & \
+	  done; \
+	  wait; \
+	done; \
+	for level in tcf_top tcf_top_eco tcf_top_metal tcf_top_eco_metal; do \
+	  tail -n 1 $(SIGNOFF_OUT)/$$level.log; \
+	  test "$$(cat $(SIGNOFF_OUT)/$$level.status)" = 0 || status=1; \
+	done; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 

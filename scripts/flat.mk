@@ -19,8 +19,19 @@ FLAT_ECO_VARIANT_bank = eco
 FLAT_ECO_VARIANT_warp = $(call final_variant,warp)
 FLAT_ECO_VARIANT_top  = $(TOP_ECO_VARIANT)
 
-flat_variant_base = $(call final_variant,$(1))
-flat_variant_eco  = $(FLAT_ECO_VARIANT_$(1))
+# Release 1.2 changes the top in metal alone, so each metal revision keeps
+# the partitions of its release 1.1 revision.
+FLAT_METAL_VARIANT_bank     = $(call final_variant,bank)
+FLAT_METAL_VARIANT_warp     = $(call final_variant,warp)
+FLAT_METAL_VARIANT_top      = metal
+FLAT_ECO_METAL_VARIANT_bank = eco
+FLAT_ECO_METAL_VARIANT_warp = $(call final_variant,warp)
+FLAT_ECO_METAL_VARIANT_top  = eco_metal
+
+flat_variant_base      = $(call final_variant,$(1))
+flat_variant_eco       = $(FLAT_ECO_VARIANT_$(1))
+flat_variant_metal     = $(FLAT_METAL_VARIANT_$(1))
+flat_variant_eco_metal = $(FLAT_ECO_METAL_VARIANT_$(1))
 
 flat_results = $(FLAT_ROOT)/build/flow/tcf_$(1)/results/asap7/tcf_$(1)/$(call flat_variant_$(FLAT_REVISION),$(1))
 
@@ -75,7 +86,8 @@ flat_run = cd $(FLAT_ROOT) && rm -rf $(3) && mkdir -p $(3) && \
            sta -no_init -no_splash -threads $(FLAT_THREADS) -exit scripts/flat_timing.tcl \
              > $(3)/sta.log 2>&1
 
-.PHONY: flat-timing flat-timing-eco flat-timing-bad flat-placed-netlists
+.PHONY: flat-timing flat-timing-eco flat-timing-bad flat-placed-netlists \
+        flat-timing-metal flat-timing-eco-metal flat-timing-metal-bad
 
 # ============================================================================
 # Whole chip, both modes at SS and FF
@@ -84,10 +96,16 @@ flat_run = cd $(FLAT_ROOT) && rm -rf $(3) && mkdir -p $(3) && \
 flat-timing-eco: override FLAT_REVISION = eco
 flat-timing-eco: FLAT_DIR = build/flat_eco
 
+flat-timing-metal: override FLAT_REVISION = metal
+flat-timing-metal: FLAT_DIR = build/flat_metal
+
+flat-timing-eco-metal: override FLAT_REVISION = eco_metal
+flat-timing-eco-metal: FLAT_DIR = build/flat_eco_metal
+
 # Every run is made, and the target fails afterwards if any of them failed.
 # The placed netlists exist for the base revision alone.
-flat-timing flat-timing-eco:
-	case "$(FLAT_REVISION):$(FLAT_INPUT)" in base:*|eco:final) ;; \
+flat-timing flat-timing-eco flat-timing-metal flat-timing-eco-metal:
+	case "$(FLAT_REVISION):$(FLAT_INPUT)" in base:*|eco:final|metal:final|eco_metal:final) ;; \
 	  *) echo "FLAT TIMING FAIL: revision $(FLAT_REVISION) with FLAT_INPUT=$(FLAT_INPUT)"; exit 1 ;; esac
 	mkdir -p $(FLAT_DIR)
 	rm -f $(FLAT_DIR)/summary.txt
@@ -139,6 +157,31 @@ flat-timing-bad:
 	tail -1 $(FLAT_DIR)/bad/spef/summary.txt
 	grep -qx "FAIL: missing input: $(flat_output)/bad/absent.spef" $(FLAT_DIR)/bad/spef/summary.txt
 	@echo "flat-timing-bad: both planted faults were caught"
+
+# The metal top with its flag clocked by the island's tie-low net, as an
+# unused spare flop is. The flag must not pass as a spare. The run has no
+# parasitics, because the top's SPEF has no pin of the moved clock.
+FLAT_METAL_BAD = $(FLAT_DIR)/bad
+
+flat-timing-metal-bad: override FLAT_REVISION = metal
+flat-timing-metal-bad: FLAT_DIR = build/flat_metal
+
+flat-timing-metal-bad:
+	rm -rf $(FLAT_METAL_BAD)
+	mkdir -p $(FLAT_METAL_BAD)
+	python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
+	  moved, count = re.subn(r"^(\s*SDFH\w* spare_(\d+)_\d+ \(\.CLK\()(?!spare_\d+_tie)[^)]+\)", \
+	                         lambda m: m.group(1) + "spare_" + m.group(2) + "_tie0)", text, flags=re.M); \
+	  sys.exit(f"{count} spare flops on a clock, one expected") if count != 1 else open(sys.argv[2], "w").write(moved)' \
+	  $(FLAT_TOP_NETLIST) $(FLAT_METAL_BAD)/tcf_top.v
+	( $(call flat_run,func,ss,$(abspath $(FLAT_METAL_BAD))/tied,FLAT_PARASITICS=none \
+	    FLAT_TOP_NETLIST=$(abspath $(FLAT_METAL_BAD))/tcf_top.v) ); \
+	  test $$? -ne 0
+	tail -4 $(FLAT_METAL_BAD)/tied/summary.txt
+	grep -Eq "^  spare_[0-9]+_[0-9]+/D$$" $(FLAT_METAL_BAD)/tied/summary.txt
+	grep -Eq "^FAIL: [0-9]+ unconstrained endpoints, unclocked registers or loops that the constraints do not explain$$" \
+	  $(FLAT_METAL_BAD)/tied/summary.txt
+	@echo "flat-timing-metal-bad: the flag on a tied clock was caught"
 
 # ============================================================================
 # Netlists of the placed levels

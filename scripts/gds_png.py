@@ -4,6 +4,7 @@
 #
 # $PYTHON_EXE scripts/gds_png.py --gds FILE.gds --out FILE.png [--width N]
 #                                [--top CELL] [--lef FILE ...] [--islands FILE]
+#                                [--used FILE]
 
 import argparse
 import os
@@ -138,28 +139,50 @@ def straps(layout, top, layer_info, wide, skipped=()):
 # The kit's asap7.lyp colours are pale tints that vanish on a white
 # background, so the picture keeps its own. Dither 0 is solid, 1 hollow.
 # The M8 straps cover four fifths of the die, so only their edges are drawn.
-#                fill       frame      dither  width
+#                   fill       frame      dither  width
 STYLES = {
-    "M1":         ("#e4d4c4", "#e4d4c4", 0,      1),
-    "M2":         ("#d0d0e4", "#d0d0e4", 0,      1),
-    "M3":         ("#c4dcc4", "#c4dcc4", 0,      1),
-    "M4":         ("#dcc8dc", "#dcc8dc", 0,      1),
-    "M5":         ("#b8cce4", "#b8cce4", 0,      1),
-    "M6":         ("#e4c0b8", "#e4c0b8", 0,      1),
-    "grid M5":    ("#4a7cc0", "#4a7cc0", 0,      1),
-    "grid M6":    ("#cc6a66", "#cc6a66", 0,      1),
-    "signal M7":  ("#cc3300", "#cc3300", 0,      1),
-    "power M8":   ("#000000", "#b4c6e0", 1,      1),
-    "power M9":   ("#f0ecf6", "#d6cce6", 0,      1),
-    "macro":      ("#fff4c8", "#fff4c8", 0,      1),
-    "macro edge": ("#000000", "#6b5a00", 1,      1),
-    "partition":  ("#000000", "#202020", 1,      2),
-    "label":      ("#101010", "#101010", 0,      1),
-    "island":     ("#00a000", "#007000", 0,      2),
+    "M1":          ("#e4d4c4", "#e4d4c4", 0,      1),
+    "M2":          ("#d0d0e4", "#d0d0e4", 0,      1),
+    "M3":          ("#c4dcc4", "#c4dcc4", 0,      1),
+    "M4":          ("#dcc8dc", "#dcc8dc", 0,      1),
+    "M5":          ("#b8cce4", "#b8cce4", 0,      1),
+    "M6":          ("#e4c0b8", "#e4c0b8", 0,      1),
+    "grid M5":     ("#4a7cc0", "#4a7cc0", 0,      1),
+    "grid M6":     ("#cc6a66", "#cc6a66", 0,      1),
+    "signal M7":   ("#cc3300", "#cc3300", 0,      1),
+    "power M8":    ("#000000", "#b4c6e0", 1,      1),
+    "power M9":    ("#f0ecf6", "#d6cce6", 0,      1),
+    "macro":       ("#fff4c8", "#fff4c8", 0,      1),
+    "macro edge":  ("#000000", "#6b5a00", 1,      1),
+    "partition":   ("#000000", "#202020", 1,      2),
+    "label":       ("#101010", "#101010", 0,      1),
+    "island":      ("#00a000", "#007000", 0,      2),
+    "used island": ("#e00000", "#900000", 0,      2),
 }
 
 # Spare islands are marked by squares of this size, centred on each island
 ISLAND_MARK_UM = 4.0
+
+# Largest distance of a used island's place from the island listed (um)
+PLACE_MATCH_UM = 0.01
+
+
+def read_places(path):
+    if not os.path.isfile(path):
+        fail(f"island list {path} not found")
+    places = []
+    with open(path) as handle:
+        for number, line in enumerate(handle, start=1):
+            if not line.strip():
+                continue
+            try:
+                x, y = (float(value) for value in line.split())
+            except ValueError:
+                fail(f"{path} line {number} is not 'x y': {line.strip()}")
+            places.append((x, y))
+    if not places:
+        fail(f"{path} lists no island")
+    return places
 
 
 def boxes(layout, shapes):
@@ -199,7 +222,17 @@ def main():
     parser.add_argument("--top")
     parser.add_argument("--lef", nargs="+", default=[])
     parser.add_argument("--islands", help="spare island places, 'x y' in um a line (scripts/spare_report.py)")
+    parser.add_argument("--used", help="places of the islands with used spares, each one of --islands")
     arguments = parser.parse_args()
+
+    # Island lists, read ahead of the layout
+    places = read_places(arguments.islands) if arguments.islands else []
+    used = read_places(arguments.used) if arguments.used else []
+    if used and not places:
+        fail("--used needs --islands")
+    for x, y in used:
+        if not any(abs(x - px) <= PLACE_MATCH_UM and abs(y - py) <= PLACE_MATCH_UM for px, py in places):
+            fail(f"used island at {x:g} {y:g} um is not an island of {arguments.islands}")
 
     layers = read_layer_map(TECHNOLOGY)
     layout, top = load(arguments.gds, arguments.top)
@@ -249,18 +282,14 @@ def main():
         top.shapes(index).insert(region)
         indexes.append((name, index))
 
-    if arguments.islands:
-        if not os.path.isfile(arguments.islands):
-            fail(f"island list {arguments.islands} not found")
-        with open(arguments.islands) as handle:
-            places = [tuple(float(value) for value in line.split()) for line in handle if line.strip()]
-        if not places:
-            fail(f"{arguments.islands} lists no island")
-        half = max(ISLAND_MARK_UM, die.width() / 80) / 2
-        marks = boxes(layout, [db.DBox(x - half, y - half, x + half, y + half) for x, y in places])
-        index = layout.layer(db.LayerInfo("island"))
+    half = max(ISLAND_MARK_UM, die.width() / 80) / 2
+    for name, marked in (("island", places), ("used island", used)):
+        if not marked:
+            continue
+        marks = boxes(layout, [db.DBox(x - half, y - half, x + half, y + half) for x, y in marked])
+        index = layout.layer(db.LayerInfo(name))
         top.shapes(index).insert(marks)
-        indexes.append(("island", index))
+        indexes.append((name, index))
 
     label = layout.layer(db.LayerInfo("label"))
     for name, _, box in blocks:

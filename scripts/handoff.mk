@@ -32,6 +32,11 @@ ECO_BANK_RESULTS ?= $(call handoff_results,bank,eco)
 ECO_BANK_VIEWS   ?= $(HANDOFF_BUILD)/tcf_bank_eco/views
 ECO_TOP_RESULTS  ?= $(call handoff_results,top,eco)
 
+# Release 1.2 changes the top in metal alone. The metal set has the base
+# partitions, the ECO metal set the ECO bank and the metal set's warp.
+METAL_TOP_RESULTS     ?= $(call handoff_results,top,metal)
+ECO_METAL_TOP_RESULTS ?= $(call handoff_results,top,eco_metal)
+
 # A shorter list writes a trial set of those levels alone, in <revision>-trial
 HANDOFF_LEVELS ?= tcf_bank tcf_warp tcf_top
 
@@ -48,24 +53,30 @@ HANDOFF_MEMORY_LIBERTY = $(foreach memory,fakeregfile_128x64 fakeram_256x64 fake
 
 # Exported to the recipes of the two revisions alone, because each list
 # costs a run of the flow's makefile
-handoff-base handoff-eco: export PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
-handoff-base handoff-eco: export HANDOFF_SLOW_LIBERTY = $(call handoff_platform_list,WC_NLDM_LIB_FILES) $(HANDOFF_MEMORY_LIBERTY)
-handoff-base handoff-eco: export HANDOFF_TYPICAL_LIBERTY = $(call handoff_platform_list,TC_NLDM_LIB_FILES) $(HANDOFF_MEMORY_LIBERTY)
-handoff-base handoff-eco: export HANDOFF_FAST_LIBERTY = $(call handoff_platform_list,BC_NLDM_LIB_FILES) $(HANDOFF_MEMORY_LIBERTY)
+handoff-base handoff-eco handoff-metal handoff-eco-metal: export PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+handoff-base handoff-eco handoff-metal handoff-eco-metal: \
+  export HANDOFF_SLOW_LIBERTY = $(call handoff_platform_list,WC_NLDM_LIB_FILES) $(HANDOFF_MEMORY_LIBERTY)
+handoff-base handoff-eco handoff-metal handoff-eco-metal: \
+  export HANDOFF_TYPICAL_LIBERTY = $(call handoff_platform_list,TC_NLDM_LIB_FILES) $(HANDOFF_MEMORY_LIBERTY)
+handoff-base handoff-eco handoff-metal handoff-eco-metal: \
+  export HANDOFF_FAST_LIBERTY = $(call handoff_platform_list,BC_NLDM_LIB_FILES) $(HANDOFF_MEMORY_LIBERTY)
 
 handoff_run = cd $(HANDOFF_ROOT) && $(HANDOFF_PYTHON) scripts/handoff.py --out $(abspath $(HANDOFF_OUT)) \
                 --threads $(HANDOFF_THREADS) --levels $(HANDOFF_LEVELS)
 
-.PHONY: handoff handoff-base handoff-eco handoff-bad
+.PHONY: handoff handoff-base handoff-eco handoff-bad handoff-metal handoff-eco-metal handoff-metal-bad
 
 # ============================================================================
 # Revisions
 # ============================================================================
 
-# The ECO set links to the base warp, so the base set is written first
+# The ECO sets link to the warp of their base set, so each base set is
+# written first
 handoff:
 	$(MAKE) --no-print-directory -C $(HANDOFF_ROOT) -f scripts/handoff.mk handoff-base
 	$(MAKE) --no-print-directory -C $(HANDOFF_ROOT) -f scripts/handoff.mk handoff-eco
+	$(MAKE) --no-print-directory -C $(HANDOFF_ROOT) -f scripts/handoff.mk handoff-metal
+	$(MAKE) --no-print-directory -C $(HANDOFF_ROOT) -f scripts/handoff.mk handoff-eco-metal
 
 handoff-base:
 	$(handoff_run) --revision base \
@@ -77,6 +88,24 @@ handoff-eco:
 	$(handoff_run) --revision eco \
 	  --bank-results $(ECO_BANK_RESULTS) --bank-views $(ECO_BANK_VIEWS) \
 	  --warp-from base --top-results $(ECO_TOP_RESULTS)
+
+# ============================================================================
+# Release 1.2 revisions
+# ============================================================================
+
+# The session logs of both sets go to a folder of their own
+HANDOFF_METAL_LOGS ?= $(abspath $(HANDOFF_OUT))/metal_logs
+
+handoff-metal:
+	$(handoff_run) --revision metal --logs $(HANDOFF_METAL_LOGS) \
+	  --bank-results $(BASE_BANK_RESULTS) --bank-views $(BASE_BANK_VIEWS) \
+	  --warp-results $(BASE_WARP_RESULTS) --warp-views $(BASE_WARP_VIEWS) \
+	  --top-results $(METAL_TOP_RESULTS)
+
+handoff-eco-metal:
+	$(handoff_run) --revision eco_metal --logs $(HANDOFF_METAL_LOGS) \
+	  --bank-results $(ECO_BANK_RESULTS) --bank-views $(ECO_BANK_VIEWS) \
+	  --warp-from metal --top-results $(ECO_METAL_TOP_RESULTS)
 
 # ============================================================================
 # Planted faults
@@ -132,6 +161,32 @@ handoff-bad:
 	test ! -e $(HANDOFF_BAD)/out/base
 	test ! -e $(HANDOFF_BAD)/out/.base.partial
 	@echo "handoff-bad: every planted fault was caught"
+
+# An ECO metal set with no metal set to link to must stop before it writes
+# anything. A metal set on the ECO metal top, whose layout holds the ECO
+# bank, must then fail the layout check against its own bank with nothing
+# moved into place.
+HANDOFF_METAL_BAD = $(abspath $(HANDOFF_OUT))/metal_bad
+
+handoff_metal_bad_settings = HANDOFF_OUT=$(HANDOFF_METAL_BAD)/out HANDOFF_LEVELS="tcf_bank tcf_warp tcf_top"
+
+handoff-metal-bad:
+	rm -rf $(HANDOFF_METAL_BAD)
+	mkdir -p $(HANDOFF_METAL_BAD)
+	$(MAKE) --no-print-directory -C $(HANDOFF_ROOT) -f scripts/handoff.mk handoff-eco-metal $(handoff_metal_bad_settings) \
+	  > $(HANDOFF_METAL_BAD)/eco_metal.log 2>&1; test $$? -ne 0
+	cat $(HANDOFF_METAL_BAD)/eco_metal.log
+	grep -qx "handoff eco_metal: missing input $(HANDOFF_METAL_BAD)/out/metal/tcf_warp/tcf_warp.gds" \
+	  $(HANDOFF_METAL_BAD)/eco_metal.log
+	test ! -e $(HANDOFF_METAL_BAD)/out/eco_metal
+	$(MAKE) --no-print-directory -C $(HANDOFF_ROOT) -f scripts/handoff.mk handoff-metal $(handoff_metal_bad_settings) \
+	  METAL_TOP_RESULTS=$(ECO_METAL_TOP_RESULTS) > $(HANDOFF_METAL_BAD)/metal.log 2>&1; test $$? -ne 0
+	cat $(HANDOFF_METAL_BAD)/metal.log
+	grep -qx "handoff metal: $(HANDOFF_METAL_BAD)/out/.metal.partial/tcf_top/tcf_top.gds: tcf_bank is not the layout in $(HANDOFF_METAL_BAD)/out/.metal.partial/tcf_bank/tcf_bank.gds" \
+	  $(HANDOFF_METAL_BAD)/metal.log
+	test ! -e $(HANDOFF_METAL_BAD)/out/metal
+	test ! -e $(HANDOFF_METAL_BAD)/out/.metal.partial
+	@echo "handoff-metal-bad: the missing metal set and the top with another bank were caught"
 
 # Leave the including makefile's default goal alone
 .DEFAULT_GOAL := $(HANDOFF_SAVED_GOAL)

@@ -235,8 +235,9 @@ def write_manifest(stage):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--revision", required=True, choices=["base", "eco"])
+    parser.add_argument("--revision", required=True, choices=["base", "eco", "metal", "eco_metal"])
     parser.add_argument("--out", required=True, help="folder of the revisions")
+    parser.add_argument("--logs", help="folder of the revisions' session logs, default logs in --out")
     parser.add_argument("--levels", nargs="+", default=LEVELS, choices=LEVELS)
     parser.add_argument("--bank-results")
     parser.add_argument("--bank-views")
@@ -283,7 +284,7 @@ def main():
     name = set_name(args.revision, levels)
     final = os.path.join(args.out, name)
     stage = os.path.join(args.out, f".{name}.partial")
-    logs = os.path.join(args.out, "logs", name)
+    logs = os.path.join(os.path.abspath(args.logs) if args.logs else os.path.join(args.out, "logs"), name)
     for folder in (stage, logs):
         shutil.rmtree(folder, ignore_errors=True)
     os.makedirs(stage)

@@ -17,8 +17,19 @@ SCAN_ECO_VARIANT_bank = eco
 SCAN_ECO_VARIANT_warp = $(call final_variant,warp)
 SCAN_ECO_VARIANT_top  = $(TOP_ECO_VARIANT)
 
-scan_variant_base = $(call final_variant,$(1))
-scan_variant_eco  = $(SCAN_ECO_VARIANT_$(1))
+# Release 1.2 adds the late-drop flag to the top in metal alone, so each
+# metal revision keeps the partitions of its release 1.1 revision.
+SCAN_METAL_VARIANT_bank     = $(call final_variant,bank)
+SCAN_METAL_VARIANT_warp     = $(call final_variant,warp)
+SCAN_METAL_VARIANT_top      = metal
+SCAN_ECO_METAL_VARIANT_bank = eco
+SCAN_ECO_METAL_VARIANT_warp = $(call final_variant,warp)
+SCAN_ECO_METAL_VARIANT_top  = eco_metal
+
+scan_variant_base      = $(call final_variant,$(1))
+scan_variant_eco       = $(SCAN_ECO_VARIANT_$(1))
+scan_variant_metal     = $(SCAN_METAL_VARIANT_$(1))
+scan_variant_eco_metal = $(SCAN_ECO_METAL_VARIANT_$(1))
 
 SCAN_RESULT = build/flow/tcf_$(1)/results/asap7/tcf_$(1)/$(call scan_variant_$(SCAN_REVISION),$(1))
 
@@ -33,7 +44,8 @@ BAD_ODB  ?= $(call scan_odb,bank)
 
 SCAN_BAD_LOG := $(SCAN_DIR)/bad/scan_shift.log
 
-.PHONY: scan-shift scan-shift-top-eco scan-shift-bad scan-shift-spare-bad
+.PHONY: scan-shift scan-shift-top-eco scan-shift-bad scan-shift-spare-bad \
+        scan-shift-top-metal scan-shift-top-eco-metal scan-chains-metal-bad
 
 # ============================================================================
 # Shift through every chain of one level
@@ -52,6 +64,53 @@ scan-shift scan-shift-top-eco:
 	  > $(SCAN_DIR)/$(LEVEL).log 2>&1; \
 	  status=$$?; cat $(SCAN_DIR)/$(LEVEL).log; \
 	  test $$status -eq 0 && grep -q '^SCAN-SHIFT PASS' $(SCAN_DIR)/$(LEVEL).log
+
+# ============================================================================
+# Metal revisions against their release 1.1 tops
+# ============================================================================
+
+# The flag is a scan flop on a real clock, so exactly one chain of each
+# metal top must be one flop longer than in the release 1.1 top that it
+# came from, with the same partition segments.
+SCAN_METAL_ADDED := 1
+
+scan-shift-top-metal: SCAN_REVISION = metal
+scan-shift-top-metal: SCAN_DIR = build/scan_metal
+scan-shift-top-metal: SCAN_BEFORE = build/scan/top.log
+
+scan-shift-top-eco-metal: SCAN_REVISION = eco_metal
+scan-shift-top-eco-metal: SCAN_DIR = build/scan_eco_metal
+scan-shift-top-eco-metal: SCAN_BEFORE = build/scan_eco/top.log
+
+scan-shift-top-metal scan-shift-top-eco-metal:
+	$(MAKE) --no-print-directory scan-shift LEVEL=top SCAN_REVISION=$(SCAN_REVISION) SCAN_DIR=$(SCAN_DIR)
+	$(PYTHON) scripts/scan_chain_diff.py --before $(SCAN_BEFORE) --after $(SCAN_DIR)/top.log \
+	    --added $(SCAN_METAL_ADDED) > $(SCAN_DIR)/chains.log 2>&1; \
+	  status=$$?; cat $(SCAN_DIR)/chains.log; \
+	  test $$status -eq 0 && grep -q '^SCAN CHAINS PASS' $(SCAN_DIR)/chains.log
+
+# A release 1.1 log given as its own release 1.2 log, and the two logs
+# swapped, must both fail
+SCAN_METAL_BAD_DIR    := build/scan_metal/bad
+SCAN_METAL_BAD_BEFORE ?= build/scan/top.log
+SCAN_METAL_BAD_AFTER  ?= build/scan_metal/top.log
+
+scan-chains-metal-bad:
+	test -f $(SCAN_METAL_BAD_BEFORE) && test -f $(SCAN_METAL_BAD_AFTER) \
+	  || { echo "SCAN-CHAINS-METAL-BAD FAIL  no shift log to compare"; exit 1; }
+	rm -rf $(SCAN_METAL_BAD_DIR)
+	mkdir -p $(SCAN_METAL_BAD_DIR)
+	$(PYTHON) scripts/scan_chain_diff.py --before $(SCAN_METAL_BAD_BEFORE) --after $(SCAN_METAL_BAD_BEFORE) \
+	    --added $(SCAN_METAL_ADDED) > $(SCAN_METAL_BAD_DIR)/same.log 2>&1; \
+	  status=$$?; cat $(SCAN_METAL_BAD_DIR)/same.log; test $$status -eq 1
+	grep -q '^error .* exactly one chain must grow by 1: no chain changed$$' $(SCAN_METAL_BAD_DIR)/same.log \
+	  || { echo "SCAN-CHAINS-METAL-BAD FAIL  the unchanged chains were not caught"; exit 1; }
+	$(PYTHON) scripts/scan_chain_diff.py --before $(SCAN_METAL_BAD_AFTER) --after $(SCAN_METAL_BAD_BEFORE) \
+	    --added $(SCAN_METAL_ADDED) > $(SCAN_METAL_BAD_DIR)/swapped.log 2>&1; \
+	  status=$$?; cat $(SCAN_METAL_BAD_DIR)/swapped.log; test $$status -eq 1
+	grep -q '^error .* exactly one chain must grow by 1: scan_in\[[0-9]*\] -1$$' $(SCAN_METAL_BAD_DIR)/swapped.log \
+	  || { echo "SCAN-CHAINS-METAL-BAD FAIL  the shorter chain was not caught"; exit 1; }
+	@echo "SCAN-CHAINS-METAL-BAD PASS  the unchanged and the shortened chains were caught"
 
 # ============================================================================
 # Bank netlist with planted chain faults

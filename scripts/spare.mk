@@ -109,30 +109,48 @@ bank-spare-built warp-spare-built top-spare-built: %-spare-built:
 SPARE_REPORT_DIR := $(SPARE_ROOT)/build/spares
 
 # Level and revision, database, and the level whose spare stage counted
-# the islands that it must hold
+# the islands that it must hold. The metal tops add the record of the
+# spares that the metal stage used, which the report must match.
+SPARE_METAL_DIR := $(SPARE_ROOT)/build/tcf_top_metal
+SPARE_METAL_MAP := $(SPARE_METAL_DIR)/map.txt
+
+SPARE_METAL_REPORTS := tcf_top_metal:$(SPARE_METAL_DIR)/final.odb:top:$(SPARE_METAL_MAP) \
+                       tcf_top_eco_metal:$(SPARE_ROOT)/build/tcf_top_eco_metal/final.odb:top:$(SPARE_METAL_MAP)
+
 SPARE_REPORTS := tcf_bank:$(call spare_results,bank)/6_final.odb:bank \
                  tcf_bank_eco:$(SPARE_ROOT)/build/tcf_bank_eco/final.odb:bank \
                  tcf_warp:$(call spare_results,warp)/6_final.odb:warp \
                  tcf_top:$(call spare_results,top)/6_final.odb:top \
-                 tcf_top_eco:$(SPARE_ROOT)/build/tcf_top_eco/final.odb:top
+                 tcf_top_eco:$(SPARE_ROOT)/build/tcf_top_eco/final.odb:top \
+                 $(SPARE_METAL_REPORTS)
 
 spare_report = cd $(SPARE_ROOT) && openroad -python -exit -no_splash scripts/spare_report.py
 
-.PHONY: spare-report spare-report-bad
+.PHONY: spare-report spare-report-metal spare-report-bad spare-report-metal-bad
 
-# Every level and revision is reported, also after an earlier one failed
-spare-report:
+# Every level and revision of the list $(1) is reported, also after an
+# earlier one failed. A layout with a spare map also lists the places of
+# its islands with used spares.
+define spare_report_list
 	mkdir -p $(SPARE_REPORT_DIR)
 	status=0; \
-	for item in $(SPARE_REPORTS); do \
-	  name=$${item%%:*}; rest=$${item#*:}; odb=$${rest%:*}; level=$${rest##*:}; \
+	for item in $(1); do \
+	  set -- $$(echo $$item | tr : ' '); name=$$1; odb=$$2; level=$$3; map=$$4; \
 	  islands=$$(cat $(SPARE_ROOT)/build/tcf_$$level/spare/islands.txt) || { status=1; continue; }; \
 	  $(spare_report) --odb $$odb --name $$name --islands $$islands --places $(SPARE_REPORT_DIR)/$$name.places \
+	    $${map:+--map $$map --used-places $(SPARE_REPORT_DIR)/$$name.used} \
 	    > $(SPARE_REPORT_DIR)/$$name.log 2>&1 || status=1; \
 	  cat $(SPARE_REPORT_DIR)/$$name.log; \
 	  grep -q "^SPARES PASS" $(SPARE_REPORT_DIR)/$$name.log || status=1; \
 	done; \
 	exit $$status
+endef
+
+spare-report:
+	$(call spare_report_list,$(SPARE_REPORTS))
+
+spare-report-metal:
+	$(call spare_report_list,$(SPARE_METAL_REPORTS))
 
 # The bank without island 0 and with one spare input open must fail on both
 spare-report-bad:
@@ -147,6 +165,36 @@ spare-report-bad:
 	grep -q "^FAIL: $$(( islands - 1 )) islands, $$islands expected" $(SPARE_REPORT_DIR)/bad/report.log
 	grep -q "^FAIL: spare_1_[0-9]*/A is floating" $(SPARE_REPORT_DIR)/bad/report.log
 	@echo "spare-report-bad: the missing island and the open input were caught"
+
+# The metal top with the loads of one used spare taken off and one input
+# of another left open must fail on both and on nothing else. The release
+# 1.1 top, whose spares are all unused, must not match the metal map.
+SPARE_METAL_BAD_DIR := $(SPARE_REPORT_DIR)/metal_bad
+
+spare-report-metal-bad:
+	rm -rf $(SPARE_METAL_BAD_DIR)
+	mkdir -p $(SPARE_METAL_BAD_DIR)
+	test -f $(SPARE_METAL_DIR)/final.odb && test -f $(SPARE_METAL_MAP) \
+	  || { echo "spare-report-metal-bad: no metal top or spare map in $(SPARE_METAL_DIR)"; exit 1; }
+	cd $(SPARE_ROOT) && BAD_INPUT=$(SPARE_METAL_DIR)/final.odb BAD_OUTPUT=$(SPARE_METAL_BAD_DIR)/tcf_top_metal.odb \
+	  BAD_RECORD=$(SPARE_METAL_BAD_DIR)/planted.txt \
+	  openroad -exit -no_init -no_splash -threads 1 tests/cases/spare_report_metal_bad.tcl \
+	  > $(SPARE_METAL_BAD_DIR)/plant.log 2>&1 || { cat $(SPARE_METAL_BAD_DIR)/plant.log; exit 1; }
+	islands=$$(cat $(call spare_dir,top)/islands.txt) && \
+	$(spare_report) --odb $(SPARE_METAL_BAD_DIR)/tcf_top_metal.odb --name tcf_top_metal --islands $$islands \
+	  --map $(SPARE_METAL_MAP) > $(SPARE_METAL_BAD_DIR)/report.log 2>&1; test $$? -eq 1
+	cat $(SPARE_METAL_BAD_DIR)/report.log
+	{ read unloaded net && read opened && \
+	  grep -Fqx "FAIL: $$unloaded of a used spare drives $$net, which has no load" $(SPARE_METAL_BAD_DIR)/report.log && \
+	  grep -Fqx "FAIL: $$opened is floating" $(SPARE_METAL_BAD_DIR)/report.log; } < $(SPARE_METAL_BAD_DIR)/planted.txt
+	grep -qx "SPARES FAIL  tcf_top_metal: 2 faults" $(SPARE_METAL_BAD_DIR)/report.log
+	islands=$$(cat $(call spare_dir,top)/islands.txt) && \
+	$(spare_report) --odb $(call spare_results,top)/6_final.odb --name tcf_top --islands $$islands \
+	  --map $(SPARE_METAL_MAP) > $(SPARE_METAL_BAD_DIR)/unused.log 2>&1; test $$? -eq 1
+	cat $(SPARE_METAL_BAD_DIR)/unused.log
+	test $$(grep -c "^FAIL: $(SPARE_METAL_MAP) lists spare_[0-9]*_[0-9]*, which is not used in " \
+	          $(SPARE_METAL_BAD_DIR)/unused.log) -eq $$(awk -F'\t' '$$1 == "spare"' $(SPARE_METAL_MAP) | wc -l)
+	@echo "spare-report-metal-bad: the unloaded output, the open input and the unused spares were caught"
 
 # ============================================================================
 # Partition views with spares against release 1.0

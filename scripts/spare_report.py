@@ -35,12 +35,17 @@ TIE_PIN = {"TIELOx1_ASAP7_75t_R": ("L", "tie0"), "TIEHIx1_ASAP7_75t_R": ("H", "t
 SPARE = re.compile(r"spare_(\d+)_(\d+)")
 NOT_COUNTED = ("CORE_SPACER", "CORE_WELLTAP", "ENDCAP")
 
+# Line kinds of a metal stage's spare map
+MAP_KINDS = ("spare", "net", "clock", "scan", "scan_enable", "read", "register")
+
 parser = argparse.ArgumentParser()
 parser.add_argument("--odb", required=True)
 parser.add_argument("--name", required=True, help="level and revision, for the report")
 parser.add_argument("--islands", type=int, required=True, help="islands the level must hold")
 parser.add_argument("--reach-um", type=float, default=40.0, help="largest distance from a cell to an island")
 parser.add_argument("--places", help="file to write each island's place into, 'x y' in um a line")
+parser.add_argument("--map", help="record of the spares that a metal change used (map.txt of the metal stage)")
+parser.add_argument("--used-places", help="file to write the place of each island with a used spare into")
 args = parser.parse_args()
 
 db = odb.dbDatabase.create()
@@ -56,7 +61,31 @@ errors = []
 # Islands
 # ==============================================================================
 
+def signal_pins(inst):
+    return [iterm for iterm in inst.getITerms() if iterm.getMTerm().getSigType() not in ("POWER", "GROUND")]
+
+
+# A spare is used once an input leaves its island's tie nets or its output
+# drives a net. A floating input alone does not count as use.
+def is_used(inst, tie_names):
+    for iterm in signal_pins(inst):
+        net = iterm.getNet()
+        if net is None:
+            continue
+        if iterm.getMTerm().getIoType() == "OUTPUT" or net.getName() not in tie_names:
+            return True
+    return False
+
+
+def has_load(net, source):
+    if list(net.getBTerms()):
+        return True
+    return any(iterm.isInputSignal() and iterm.getInst().getName() != source.getInst().getName()
+               for iterm in net.getITerms())
+
+
 islands = {}
+used = {}
 cells = 0
 for inst in block.getInsts():
     master = inst.getMaster()
@@ -82,6 +111,7 @@ for number in sorted(islands):
             errors.append(f"island {number} holds a {master}, which no island has")
 
     ties = {"tie0": block.findNet(f"spare_{number}_tie0"), "tie1": block.findNet(f"spare_{number}_tie1")}
+    tie_names = {net.getName(): tie for tie, net in ties.items() if net is not None}
     loads = {"tie0": 0, "tie1": 0}
     for inst in members:
         master = inst.getMaster().getName()
@@ -95,6 +125,25 @@ for number in sorted(islands):
             if net is None or ties[tie] is None or net.getName() != ties[tie].getName():
                 errors.append(f"{inst.getName()}/{pin} does not drive spare_{number}_{tie}")
             continue
+
+        # Used spares
+        if is_used(inst, tie_names):
+            used.setdefault(number, []).append(inst)
+            for iterm in signal_pins(inst):
+                mterm = iterm.getMTerm()
+                net = iterm.getNet()
+                if mterm.getIoType() == "OUTPUT":
+                    if net is None:
+                        errors.append(f"{inst.getName()}/{mterm.getName()} of a used spare drives nothing")
+                    elif not has_load(net, iterm):
+                        errors.append(f"{inst.getName()}/{mterm.getName()} of a used spare drives "
+                                      f"{net.getName()}, which has no load")
+                elif net is None:
+                    errors.append(f"{inst.getName()}/{mterm.getName()} is floating")
+                elif net.getName() in tie_names:
+                    loads[tie_names[net.getName()]] += 1
+            continue
+
         tie = MIX.get(master, (0, "tie0"))[1]
         for iterm in inst.getITerms():
             mterm = iterm.getMTerm()
@@ -123,6 +172,41 @@ for number in sorted(islands):
 
 if len(islands) != args.islands:
     errors.append(f"{len(islands)} islands, {args.islands} expected")
+
+# ==============================================================================
+# Spares used by a metal change
+# ==============================================================================
+
+def short_master(name):
+    return re.sub(r"_ASAP7_75t_[A-Z]+$", "", name)
+
+
+if args.map:
+    listed = {}
+    try:
+        with open(args.map) as record:
+            lines = record.read().splitlines()
+    except OSError as error:
+        errors.append(f"cannot read the spare map {args.map}: {error}")
+        lines = None
+    for line_number, line in enumerate(lines or [], start=1):
+        fields = line.split("\t")
+        if fields[0] == "spare" and len(fields) == 5:
+            listed[fields[2]] = (fields[1], fields[3])
+        elif fields[0] not in MAP_KINDS or len(fields) < 2:
+            errors.append(f"{args.map} line {line_number} not understood: {line.strip()}")
+    if lines is not None and not listed:
+        errors.append(f"{args.map} lists no used spare")
+    found = {inst.getName(): inst for members in used.values() for inst in members}
+    for name in sorted(set(found) - set(listed)):
+        errors.append(f"{name} is used but {args.map} does not list it")
+    for name in sorted(set(listed) - set(found)):
+        errors.append(f"{args.map} lists {name}, which is not used in {args.odb}")
+    for name in sorted(set(found) & set(listed)):
+        island, master = listed[name]
+        if SPARE.fullmatch(name).group(1) != island or found[name].getMaster().getName() != master:
+            errors.append(f"{args.map} gives {name} as a {master} of island {island}, "
+                          f"the layout has a {found[name].getMaster().getName()}")
 
 # ==============================================================================
 # Reach
@@ -159,10 +243,27 @@ print(f"islands {len(rows)}, spare cells {spare_cells}, standard cells without s
       f"with spares {cells + spare_cells:,} ({100.0 * spare_cells / max(1, cells + spare_cells):.2f}% spares)")
 print(f"largest distance from a standard cell to its nearest island: {far[0]:.1f} um ({far[1]}), "
       f"limit {args.reach_um:g} um")
+
+logic_cells = sum(count for master, (count, tie) in MIX.items() if tie is not None)
+used_count = sum(len(members) for members in used.values())
+if used:
+    print(f"spares used by a metal change, of {logic_cells} logic cells an island")
+    print(f"{'island':>6} {'used':>5} {'left':>5}  used cells")
+    for number in sorted(islands):
+        members = sorted(used.get(number, []), key=lambda inst: int(SPARE.fullmatch(inst.getName()).group(2)))
+        listing = ", ".join(f"{inst.getName()} {short_master(inst.getMaster().getName())}" for inst in members)
+        print(f"{number:>6} {len(members):>5} {logic_cells - len(members):>5}  {listing}".rstrip())
+    print(f"used spares {used_count} of {logic_cells * len(islands)}, in islands "
+          f"{', '.join(str(number) for number in sorted(used))}")
 if args.places:
     with open(args.places, "w") as places_file:
         for row in rows:
             places_file.write(f"{row[1]:.2f} {row[2]:.2f}\n")
+if args.used_places:
+    with open(args.used_places, "w") as places_file:
+        for row in rows:
+            if row[0] in used:
+                places_file.write(f"{row[1]:.2f} {row[2]:.2f}\n")
 for error in errors:
     print(f"FAIL: {error}")
 if errors:

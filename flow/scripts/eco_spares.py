@@ -688,4 +688,5 @@ def main():
     print(f"eco_spares: {len(tie_nets)} tie nets routed on {layers}")
 
 
-main()
+if __name__ == "__main__":
+    main()
