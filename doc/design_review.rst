@@ -151,3 +151,44 @@ e   Sign-off reads 132.6 ps of skew in the warp and 127.7 ps at  minor     The e
                                                                            which release 1.1 keeps because it moves no cell.
 ==  ===========================================================  ========  ==============================================================  =====================================
 
+
+Findings on the late-drop flag plan
+===================================
+
+The plan for release 1.2 (specification section 15) was read against the
+landed design: the register block RTL, the case generator and its traces,
+the sign-off configurations, the spare stage and the run records. Each
+finding below failed on the plan as first written and is fixed in the
+specification.
+
+==  ===========================================================  ========  ==============================================================  =====================================
+#   Failing case                                                 Severity  Fix                                                             Covered by
+==  ===========================================================  ========  ==============================================================  =====================================
+27  Every case ends with register reads that include             serious   The patched model writes its cases to                           the benches of all seven
+    ``TOP_STATUS``. The frames case expects 0x1 after 941 late             ``tests/cases/late_drop``, which only the release 1.2 designs   configurations in one ``make
+    drops and the patched RTL reads 0x11, so shared traces fail            read.                                                           signoff``
+    either the release 1.1 or the release 1.2 designs.
+28  The release 1.1 ECO top takes its RTL from the ECO copy, so  serious   Release 1.2 has RTL copies of its own and the flow variants     sign-off of ``tcf_top_eco`` and
+    the flag patch there fails its rtl check, and one final                ``metal`` and ``eco_metal``. The release 1.1 copies, final      ``tcf_top_eco_metal`` in one run;
+    variant for the top either merges the metal top into the               variant and configurations are unchanged, and the release 1.2   ``flat-timing-metal``,
+    release 1.1 ECO top or leaves the own checks on the spare              configurations and own checks read the metal tops.              ``scan-shift-top-metal`` and their
+    top.                                                                                                                                   ECO twins
+29  With a clear by write, the host reads at frame end, a late   serious   A read of ``TOP_STATUS`` clears the flag at the edge that       ``frames`` (reads during and after
+    drop is counted in the some 50 cycles before the clearing              loads ``cfg_rdata``, a set at that edge wins, and no write      drops, writes to ``TOP_STATUS``);
+    write lands, and the write clears it.                                  clears it.                                                      ``make regs-bench``,
+                                                                                                                                           ``regs-bench-bad``
+30  The flag's clock and scan enable join nets with many flops,  serious   Taps on nets with few pins (a clock leaf of at most eight       the metal stage's log (pin-access
+    which are rerouted whole among held wires drawn wider                  flops, a buffer's input net of the ``scan_en`` tree), held      trial, wire repair); ``make
+    except near spares. Run r26 stopped on DRT-1231 at a scan              wires at their drawn size near every pin of a routed net, a     metal-table``; the ``[frozen]``
+    enable pin of the top, and a rerouted leaf moves the                   pin-access trial of every pin before routing, and every         except list and the routing and drc
+    arrival at every register on it, in the block with the +3.0            register on a rerouted net timed before and after. At one pin   checks of both metal tops (run r35)
+    ps hold path.                                                          a routed patch then met two line ends at 19.7 nm (run r34),
+                                                                           and a scripted wire repair moves that access back to its
+                                                                           release 1.1 place.
+31  Each top design file holds twelve runs, the limit, no case   minor     The flag is checked inside the existing runs on the release     ``make metal-bench``,
+    has a behind drop, and a set and a read's clear on one edge            1.2 cases, with behind drops in ``frames``. The register        ``metal-bench-base``, ``regs-bench``,
+    cannot be placed from the ring.                                        block's own testbench proves the same-edge rule.                ``regs-bench-bad``
+32  "Also when the counter is saturated" adds nothing as an      minor     Deleted. The flag sets when a counter counts, saturated or      specification 15.1; ``make
+    event, and read as a level it would make the flag                      not.                                                            regs-bench`` (saturated counters)
+    impossible to clear after saturation.
+==  ===========================================================  ========  ==============================================================  =====================================

@@ -157,6 +157,12 @@ Table write during traffic    Dropped, with ``WARP_STATUS[0]`` set. The index st
                               increments.
 Counter read and increment    The read returns the count from before or after the
 in one cycle                  increment. Which one is free.
+Read of ``TOP_STATUS`` and a  Release 1.2 only. The read returns the late-drop flag from before
+drop counted in one edge      the edge that loads ``cfg_rdata``, and the drop sets the flag at
+                              that edge, so the next read returns 1. A drop may be reported
+                              twice and is never lost.
+Write of ``TOP_STATUS`` and   Release 1.2 only. The write changes nothing, and the drop sets
+a drop                        the flag.
 Ring request while another    Answered ``BUSY`` at once, not performed.
 is in flight
 Ring access during a core     Answered ``RESET``, or ``OK`` if it completed before the reset
@@ -185,3 +191,23 @@ Read of ``BANK_CTRL[28]``      0                     the value last written, 0 a
 Splat with the bit at 1        merge or insert       replace where specification 13.1
                                                      applies, else merge or insert
 =============================  ====================  ===================================
+
+Release 1.2
+===========
+
+Release 1.2 adds the late-drop flag to ``TOP_STATUS`` in both revisions
+(specification, section 15). It differs from release 1.1 at the ports and
+registers only as listed below.
+
+===============================  =====================  ==========================================
+Access                           Release 1.1            Release 1.2
+===============================  =====================  ==========================================
+Read of ``TOP_STATUS[4]``        0                      1 if ``DROP_BEHIND`` or ``DROP_LATE``
+                                                        counted since the last read of
+                                                        ``TOP_STATUS`` or the last core reset
+Read of ``TOP_STATUS``           no side effect         clears bit 4, unless a drop is counted in
+                                                        the edge that loads ``cfg_rdata``
+Write of ``TOP_STATUS``          ignored                ignored
+Core reset                       --                     clears bit 4
+Ring reset alone                 --                     keeps bit 4
+===============================  =====================  ==========================================

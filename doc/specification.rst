@@ -1238,3 +1238,180 @@ standard cell to its nearest island. The scan shift check counts the spare
 flops apart and lists them. The loop density check fails on a spare in a
 loop bin. ``make targets`` counts placed cells with and without spares, and
 judges the plan's size without them.
+
+Late-drop flag
+==============
+
+Release 1.2 adds bit 4 of ``TOP_STATUS``, which tells host software whether
+the previous-frame stream fell behind the window since it last looked, that
+is whether any footprint pixel was counted under ``DROP_BEHIND`` or
+``DROP_LATE``. Without it the host must read both counters and keep their
+last values. Both revisions have the flag. It is made on the release 1.1
+layout of the top in metal alone, from the top's spare cells, and the
+partitions are unchanged. The release 1.1 configurations are kept, so both
+releases are built and signed off from one checkout.
+
+Function
+--------
+
+The flag is a register of ``core_clk``. Its value after each rising edge is
+given in the following table, in which the first row that applies wins.
+
+==========  ========================  ===============================  ===================
+Core reset  Drop counted at the edge  Read of ``TOP_STATUS`` loads     Flag after the edge
+                                      ``cfg_rdata`` at the edge
+==========  ========================  ===============================  ===================
+1           any                       any                              0
+0           yes                       any                              1
+0           no                        yes                              0
+0           no                        no                               unchanged
+==========  ========================  ===============================  ===================
+
+A drop is counted at an edge when the pending increment of the
+``DROP_BEHIND`` or the ``DROP_LATE`` counter is non-zero there, whether the
+counter is saturated or not. The pending increment is the counter's register
+of its drop inputs (section 8.4), so the flag is set one cycle after the
+drop reaches the counter, in the same edge as the count. The raw drop
+signals arrive late in the cycle from the queue heads and are not used.
+
+A read of ``TOP_STATUS`` loads ``cfg_rdata`` at the second edge after
+``cfg_valid`` and returns the flag as it was before that edge. A drop
+counted at that edge sets the flag again, so it is reported by the next
+read. A drop can therefore be reported twice, but it is never lost. No write
+clears the flag, and a write to ``TOP_STATUS`` changes nothing. A clear by
+write was not chosen, because the host reads at frame end, when
+``DROP_LATE`` counts, and a drop counted between its read and the clearing
+write would be lost. A request answered ``BUSY`` never reaches the core and
+clears nothing. A ring reset alone leaves the flag as it is.
+
+Register
+--------
+
+Release 1.2 defines ``TOP_STATUS`` as given below. Release 1.1 reads bit 4
+as 0.
+
+=======  ==========  =====  ========================================================
+Address  Name        Reset  Fields
+=======  ==========  =====  ========================================================
+0x001    TOP_STATUS  --     [0] previous frame ended, [1] current frame ended,
+                            [2] wiping, [3] xform_open, [4] late drop seen (0),
+                            [31:5] read 0 (read-only)
+=======  ==========  =====  ========================================================
+
+RTL, model and cases
+--------------------
+
+The change is the patch ``eco/late_drop.patch`` to the top's register block.
+``make metal-rtl`` applies it to two copies of ``rtl/``: one for the base
+stepping, and one that also holds the bank's replace rule for the ECO
+revision. The reference model takes the same change as
+``eco/late_drop_model.patch`` and writes its cases to
+``tests/cases/late_drop`` (``make metal-cases``), which only the release 1.2
+designs read. The flag is checked inside the twelve runs of each design
+file. ``make metal-bench-base`` shows that the cases which read the flag
+fail on the release 1.1 RTL. A set and a read's clear in one edge cannot be
+placed from the ring, so the register block's own testbench
+(``make regs-bench``) proves that the set wins.
+
+Metal change
+------------
+
+The flag is added by ``make top-metal-built`` in the flow variant ``metal``,
+on the routed top with its spares. Every cell that it uses is a release 1.1
+spare in its place and with its master, and no cell is added, removed, moved
+or resized. Fill is not touched. The spares' unused inputs stay on their
+island's tie nets.
+
+The stage measures the start first, with one corner a session: the clock
+arrival at every register and the slack through every pin of the cells that
+drive ``cfg_rdata[4]``, at SS and FF. It then finds its taps on the routed
+netlist by query, as listed below, and maps the flag's logic onto the
+spares of the island nearest the registers that it reads. The mapping is
+proved by equivalence with the patched RTL, not by the stage.
+
+==========================  ============================================================
+Tap                         Found as
+==========================  ============================================================
+Read strobe                 the inverse of the read gate's enable, the register output
+                            ``u_regs.read_pending`` QN
+Drop counted                the inverse of each gate enable of the ``DROP_BEHIND`` and
+                            ``DROP_LATE`` counters, ahead of its inverter
+Address decode              nets whose function over the eight address registers is
+                            address bits [7:2] at 0, and bits [1:0] at 1 or its inverse,
+                            nearest the island
+Core reset                  a net of the buffer tree of ``u_reset.core_reset`` QN with at
+                            most six pins, nearest the island
+Read path                   the AND input of the gate ahead of ``cfg_rdata[4]``'s
+                            inverter with the most setup slack at SS
+Clock                       an ungated ``core_clk`` leaf with at most eight flops, whose
+                            arrival lies within those of the registers that the flag
+                            reads and feeds at SS and at FF
+Scan                        two adjacent register-block flops on one chain, on an
+                            ungated clock, nearest the island
+Scan enable                 a buffer's input net of the ``scan_en`` tree with at most six
+                            pins, nearest the island
+==========================  ============================================================
+
+The flag's logic is given below, as mapped onto the spares. ``seen_n`` is
+the flag's inverted output.
+
+==================  ==========  ===================================================
+Net                 Cell        Function
+==================  ==========  ===================================================
+status_low          INVx2       address bits [1:0] at 1, from the inverse decode
+status_n            NAND2xp5    ``TOP_STATUS`` not addressed
+read_n              OR2x2       ``seen_n`` or ``status_n``: the flag is not read out
+term                AND2x2      the old read term and ``read_n``, into the read path
+clear               NOR2xp33    read strobe and not ``read_n``: a read clears
+hold                NOR2xp33    flag set and not cleared
+set                 NAND2xp5    either drop counter counts
+next_n, next        OAI22xp5,   ``(set or hold) and not core reset``
+                    INVx2
+seen_n              SDFHx1      the flag register
+scan_out            BUFx2       the flag's scan output to the next flop
+==================  ==========  ===================================================
+
+Only the flag's nets are routed: new nets, nets that gain or lose a pin, and
+tie nets that lose a pin. They are routed on M2 to M7 in a scratch copy of
+the top in which every other net is special wiring with its routed shapes,
+and their wires are then copied into the top. In the copy the held shapes
+on M2 to M7 are drawn 18 nm wider on every side, because the router keeps
+only its minimum spacing from special wiring and would miss the 20 nm
+corner spacing. Within 0.1 um of a cell with a pin on a routed net they keep
+their drawn size, or some pins find no access point. A pin-access trial of
+every pin on the routed nets runs before any routing and stops the stage if
+a pin has no access point. On M2 to M5 alone the flag's longest nets did
+not route clean, so M6 and M7 change as well, and V7, M8, M9 and their vias
+do not.
+
+At one pin the drawn-size shapes let the router place an M2 patch of
+``_08166_`` 19.7 nm from two line ends, which sign-off reads as a corner
+spacing error. The stage then moves that net's access to the pin to where
+its release 1.1 route had it, by the points of its wire
+(``METAL_WIRE_MOVES`` in ``eco/metal.mk``), as the warp's marker is
+repaired. The moves hold for this route alone, and the repair refuses a
+wire whose point counts differ. The report, GDS and register timing at SS
+and FF in both modes are then written again.
+
+The ECO revision of release 1.2 is the same metal top merged with the ECO
+banks (``make top-eco-metal``), as the release 1.1 ECO top is.
+
+Checks
+------
+
+Two sign-off configurations are added, ``tcf_top_metal`` and
+``tcf_top_eco_metal``, each with the top's locked limits. Their
+``[frozen]`` table starts at the release 1.1 top with spares and keeps
+ports, pins, pin order, outline, placement, base layers and clock tree, and
+every layer from M1 to V9. Only the flag's nets and the flag register, a new
+sink of its clock leaf, are excepted, by name. Their goal is
+``cells_added + cells_moved = 0``. ``make metal-table`` lists every register
+that the change touches (the flag, the registers that it reads and feeds,
+every register on the rerouted clock leaf and scan enable net, and every
+other register with a path through a changed net) with its setup slack at SS
+and hold slack at FF in both modes, before and after, and fails if one of
+them is negative. Every other register whose slack moved by more than 1 ps
+must have a path through a net that is coupled to a changed net in the
+extraction before or after the change, or the check fails.
+Flat timing, scan shift, the spare report, the own targets and the hand-off
+views are made on both metal tops.

@@ -83,4 +83,7 @@ r33    tcf_bank    spares, release     +79.4    0.0        +9.8    0         0  
 r33    tcf_warp    spares, release     +17.2    0.0        +6.9    0         0      7,807.7 + 1,424.5
 r33    tcf_top     spares, release     +6.5     0.0        +3.0    0         0      2,853.4 + partitions
 r33    tcf_bank    ECO, release        +28.3    0.0        +6.8    0         0      109 cells added
+r34    tcf_top     metal, signoff      +6.5     0.0        +3.0    0         3      11 spares used
+r35    tcf_top     metal, signoff      +6.5     0.0        +3.0    0         0      11 spares used
+r35    tcf_top     ECO metal, signoff  +6.5     0.0        +3.0    0         0      11 spares used
 =====  ==========  ==================  =======  =========  ======  ========  =====  ================

@@ -67,6 +67,42 @@ tcf_top_eco,setup_slack_ns,0.00648
 tcf_top_eco,synth_cells,15067
 tcf_top_eco,timed_endpoints,11908
 tcf_top_eco,wire_length_um,243708
+tcf_top_eco_metal,bench_frame_cycles,1.18634e+06
+tcf_top_eco_metal,bench_latency_cycles,8
+tcf_top_eco_metal,bench_latency_spread_cycles,0
+tcf_top_eco_metal,bench_total_cycles,15632
+tcf_top_eco_metal,cell_area_um2,2853.39
+tcf_top_eco_metal,core_area_um2,55333.5
+tcf_top_eco_metal,die_area_um2,60537.1
+tcf_top_eco_metal,excepted_endpoints,376
+tcf_top_eco_metal,exceptions,11
+tcf_top_eco_metal,hold_slack_ns,0.002975
+tcf_top_eco_metal,max_delays_ns,2.25
+tcf_top_eco_metal,metal_cells_added_and_moved,0
+tcf_top_eco_metal,period_ns,1.25
+tcf_top_eco_metal,power_mw,122.473
+tcf_top_eco_metal,setup_slack_ns,0.00648
+tcf_top_eco_metal,synth_cells,14989
+tcf_top_eco_metal,timed_endpoints,11912
+tcf_top_eco_metal,wire_length_um,244089
+tcf_top_metal,bench_frame_cycles,1.18634e+06
+tcf_top_metal,bench_latency_cycles,8
+tcf_top_metal,bench_latency_spread_cycles,0
+tcf_top_metal,bench_total_cycles,15632
+tcf_top_metal,cell_area_um2,2853.39
+tcf_top_metal,core_area_um2,55333.5
+tcf_top_metal,die_area_um2,60537.1
+tcf_top_metal,excepted_endpoints,376
+tcf_top_metal,exceptions,11
+tcf_top_metal,hold_slack_ns,0.002975
+tcf_top_metal,max_delays_ns,2.25
+tcf_top_metal,metal_cells_added_and_moved,0
+tcf_top_metal,period_ns,1.25
+tcf_top_metal,power_mw,122.385
+tcf_top_metal,setup_slack_ns,0.00648
+tcf_top_metal,synth_cells,14989
+tcf_top_metal,timed_endpoints,11904
+tcf_top_metal,wire_length_um,244089
 tcf_warp,bench_frame_cycles,1.18634e+06
 tcf_warp,bench_latency_cycles,8
 tcf_warp,bench_latency_spread_cycles,0

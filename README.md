@@ -1,5 +1,34 @@
 # Lanarkite-TCF temporal consistency filter
 
+## Release 1.2 (in preparation)
+
+Release 1.2 adds the late-drop flag, bit 4 of `TOP_STATUS`, to both
+revisions (specification, section 15). It is made on the routed release
+1.1 top in metal alone, from eleven of the top's spare cells, with no cell
+added, removed, moved or resized, and the partitions are unchanged. The
+ECO note is [doc/eco_metal.rst](doc/eco_metal.rst). Two sign-off
+configurations are added, `tcf_top_metal` (base stepping) and
+`tcf_top_eco_metal` (ECO revision), so `make signoff` now signs off seven.
+The release 1.1 configurations are unchanged. Release 1.2 is not yet made:
+it needs one clean `make signoff` with all seven configurations passing,
+and the tag `release-1.2`.
+
+The metal stage was developed in run r34 and run once by `make` in run r35,
+both on run r33's build, each metal top then signed off whole
+([runs/r34_metal_stage.rst](runs/r34_metal_stage.rst),
+[runs/r35_metal_signoff.rst](runs/r35_metal_signoff.rst)).
+
+| Configuration | Revision | `signoff run` (run r35) | Setup at SS (func) | Hold at FF | Cells added, moved, removed, resized | Nets rerouted |
+|---|---|---|---|---|---|---|
+| tcf_top_metal | base | SIGNOFF PASS (with `--record`) | +6.5 ps | +3.0 ps | 0, 0, 0, 0 | 24 |
+| tcf_top_eco_metal | ECO | SIGNOFF PASS (with `--record`) | +6.5 ps | +3.0 ps | 0, 0, 0, 0 | 24 |
+
+The metal change uses 11 of the top's 289 spare logic cells (10 in island
+8, one in island 3), and only its 24 nets differ from release 1.1, on M1
+to M7. The flag meets +441.9 ps setup at SS and +25.3 ps hold at FF in both
+modes (`make metal-table`, run r35). Flat timing and scan shift pass on
+both metal tops, with one top chain one flop longer.
+
 ## Release 1.1
 
 Release 1.1 holds both revisions of the block with spare cells in every
@@ -121,7 +150,7 @@ is the project's sign-off: only its `SIGNOFF PASS` counts as signed off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command of CI (`.ci/run`): model self-checks, the four-state reset check and its bad input, `signoff` lock, design, bench, mutants and coverage at every level, the bank through global placement with its checks, `signoff --early` at every level, and the floorplan check with its bad input |
+| `make ci` | the test command of CI (`.ci/run`): model self-checks, the four-state reset check and its bad input, `signoff` lock, design, bench, mutants and coverage at every level, the bank through global placement with its checks, `signoff --early` at every level, the floorplan check with its bad input, and for release 1.2 (`make ci-metal`) the patched model's self-checks, the register block's testbench with its planted fault and `signoff` lock, design and bench of `tcf_top_metal` |
 | `make signoff` | every level from a clean checkout to GDS: bank and warp side by side, each with its views and sign-off files, the bank's spares and its ECO on the bank with spares, the warp's wire repair (`make warp-route-eco`) and its spares, then the `signoff` runs of the bank, the warp and the bank's ECO beside the top's build, its last repair on the routed database (`make top-timing-eco`) and its spares, the top on the ECO banks (`make top-eco`), the runs of both tops, and the project's own checks. The top is built on the partitions' release 1.0 views and layouts, so their spares never rebuild it. Each whole run writes its figures into `runs/signoff.csv` (`--record`). Each level is built once at a fixed thread count and kept while the content key of its inputs (`scripts/stage_key.py`) is unchanged, so an interrupted run resumes at the first level not built. In run r33 the whole command took 3 hours 57 minutes from an empty `build/`: the warp 76 minutes with its views, the top 77, the spare stages 2, 12 and 5, the two tops' sign-off runs 26 and the own checks 33 |
 | `make eco-rtl`, `make bank-eco` | the ECO revision's RTL (a copy of `rtl/` with `eco/rtl.patch`) and its layout, made by script on the routed base bank |
 | `make eco-bench`, `make eco-bench-base` | the ECO cases on the ECO revision, and the same cases on the base RTL, each of which must fail there |
@@ -130,6 +159,11 @@ is the project's sign-off: only its `SIGNOFF PASS` counts as signed off.
 | `make bank-spare-eco`, `warp-spare-eco`, `top-spare-eco` | spare islands on a routed level, in the flow variant `spare`, which is every level's final variant: fill gives way to the islands, and only their tie nets are routed, with every other wire held. `make signoff` runs them as `<level>-spare-built` |
 | `make spare-report` | every island of every level and revision with its place, cells and tied pins, and the farthest standard cell from an island (`spare-report-bad`); `make spare-views-check` holds the partitions' views with spares to release 1.0's (`spare-views-bad`) |
 | `make top-key-gds` | shows that a partition GDS written again with other dates keeps the top's content key, and that a moved point changes it |
+| `make metal-rtl`, `make metal-synth` | release 1.2's RTL copies (`rtl/` with `eco/late_drop.patch`, and the ECO copy with `eco/rtl.patch` as well), and the top's synthesis of the base copy, which both metal tops are compared with |
+| `make top-metal-built`, `make top-eco-metal` | the late-drop flag on the routed top with spares, in the flow variant `metal`: measures the start, maps the flag onto spares by query, routes only its nets with every other wire held, repairs one pin access (`eco_wire_move.py`) and measures the result; then the same top merged with the ECO banks. `make signoff` runs both after the top's spares |
+| `make metal-table` | every register that the metal change touches, with setup at SS and hold at FF in both modes before and after, and the registers that moved without a path through a changed net (`metal-table-bad`) |
+| `make metal-cases`, `make metal-bench`, `make metal-bench-base` | release 1.2's cases from the patched model into `tests/cases/late_drop`, the runs of both release 1.2 designs on them, and the same runs on the release 1.1 RTL, where the flag's runs must fail |
+| `make regs-bench` | the register block's own testbench, which proves that a drop counted at a read's load edge wins over the read's clear (`regs-bench-bad`) |
 | `make top-timing-eco` | the last repair of the routed top on its own extraction, in the flow variant `timing`: swaps between the R, L and SL flavours of a cell only, so no wire moves. `make signoff` runs it as `top-timing-built` after the top, and its layout is the one signed off |
 | `make bench` | every testbench run on the RTL, from the usual and from all-ones starts |
 | `make xcheck` | four-state Icarus run: no control output unknown after reset (`xcheck-bad` shows it fails on a bad input) |
