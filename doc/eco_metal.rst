@@ -40,6 +40,12 @@ Island  Spare         Master                Function
 3       spare_3_5     AND2x2_ASAP7_75t_R    read term into ``cfg_rdata[4]``
 ======  ============  ====================  =================================
 
+The layout of the metal top is shown below, drawn from its GDS in run r35
+(``make layout-picture-metal``), with the two used islands in red and the
+other islands in green.
+
+.. image:: images/tcf_top_metal_gds.png
+
 Eleven of the top's 289 spare logic cells are used, ten in island 8 and one
 in island 3. The other inputs of those islands stay on their tie nets, and
 the other 15 islands are untouched.
