@@ -108,7 +108,7 @@ it has no slack before. The other registers that the flag reads or feeds,
 those on its clock leaf and those on the tapped scan enable net keep
 positive slack, and the read path to ``cfg_rdata[4]`` loses 68.2 ps of its
 413.5 ps. Registers behind a clock gate show no figure in mode ``shift``,
-because the stage's measurement reads no clock arrival there; sign-off's
+because the stage's measurement reads no clock arrival there. Sign-off's
 slack check times them in both modes.
 
 ====================================  ============  ================  ==============  =================  ==============

@@ -65,7 +65,7 @@ Held wires 4 nm wider near the pins            98 violations after nine passes
 2 nm squares on the held wires' corners        53 violations after ten passes, at the same pin
 near the pins
 Held nets kept as fixed regular wiring         the first pass took 9 minutes and left 104
-                                               violations; stopped
+                                               violations, so it was stopped
 Pins' release 1.1 access points kept           routed clean, then crashed writing access points
                                                (``dbITerm::setAccessPoint``, as in run r30)
 The same, the access points of the routed      the router kept the new access at y = 56.619 um

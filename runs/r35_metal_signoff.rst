@@ -94,6 +94,11 @@ and 8 marked. ``make targets-metal`` (SLVT share, cells, macros and the IR
 split with the metal top), ``metal-bench``, ``metal-bench-base``,
 ``metal-first-read-bad``, ``handoff-metal-bad`` and ``ci-metal`` passed.
 
+The whole list of ``make own-checks``, with the release 1.2 checks added,
+then ran on this build in 61 minutes and passed (status 0), and ``.ci/run``
+passed on a clean clone of commit 7ca4c6c with an empty ``HOME`` in about
+14 minutes.
+
 Not done in this run: the five release 1.1 configurations were not run
 again, and ``make signoff`` was not run whole. Release 1.2 needs one clean
 ``make signoff``.
