@@ -166,10 +166,10 @@ specification.
 ==  ===========================================================  ========  ==============================================================  =====================================
 27  Every case ends with register reads that include             serious   The patched model writes its cases to                           the benches of all seven
     ``TOP_STATUS``. The frames case expects 0x1 after 941 late             ``tests/cases/late_drop``, which only the release 1.2 designs   configurations in one ``make
-    drops and the patched RTL reads 0x11, so shared traces fail            read.                                                           signoff``
+    drops and the patched RTL reads 0x11, so shared traces fail            read.                                                           signoff`` (run r36)
     either the release 1.1 or the release 1.2 designs.
 28  The release 1.1 ECO top takes its RTL from the ECO copy, so  serious   Release 1.2 has RTL copies of its own and the flow variants     sign-off of ``tcf_top_eco`` and
-    the flag patch there fails its rtl check, and one final                ``metal`` and ``eco_metal``. The release 1.1 copies, final      ``tcf_top_eco_metal`` in one run;
+    the flag patch there fails its rtl check, and one final                ``metal`` and ``eco_metal``. The release 1.1 copies, final      ``tcf_top_eco_metal`` in run r36;
     variant for the top either merges the metal top into the               variant and configurations are unchanged, and the release 1.2   ``flat-timing-metal``,
     release 1.1 ECO top or leaves the own checks on the spare              configurations and own checks read the metal tops.              ``scan-shift-top-metal`` and their
     top.                                                                                                                                   ECO twins
@@ -181,8 +181,8 @@ specification.
     which are rerouted whole among held wires drawn wider                  flops, a buffer's input net of the ``scan_en`` tree), held      trial, wire repair); ``make
     except near spares. Run r26 stopped on DRT-1231 at a scan              wires at their drawn size near every pin of a routed net, a     metal-table``; the ``[frozen]``
     enable pin of the top, and a rerouted leaf moves the                   pin-access trial of every pin before routing, and every         except list and the routing and drc
-    arrival at every register on it, in the block with the +3.0            register on a rerouted net timed before and after. At one pin   checks of both metal tops (run r35)
-    ps hold path.                                                          a routed patch then met two line ends at 19.7 nm (run r34),
+    arrival at every register on it, in the block with the +3.0            register on a rerouted net timed before and after. At one pin   checks of both metal tops (runs r35
+    ps hold path.                                                          a routed patch then met two line ends at 19.7 nm (run r34),     and r36)
                                                                            and a scripted wire repair moves that access back to its
                                                                            release 1.1 place.
 31  Each top design file holds twelve runs, the limit, no case   minor     The flag is checked inside the existing runs on the release     ``make metal-bench``,

@@ -15,7 +15,9 @@ or resized. Fill is not touched, and the partitions do not change. The ECO
 revision of release 1.2 is the same top merged with the ECO banks. The
 figures below come from run r35 (``make top-metal-built`` on run r33's
 build), and the slacks from the stage's own measurement of the start and
-of the result (``make metal-table``).
+of the result (``make metal-table``). The release run r36 built the stage
+again from a clean checkout, and its map and measurements equal run r35's
+byte for byte.
 
 Spares used
 ===========

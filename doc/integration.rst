@@ -138,6 +138,17 @@ The warp is the same in both revisions. The files in
 the base folder, and a copy of it alone must follow the links (``cp -L``,
 ``tar -h``). Its ``SHA256SUMS`` lists the warp files with the base's sums.
 
+Release 1.2 adds two sets, ``build/handoff/metal`` (base stepping) and
+``build/handoff/eco_metal`` (ECO revision), written the same way by ``make
+handoff`` after the release 1.1 sets. Their partitions are the release 1.1
+ones: the metal set holds the base bank and warp written again from the
+same results, and the ECO metal set the ECO bank, with its warp files
+linked to the metal set's as above. Their top files come from the metal
+tops (flow variants ``metal`` and ``eco_metal``): the flag of the
+specification, section 15, made in metal on the release 1.1 top. Its
+ports, pins and outline are those of release 1.1, so a chip floorplan made
+for release 1.1 takes it in the same place.
+
 The levels are read from ``build/`` or from the folder given as
 ``HANDOFF_BUILD``, and the path of every input stands in a variable at the
 top of ``scripts/handoff.mk``. A trial of fewer levels (``HANDOFF_LEVELS``)

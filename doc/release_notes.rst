@@ -2,6 +2,111 @@
 Lanarkite-TCF release notes
 ===========================
 
+Release 1.2
+===========
+
+Release 1.2 adds the late-drop flag, bit 4 of ``TOP_STATUS``, to both
+revisions (specification, section 15). It is made on the routed release
+1.1 top with its spares, in metal alone: eleven of the top's spare cells,
+in their places and with their masters, with no cell added, removed, moved
+or resized, and 24 nets routed. The partitions are release 1.1's. The ECO
+note gives the spares, nets, mask layers and touched paths. Both
+revisions were built and signed off by run r36 from a clean checkout at
+commit 198427f with ``build/`` empty, followed by ``signoff run --release``
+on each of the seven configurations (the run r36 record). Every figure in
+this section is from that run.
+
+Revisions
+---------
+
+========  ==============================================================  =====================================
+Revision  Content                                                         Configurations
+========  ==============================================================  =====================================
+base      ``tcf_top_metal``, the release 1.1 top with the flag in metal,  ``tcf_bank``, ``tcf_warp``,
+          with one ``tcf_warp`` and four ``tcf_bank`` with spares         ``tcf_top_metal``
+ECO       the same metal top merged with the ECO banks (``BANK_CTRL``     ``tcf_bank_eco``, ``tcf_warp``,
+          bit 28, specification, section 13)                              ``tcf_top_eco_metal``
+========  ==============================================================  =====================================
+
+Release 1.1's configurations ``tcf_top`` and ``tcf_top_eco`` stay signed
+off in the same run, so both releases rebuild from one checkout.
+
+Verdicts
+--------
+
+==================  ========  ============  ============  =================  ==============  ==========================
+Configuration       Revision  make signoff  --release     Setup, SS, func /  Hold, FF, func  Added, moved, removed,
+                                                          shift              / shift         resized; nets rerouted
+==================  ========  ============  ============  =================  ==============  ==========================
+tcf_bank            base      SIGNOFF PASS  SIGNOFF PASS  +79.4 / +2,714.8   +9.8 / +9.8     76, 0, 0, 0; 8
+tcf_warp            both      SIGNOFF PASS  SIGNOFF PASS  +17.2 / +2,646.2   +6.9 / +6.9     912, 0, 0, 0; 96
+tcf_bank_eco        ECO       SIGNOFF PASS  SIGNOFF PASS  +28.3 / +2,714.7   +6.8 / +6.8     109, 0, 0, 0; 276
+tcf_top             1.1 base  SIGNOFF PASS  SIGNOFF PASS  +6.5 / +768.2      +3.0 / +3.0     323, 0, 0, 0; 34
+tcf_top_eco         1.1 ECO   SIGNOFF PASS  SIGNOFF PASS  +6.5 / +768.2      +3.0 / +3.0     0, 0, 0, 0; 0
+tcf_top_metal       base      SIGNOFF PASS  SIGNOFF PASS  +6.5 / +768.3      +3.0 / +3.0     0, 0, 0, 0; 24
+tcf_top_eco_metal   ECO       SIGNOFF PASS  SIGNOFF PASS  +6.5 / +768.3      +3.0 / +3.0     0, 0, 0, 0; 24
+==================  ========  ============  ============  =================  ==============  ==========================
+
+Slacks are in ps. The partitions and the release 1.1 tops are release
+1.1's configurations, signed off again in the same run.
+
+The last column gives sign-off's frozen figures. The metal tops are judged
+against the release 1.1 top with spares, keeping ports, pins, pin order,
+outline, placement, base layers, clock tree and every layer from M1 to V9,
+with only the 24 nets and the flag register excepted; cells added, moved,
+removed and resized are all 0. The release 1.1 configurations' figures
+equal run r33's.
+
+Metal change
+------------
+
+- Spares used: 11 of the top's 289 spare logic cells, ten in island 8 at
+  (167.9, 38.9) um (the flag register ``spare_8_0``, an SDFHx1, and OR2,
+  OAI22, BUFx2, two INVx2, two NAND2 and two NOR2) and one AND2 in island
+  3 (``spare_3_5``), which enters the read path of ``cfg_rdata[4]``.
+- Nets changed: 24, 11 new (``late_drop_*``), 10 that gain or move a pin
+  and 3 tie nets that lose one (``make spare-report``, the ECO note).
+- Mask layers changed: M1, V1, M2, V2, M3, V3, M4, V4, M5, V5, M6, V6 and
+  M7. V7, M8, V8, M9, V9 and every base layer are unchanged.
+- The flag's clock is the ungated leaf ``clknet_4_1_0_core_clk_regs`` (5
+  flops before), its scan sits on top chain ``scan_in[3]`` between
+  ``u_drop_behind.count[3]`` and ``u_drop_outside.pending[2]`` (one flop
+  longer), and its scan enable taps ``net5185`` (5 pins).
+
+TOUCHED12
+
+Views
+-----
+
+``make handoff`` writes four sets: ``build/handoff/base`` and
+``build/handoff/eco`` as for release 1.1, and ``build/handoff/metal`` and
+``build/handoff/eco_metal`` for release 1.2, 27 files a set with a
+``SHA256SUMS`` list. The release 1.2 sets hold release 1.1's partition
+files; their top files are the metal tops'. The top's abstract, pins and
+outline are release 1.1's.
+
+Listed misses and limits
+------------------------
+
+- Of the registers with no path through a changed net, 17 slacks moved by
+  more than 1 ps, by 7.4 ps at most, on paths with over 600 ps of slack.
+  Each has a path through a net coupled to a changed net. The issue's
+  figure was 1 ps for every untouched path; the top's worst slacks are
+  unchanged.
+- The metal stage's own measurement gives no ``shift`` figure for
+  registers behind a clock gate, so the touched-register table leaves
+  those cells empty. Sign-off's slack check times them in both modes.
+- The wire repair of ``_08166_``'s pin access holds for this route alone;
+  any other route stops the stage until the repair is read again.
+- The plan expected about 15 spares and 25 nets; the change took 11 and
+  24.
+- Two mutants survive at each metal top (28 of 30 caught): mutants 0 and
+  16, of the same kinds as release 1.1's survivors, argued unreachable in
+  the run r35 record.
+- Release 1.1's misses below still hold: 4 bank islands, not 9; the skew
+  of tree steps 5 and 7; the bench assertions not run on the mutants;
+  typical-only SRAM views; the top's 3.0 ps hold margin at FF.
+
 Release 1.1
 ===========
 

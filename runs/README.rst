@@ -86,4 +86,11 @@ r33    tcf_bank    ECO, release        +28.3    0.0        +6.8    0         0  
 r34    tcf_top     metal, signoff      +6.5     0.0        +3.0    0         3      11 spares used
 r35    tcf_top     metal, signoff      +6.5     0.0        +3.0    0         0      11 spares used
 r35    tcf_top     ECO metal, signoff  +6.5     0.0        +3.0    0         0      11 spares used
+r36    tcf_bank    spares, release     +79.4    0.0        +9.8    0         0      1,112.2 + 2,247.2
+r36    tcf_warp    spares, release     +17.2    0.0        +6.9    0         0      7,807.7 + 1,424.5
+r36    tcf_top     spares, release     +6.5     0.0        +3.0    0         0      2,853.4 + partitions
+r36    tcf_bank    ECO, release        +28.3    0.0        +6.8    0         0      109 cells added
+r36    tcf_top     ECO, release        +6.5     0.0        +3.0    0         0      0 cells added
+r36    tcf_top     metal, release      +6.5     0.0        +3.0    0         0      11 spares used
+r36    tcf_top     ECO metal, release  +6.5     0.0        +3.0    0         0      11 spares used
 =====  ==========  ==================  =======  =========  ======  ========  =====  ================

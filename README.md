@@ -1,35 +1,57 @@
 # Lanarkite-TCF temporal consistency filter
 
-## Release 1.2 (in preparation)
+## Release 1.2
 
 Release 1.2 adds the late-drop flag, bit 4 of `TOP_STATUS`, to both
 revisions (specification, section 15). It is made on the routed release
 1.1 top in metal alone, from eleven of the top's spare cells, with no cell
-added, removed, moved or resized, and the partitions are unchanged. The
-ECO note is [doc/eco_metal.rst](doc/eco_metal.rst). Two sign-off
+added, removed, moved or resized, and the partitions are release 1.1's.
+The ECO note is [doc/eco_metal.rst](doc/eco_metal.rst). Two sign-off
 configurations are added, `tcf_top_metal` (base stepping) and
-`tcf_top_eco_metal` (ECO revision), so `make signoff` now signs off seven.
-The release 1.1 configurations are unchanged. Release 1.2 is not yet made:
-it needs one clean `make signoff` with all seven configurations passing,
-and the tag `release-1.2`.
+`tcf_top_eco_metal` (ECO revision), and `make signoff` signs off all seven.
+Both releases were built and signed off by run r36 from a clean checkout
+at commit 198427f with `build/` empty: one `make signoff` built every
+stage, and its sign-off runs were refused because it had been given
+`--release` beside `--record`, so `make signoff` ran again on that build
+with its default, kept every stage and passed whole. Then `signoff run
+--release` passed on each of the seven configurations. The release is
+tagged `release-1.2`; its build inputs are those of commit 198427f, and
+the commits after it change docs and records only. The record is in
+[runs/r36_release.rst](runs/r36_release.rst), and the revisions, views and
+listed misses are in [doc/release_notes.rst](doc/release_notes.rst).
 
-The metal stage was developed in run r34 and run once by `make` in run r35,
-both on run r33's build, each metal top then signed off whole
-([runs/r34_metal_stage.rst](runs/r34_metal_stage.rst),
-[runs/r35_metal_signoff.rst](runs/r35_metal_signoff.rst)).
+| Configuration | Revision | `make signoff` (run r36) | `signoff run --release` | Setup at SS, func / shift | Hold at FF, func / shift | Cells added, moved, removed, resized | Nets rerouted |
+|---|---|---|---|---|---|---|---|
+| tcf_bank | both releases, base | SIGNOFF PASS | PASS | +79.4 / +2,714.8 ps | +9.8 / +9.8 ps | 76, 0, 0, 0 | 8 |
+| tcf_warp | both releases, both revisions | SIGNOFF PASS | PASS | +17.2 / +2,646.2 ps | +6.9 / +6.9 ps | 912, 0, 0, 0 | 96 |
+| tcf_bank_eco | both releases, ECO | SIGNOFF PASS | PASS | +28.3 / +2,714.7 ps | +6.8 / +6.8 ps | 109, 0, 0, 0 | 276 |
+| tcf_top | 1.1, base | SIGNOFF PASS | PASS | +6.5 / +768.2 ps | +3.0 / +3.0 ps | 323, 0, 0, 0 | 34 |
+| tcf_top_eco | 1.1, ECO | SIGNOFF PASS | PASS | +6.5 / +768.2 ps | +3.0 / +3.0 ps | 0, 0, 0, 0 | 0 |
+| tcf_top_metal | 1.2, base | SIGNOFF PASS | PASS | +6.5 / +768.3 ps | +3.0 / +3.0 ps | 0, 0, 0, 0 | 24 |
+| tcf_top_eco_metal | 1.2, ECO | SIGNOFF PASS | PASS | +6.5 / +768.3 ps | +3.0 / +3.0 ps | 0, 0, 0, 0 | 24 |
 
-| Configuration | Revision | `signoff run` (run r35) | Setup at SS (func) | Hold at FF | Cells added, moved, removed, resized | Nets rerouted |
-|---|---|---|---|---|---|---|
-| tcf_top_metal | base | SIGNOFF PASS (with `--record`) | +6.5 ps | +3.0 ps | 0, 0, 0, 0 | 24 |
-| tcf_top_eco_metal | ECO | SIGNOFF PASS (with `--record`) | +6.5 ps | +3.0 ps | 0, 0, 0, 0 | 24 |
+The added, moved and rerouted figures are sign-off's frozen check: the
+partitions and the release 1.1 base top against release 1.0, the ECO bank
+and the ECO top against the levels with spares, and the metal tops against
+the release 1.1 top with spares. The release 1.1 figures equal run r33's.
 
 The metal change uses 11 of the top's 289 spare logic cells (10 in island
 8, one in island 3), and only its 24 nets differ from release 1.1, on M1
-to M7. The flag meets +441.9 ps setup at SS and +25.3 ps hold at FF in both
-modes (`make metal-table`, run r35). Flat timing and scan shift pass on
-both metal tops, with one top chain one flop longer.
+to M7; V7 and M8 to V9 are unchanged. All 301 touched registers meet at SS and FF in
+both modes: the flag has +441.9 ps setup at SS and +25.3 ps hold at FF, and
+the read path of `cfg_rdata[4]` went from +413.5 to +345.3 ps (`make
+metal-table`, run r36). Flat timing and scan shift pass on both metal
+tops, with top chain `scan_in[3]` one flop longer.
 
-## Release 1.1
+Closed: the flag in both revisions, signed off at all seven configurations
+with the locked limits unchanged and nothing pending. Open: no sign-off
+item. The listed misses are in the release notes: 17 slacks of registers
+with no logical path through a changed net moved by more than 1 ps (7.4 ps
+at most, each on a path through a coupled net); the stage's own table has
+no `shift` figure for registers behind a clock gate; the wire repair at
+`_08166_` holds for this route alone; and release 1.1's misses.
+
+### Release 1.1
 
 Release 1.1 holds both revisions of the block with spare cells in every
 level, added on the routed release 1.0 layouts so that a later logic fix
@@ -139,7 +161,8 @@ Figures that rest on the typical-only SRAM views are estimates.
 | Scan shift through every chain | every chain | pass: 4 bank, 4 warp and 8 top chains through the partitions, 9,413 flops (ECO revision 9,417); spare flops on no chain, listed apart | r33 (`make scan-shift-*`) |
 | Static IR drop | 0.6% per partition, 2.4% top, 3% total | bank 0.49%, warp 0.22%, top 1.04%, worst sum 1.53% | r33 (`make targets`) |
 | Slew at SS | at most 320 ps | every level meets | r33 |
-| Sign-off | SIGNOFF PASS at every level | SIGNOFF PASS at tcf_bank, tcf_warp, tcf_top, tcf_bank_eco and tcf_top_eco, each also with `--release` | r33 |
+| Sign-off | SIGNOFF PASS at every level | SIGNOFF PASS at tcf_bank, tcf_warp, tcf_top, tcf_bank_eco, tcf_top_eco, tcf_top_metal and tcf_top_eco_metal, each also with `--release` | r36 |
+| Late-drop flag in metal (release 1.2) | spares only, no cell added, moved, removed or resized; M8, M9, V8, V9 unchanged | 11 spares, 24 nets, 0 / 0 / 0 / 0; masks M1 to M7 and V1 to V6 changed; 301 touched registers meet at SS and FF in both modes; flat timing +6.5 / +3.0 ps (func), +768.3 / +3.0 ps (shift) | r36 (`make metal-table`, `make flat-timing-metal`) |
 
 ## Building and testing
 
@@ -151,7 +174,7 @@ is the project's sign-off: only its `SIGNOFF PASS` counts as signed off.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command of CI (`.ci/run`): model self-checks, the four-state reset check and its bad input, `signoff` lock, design, bench, mutants and coverage at every level, the bank through global placement with its checks, `signoff --early` at every level, the floorplan check with its bad input, and for release 1.2 (`make ci-metal`) the patched model's self-checks, the register block's testbench with its planted fault and `signoff` lock, design and bench of `tcf_top_metal` |
-| `make signoff` | every level from a clean checkout to GDS: bank and warp side by side, each with its views and sign-off files, the bank's spares and its ECO on the bank with spares, the warp's wire repair (`make warp-route-eco`) and its spares, then the `signoff` runs of the bank, the warp and the bank's ECO beside the top's build, its last repair on the routed database (`make top-timing-eco`) and its spares, the top on the ECO banks (`make top-eco`), the runs of both tops, and the project's own checks. The top is built on the partitions' release 1.0 views and layouts, so their spares never rebuild it. Each whole run writes its figures into `runs/signoff.csv` (`--record`). Each level is built once at a fixed thread count and kept while the content key of its inputs (`scripts/stage_key.py`) is unchanged, so an interrupted run resumes at the first level not built. In run r33 the whole command took 3 hours 57 minutes from an empty `build/`: the warp 76 minutes with its views, the top 77, the spare stages 2, 12 and 5, the two tops' sign-off runs 26 and the own checks 33 |
+| `make signoff` | every level from a clean checkout to GDS: bank and warp side by side, each with its views and sign-off files, the bank's spares and its ECO on the bank with spares, the warp's wire repair (`make warp-route-eco`) and its spares, then the `signoff` runs of the bank, the warp and the bank's ECO beside the top's build, its last repair on the routed database (`make top-timing-eco`) and its spares, the top on the ECO banks (`make top-eco`), the metal stage (`make top-metal-built`) and the metal top on the ECO banks (`make top-eco-metal`), the runs of the four tops in two pairs, and the project's own checks. The top is built on the partitions' release 1.0 views and layouts, so their spares never rebuild it. Each whole run writes its figures into `runs/signoff.csv` (`SIGNOFF_RECORD`, by default `--record`, or empty); `signoff` refuses `--release` beside `--record`, so the release runs are made apart, each with an `--out` of its own. Each level is built once at a fixed thread count and kept while the content key of its inputs (`scripts/stage_key.py`) is unchanged, so an interrupted run resumes at the first level not built. In run r36 the build stages took 3 hours 6 minutes from an empty `build/` (the warp 74 minutes with its views, the top 74, the spare stages 2, 12 and 5, the metal stage 12), the partitions' sign-off runs 11 minutes, each pair of tops 27, and the own checks 89 beside the tops' release runs |
 | `make eco-rtl`, `make bank-eco` | the ECO revision's RTL (a copy of `rtl/` with `eco/rtl.patch`) and its layout, made by script on the routed base bank |
 | `make eco-bench`, `make eco-bench-base` | the ECO cases on the ECO revision, and the same cases on the base RTL, each of which must fail there |
 | `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC by mode for every level and revision, with a checksum list (`handoff-bad` shows it fails on a missing input) |
@@ -185,9 +208,17 @@ committed files.
 
 ## Status
 
-Release 1.1 (above). The RTL is frozen (specification, section 12): a
-later change needs a reason from a report, a review or a failing test.
-Run r33 was a `make signoff` from a clean checkout with `build/` empty,
+Release 1.2 (above). The RTL in `rtl/` is frozen (specification, section
+12): a later change needs a reason from a report, a review or a failing
+test, and the release 1.2 flag lives as a patch beside it
+(`eco/late_drop.patch`), built into copies of its own. Run r36 built both
+releases from a clean checkout with `build/` empty (record in
+[runs/r36_release.rst](runs/r36_release.rst)); the metal stage was
+developed in runs r34 and r35
+([runs/r34_metal_stage.rst](runs/r34_metal_stage.rst),
+[runs/r35_metal_signoff.rst](runs/r35_metal_signoff.rst)). The hand-off
+sets of all four revisions (release 1.1 base and ECO, release 1.2 base and
+ECO) were written from run r36 (`make handoff`). Run r33 was a `make signoff` from a clean checkout with `build/` empty,
 the first such run with spares (record in
 [runs/r33_release.rst](runs/r33_release.rst)). The content keys of the
 release 1.0 stages equal run r29's, and those of the spare stages equal
