@@ -89,10 +89,10 @@ Listed misses and limits
 ------------------------
 
 - Of the registers with no path through a changed net, 17 slacks moved by
-  more than 1 ps, by 7.4 ps at most, on paths with over 600 ps of slack.
-  Each has a path through a net coupled to a changed net. The issue's
-  figure was 1 ps for every untouched path; the top's worst slacks are
-  unchanged.
+  more than 1 ps, by 7.4 ps at most (``make metal-table``), so the aim of
+  1 ps for every path that the change does not touch is missed. Each of
+  them has a path through a net coupled to a changed net, and the top's
+  worst slacks are unchanged.
 - The metal stage's own measurement gives no ``shift`` figure for
   registers behind a clock gate, so the touched-register table leaves
   those cells empty. Sign-off's slack check times them in both modes.
