@@ -55,7 +55,9 @@ The ports of ``tcf_bank`` are listed below.
 Port         Dir   Width  Use
 ===========  ====  =====  ===================================================
 core_clk     in    1      clock
-rst_n        in    1      synchronous reset from the top, active low
+rst_n        in    1      synchronous reset from the top, active low.
+                          Operations and register strobes are taken from
+                          the second cycle after ``rst_n`` rises.
 scan_en      in    1      scan enable
 scan_in      in    4      chain inputs
 scan_out     out   4      chain outputs
@@ -72,11 +74,16 @@ res_conf0    out   8
 res_status0  out   2      0 none, 1 new, 2 confirmed
 res_conf1    out   8
 res_status1  out   2
-cfg_valid    in    1      one-cycle access strobe
+cfg_valid    in    1      one-cycle access strobe. A ``BANK_CTRL`` write
+                          takes effect in the second cycle after it.
 cfg_write    in    1      held from the strobe to two cycles after it
 cfg_addr     in    8      held likewise
 cfg_wdata    in    32     held likewise, bit 28 the replace enable of the ECO
-                          revision (section 5)
+                          revision (section 5). An operation at the pins in
+                          the strobe's cycle or the cycle before takes
+                          ``tol_shift`` and ``tol_floor`` from the old
+                          ``BANK_CTRL`` and the other fields, bit 28
+                          included, from the new.
 cfg_rdata    out   32     two cycles after the strobe
 ===========  ====  =====  ===================================================
 
@@ -139,6 +146,10 @@ Splat and vote on one pixel   The vote sees every splat of every point whose foo
                               the vote wins the bank port and the splat waits in its queue.
                               No splat reaches a pixel after its vote in the same pass of the
                               window, because such a point would lie beyond ``MAX_SHIFT``.
+                              This holds while ``MAX_SHIFT`` is not written during the frame.
+                              A lower ``MAX_SHIFT`` written during a frame can let a queued
+                              splat reach its pixel after the vote, and that splat is not
+                              counted.
 Vote and window move          The window moves in the cycle after the last pixel of ``c_cur``
                               is retired. From then a splat for column ``c_cur + 32`` may
                               leave its queue, and one for the old ``c_cur`` is dropped and
@@ -147,13 +158,16 @@ Clear and splat on one pixel  As for a vote: the clear of a skipped pixel follow
                               rule, so every splat of the pixel comes first.
 Register write during         A write to ``BANK_CTRL`` or ``TOP_CTRL`` takes effect in some
 traffic                       cycle between the request and its response. Which operations
-                              see the old value is free. Write them between frames.
+                              see the old value is free. An operation may take its tolerance
+                              from one value and its confidence steps from the other. Write
+                              them between frames.
 Replace enable written        A splat issued between the request and the response is judged
 during traffic                with the old or the new ``BANK_CTRL[28]``. Which one is free.
 Transform write during        The shadow copy is written, and the active copy changes only
 traffic                       when the commit mark is set and ``xform_open`` is 1, so a frame
                               is warped with one transform (specification 4.4).
-Table write during traffic    Dropped, with ``WARP_STATUS[0]`` set. The index still
+Table write during traffic    Dropped, with ``WARP_STATUS[0]`` set, while the warp holds a
+                              point or is offered a beat. Otherwise taken. The index still
                               increments.
 Counter read and increment    The read returns the count from before or after the
 in one cycle                  increment. Which one is free.

@@ -73,7 +73,12 @@ Metal change
   ``u_drop_behind.count[3]`` and ``u_drop_outside.pending[2]`` (one flop
   longer), and its scan enable taps ``net5185`` (5 pins).
 
-TOUCHED12
+All 301 registers that the change touches meet timing at SS and FF in both
+modes (``make metal-table``, run r36). The flag register has +441.9 ps of
+setup at SS and +25.3 ps of hold at FF in ``func``. The read path of
+``cfg_rdata[4]`` goes from +413.5 to +345.3 ps of setup at SS. The worst
+slacks of the other touched registers are +16.6 ps setup at SS and +11.0 ps
+hold at FF in ``func``, and +5,295.3 ps and +25.3 ps in ``shift``.
 
 Views
 -----

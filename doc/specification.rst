@@ -93,8 +93,15 @@ bank and warp internal reset register     4
 ========================================  ==================
 
 Release follows the same count. After release the banks wipe their SRAMs in
-128 cycles (section 5.7) before either ready rises. The same wipe runs at
-every frame boundary, because the SRAMs hold arbitrary data at power-up.
+128 cycles (section 5.7) before either ready rises. Wipe word 0 is issued in
+the cycle after edge 3 of the release, and ``prev_ready`` is first 1 in the
+cycle after edge 131. The same wipe runs at every frame boundary, because the
+SRAMs hold arbitrary data at power-up.
+
+The ring side counts ``ring_rst_n`` the same way in ``ring_clk``. A packet
+sampled from edge 2 of the assertion to edge 2 of the release is ignored, and
+``ring_out_valid`` is low from the cycle after edge 3 of the assertion to the
+cycle after edge 3 of the release.
 
 While the core is in reset, ``prev_ready``, ``cur_ready`` and ``out_valid``
 are low, and the ring node answers each access to a register with status
@@ -651,7 +658,9 @@ flight and with ``RESET`` while the core is in reset. Otherwise it crosses to
 the core as a toggle request with held address, data and kind. The core side
 performs the register access and returns a toggle acknowledge with held read
 data and status. The response leaves in the first slot that carries no
-forwarded packet. A response echoes node, address, tag and kind (plus 2), and
+forwarded packet. An access is in flight until its response has left. A new
+request is answered ``BUSY`` unless that response leaves in a slot before the
+request's own slot. A response echoes node, address, tag and kind (plus 2), and
 carries 0 as data for a write.
 
 Only requests (kind 0 or 1) are taken. Responses addressed to the node are
@@ -692,7 +701,9 @@ Address  Name            Reset  Fields
 =======  ==============  =====  ======================================================
 0x000    TOP_CTRL        14     [3:0] MAX_SHIFT (a write of 15 stores 14)
 0x001    TOP_STATUS      --     [0] previous frame ended, [1] current frame ended,
-                                [2] wiping, [3] xform_open (read-only)
+                                [2] wiping, [3] xform_open (read-only). Bits 0
+                                and 1 read 0 from a core reset until a frame
+                                ends.
 0x002    FRAME_COUNT     0      frame boundaries since reset (read-only)
 0x003    POINT_COUNT     0      previous-frame beats accepted (read-only)
 0x004    DROP_SHIFT      0      footprint pixels dropped for shift (read-only)
@@ -701,12 +712,12 @@ Address  Name            Reset  Fields
 0x007    DROP_LATE       0      footprint pixels after the current frame ended
 0x008    MALFORMED       0      previous frames ended by a lower column
 0x009    TRUNCATED       0      current frames ended early
-0x100    WARP_YAW        0      [15:0] signed, 2^-20 rad (shadow)
-0x101    WARP_PITCH      0      [15:0]
-0x102    WARP_ROLL       0      [15:0]
-0x103    WARP_TX         0      [15:0] signed, 2 mm
-0x104    WARP_TY         0      [15:0]
-0x105    WARP_TZ         0      [15:0]
+0x100    WARP_YAW        0      [15:0] signed, 2^-20 rad (shadow), [31:16] read 0
+0x101    WARP_PITCH      0      [15:0], [31:16] read 0
+0x102    WARP_ROLL       0      [15:0], [31:16] read 0
+0x103    WARP_TX         0      [15:0] signed, 2 mm, [31:16] read 0
+0x104    WARP_TY         0      [15:0], [31:16] read 0
+0x105    WARP_TZ         0      [15:0], [31:16] read 0
 0x106    XFORM_COMMIT    0      [0] write 1 to commit, reads 1 until loaded
 0x108    TABLE_ADDR      0      [7:0] word index, [9:8] table: 0 beam direction,
                                 1 azimuth sine, 2 elevation to row
@@ -723,8 +734,9 @@ Address  Name            Reset  Fields
 =======  ==============  =====  ======================================================
 
 Counters are 32 bits wide and saturate. A table write while the warp holds a
-point or a beat waits at its input, or to table 3, is dropped and sets ``WARP_STATUS[0]``, and the index
-still increments. Tables of 128 words use index bits [6:0].
+point or the pin register offers it a beat (a beat waiting after a malformed
+end is not offered), or to table 3, is dropped and sets ``WARP_STATUS[0]``,
+and the index still increments. Tables of 128 words use index bits [6:0].
 
 Floorplan
 =========
