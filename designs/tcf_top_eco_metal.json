@@ -64,7 +64,7 @@
       "+test=workload +cases=tests/cases/late_drop",
       "+test=stalls +cases=tests/cases/late_drop",
       "+test=window +cases=tests/cases/late_drop",
-      "+test=sameword +cases=tests/cases/late_drop",
+      "+test=sameword +min_ring_reset +cases=tests/cases/late_drop",
       "+test=reset_both +first_read_status +verilator+rand+reset+2 +seed=3 +cases=tests/cases/late_drop",
       "+test=eco_equal +cases=tests/cases/late_drop",
       "+test=eco_idle +cases=tests/cases/late_drop",

@@ -64,7 +64,7 @@
       "+test=workload +cases=tests/cases/late_drop",
       "+test=stalls +cases=tests/cases/late_drop",
       "+test=window +cases=tests/cases/late_drop",
-      "+test=sameword +cases=tests/cases/late_drop",
+      "+test=sameword +min_ring_reset +cases=tests/cases/late_drop",
       "+test=frames +cases=tests/cases/late_drop",
       "+test=skips +cases=tests/cases/late_drop",
       "+test=ring +cases=tests/cases/late_drop",

@@ -187,7 +187,7 @@ Core reset alone              The ring keeps forwarding and answers ``RESET``. S
                               with readies and ``out_valid`` low. A beat accepted in the three
                               cycles after ``core_rst_n`` falls is lost.
 Ring reset alone              ``ring_out_valid`` is low and ``ring_in`` is ignored. The core
-                              streams run on.
+                              streams run on, and every register keeps its value.
 ============================  ==================================================================
 
 ECO revision

@@ -107,19 +107,34 @@ While the core is in reset, ``prev_ready``, ``cur_ready`` and ``out_valid``
 are low, and the ring node answers each access to a register with status
 ``RESET`` and forwards every other packet. While the ring is in reset the ring
 node drives ``ring_out_valid`` low and ignores ``ring_in``. The core side of
-the ring crossing is held in reset while either reset is active. The ring side
-is held only by ``ring_rst_n`` and answers for the core while the core is in
-reset.
+the ring crossing is held in reset while the core is in reset and while the
+ring reset register of the top is set, which reaches it through a two-stage
+synchronizer in ``core_clk``. The ring side is held only by ``ring_rst_n`` and
+answers for the core while the core is in reset.
 
 Each reset's minimum length is 40 ns, four ``ring_clk`` periods and 32
 ``core_clk`` periods. It is set by the slower clock. A core reset must pass a
 two-stage synchronizer into ``ring_clk`` so that the ring side answers a
 pending access with ``RESET``, which takes up to three ``ring_clk`` edges with
-the sampling uncertainty. A ring reset must reach the core side through its
-synchronizer (three ``core_clk`` edges) and the core side's acknowledge toggle
-must then return through the ring side's synchronizer (three ``ring_clk``
-edges) while the ring side is still in reset, so that no stale acknowledge
-is seen after release. Four ``ring_clk`` periods cover both.
+the sampling uncertainty. After a core reset the core side is released three
+or four ``core_clk`` edges after the pin rises, before the ring side, released
+two or three ``ring_clk`` edges after it, can pass another request.
+
+A ring reset of 40 ns is sampled low by at least three ``ring_clk`` edges,
+with a metastable first stage counted at the fall or at the rise, so the ring
+reset register is set for at least three ``ring_clk`` periods. The request
+toggle is cleared at the first ``ring_clk`` edge after the register is set,
+at least two periods before its release. The core side is held from two or
+three ``core_clk`` edges after the register is set until two or three after
+it is released. The cleared toggle passes the core's request synchronizer
+within three ``core_clk`` edges and the acknowledge follows one edge later,
+within 5 ns, so the core side is released with its acknowledge equal to the
+cleared request and starts no access. The acknowledge settles 5 ns before the
+next ``ring_clk`` edge, so it passes the ring side's synchronizer by the third
+``ring_clk`` edge after the register is set, while the ring side is still in
+reset, and no stale acknowledge is seen after release. A shorter reset could
+leave the register set for two periods only, and the first cycle after
+release would then see the old acknowledge.
 
 Streams
 =======

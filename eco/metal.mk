@@ -7,6 +7,7 @@ METAL_SAVED_GOAL := $(.DEFAULT_GOAL)
 METAL_ROOT  := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 FLOW_HOME   ?= /opt/orfs/flow
 METAL_PATCH ?= $(METAL_ROOT)/eco/late_drop.patch
+RESET_PATCH ?= $(METAL_ROOT)/eco/ring_reset.patch
 
 # Release 1.2 RTL: the base stepping with the flag alone, the ECO revision
 # with the bank's replace rule as well
@@ -47,6 +48,9 @@ metal-rtl:
 	patch --batch --forward --fuzz=0 --no-backup-if-mismatch -p1 -d $(dir $(METAL_RTL_BASE)) < $(METAL_PATCH)
 	patch --batch --forward --fuzz=0 --no-backup-if-mismatch -p1 -d $(dir $(METAL_RTL_ECO)) < $(ECO_PATCH)
 	patch --batch --forward --fuzz=0 --no-backup-if-mismatch -p1 -d $(dir $(METAL_RTL_ECO)) < $(METAL_PATCH)
+	for copy in $(METAL_RTL_BASE) $(METAL_RTL_ECO); do \
+	  patch --batch --forward --fuzz=0 --no-backup-if-mismatch -p1 -d $$(dirname $$copy) < $(RESET_PATCH) || exit 1; \
+	done
 	cd $(METAL_ROOT) && for copy in $(METAL_RTL_BASE) $(METAL_RTL_ECO); do \
 	  verilator --lint-only -Wall $$copy/*.sv tb/models/*.sv --top-module tcf_top || exit 1; \
 	done
@@ -83,7 +87,7 @@ metal-measure:
 	    $(call metal_orfs,CORNERS=$$corner,measure) run RUN_SCRIPT=$(METAL_ROOT)/flow/scripts/eco_metal_measure.tcl \
 	      RUN_LOG_NAME_STEM=measure_$(MEASURE_NAME)_$${corner}_$$mode \
 	      TCF_MEASURE_ODB=$(MEASURE_ODB) TCF_MEASURE_SPEF=$(MEASURE_SPEF) \
-	      TCF_MEASURE_SDC=$(METAL_ROOT)/constraints/tcf_top.$$mode.sdc TCF_MEASURE_MODE=$$mode \
+	      TCF_MEASURE_SDC=$(METAL_ROOT)/constraints/tcf_top_metal.$$mode.sdc TCF_MEASURE_MODE=$$mode \
 	      TCF_MEASURE_OUT=$(METAL_MEASURE)/$(MEASURE_NAME)_$${corner}_$$mode.tsv \
 	      TCF_MEASURE_ENDPOINTS='u_regs.cfg_rdata\[4\]*/D' || exit 1; \
 	  done; \
@@ -128,6 +132,11 @@ top-metal-eco:
 	$(metal_orfs) run RUN_SCRIPT=$(METAL_ROOT)/flow/scripts/eco_wire_move.py RUN_LOG_NAME_STEM=6_0_eco_wire \
 	  TCF_ECO_START=$(METAL_RESULTS)/6_0_metal_routed.odb TCF_ECO_MOVES='$(METAL_WIRE_MOVES)'
 	test -f $(METAL_RESULTS)/6_1_fill.odb || { echo "$@: the wire move wrote no database"; exit 1; }
+	mv $(METAL_RESULTS)/6_1_fill.odb $(METAL_RESULTS)/6_0_metal_moved.odb
+	$(metal_orfs) run RUN_SCRIPT=$(METAL_ROOT)/flow/scripts/eco_metal_reset.py RUN_LOG_NAME_STEM=6_0_eco_reset \
+	  TCF_RESET_START=$(METAL_RESULTS)/6_0_metal_moved.odb TCF_RESET_OUT=$(METAL_RESULTS)/6_1_fill.odb \
+	  TCF_RESET_MAP=$(METAL_RESULTS)/6_0_metal_map.txt TCF_METAL_LAYERS=$(METAL_LAYERS)
+	test -f $(METAL_RESULTS)/6_1_fill.odb || { echo "$@: the ring reset change wrote no database"; exit 1; }
 	$(metal_orfs) do-6_report do-gds
 	cp $(METAL_START)/6_final.sdc $(METAL_RESULTS)/6_final.sdc
 	cp $(METAL_RESULTS)/6_final.odb $(METAL_DIR)/final.odb
@@ -137,8 +146,10 @@ top-metal-eco:
 	  MEASURE_ODB=$(METAL_RESULTS)/6_final.odb MEASURE_SPEF=$(METAL_RESULTS)/6_final.spef
 
 # Kept while the top's spare stage and the stage's own files are unchanged
-METAL_KEY_FILES := eco/late_drop.patch eco/metal.mk flow/scripts/eco_metal.py flow/scripts/eco_metal_measure.tcl \
-                   flow/scripts/eco_spares.py flow/scripts/eco_wire_move.py
+METAL_KEY_FILES := eco/late_drop.patch eco/ring_reset.patch eco/metal.mk \
+                   flow/scripts/eco_metal.py flow/scripts/eco_metal_measure.tcl flow/scripts/eco_metal_reset.py \
+                   flow/scripts/eco_spares.py flow/scripts/eco_wire_move.py \
+                   constraints/tcf_top_metal.sdc constraints/tcf_top_metal.func.sdc constraints/tcf_top_metal.shift.sdc
 
 top-metal-built: metal-synth
 	test -f $(METAL_ROOT)/build/tcf_top/spare.key || { echo "$@: the top has no spares yet"; exit 1; }

@@ -12,6 +12,7 @@ METAL_BENCH_DIR   := build/metal_bench
 METAL_RUNNER      := $(METAL_BENCH_DIR)/run_bench.sh
 METAL_ECO_TB      := $(METAL_BENCH_DIR)/tb/tcf_tb.sv
 METAL_BAD_DIR     := $(METAL_BENCH_DIR)/first_read_bad
+METAL_RING_DIR    := $(METAL_BENCH_DIR)/ring_reset_unmended
 METAL_BENCH_INIT  ?= base ones
 METAL_BENCH_JOBS  ?= 4
 
@@ -25,6 +26,11 @@ METAL_ECO_RUNS := eco_equal eco_idle eco_live eco_lower eco_replace eco_ring eco
 # Runs that read the late-drop flag set, and the cases that they read
 METAL_FLAG_RUNS  := frames reset_core reset_ring reset_both
 METAL_FLAG_CASES := frames reset reset_core/workload reset_core/reset
+
+# Run with the ring reset sweep (+min_ring_reset), and the first mismatch
+# that the sweep gives where the core side repeats an access
+METAL_RING_RUN      := sameword
+METAL_RING_MISMATCH := ^MISMATCH 1 \[min_ring_reset\] .*: (TOP_CTRL|TABLE_ADDR) after release: response field expected/got: data
 
 # Runner in bench folder $(1) with logs in $(2)
 metal_runner = BENCH_ROOT=$(CURDIR) JOBS=$(METAL_BENCH_JOBS) OBJ_DIR=$(METAL_BENCH_DIR)/$(1)/obj \
@@ -43,6 +49,11 @@ metal_runs = runs=0; \
                $(call metal_runner,$(1),$(2)) reset_core || runs=1;) \
              test $$runs = 0
 
+# The ring reset run of bench $(1) without the sweep, from the base start
+# values, log in $(2). Its verdict is read from the log.
+metal_ring_control = mkdir -p $(dir $(2)) && $(METAL_BENCH_DIR)/$(1)/obj/tcf_tb +test=$(METAL_RING_RUN) \
+                     +cases=$(METAL_CASES) +verilator+rand+reset+0 +period_ns=1.25 > $(2) 2>&1 || true
+
 # First mismatch or error of every log in $(1) that does not pass
 metal_failures = for log in $(1)/*.log; do \
                    case $$log in */build.log) continue ;; esac; \
@@ -51,7 +62,7 @@ metal_failures = for log in $(1)/*.log; do \
                  done
 
 .PHONY: metal-model metal-cases metal-model-test metal-bench metal-bench-run metal-bench-base \
-        metal-first-read-bad
+        metal-first-read-bad ring-reset-bench-unmended
 
 # ============================================================================
 # Model and cases
@@ -83,12 +94,16 @@ metal-cases: $(METAL_GENERATOR)
 # ============================================================================
 
 # The ECO runner, whose three core reset runs read TOP_STATUS first after
-# the release. The copy is dropped unless exactly those three runs change.
+# the release, and whose ring reset run adds the ring reset sweep. The copy
+# is dropped unless exactly those runs change.
 $(METAL_RUNNER): tb/run_bench.sh $(ECO_TB_PATCH) eco/metal_bench.mk
 	$(call eco_tb_copy,tb/run_bench.sh,$@)
-	sed -E 's/^( *\[reset_(core|both|xfer)\]="\+test=reset_[a-z]+)/\1 +first_read_status/' $@ > $@.new
+	sed -E -e 's/^( *\[reset_(core|both|xfer)\]="\+test=reset_[a-z]+)/\1 +first_read_status/' \
+	  -e 's/^( *\[$(METAL_RING_RUN)\]="[^"]*)/\1 +min_ring_reset/' $@ > $@.new
 	test "$$(grep -c -- '+first_read_status' $@.new)" = 3 || { rm -f $@ $@.new; \
 	  echo "METAL BENCH FAIL: tb/run_bench.sh lacks the runs reset_core, reset_both or reset_xfer"; exit 1; }
+	test "$$(grep -c -- '+min_ring_reset' $@.new)" = 1 || { rm -f $@ $@.new; \
+	  echo "METAL BENCH FAIL: tb/run_bench.sh lacks the run $(METAL_RING_RUN)"; exit 1; }
 	chmod --reference=$@ $@.new && mv $@.new $@
 
 # The ECO testbench, as make eco-tb writes it, kept apart from the release
@@ -142,6 +157,8 @@ metal-bench-run: $(METAL_BENCH_DIR)/base/obj/tcf_tb $(METAL_BENCH_DIR)/eco/obj/t
 # Every run that reads the flag set must fail on rtl/ through a mismatch,
 # and every other run must pass. The flag runs' cases written without the
 # flag must then pass too, so that each failure comes from bit 4 alone.
+# rtl/ repeats an access after a ring reset of minimum length, so the ring
+# reset run must fail on its sweep and pass without it.
 metal-bench-base: $(METAL_BENCH_DIR)/release_1_1/obj/tcf_tb $(METAL_GENERATOR)
 	@test -f $(METAL_CASES)/reset_core/workload/meta.hex || { \
 	  echo "METAL BENCH BASE FAIL: no release 1.2 cases in $(METAL_CASES), see make metal-cases"; exit 1; }
@@ -152,11 +169,20 @@ metal-bench-base: $(METAL_BENCH_DIR)/release_1_1/obj/tcf_tb $(METAL_GENERATOR)
 	$(call metal_runs,release_1_1,control_logs,$(METAL_FLAG_RUNS),base,$(METAL_BENCH_DIR)/control) || { \
 	  $(call metal_failures,$(METAL_BENCH_DIR)/release_1_1/control_logs); \
 	  echo "METAL BENCH BASE FAIL: the control cases fail on rtl/"; exit 1; }
+	$(call metal_ring_control,release_1_1,$(METAL_BENCH_DIR)/release_1_1/control_logs/$(METAL_RING_RUN).log)
 	@status=0; \
 	for name in $(METAL_RUNS); do \
 	  log=$(METAL_BENCH_DIR)/release_1_1/logs/$$name.log; \
 	  line=$$(grep -m1 '^MISMATCH' $$log 2>/dev/null); \
-	  if echo " $(METAL_FLAG_RUNS) " | grep -q " $$name "; then \
+	  if test $$name = $(METAL_RING_RUN); then \
+	    control=$(METAL_BENCH_DIR)/release_1_1/control_logs/$$name.log; \
+	    if grep -q '^BENCH FAIL' $$log 2>/dev/null && echo "$$line" | grep -qE '$(METAL_RING_MISMATCH)' && \
+	       ! grep -q '^ERROR' $$log && grep -q '^BENCH PASS' $$control; then \
+	      echo "$$name fails on release 1.1 in the ring reset sweep and passes without it: $$line"; \
+	    else \
+	      echo "$$name does not fail on release 1.1 in the ring reset sweep alone, see $$log and $$control"; status=1; \
+	    fi; \
+	  elif echo " $(METAL_FLAG_RUNS) " | grep -q " $$name "; then \
 	    if grep -q '^BENCH FAIL' $$log 2>/dev/null && test -n "$$line" && ! grep -q '^ERROR' $$log; then \
 	      echo "$$name fails on release 1.1: $$line"; \
 	    else \
@@ -170,7 +196,8 @@ metal-bench-base: $(METAL_BENCH_DIR)/release_1_1/obj/tcf_tb $(METAL_GENERATOR)
 	done; \
 	if test $$status = 0; then \
 	  echo "METAL BENCH BASE PASS: $(words $(METAL_FLAG_RUNS)) flag runs fail on rtl/, their controls and" \
-	       "the other $(words $(filter-out $(METAL_FLAG_RUNS),$(METAL_RUNS))) runs pass"; \
+	       "the other $(words $(filter-out $(METAL_FLAG_RUNS) $(METAL_RING_RUN),$(METAL_RUNS))) runs pass," \
+	       "$(METAL_RING_RUN) fails with +min_ring_reset and passes without it"; \
 	else \
 	  echo "METAL BENCH BASE FAIL"; exit 1; \
 	fi
@@ -205,6 +232,40 @@ metal-first-read-bad: $(METAL_RUNNER)
 	  echo "METAL FIRST READ BAD PASS: reset_core fails on the first read of TOP_STATUS after the core reset"; \
 	else \
 	  echo "METAL FIRST READ BAD FAIL: reset_core does not fail on that read, see $$log"; exit 1; \
+	fi
+
+# ============================================================================
+# Unmended ring reset
+# ============================================================================
+
+# rtl/ with eco/late_drop.patch alone, without eco/ring_reset.patch. Its core
+# side repeats the last access after a ring reset of minimum length, so the
+# ring reset run must fail on a read of its sweep and pass without it.
+ring-reset-bench-unmended: $(METAL_RUNNER)
+	@test -f $(METAL_CASES)/$(METAL_RING_RUN)/meta.hex || { \
+	  echo "RING RESET UNMENDED FAIL: no release 1.2 cases in $(METAL_CASES), see make metal-cases"; exit 1; }
+	rm -rf $(METAL_RING_DIR)
+	mkdir -p $(METAL_RING_DIR)
+	cp -r rtl $(METAL_RING_DIR)/rtl
+	patch --batch --forward --fuzz=0 --no-backup-if-mismatch -p1 -d $(METAL_RING_DIR) < $(METAL_PATCH) || { \
+	  echo "RING RESET UNMENDED FAIL: $(METAL_PATCH) does not apply to rtl/"; exit 1; }
+	$(call metal_build,ring_reset_unmended,$(METAL_RING_DIR)/rtl/*.sv,tb/tcf_tb.sv) || { \
+	  echo "RING RESET UNMENDED FAIL: the bench does not build, see $(METAL_RING_DIR)/logs/build.log"; exit 1; }
+	NO_BUILD=1 INIT=base CASES=$(METAL_CASES) $(call metal_runner,ring_reset_unmended,logs) \
+	  $(METAL_RING_RUN) || true
+	$(call metal_ring_control,ring_reset_unmended,$(METAL_RING_DIR)/logs/control.log)
+	@log=$(METAL_RING_DIR)/logs/$(METAL_RING_RUN).log; \
+	control=$(METAL_RING_DIR)/logs/control.log; \
+	line=$$(grep -m1 -E '^(MISMATCH|ERROR)' $$log); \
+	if ! grep -q '^BENCH FAIL' $$log || grep -q '^ERROR' $$log || ! echo "$$line" | grep -qE '$(METAL_RING_MISMATCH)'; then \
+	  echo "RING RESET UNMENDED FAIL: $(METAL_RING_RUN) with +min_ring_reset does not fail on a read after" \
+	       "the ring reset, see $$log"; exit 1; \
+	elif ! grep -q '^BENCH PASS' $$control; then \
+	  echo "RING RESET UNMENDED FAIL: $(METAL_RING_RUN) without +min_ring_reset fails too, see $$control"; exit 1; \
+	else \
+	  echo "$$line"; \
+	  echo "RING RESET UNMENDED PASS: $(METAL_RING_RUN) fails on the unmended RTL through a read after a ring" \
+	       "reset alone, and passes without +min_ring_reset"; \
 	fi
 
 # Leave the including makefile's default goal alone

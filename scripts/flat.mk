@@ -33,6 +33,9 @@ flat_variant_eco       = $(FLAT_ECO_VARIANT_$(1))
 flat_variant_metal     = $(FLAT_METAL_VARIANT_$(1))
 flat_variant_eco_metal = $(FLAT_ECO_METAL_VARIANT_$(1))
 
+# The metal tops add the ring reset crossing to the top's constraints
+FLAT_TOP_SDC = $(if $(filter metal eco_metal,$(FLAT_REVISION)),tcf_top_metal,tcf_top)
+
 flat_results = $(FLAT_ROOT)/build/flow/tcf_$(1)/results/asap7/tcf_$(1)/$(call flat_variant_$(FLAT_REVISION),$(1))
 
 # ============================================================================
@@ -76,7 +79,7 @@ FLAT_FF_LIBERTY     = $(call flat_platform_list,BC_NLDM_LIB_FILES) $(FLAT_MEMORY
 flat_run = cd $(FLAT_ROOT) && rm -rf $(3) && mkdir -p $(3) && \
            env FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_OUT=$(3) \
              FLAT_LIBERTY="$(if $(filter ss,$(2)),$(FLAT_SS_LIBERTY),$(FLAT_FF_LIBERTY))" \
-             FLAT_PARASITICS=$(FLAT_PARASITICS) FLAT_CLOCKS=$(FLAT_CLOCKS) \
+             FLAT_PARASITICS=$(FLAT_PARASITICS) FLAT_CLOCKS=$(FLAT_CLOCKS) FLAT_TOP_SDC=$(FLAT_TOP_SDC) \
              FLAT_TOP_NETLIST=$(abspath $(FLAT_TOP_NETLIST)) \
              FLAT_WARP_NETLIST=$(abspath $(FLAT_WARP_NETLIST)) \
              FLAT_BANK_NETLIST=$(abspath $(FLAT_BANK_NETLIST)) \

@@ -82,7 +82,7 @@ set netlists [dict create \
   tcf_bank $::env(FLAT_BANK_NETLIST)]
 
 set liberty_files [string trim $::env(FLAT_LIBERTY)]
-set sdc_file      constraints/tcf_top.$mode.sdc
+set sdc_file      constraints/$::env(FLAT_TOP_SDC).$mode.sdc
 
 set inputs [concat $liberty_files [dict values $netlists] [list $sdc_file]]
 if { $parasitics eq "spef" } {

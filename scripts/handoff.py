@@ -53,8 +53,10 @@ def level_inputs(args, design, levels):
 
     results = getattr(args, f"{short}_results")
     paths = {kind: os.path.join(results, f"6_final.{kind}") for kind in ("odb", "gds", "spef")}
+    # The metal tops add the ring reset crossing to the top's constraints
+    constraints = "tcf_top_metal" if design == "tcf_top" and args.revision in ("metal", "eco_metal") else design
     for mode in MODES:
-        paths[mode] = os.path.join(ROOT, "constraints", f"{design}.{mode}.sdc")
+        paths[mode] = os.path.join(ROOT, "constraints", f"{constraints}.{mode}.sdc")
     if design in PARTITIONS:
         views = getattr(args, f"{short}_views")
         paths["lef"] = os.path.join(views, f"{design}.lef")

@@ -36,7 +36,7 @@ SPARE = re.compile(r"spare_(\d+)_(\d+)")
 NOT_COUNTED = ("CORE_SPACER", "CORE_WELLTAP", "ENDCAP")
 
 # Line kinds of a metal stage's spare map
-MAP_KINDS = ("spare", "net", "clock", "scan", "scan_enable", "read", "register")
+MAP_KINDS = ("spare", "net", "clock", "scan", "scan_enable", "read", "reset", "register")
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--odb", required=True)

@@ -74,11 +74,11 @@ lib   = { typical = "build/macros/fakeram7_128x64.lib" }
 
 [[mode]]
 name = "func"
-sdc  = ["constraints/tcf_top.func.sdc"]
+sdc  = ["constraints/tcf_top_metal.func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc  = ["constraints/tcf_top.shift.sdc"]
+sdc  = ["constraints/tcf_top_metal.shift.sdc"]
 
 # Scan chains are stitched after placement
 [[inserted]]
@@ -126,11 +126,17 @@ scheme = "qualified"
 from   = ["u_ring.u_access.response_data", "u_ring.u_access.response_bad"]
 reason = "held by the core side from the acknowledge toggle until the next request; the ring side loads them only on the synchronized acknowledge"
 
+# The core side's ring reset, from the ring side's reset register
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_reset.ring_reset"]
+reason = "ring reset register into the core side's two-stage synchronizer, so the core side of the ring crossing leaves reset after the ring side (specification, resets)"
+
 # Resets
 [[crossing]]
 scheme = "reset"
 from   = ["core_rst_n", "ring_rst_n"]
-reason = "asynchronous reset pins, each into two-stage synchronizers of both clocks (specification, resets)"
+reason = "asynchronous reset pins into two-stage synchronizers, core_rst_n in both clocks and ring_rst_n in ring_clk (specification, resets)"
 
 # Supply feed points under the bump sites, written by scripts/bump_sources.py
 # from the top's floorplan (make bump-sources); not edited by hand

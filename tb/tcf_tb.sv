@@ -14,6 +14,7 @@ module tcf_tb;
     localparam real RING_PHASE   = 3.3;
     localparam real RING_DRIVE   = 1.0;
     localparam real RESET_MIN_NS = 40.0;
+    localparam real RING_DRIFT   = 0.004;
 
     localparam int  NODE         = 1;
     localparam int  OTHER_NODE   = 5;
@@ -29,9 +30,14 @@ module tcf_tb;
     localparam logic [11:0] ADDR_TOP_CTRL    = 12'h000;
     localparam logic [11:0] ADDR_TOP_STATUS  = 12'h001;
     localparam logic [11:0] ADDR_FRAME_COUNT = 12'h002;
+    localparam logic [11:0] ADDR_TABLE_ADDR  = 12'h108;
+    localparam logic [11:0] ADDR_TABLE_LO    = 12'h109;
+    localparam logic [11:0] ADDR_TABLE_HI    = 12'h10a;
 
-    real    core_period = 1.25;
-    real    core_drive  = 0.125;
+    real    core_period  = 1.25;
+    real    core_drive   = 0.125;
+    real    ring_period  = RING_PERIOD;
+    real    ring_stretch = 0.0;
 
     logic        core_clk       = 1'b0;
     logic        ring_clk       = 1'b0;
@@ -96,11 +102,15 @@ module tcf_tb;
         end
     end
 
-    // The ring clock starts at an odd offset so that no ring edge meets a core edge
+    // The start delay is negative and taken as zero, so the first rising ring
+    // edge is at 5.0 ns, on a falling core edge at the default period.
+    // ring_stretch lengthens the next low phase once, to move the ring edges
+    // against the core edges.
     initial begin
         #(RING_PHASE - RING_PERIOD / 2.0);
         forever begin
-            #(RING_PERIOD / 2.0) ring_clk = ~ring_clk;
+            #(ring_period / 2.0 + (ring_clk ? 0.0 : ring_stretch)) ring_clk = ~ring_clk;
+            if (ring_clk) ring_stretch = 0.0;
         end
     end
 
@@ -115,6 +125,7 @@ module tcf_tb;
     int     seed              = 1;
     longint watchdog_cycles   = 0;
     bit     first_read_status = 1'b0;
+    bit     min_ring_reset    = 1'b0;
 
     int     mismatches      = 0;
     int     errors          = 0;
@@ -1074,6 +1085,129 @@ module tcf_tb;
         drain_and_read();
     endtask
 
+    // Time from the last rising edge of core_clk
+    function automatic real core_phase(realtime t);
+        real since = t - core_period / 2.0;
+        return since - core_period * $floor(since / core_period);
+    endfunction
+
+    // The ring period changes from the next edge on, and the edge after that
+    // lands at the given phase of core_clk
+    task automatic ring_align(real phase, real period);
+        real next;
+        real stretch;
+
+        @(ring_sampled);
+        next         = $realtime + ring_period / 2.0 + period / 2.0;
+        ring_period  = period;
+        stretch      = phase - core_phase(next);
+        ring_stretch = stretch < 0.0 ? stretch + core_period : stretch;
+        @(ring_sampled);
+    endtask
+
+    // Ring reset alone of exactly the minimum length on an idle ring, falling
+    // just after an aligned ring edge. The ring period holds until the release.
+    task automatic ring_reset_alone(real phase, real fall, real period, output real phase_seen);
+        ring_align(phase, period);
+        phase_seen = core_phase($realtime);
+        #(fall);
+        ring_rst_n = 1'b0;
+        #(RESET_MIN_NS);
+        ring_rst_n        = 1'b1;
+        ring_period       = RING_PERIOD;
+        ring_release_edge = ring_edge;
+    endtask
+
+    // Read of a register that must have kept its value. The value then
+    // follows the read, so one fault gives one mismatch.
+    task automatic ring_check_kept(string label, logic [11:0] address, int tag, inout logic [31:0] value,
+                                   input longint sample_edge = 0);
+        bit          found;
+        logic [63:0] packet;
+        logic [63:0] expected;
+        longint      request_edge;
+        longint      response_edge;
+
+        ring_access(0, address, 32'd0, tag, found, packet, request_edge, response_edge, sample_edge);
+        expected = ring_packet(2, NODE, tag, address, value, STATUS_OK);
+        if (!found) begin
+            mismatch($sformatf("%s: no response within %0d ring cycles", label, RING_TIMEOUT));
+        end else if (packet != expected) begin
+            mismatch($sformatf("%s: response field expected/got:%s", label, ring_fields(expected, packet)));
+            if (packet[55:54] == STATUS_OK) value = packet[31:0];
+        end
+    endtask
+
+    // Ring reset alone at its place in the sweep, then reads of TOP_CTRL and
+    // TABLE_ADDR, which must have kept their values
+    task automatic ring_reset_point(real phase, real fall, real period, int tag,
+                                    inout logic [31:0] top_ctrl, inout logic [31:0] table_addr);
+        real   phase_seen;
+        string label;
+
+        ring_reset_alone(phase, fall, period, phase_seen);
+        label = $sformatf("ring reset at core phase %.3f ns, fall %0d ps, ring period %.3f ns",
+                          phase_seen, int'(fall * 1000.0), period);
+        ring_check_kept({label, ": TOP_CTRL after release"}, ADDR_TOP_CTRL, tag, top_ctrl, ring_release_edge + 4);
+        ring_check_kept({label, ": TABLE_ADDR after release"}, ADDR_TABLE_ADDR, tag, table_addr);
+    endtask
+
+    // Phases of the sweep are 40 ps short of each eighth of the core period,
+    // so for the later falls the last one puts a core edge between the fourth
+    // ring edge of the reset and its release
+    function automatic real sweep_phase(int eighths);
+        return real'(int'(eighths * core_period * 125.0) - 40) / 1000.0;
+    endfunction
+
+    // Ring reset alone at minimum length after a write of TOP_CTRL or a table
+    // word load, over eight core_clk phases, three fall times and three ring
+    // periods. The core side must not repeat the last access.
+    task automatic run_min_ring_reset();
+        real         fall   [3] = '{0.025, 0.050, 0.075};
+        real         period [3] = '{RING_PERIOD, RING_PERIOD + RING_DRIFT, RING_PERIOD - RING_DRIFT};
+        logic [31:0] top_ctrl   = 32'd14;
+        logic [31:0] table_addr = 32'd0;
+        string       saved_case = case_name;
+        int          points     = 0;
+
+        case_name = "min_ring_reset";
+
+        // Known values, and a first reset after which the count of accesses is known
+        ring_check_access("write TOP_CTRL", 1, ADDR_TOP_CTRL, top_ctrl, 0, STATUS_OK, 32'd0);
+        ring_check_access("write TABLE_ADDR", 1, ADDR_TABLE_ADDR, table_addr, 0, STATUS_OK, 32'd0);
+        ring_reset_point(sweep_phase(1), fall[0], RING_PERIOD, 0, top_ctrl, table_addr);
+
+        for (int step = 0; step < 8; step++) begin
+            for (int f = 0; f < 3; f++) begin
+                for (int load = 0; load < 2; load++) begin
+                    int          tag   = (points + 1) & 15;
+                    logic [31:0] value = 32'(6 + points / 2 % 7);
+
+                    // Every reset must follow an odd count of accesses, which
+                    // leaves the request toggle set for the reset to clear.
+                    // With the two reads after the previous reset the count
+                    // is three or five.
+                    if (load == 0) begin
+                        ring_check_access("write TOP_CTRL", 1, ADDR_TOP_CTRL, value, tag, STATUS_OK, 32'd0);
+                        top_ctrl = value;
+                    end else begin
+                        ring_check_access("write TABLE_ADDR", 1, ADDR_TABLE_ADDR, 32'h052, tag, STATUS_OK, 32'd0);
+                        ring_check_access("write TABLE_DATA_LO", 1, ADDR_TABLE_LO, $urandom, tag, STATUS_OK, 32'd0);
+                        ring_check_access("write TABLE_DATA_HI", 1, ADDR_TABLE_HI, $urandom, tag, STATUS_OK, 32'd0);
+                        table_addr = 32'h053;
+                    end
+
+                    ring_reset_point(sweep_phase(step + 1), fall[f], period[(step + f) % 3], tag,
+                                     top_ctrl, table_addr);
+                    points++;
+                end
+            end
+        end
+
+        $display("min_ring_reset: %0d ring resets of %.0f ns after an odd count of accesses", points, RESET_MIN_NS);
+        case_name = saved_case;
+    endtask
+
     // Core reset swept across one access, one core cycle at a time. A write
     // that runs after the release would leave TOP_CTRL at 3 instead of 14.
     task automatic run_reset_xfer();
@@ -1263,6 +1397,7 @@ module tcf_tb;
         void'($value$plusargs("case=%s", case_folder));
         void'($value$plusargs("watchdog_cycles=%d", watchdog_cycles));
         first_read_status = $test$plusargs("first_read_status");
+        min_ring_reset    = $test$plusargs("min_ring_reset");
         if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
         case_name = test_name;
         #0;
@@ -1303,6 +1438,8 @@ module tcf_tb;
             end
             default: run_case(case_folder != "" ? case_folder : test_name);
         endcase
+
+        if (min_ring_reset) run_min_ring_reset();
 
         // Tail for late outputs and ring packets
         wait_core(100);

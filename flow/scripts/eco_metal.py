@@ -261,9 +261,92 @@ def run(design, command):
         fail(f"{command}: {design.evalTclString('set metal_message')}")
 
 
+# Only the changed nets are routed, in the block given, with every other
+# routed net held as special wiring. Their wires are then copied into a
+# fresh read of the unrouted change, which is written to the output.
+def route_nets(design, block, changed, layers, placed_odb, drc, output):
+    shapes = spares.signal_shapes(block)
+    for name in changed:
+        net = block.findNet(name)
+        if net.getWire() is not None:
+            odb.dbWire_destroy(net.getWire())
+    pinned = {iterm.getInst() for name in changed for iterm in block.findNet(name).getITerms()}
+    low, high = (int(name[1:]) for name in layers.split("-"))
+    held = hold_as_special(block, changed, shapes, [f"M{level}" for level in range(low, high + 1)],
+                           spares.spare_zones(pinned))
+    say(f"{held} routed nets held as special wiring")
+    for inst in block.getInsts():
+        for iterm in inst.getITerms():
+            iterm.clearPrefAccessPoints()
+
+    threads = os.environ.get("NUM_CORES", "4")
+    run(design, f"set_thread_count {threads}")
+    run(design, f"set_routing_layers -signal {layers}")
+
+    # Pin-access trial of every pin on the changed nets, before any routing
+    run(design, "pin_access")
+    blocked = [f"{iterm.getInst().getName()}/{iterm.getMTerm().getName()}"
+               for name in sorted(changed) for iterm in block.findNet(name).getITerms()
+               if not iterm.getPrefAccessPoints()]
+    if blocked:
+        fail(f"pin-access trial: no access point on {', '.join(blocked)}")
+    say(f"pin-access trial: every pin of the {len(changed)} nets has an access point")
+    for inst in block.getInsts():
+        for iterm in inst.getITerms():
+            iterm.clearPrefAccessPoints()
+
+    run(design, "global_route -verbose")
+    run(design, f"detailed_route -output_drc {drc} -droute_end_iter {spares.END_ITERATION} -verbose 1")
+    if os.path.exists(drc) and os.path.getsize(drc) > 0:
+        fail(f"the detailed route of the changed nets left violations, see {drc}")
+
+    final_db = odb.dbDatabase.create()
+    odb.read_db(final_db, placed_odb)
+    final_block = final_db.getChip().getBlock()
+    for name in sorted(changed):
+        net = block.findNet(name)
+        if net.getWire() is None:
+            fail(f"{name} was not routed")
+        target = final_block.findNet(name)
+        if target.getWire() is not None:
+            odb.dbWire_destroy(target.getWire())
+        spares.copy_wire(net.getWire(), target, final_db.getTech())
+    odb.write_db(final_db, output)
+    say(f"{len(changed)} nets routed on {layers}")
+
+
 # ==============================================================================
 # Registers that the change touches
 # ==============================================================================
+
+# Every register with a path of at most 12 cells through one of the nets,
+# by name as the timer prints it
+def path_registers(block, changed):
+    found = set()
+    for name in sorted(changed):
+        start = block.findNet(name)
+        for forward in (True, False):
+            stack, seen = [(start, 0)], set()
+            while stack:
+                net, depth = stack.pop()
+                if net.getName() in seen or depth > 12 or net.getSigType() in ("POWER", "GROUND"):
+                    continue
+                seen.add(net.getName())
+                pins = loads(net) if forward else [driver(net)] if driver(net) else []
+                for iterm in pins:
+                    inst = iterm.getInst()
+                    if is_flop(inst):
+                        found.add(timer_name(inst))
+                    elif inst.getMaster().isBlock():
+                        continue
+                    elif forward:
+                        stack += [(out.getNet(), depth + 1) for out in inst.getITerms()
+                                  if out.isOutputSignal() and out.getNet() is not None]
+                    else:
+                        stack += [(pin.getNet(), depth + 1) for pin in inst.getITerms()
+                                  if pin.isInputSignal() and pin.getNet() is not None]
+    return sorted(found)
+
 
 # The flag, the registers that it reads and feeds, every register on the
 # rerouted clock and scan enable nets, and every other register with a path
@@ -278,28 +361,8 @@ def touched_registers(block, flag, talkers, clock, scan_enable, changed):
     for iterm in loads(scan_enable):
         if is_flop(iterm.getInst()):
             found.setdefault(timer_name(iterm.getInst()), "on the tapped scan enable net")
-    for name in sorted(changed):
-        start = block.findNet(name)
-        for forward in (True, False):
-            stack, seen = [(start, 0)], set()
-            while stack:
-                net, depth = stack.pop()
-                if net.getName() in seen or depth > 12 or net.getSigType() in ("POWER", "GROUND"):
-                    continue
-                seen.add(net.getName())
-                pins = loads(net) if forward else [driver(net)] if driver(net) else []
-                for iterm in pins:
-                    inst = iterm.getInst()
-                    if is_flop(inst):
-                        found.setdefault(timer_name(inst), "path through a changed net")
-                    elif inst.getMaster().isBlock():
-                        continue
-                    elif forward:
-                        stack += [(out.getNet(), depth + 1) for out in inst.getITerms()
-                                  if out.isOutputSignal() and out.getNet() is not None]
-                    else:
-                        stack += [(pin.getNet(), depth + 1) for pin in inst.getITerms()
-                                  if pin.isInputSignal() and pin.getNet() is not None]
+    for name in path_registers(block, changed):
+        found.setdefault(name, "path through a changed net")
     return sorted(found.items())
 
 
@@ -582,58 +645,9 @@ def main():
     placed_odb = os.path.join(results, "6_0_metal_mapped.odb")
     odb.write_db(block.getDataBase(), placed_odb)
 
-    # ==========================================================================
-    # Routing in a scratch copy
-    # ==========================================================================
-    shapes = spares.signal_shapes(block)
-    for name in changed:
-        net = block.findNet(name)
-        if net.getWire() is not None:
-            odb.dbWire_destroy(net.getWire())
-    pinned = {iterm.getInst() for name in changed for iterm in block.findNet(name).getITerms()}
-    low, high = (int(name[1:]) for name in layers.split("-"))
-    held = hold_as_special(block, changed, shapes, [f"M{level}" for level in range(low, high + 1)],
-                           spares.spare_zones(pinned))
-    say(f"{held} routed nets held as special wiring")
-    for inst in block.getInsts():
-        for iterm in inst.getITerms():
-            iterm.clearPrefAccessPoints()
-
-    threads = os.environ.get("NUM_CORES", "4")
-    run(design, f"set_thread_count {threads}")
-    run(design, f"set_routing_layers -signal {layers}")
-
-    # Pin-access trial of every pin on the ECO's nets, before any routing
-    run(design, "pin_access")
-    blocked = [f"{iterm.getInst().getName()}/{iterm.getMTerm().getName()}"
-               for name in sorted(changed) for iterm in block.findNet(name).getITerms()
-               if not iterm.getPrefAccessPoints()]
-    if blocked:
-        fail(f"pin-access trial: no access point on {', '.join(blocked)}")
-    say(f"pin-access trial: every pin of the {len(changed)} nets has an access point")
-    for inst in block.getInsts():
-        for iterm in inst.getITerms():
-            iterm.clearPrefAccessPoints()
-
-    drc = os.path.join(results, "6_0_metal_drc.rpt")
-    run(design, "global_route -verbose")
-    run(design, f"detailed_route -output_drc {drc} -droute_end_iter {spares.END_ITERATION} -verbose 1")
-    if os.path.exists(drc) and os.path.getsize(drc) > 0:
-        fail(f"the detailed route of the flag's nets left violations, see {drc}")
-
-    final_db = odb.dbDatabase.create()
-    odb.read_db(final_db, placed_odb)
-    final_block = final_db.getChip().getBlock()
-    for name in sorted(changed):
-        net = block.findNet(name)
-        if net.getWire() is None:
-            fail(f"{name} was not routed")
-        target = final_block.findNet(name)
-        if target.getWire() is not None:
-            odb.dbWire_destroy(target.getWire())
-        spares.copy_wire(net.getWire(), target, final_db.getTech())
-    odb.write_db(final_db, os.path.join(results, "6_0_metal_routed.odb"))
-    say(f"{len(changed)} nets routed on {layers}")
+    route_nets(design, block, changed, layers, placed_odb, os.path.join(results, "6_0_metal_drc.rpt"),
+               os.path.join(results, "6_0_metal_routed.odb"))
 
 
-main()
+if __name__ == "__main__":
+    main()
