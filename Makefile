@@ -176,7 +176,8 @@ OWN_CHECKS := xcheck xcheck-bad targets targets-bad scan-shift-bad scan-shift-sp
               flat-timing-bad loop-density loop-density-bad eco-bench eco-bench-base eco-checks eco-lef-check \
               eco-lef-check-bad eco-top-gds-bad handoff-bad warp-route-bad spare-report spare-report-bad \
               spare-views-check spare-views-bad top-key-gds bench-assert-bad \
-              regs-bench regs-bench-bad metal-model-test metal-bench metal-bench-base metal-table metal-table-bad \
+              regs-bench regs-bench-bad metal-model-test metal-bench metal-bench-base ring-reset-bench-unmended \
+              metal-table metal-table-bad \
               targets-metal flat-timing-metal flat-timing-eco-metal flat-timing-metal-bad scan-shift-top-metal \
               scan-shift-top-eco-metal scan-chains-metal-bad spare-report-metal-bad handoff-metal-bad \
               layout-picture-metal-bad
