@@ -17,8 +17,8 @@ import eco_metal as metal  # noqa: E402
 import odb  # noqa: E402
 from openroad import Design, Tech  # noqa: E402
 
-STAGE = r"^u_reset\.u_sync_ring_core\.stage1\$"
-REGISTER = r"^u_reset\.ring_reset\$"
+STAGE = r"^u_reset[./]u_sync_ring_core[./]stage1\$"
+REGISTER = r"^u_reset[./]ring_reset\$"
 RESET_PIN = "ring_rst_n"
 
 
@@ -127,7 +127,7 @@ def main():
     stage = metal.find_inst(block, STAGE)
     register = metal.find_inst(block, REGISTER)
     ring_flops = {inst for inst in block.getInsts()
-                  if re.match(r"^u_reset\.u_sync_ring\.stage[12]\$", inst.getName())}
+                  if re.match(r"^u_reset[./]u_sync_ring[./]stage[12]\$", inst.getName())}
     if len(ring_flops) != 2:
         fail(f"{len(ring_flops)} flops of the ring_clk synchronizer found, 2 expected")
     ring_flops.add(register)
