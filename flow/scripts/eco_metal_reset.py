@@ -127,7 +127,7 @@ def main():
     stage = metal.find_inst(block, STAGE)
     register = metal.find_inst(block, REGISTER)
     ring_flops = {inst for inst in block.getInsts()
-                  if re.match(r"^u_reset[./]u_sync_ring[./]stage[12]\$", inst.getName())}
+                  if re.match(r"^u_reset[./]u_sync_ring[./](stage1|stage2|q)\$", inst.getName())}
     if len(ring_flops) != 2:
         fail(f"{len(ring_flops)} flops of the ring_clk synchronizer found, 2 expected")
     ring_flops.add(register)
