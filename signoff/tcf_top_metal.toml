@@ -32,8 +32,11 @@ except = [
   "clknet_4_1_0_core_clk_regs", "net5185", "net8961",
   # Tie nets that lose a pin
   "spare_3_tie1", "spare_8_tie0", "spare_8_tie1",
+  # Ring reset: the pin's buffered net loses the core-side first stage, and
+  # a net of the ring reset register's output tree gains it
+  "net200", "net8678",
 ]
-reason = "the late-drop flag is spare cells in their places and new wiring on the release 1.1 layers; the flag register spare_8_0 is a new sink of the ungated leaf clknet_4_1_0_core_clk_regs, whose other sinks, cells and places stay"
+reason = "the late-drop flag is spare cells in their places and new wiring on the release 1.1 layers, and the ring reset change moves one synchronizer input between two existing nets; the flag register spare_8_0 is a new sink of the ungated leaf clknet_4_1_0_core_clk_regs, whose other sinks, cells and places stay"
 
 [[goal]]
 figure = "metal_cells_added_and_moved"
