@@ -1,23 +1,23 @@
-================================================
-Lanarkite-TCF late-drop flag in metal: ECO note
-================================================
+=========================================
+Lanarkite-TCF metal changes: ECO note
+=========================================
 
 .. sectnum::
 
 Change
 ======
 
-Release 1.2 adds the late-drop flag, bit 4 of ``TOP_STATUS``, to both
-revisions (specification, section 15). It is made on the routed release 1.1
-top with its spares, in metal alone: every cell used is a spare of release
-1.1 in its place and with its master, and no cell is added, removed, moved
-or resized. Fill is not touched, and the partitions do not change. The ECO
-revision of release 1.2 is the same top merged with the ECO banks. The
-figures below come from run r35 (``make top-metal-built`` on run r33's
-build), and the slacks from the stage's own measurement of the start and
-of the result (``make metal-table``). The release run r36 built the stage
-again from a clean checkout, and its map and measurements equal run r35's
-byte for byte.
+The metal top holds two changes, made in one stage on the routed release 1.1
+top with its spares, in metal alone. The late-drop flag, bit 4 of
+``TOP_STATUS`` (specification, section 15), is made of spare cells of
+release 1.1 in their places and with their masters. The ring reset change
+moves the input of one synchronizer stage from one existing net to another
+(section 6). No cell is added, removed, moved or resized, fill is not
+touched, and the partitions do not change. The ECO revision is the same top
+merged with the ECO banks. The figures below come from run r37 (``make
+top-metal-built`` and ``make metal-table`` on a build from an empty
+``build/``). The flag's map, spares and routes are those of runs r35 and
+r36, whose stage made the flag alone.
 
 Spares used
 ===========
@@ -55,8 +55,8 @@ the other 15 islands are untouched.
 Nets changed
 ============
 
-The 24 nets that the change routes are listed below. Only these nets
-differ from release 1.1 on any layer.
+The 26 nets that the changes route are listed below, the flag's 24 and the
+ring reset's two. Only these nets differ from release 1.1 on any layer.
 
 ==========================  =========  ====================================================
 Net                         Kind       Change
@@ -85,6 +85,10 @@ net8961                     pin moved  scan link, now into the flag
 spare_3_tie1                loses pin  tie net of island 3
 spare_8_tie0                loses pin  tie net of island 8
 spare_8_tie1                loses pin  tie net of island 8
+net200                      loses pin  ``ring_rst_n`` after its input buffer, no longer into
+                                       ``u_sync_ring_core.stage1``
+net8678                     gains pin  ring reset register's output after hold buffer
+                                       ``hold8679``, now into ``u_sync_ring_core.stage1``
 ==========================  =========  ====================================================
 
 The route of ``_08166_`` reached pin A of its inverter ``_24725_`` with an
@@ -105,11 +109,13 @@ Touched paths
 =============
 
 The registers that the change touches are listed below with their slack
-before and after, in ps (``make metal-table``, run r35). The flag is new, so
+before and after, in ps (``make metal-table``, run r37). The flag is new, so
 it has no slack before. The other registers that the flag reads or feeds,
 those on its clock leaf and those on the tapped scan enable net keep
 positive slack, and the read path to ``cfg_rdata[4]`` loses 68.2 ps of its
-413.5 ps. Registers behind a clock gate show no figure in mode ``shift``,
+413.5 ps. The ring reset register's setup slack falls from 9,784.4 to
+1,092.8 ps, because it now reaches a ``core_clk`` first stage under the
+crossing's 1,250 ps bound. Registers behind a clock gate show no figure in mode ``shift``,
 because the stage's measurement reads no clock arrival there. Sign-off's
 slack check times them in both modes.
 
@@ -131,6 +137,8 @@ Register                              Why           Setup SS func     Hold FF fu
 ``u_regs.u_drop_outside.pending[0]``  clock leaf    102.6 / 102.0     32.3 / 32.2     9311.6 / 9313.2    37.1 / 37.3
 ``u_regs.u_drop_outside.pending[2]``  read or fed   191.0 / 190.6     21.9 / 21.9     9345.6 / 9345.6    78.4 / 25.3
 ``u_reset.core_reset``                read or fed   205.5 / 205.6     20.2 / 22.4     5459.0 / 5459.0    35.6 / 35.6
+``u_reset.ring_reset``                ring reset    9784.4 / 1092.8   26.7 / 26.7     9784.4 / 1092.8    26.7 / 26.7
+``u_reset.u_sync_ring_core.stage1``   ring reset    752.4 / 752.3     34.7 / 34.7     904.8 / 1092.8     34.7 / 34.7
 ``u_ring.u_access.cfg_addr[0]``       read or fed   301.8 / 302.2     35.1 / 35.1     - / -              - / -
 ``u_ring.u_access.cfg_addr[1]``       read or fed   205.6 / 205.7     36.7 / 36.7     - / -              - / -
 ``u_ring.u_access.cfg_addr[2]``       read or fed   492.6 / 493.3     25.6 / 25.7     - / -              - / -
@@ -144,10 +152,38 @@ Register                              Why           Setup SS func     Hold FF fu
 ``u_sequencer.op_valid[2]``           clock leaf    20.2 / 21.6       17.2 / 17.6     5415.5 / 5417.0    102.2 / 102.6
 ====================================  ============  ================  ==============  =================  ==============
 
-A further 275 registers have a path through a changed net. Their worst
+A further 277 registers have a path through a changed net. Their worst
 slacks after the change are +16.6 ps setup at SS and +11.0 ps hold at FF in
-``func``, and +5,295.3 ps and +25.3 ps in ``shift``. Of the other 2,341
+``func``, and +907.5 ps and +25.3 ps in ``shift``. Of the other 2,337
 registers, 17 slacks moved by more than 1 ps, by 7.4 ps at most, and each
 of those registers has a path through a net that is coupled to a changed
 net before or after the change. The top's worst slacks are unchanged:
 +6.5 ps setup at SS and +3.0 ps hold at FF in both modes.
+
+Ring reset
+==========
+
+The core side of the ring crossing takes its ring reset from the ring side's
+reset register ``u_reset.ring_reset`` through the two-stage synchronizer
+``u_reset.u_sync_ring_core``, so that it leaves a ring reset only after the
+ring side has cleared its request toggle (specification, section 2.3). The
+RTL change is ``eco/ring_reset.patch``, applied to both release copies after
+the flag. In the routed top the synchronizer's first stage sampled
+``net200``, the ``ring_rst_n`` pin after its input buffer ``input201``. The
+stage keeps its cell and place, and its D pin moves to ``net8678``, which
+carries the register's output with the same polarity as the old input, no
+inversion from the pin. The register drives ``_02542_``, and ``net8678`` is
+that net after the hold buffer ``hold8679``, which fed only the scan input
+of ``u_reset.u_sync_ring.q``. It is the net of the register's output tree
+nearest the stage (2.4 um) with few pins, so no spare cell is used, and
+the scan chains do not change. ``flow/scripts/eco_metal_reset.py`` makes the
+change after the flag's wire repair and routes both nets again with every
+other net held. They run on M1 to M4 with their vias (3.5 and 3.8 um), and
+the stage's own route check found no violation.
+
+The path from the register to the first stage is bounded to 1,250 ps with
+no hold check, as the ring crossing's toggles are
+(``constraints/tcf_top_metal.sdc``, used by the metal tops in both modes).
+Sign-off's crossing check takes it as a synchronizer from
+``u_reset.ring_reset``.
+

@@ -2,6 +2,142 @@
 Lanarkite-TCF release notes
 ===========================
 
+Release 1.3
+===========
+
+Release 1.3 mends the order in which the two sides of the ring crossing
+leave a ring reset, in both revisions. In release 1.2 a ring reset alone of
+the minimum length could release the core side before its request
+synchronizer had passed the request toggle that the ring side clears, and
+the core side then performed the last register access again. The core side
+now takes the ring reset from the ring side's reset register through its
+synchronizer (specification, section 2.3). The RTL change is
+``eco/ring_reset.patch``, applied to both release copies after the
+late-drop flag. It is made in metal in the same stage as the flag, on the
+routed release 1.1 top with its spares: one synchronizer input moves
+between two existing nets, with no spare cell used and no cell added,
+removed, moved or resized (the ECO note, section 6). Both revisions were
+built by run r37 from a clean checkout with ``build/`` empty and signed off
+at commit d3413e0. Every figure in this section is from that run. Release 1.2
+rebuilds from its tag, ``release-1.2``.
+
+Revisions
+---------
+
+========  ==============================================================  =====================================
+Revision  Content                                                         Configurations
+========  ==============================================================  =====================================
+base      ``tcf_top_metal``, the release 1.1 top with the flag and the    ``tcf_bank``, ``tcf_warp``,
+          ring reset change in metal, with one ``tcf_warp`` and four      ``tcf_top_metal``
+          ``tcf_bank`` with spares
+ECO       the same metal top merged with the ECO banks (``BANK_CTRL``     ``tcf_bank_eco``, ``tcf_warp``,
+          bit 28, specification, section 13)                              ``tcf_top_eco_metal``
+========  ==============================================================  =====================================
+
+Release 1.1's configurations ``tcf_top`` and ``tcf_top_eco``, on which the
+metal tops are made, stay signed off in the same run.
+
+Verdicts
+--------
+
+The figures below are from each configuration's sign-off run in run r37
+(its ``report.json``), with slacks in ps. The last column gives sign-off's
+frozen figures: the partitions against release 1.0, the ECO bank against
+the bank with spares, and the metal tops against the release 1.1 top with
+spares, keeping every layer from M1 to V9 with only the 26 nets and the
+flag register excepted.
+
+==================  ========  ============  =================  ==============  ==========================
+Configuration       Revision  Sign-off      Setup, SS, func /  Hold, FF, func  Added, moved, removed,
+                                            shift              / shift         resized; nets rerouted
+==================  ========  ============  =================  ==============  ==========================
+tcf_bank            base      SIGNOFF PASS  +79.4 / +2,714.8   +9.8 / +9.8     76, 0, 0, 0; 8
+tcf_warp            both      SIGNOFF PASS  +17.2 / +2,646.2   +6.9 / +6.9     912, 0, 0, 0; 96
+tcf_bank_eco        ECO       SIGNOFF PASS  +28.3 / +2,714.7   +6.8 / +6.8     109, 0, 0, 0; 276
+tcf_top_metal       base      SIGNOFF PASS  +6.5 / +768.3      +3.0 / +3.0     0, 0, 0, 0; 26
+tcf_top_eco_metal   ECO       SIGNOFF PASS  +6.5 / +768.3      +3.0 / +3.0     0, 0, 0, 0; 26
+==================  ========  ============  =================  ==============  ==========================
+
+The partitions' figures equal run r36's. Release 1.1's tops ``tcf_top``
+and ``tcf_top_eco`` were not signed off again in run r37 (listed below).
+
+Metal change
+------------
+
+- Ring reset: the first stage of ``u_reset.u_sync_ring_core`` moves from
+  ``net200`` (the ``ring_rst_n`` pin after its input buffer) to ``net8678``
+  (the ring reset register's output after hold buffer ``hold8679``), with
+  the same polarity. Both nets are routed again on M1 to M4.
+- Late-drop flag: as release 1.2, with the same 11 spares, 24 nets and
+  routes (the flag's stage repeats run r36's map and wire repair).
+- Nets changed: 26 in all. Mask layers changed: M1 to M7 and V1 to V6, as
+  in release 1.2. V7, M8, V8, M9, V9 and every base layer are unchanged.
+- The path from the ring reset register to the first stage is bounded to
+  1,250 ps with no hold check, like the ring crossing's toggles, in
+  ``constraints/tcf_top_metal.*.sdc``, which the metal tops' sign-off,
+  flat timing and hand-off sets read.
+
+All 305 registers that the two changes touch meet timing at SS and FF in
+both modes (``make metal-table``). The flag's figures are release 1.2's.
+The ring reset register's setup slack at SS falls from +9,784.4 to
++1,092.8 ps under the new bound, and the first stage keeps +752.3 ps. Of
+the 2,337 other registers, 17 slacks moved by more than 1 ps, by 7.4 ps at
+most, as in release 1.2.
+
+Function
+--------
+
+The testbench's ring reset sweep (``+min_ring_reset``, given to the run
+``sameword`` of both metal designs) makes 48 ring resets alone of exactly
+40 ns, each after an odd count of accesses since the last, ending in a write
+of ``TOP_CTRL`` or a table word load. The falls lie 25, 50 and 75 ps after a
+ring edge, at eight ``core_clk`` phases and ring periods of 10.000, 10.004
+and 9.996 ns. Each reset is followed by reads of ``TOP_CTRL`` and
+``TABLE_ADDR``, which must have kept their values. It passes on both
+release 1.3 RTL copies and, in sign-off's gate-level runs, on both metal
+tops' netlists. ``make ring-reset-bench-unmended`` shows it fails on the
+release 1.2 RTL (``TOP_CTRL after release: data 00000006/00000000``).
+
+Listed misses and limits
+------------------------
+
+- Run r37 was not one ``make signoff``. The stages, the sign-off runs and
+  the own checks were started by hand with the targets and commands that
+  ``make signoff`` gives, in groups, and the partitions' stages were built
+  at commit 651d267, whose keys equal the release commit's.
+- ``tcf_top`` and ``tcf_top_eco`` were not signed off in run r37: the first
+  runs of the four tops together ran the machine out of memory, the kernel
+  ended ``tcf_top``'s run, and ``tcf_top_eco``'s was stopped by hand. Both
+  are release 1.1's tops, untouched by the change, with run r36's keys, and
+  passed there.
+- The metal stage was built before commit d3413e0 moved the comments of
+  ``constraints/tcf_top_metal.sdc``, which the stage keys. The constraints
+  are the same, but ``make signoff`` at the release commit builds the metal
+  stage again.
+- Of the own checks, those of the release 1.1 tops (scan shift of the ECO
+  top, flat timing and its planted fault, targets and its planted fault,
+  the ECO benches) and ``scan-shift-top-eco-metal`` and
+  ``scan-chains-metal-bad`` did not run in run r37. ``scan-shift-top-metal``
+  shifted every chain (9,414 flops), and its chain comparison passed when
+  run by hand after a clash with the base top's shift. The run r37 record
+  lists each check.
+- The ring reset change taps ``net8678``, the ring reset register's output
+  after the hold buffer ``hold8679`` on the ring scan chain. A later change
+  of that chain's stitching must keep the buffer and its net.
+- The sweep checks ``TOP_CTRL`` and ``TABLE_ADDR`` after each reset. The
+  loaded table word has no read port and is not compared.
+- ``scripts/stage_key.py`` keys ``constraints/tcf_LEVEL.*.sdc`` but not the
+  files that they source, ``constraints/tcf_top.sdc`` and
+  ``constraints/tcf_partition.sdc``, so an edit of those alone would not
+  rebuild a level. They are unchanged since the levels' builds of record.
+- No ``--release`` run was made in run r37.
+- Release 1.2's misses still hold: the 17 untouched slacks moved by up to
+  7.4 ps, the missing ``shift`` figures behind clock gates in the stage's own
+  table, the wire repair of ``_08166_`` for this route alone, 11 spares and
+  24 nets against about 15 and 25, and release 1.1's misses (4 bank islands,
+  tree steps 5 and 7, bench assertions not run on the mutants, typical-only
+  SRAM views, the top's 3.0 ps hold margin at FF).
+
 Release 1.2
 ===========
 

@@ -93,4 +93,6 @@ r36    tcf_bank    ECO, release        +28.3    0.0        +6.8    0         0  
 r36    tcf_top     ECO, release        +6.5     0.0        +3.0    0         0      0 cells added
 r36    tcf_top     metal, release      +6.5     0.0        +3.0    0         0      11 spares used
 r36    tcf_top     ECO metal, release  +6.5     0.0        +3.0    0         0      11 spares used
+r37    tcf_top     metal, ring reset   +6.5     0.0        +3.0    0         0      11 spares used
+r37    tcf_top     ECO metal, reset    +6.5     0.0        +3.0    0         0      11 spares used
 =====  ==========  ==================  =======  =========  ======  ========  =====  ================

@@ -75,7 +75,7 @@ tcf_top_eco_metal,cell_area_um2,2853.39
 tcf_top_eco_metal,core_area_um2,55333.5
 tcf_top_eco_metal,die_area_um2,60537.1
 tcf_top_eco_metal,excepted_endpoints,376
-tcf_top_eco_metal,exceptions,11
+tcf_top_eco_metal,exceptions,13
 tcf_top_eco_metal,hold_slack_ns,0.002975
 tcf_top_eco_metal,max_delays_ns,2.25
 tcf_top_eco_metal,metal_cells_added_and_moved,0
@@ -84,7 +84,7 @@ tcf_top_eco_metal,power_mw,122.473
 tcf_top_eco_metal,setup_slack_ns,0.00648
 tcf_top_eco_metal,synth_cells,14989
 tcf_top_eco_metal,timed_endpoints,11912
-tcf_top_eco_metal,wire_length_um,244089
+tcf_top_eco_metal,wire_length_um,244090
 tcf_top_metal,bench_frame_cycles,1.18634e+06
 tcf_top_metal,bench_latency_cycles,8
 tcf_top_metal,bench_latency_spread_cycles,0
@@ -93,7 +93,7 @@ tcf_top_metal,cell_area_um2,2853.39
 tcf_top_metal,core_area_um2,55333.5
 tcf_top_metal,die_area_um2,60537.1
 tcf_top_metal,excepted_endpoints,376
-tcf_top_metal,exceptions,11
+tcf_top_metal,exceptions,13
 tcf_top_metal,hold_slack_ns,0.002975
 tcf_top_metal,max_delays_ns,2.25
 tcf_top_metal,metal_cells_added_and_moved,0
@@ -102,7 +102,7 @@ tcf_top_metal,power_mw,122.385
 tcf_top_metal,setup_slack_ns,0.00648
 tcf_top_metal,synth_cells,14989
 tcf_top_metal,timed_endpoints,11904
-tcf_top_metal,wire_length_um,244089
+tcf_top_metal,wire_length_um,244090
 tcf_warp,bench_frame_cycles,1.18634e+06
 tcf_warp,bench_latency_cycles,8
 tcf_warp,bench_latency_spread_cycles,0
